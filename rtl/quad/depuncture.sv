@@ -181,6 +181,12 @@ module depuncture
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_step && pending[metric_channel]));
+  // synthesis translate_off
+  // The checks start at the first reset: a simulation may begin from any register state, and they hold only
+  // for states that a reset reaches.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) if (reset === 1'b1) checks_armed <= 1'b1;
+  assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(write_step && pending[metric_channel]));
+  // synthesis translate_on
 
 endmodule

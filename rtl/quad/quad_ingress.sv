@@ -202,9 +202,15 @@ module quad_ingress
     issue_index <= symbol_index[head_channel];
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && fifo_count == 4'(FIFO_DEPTH)));
+  // synthesis translate_off
+  // The checks start at the first reset: a simulation may begin from any register state, and they hold only
+  // for states that a reset reaches.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) if (reset === 1'b1) checks_armed <= 1'b1;
+  assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(push && fifo_count == 4'(FIFO_DEPTH)));
   for (genvar k = 0; k < 4; k++) begin : g_region_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy[k] <= 8'(REGION_SYMBOLS));
+    assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) occupancy[k] <= 8'(REGION_SYMBOLS));
   end
+  // synthesis translate_on
 
 endmodule

@@ -242,7 +242,13 @@ module traceback
   assign block_valid = groups_left != 4'd0;
   assign block_group = decoded[23:0];
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(best_valid && best_context[2] && waiting[best_context[1:0]]));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_pipe[1] && word_ready));
+  // synthesis translate_off
+  // The checks start at the first reset: a simulation may begin from any register state, and they hold only
+  // for states that a reset reaches.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) if (reset === 1'b1) checks_armed <= 1'b1;
+  assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(best_valid && best_context[2] && waiting[best_context[1:0]]));
+  assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(read_pipe[1] && word_ready));
+  // synthesis translate_on
 
 endmodule

@@ -394,9 +394,14 @@ module bank_slice (
 
   assign read_data = sram_rdata[34:0];
 
+  // synthesis translate_off
+  // The checks start at the first reset: a simulation may begin from any register state, and they hold only
+  // for states that a reset reaches.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) if (reset === 1'b1) checks_armed <= 1'b1;
   // schedule checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(take && step != 3'd0))
         else $error("symbol slot reached before the visit schedule finished");
       assert (!(symbol_valid && symbol_pending && !take))
@@ -409,5 +414,6 @@ module bank_slice (
         else $error("pointer word missing in the read slot");
     end
   end
+  // synthesis translate_on
 
 endmodule

@@ -354,8 +354,13 @@ module deinterleaver
     end
   end
 
+  // synthesis translate_off
+  // The checks start at the first reset: a simulation may begin from any register state, and they hold only
+  // for states that a reset reaches.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) if (reset === 1'b1) checks_armed <= 1'b1;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(block_read_start && read_active))
         else $error("block read started while a block is being read");
       assert (!(block_read_start && !block_ready[block_read_channel]))
@@ -364,5 +369,6 @@ module deinterleaver
         else $error("block word and ring word taken in one cycle");
     end
   end
+  // synthesis translate_on
 
 endmodule
