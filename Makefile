@@ -381,12 +381,13 @@ early: $(QUAD)/placed.odb $(TOP)/synth/gunnel_fec.v
 # the partition runs through detailed placement, a minute beyond the global placement that CI needs
 CI_STEPS = bench place-quad prove-quad early check-floorplan check-floorplan-bad
 
-# the testbench on the RTL of both levels, and the mutants over the whole RTL from the top, each in a folder of its own
+# the testbench and its coverage on the RTL of both levels, and the mutants over the whole RTL from the top, each in a
+# folder of its own
 SIGNOFF_JOBS = 8
 
 bench:
-	signoff run -j $(THREADS) signoff/fec_quad.toml --only lock,design,bench --out $(BUILD)/signoff/ci/fec_quad
-	signoff run -j $(SIGNOFF_JOBS) signoff/gunnel_fec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci/gunnel_fec
+	signoff run -j $(THREADS) signoff/fec_quad.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci/fec_quad
+	signoff run -j $(SIGNOFF_JOBS) signoff/gunnel_fec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci/gunnel_fec
 
 ci:
 	$(foreach step,$(CI_STEPS),$(MAKE) --no-print-directory $(step) &&) true

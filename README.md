@@ -20,7 +20,8 @@ drop, M6 width markers in DRC, LVS wells, one port buffer, gate-level simulation
 it also failed structure, crossings, equivalence and the RTL comparison for want of configuration entries (scan as
 inserted, the clock-domain crossings, the register map's constant bits), which pass in a rerun of those checks alone.
 Flat timing across both levels meets in both modes at SS and FF; the rebudget from it is not made yet. Every miss
-stands in `signoff/pending` with its figure. The RTL is not frozen. Layout figures below come from the build of commit
+stands in `signoff/pending` with its figure. The RTL is frozen at commit 280a6bf: a later RTL change names in its
+commit message the report, review finding or failing test that asks for it, and CI runs coverage from then on. Layout figures below come from the build of commit
 9fb3764 (the RTL and flow of both levels as landed), and the sign-off runs recorded in [runs](runs/README.rst).
 
 | Target (specification) | Measured | Run |
