@@ -240,8 +240,8 @@ check-floorplan-bad:
 	! python3 scripts/check_floorplan.py flow/fec_quad/config.mk $(BUILD)/floorplan_bad/fec_quad.def
 
 # own checks of what sign-off does not measure, each beside a target that shows it failing on a bad input
-.PHONY: own-checks scan-shift-quad scan-shift-bad reset-xcheck reset-xcheck-quad reset-xcheck-top reset-xcheck-bad \
-	vt-share-quad vt-share-bad port-skew-quad port-skew-bad ir-split ir-split-bad
+.PHONY: own-checks scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \
+	reset-xcheck-top reset-xcheck-bad vt-share-quad vt-share-bad port-skew-quad port-skew-bad ir-split ir-split-bad
 
 CHECKS = $(BUILD)/checks
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -253,8 +253,8 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 	OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(family).lib.gz) \
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
-OWN_CHECKS = scan-shift-quad reset-xcheck-quad reset-xcheck-top vt-share-quad port-skew-quad
-OWN_CHECKS_BAD = scan-shift-bad reset-xcheck-bad vt-share-bad port-skew-bad ir-split-bad
+OWN_CHECKS = scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top vt-share-quad port-skew-quad
+OWN_CHECKS_BAD = scan-shift-bad scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad ir-split-bad
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 	@echo "own-checks: $(words $^) passed, 0 failed"
@@ -272,6 +272,20 @@ scan-shift-quad: $(CHECKS)/fec_quad_cts.v
 scan-shift-bad:
 	! python3 scripts/scan_shift.py --top scan_pair --work $(CHECKS)/scan_bad --liberty $(call corner_libs,TT) \
 	  -- tests/cases/scan_shift_bad/scan_pair.v
+
+# scan shift from every top scan input through the top and the four partitions, each chain on one clock
+scan-shift-top: $(TOP)/final/gunnel_fec.gds $(QUAD)/final/fec_quad.gds
+	python3 scripts/scan_shift.py --top gunnel_fec --clocks clk,hclk --work $(CHECKS)/scan_top --threads $(THREADS) \
+	  --liberty $(call corner_libs,TT) --models $(TOP_SRAMS:%=rtl/macros/%.sv) $(QUAD_SRAMS:%=rtl/macros/%.sv) \
+	  -- $(TOP)/final/gunnel_fec.v $(QUAD)/final/fec_quad.v
+
+# a link broken on its way out of a partition, and a chain that runs on into the other clock
+scan-shift-top-bad:
+	@mkdir -p $(CHECKS)/scan_top_bad
+	! python3 scripts/scan_shift.py --top scan_blocks --clocks clk,hclk --work $(CHECKS)/scan_top_bad \
+	  --liberty $(call corner_libs,TT) -- tests/cases/scan_shift_bad/scan_blocks.v | tee $(CHECKS)/scan_top_bad/trace.log
+	grep -q '^scan_shift: FAIL chain 0: the chain ends at net link0 ' $(CHECKS)/scan_top_bad/trace.log
+	grep -q '^scan_shift: FAIL chain 1: the chain mixes clocks clk .* and hclk ' $(CHECKS)/scan_top_bad/trace.log
 
 # control outputs known after the shortest reset and through idle cycles, in four states: level, work folder
 define reset_xcheck

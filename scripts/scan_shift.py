@@ -17,6 +17,7 @@ TOKEN = re.compile(r"\\\S+|\d*'[sS]?[bBdhHoO][\da-fA-FxXzZ_]+|[A-Za-z_][\w$]*|\d
 SCAN_FLOP = re.compile(r"SDF")
 BUFFER = re.compile(r"(BUF|HB\d)")
 INVERTER = re.compile(r"(INV|CKINV)")
+CLOCK_GATE = re.compile(r"ICG")
 EXTRA_BITS = 256
 
 
@@ -158,33 +159,35 @@ def reach(modules, module, bit):
     return ends
 
 
-def walk(modules, module, bit, visited):
-    length = 0
+def walk(modules, module, bit, path, visited, flops):
     inverted = 0
     while True:
         ends = reach(modules, module, bit)
         if len(ends) != 1:
             state = "ends" if not ends else f"forks to {len(ends)} places"
-            raise ChainError(f"in {module.name}, the chain {state} at net {bit}, after {length} flop(s)")
+            last = f", the last {flops[-1]}" if flops else ""
+            raise ChainError(f"the chain {state} at net {path}{module.root(bit)} after {len(flops)} flop(s){last}")
         kind, where, through = ends[0]
         inverted ^= through
         if kind == "port":
-            return length, inverted, where
+            return inverted, where
         if kind == "flop":
-            if (module.name, where) in visited:
-                raise ChainError(f"in {module.name}, the chain returns to {where}")
-            visited.add((module.name, where))
+            if path + where in visited:
+                raise ChainError(f"the chain reaches {path}{where} a second time")
+            visited.add(path + where)
+            flops.append(path + where)
             pins = module.by_name[where][2]
             output = "QN" if "QN" in pins else "Q"
             inverted ^= output == "QN"
-            length += 1
             bit = pins[output][0]
             continue
         name, port = where
+        if (path + name, port) in visited:
+            raise ChainError(f"the chain enters {path}{name} at {port} a second time")
+        visited.add((path + name, port))
         cell, _, pins = module.by_name[name]
         inner = modules[cell]
-        inner_length, inner_inverted, exit_port = walk(modules, inner, port, set())
-        length += inner_length
+        inner_inverted, exit_port = walk(modules, inner, port, f"{path}{name}/", visited, flops)
         inverted ^= inner_inverted
         exit_name = exit_port.split("[")[0]
         bit = pins[exit_name][inner.bits(exit_name).index(exit_port)]
@@ -200,23 +203,85 @@ def scan_flops(modules, module):
     return count
 
 
-def trace(modules, top):
-    chains = []
+# clock of every scan flop, through the clock tree, clock gates and module ports
+def clock_domains(modules, top, clocks):
+    domains = defaultdict(set)
+    for clock in clocks:
+        pending = [(top, "", clock, 0)]
+        seen = set()
+        while pending:
+            module, path, bit, inverted = pending.pop()
+            bit = module.root(bit)
+            if (path, bit) in seen:
+                continue
+            seen.add((path, bit))
+            for cell, name, pin, index in module.loads[bit]:
+                pins = module.by_name[name][2]
+                if cell in modules:
+                    inner = modules[cell]
+                    pending.append((inner, f"{path}{name}/", inner.bits(pin)[index], inverted))
+                elif SCAN_FLOP.match(cell) and pin == "CLK":
+                    domains[path + name].add((clock, inverted))
+                elif (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
+                    pending.append((module, path, pins["Y"][0], inverted ^ bool(INVERTER.match(cell))))
+                elif CLOCK_GATE.match(cell) and pin == "CLK":
+                    pending.append((module, path, pins["GCLK"][0], inverted))
+    return domains
+
+
+def chain_clock(flops, domains):
+    counts = defaultdict(int)
+    for flop in flops:
+        found = domains.get(flop, set())
+        if not found:
+            raise ChainError(f"no clock reaches {flop} through buffers and clock gates")
+        if len(found) > 1:
+            raise ChainError(f"{flop} is clocked from {' and '.join(sorted(clock for clock, _ in found))}")
+        clock, inverted = next(iter(found))
+        if inverted:
+            raise ChainError(f"{flop} takes the falling edge of {clock}")
+        counts[clock] += 1
+    if len(counts) != 1:
+        mix = " and ".join(f"{clock} ({count} flop(s))" for clock, count in sorted(counts.items()))
+        raise ChainError(f"the chain mixes clocks {mix}")
+    return next(iter(counts))
+
+
+def trace(modules, top, clocks):
+    domains = clock_domains(modules, top, clocks)
     scan_in = top.bits("scan_in")
     scan_out = top.bits("scan_out")
-    for index, bit in enumerate(reversed(scan_in)):
-        try:
-            length, inverted, end = walk(modules, top, bit, set())
-        except ChainError as error:
-            fail(f"chain {index}: {error}")
-        if end != bit.replace("scan_in", "scan_out", 1):
-            fail(f"chain {index} ends at {end}")
-        chains.append((index, length, inverted))
-        print(f"chain {index}: {length} flops, {'inverting' if inverted else 'not inverting'}")
     if len(scan_out) != len(scan_in):
         fail(f"{len(scan_in)} scan inputs against {len(scan_out)} scan outputs")
+    chains = []
+    problems = []
+    visited = set()
+    chained = 0
+    for index, bit in enumerate(reversed(scan_in)):
+        try:
+            flops = []
+            inverted, end = walk(modules, top, bit, "", visited, flops)
+            if end != bit.replace("scan_in", "scan_out", 1):
+                raise ChainError(f"the chain ends at {end}")
+            if not flops:
+                raise ChainError("the chain holds no flop")
+            clock = chain_clock(flops, domains)
+        except ChainError as error:
+            problems.append(f"chain {index}: {error}")
+            continue
+        chained += len(flops)
+        chains.append((index, len(flops), inverted, clocks.index(clock)))
+        blocks = defaultdict(int)
+        for flop in flops:
+            if "/" in flop:
+                blocks[flop.rsplit("/", 1)[0]] += 1
+        inside = "".join(f", {count} in {block}" for block, count in sorted(blocks.items()))
+        print(f"chain {index}: {len(flops)} flops on {clock}{inside}, {'inverting' if inverted else 'not inverting'}")
+    for problem in problems:
+        print(f"scan_shift: FAIL {problem}")
+    if problems:
+        sys.exit(1)
     total = scan_flops(modules, top)
-    chained = sum(length for _, length, _ in chains)
     print(f"scan flops on chains: {chained} of {total}")
     if chained != total:
         fail(f"{total - chained} scan flops are on no chain")
@@ -246,15 +311,15 @@ def wrapper(top, clocks, width):
     connections = []
     for name in top.port_names:
         if name in clocks:
-            connections.append(f".{name}(clk)")
+            connections.append(f".{name}(clocks[{clocks.index(name)}])")
         elif name in ("scan_en", "scan_in", "scan_out"):
             connections.append(f".{name}({name})")
         elif top.directions[name] == "input":
             connections.append(f".{name}('0)")
         else:
             connections.append(f".{name}()")
-    return (f"module scan_dut (input logic clk, input logic scan_en, input logic [{width - 1}:0] scan_in,\n"
-            f"  output logic [{width - 1}:0] scan_out);\n"
+    return (f"module scan_dut (input logic [{len(clocks) - 1}:0] clocks, input logic scan_en,\n"
+            f"  input logic [{width - 1}:0] scan_in, output logic [{width - 1}:0] scan_out);\n"
             f"  {top.name} u_top ({', '.join(connections)});\nendmodule\n")
 
 
@@ -264,12 +329,15 @@ def simulate(arguments, top, chains):
     modules = arguments.modules
     used = {cell for module in modules.values() for cell, _, _ in module.instances}
     cell_models(work, arguments.liberty, used, modules, arguments.models)
-    (work / "scan_dut.sv").write_text(wrapper(top, arguments.clocks.split(","), len(chains)))
-    (work / "chains.hex").write_text("".join(f"{length:08x}\n{inverted:08x}\n" for _, length, inverted in chains))
-    longest = max(length for _, length, _ in chains)
+    clocks = arguments.clocks.split(",")
+    (work / "scan_dut.sv").write_text(wrapper(top, clocks, len(chains)))
+    (work / "chains.hex").write_text("".join(f"{length:08x}\n{inverted:08x}\n{clock:08x}\n"
+                                             for _, length, inverted, clock in chains))
+    longest = max(length for _, length, _, _ in chains)
     build = ["verilator", "--binary", "--timing", "-j", str(arguments.threads), "-Wno-fatal", "-Wno-lint",
              "-Wno-style", "-Wno-UNOPTFLAT", "--x-assign", "unique", "--x-initial", "unique",
-             "--top-module", "scan_shift_tb", f"-GCHAINS={len(chains)}", f"-GCYCLES={longest + EXTRA_BITS}",
+             "--top-module", "scan_shift_tb", f"-GCHAINS={len(chains)}", f"-GCLOCKS={len(clocks)}",
+             f"-GCYCLES={longest + EXTRA_BITS}",
              "--Mdir", str(work / "obj"), "-o", "scan_shift", str(HARNESS), str(GATE_MODEL),
              str(work / "cells.v"), str(work / "gates.v"), str(work / "scan_dut.sv"),
              *arguments.models, *arguments.netlists]
@@ -304,10 +372,11 @@ def main():
     if arguments.top not in arguments.modules:
         fail(f"no module {arguments.top} in the netlists")
     top = arguments.modules[arguments.top]
-    for port in ("scan_en", "scan_in", "scan_out"):
+    clocks = arguments.clocks.split(",")
+    for port in ("scan_en", "scan_in", "scan_out", *clocks):
         if port not in top.directions:
             fail(f"{arguments.top} has no port {port}")
-    chains = trace(arguments.modules, top)
+    chains = trace(arguments.modules, top, clocks)
     simulate(arguments, top, chains)
     print(f"scan_shift: PASS {len(chains)} chains of {arguments.top}")
 
