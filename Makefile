@@ -203,7 +203,7 @@ $(TOP)/global_route.odb: $(call hashed,$(TOP)/cts.odb $(TOP_SETTINGS) $(call qua
 	  | awk '/congestion:/ { split($$NF, field, ":"); overflow += field[2] } END { print "overflow", overflow + 0 }' \
 	  | tee -a $(TOP)/global_route.rpt
 
-$(TOP)/routed.odb: $(call hashed,$(TOP)/global_route.odb $(TOP_SETTINGS) $(call quad_hooks,report_stage extract))
+$(TOP)/routed.odb: $(call hashed,$(TOP)/global_route.odb $(TOP_SETTINGS) $(call quad_hooks,report_stage extract fill_blockages))
 	awk '/^overflow/ && $$2 != 0 { print "global route overflows by " $$2 " tracks"; exit 1 } \
 	  /^wns/ && $$2 < $(ROUTE_WNS_FLOOR) { print "global route misses setup by " -$$2 " ps"; exit 1 }' \
 	  $(TOP)/global_route.rpt

@@ -69,6 +69,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/fill_blockages.tcl
 
 # final stage: the partition's layout goes into the GDS for its four instances; the memories have none
 export ADDITIONAL_GDS = $(PROJECT)/build/fec_quad/final/fec_quad.gds
