@@ -74,6 +74,13 @@ if {![info exists scan_enable_case]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# the shift mode gives every input 5 ps of hold, against 50 in function, so the flow repairs hold to the
+# shift mode's figure; without it two AHB inputs missed hold in shift by up to 8 ps
+if {![info exists scan_enable_case]} {
+  set_input_delay {*}$core -min 5 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*] out_ready}]
+  set_input_delay {*}$ahb -min 5 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+}
+
 # the reset inputs are asynchronous and pass two-flop synchronizers, so their paths are bounded
 # by a period of the synchronizing clock rather than timed against it, and carry no hold check
 set_input_delay -clock clk 0 [get_ports rst_n]
