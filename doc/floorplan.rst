@@ -199,21 +199,34 @@ Power
      - rails along every row
      - 0.018
    * - M5
-     - VDD and VSS straps over the rows and the banks, cut around the partitions
-     - 0.12, 0.072, 10.8
+     - VDD and VSS straps over the rows and the banks, cut around the partitions; 1.08 um apart over the block buffer
+     - 0.12, 0.072, 5.4
+   * - M6
+     - horizontal straps over the whole die; 5.4 um apart over the partitions
+     - 0.288, 0.096, 10.8
+   * - M7
+     - vertical straps over the whole die
+     - 0.544, 0.4, 10.8
    * - M8
      - horizontal mesh over the whole die
-     - 1.6, 1.0, 21.6
+     - 1.6, 1.0, 10.8
    * - M9
      - vertical mesh over the whole die, the top's supply pins
-     - 1.6, 1.0, 21.6
+     - 1.6, 1.0, 10.8
 
-The rails reach the M5 straps through via stacks, and the straps reach M8 through stacks of V5 to V7. The banks'
-supply pins run east to west on M4 and meet the M5 straps that cross them, one or two pairs over every bank. The
-partitions' M5 straps, 5.4 um apart, are their supply pins, and each M8 strap that crosses a partition reaches them
-through via stacks. Every connection from M5 upwards uses a cut pitch of 0.114 um, since the default via arrays break
-the kit's spacing of V6 and of the vias between M8 and M9. The platform gives M8 and M9 no resistance, which stops the
-drop analysis, so ``top_set_rc.tcl`` sets one for them.
+Each layer from M5 up meets the next through via arrays where their straps cross, and the rails reach the M5 straps
+through via stacks. A stack from M5 straight to M8 is not used: its M6 landing pad takes the height of the M8 strap
+and breaks the M6 maximum width of 0.64 um. The banks' supply pins run east to west on M4 and meet the M5 straps that
+cross them, three or four pairs over every bank. The partitions' M5 straps, 5.4 um apart, are their supply pins and
+meet the top's M6 straps. The connections from M6 upwards use a cut pitch of 0.114 um, since the default via arrays
+break the kit's spacing of V6 and of the vias between M8 and M9. The platform gives M8 and M9 no resistance, which
+stops the drop analysis, so ``top_set_rc.tcl`` sets one for them.
+
+The static drop analysis draws the current of a macro through one place of its supply pins. The block buffer
+(1 mW) and each partition (15.9 mW) then load the straps nearest that place, so the grid is denser there: eight pairs
+of M5 straps over the block buffer, and M6 straps every 5.4 um over the partitions. The block buffer's column also
+carries the horizontal wires across the central strip, which is why M6 stays at 10.8 um elsewhere; at 5.4 um over the
+whole die, global routing overflowed there.
 
 Clock tree
 ----------
@@ -302,7 +315,7 @@ The top runs through the same stages of OpenROAD-flow-scripts as the partition, 
      - endcaps and taps at most 20 um apart, rows cut at the halos
    * - power grid
      - ``top_pdn.tcl``
-     - rails, M5 straps, M8 and M9 mesh, via stacks to the banks and partitions
+     - rails and straps on M5 to M9, denser over the block buffer and the partitions
    * - placement
      - ``top_repair.tcl``
      - setup repair of the long nets after slew and load repair
