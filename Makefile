@@ -241,20 +241,24 @@ check-floorplan-bad:
 
 # own checks of what sign-off does not measure, each beside a target that shows it failing on a bad input
 .PHONY: own-checks scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \
-	reset-xcheck-top reset-xcheck-bad vt-share-quad vt-share-bad port-skew-quad port-skew-bad ir-split ir-split-bad
+	reset-xcheck-top reset-xcheck-bad vt-share-quad vt-share-top vt-share-bad port-skew-quad port-skew-top \
+	port-skew-bad port-skew-top-bad ir-split ir-split-bad
 
 CHECKS = $(BUILD)/checks
 ASAP7 = $(FLOW_HOME)/platforms/asap7
-QUAD_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(QUAD_SRAMS:%=$(ASAP7)/lef/%.lef)
+CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+QUAD_LEFS = $(CELL_LEFS) $(QUAD_SRAMS:%=$(ASAP7)/lef/%.lef)
+TOP_LEFS = $(CELL_LEFS) $(TOP_SRAMS:%=$(ASAP7)/lef/%.lef) $(QUAD)/abstract/fec_quad.lef
 
 # the kit's cell libraries at one corner (SS, TT or FF) in every threshold voltage
 corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 \
 	OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(family).lib.gz) \
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
-OWN_CHECKS = scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top vt-share-quad port-skew-quad
-OWN_CHECKS_BAD = scan-shift-bad scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad ir-split-bad
+OWN_CHECKS = scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top vt-share-quad vt-share-top \
+	port-skew-quad port-skew-top
+OWN_CHECKS_BAD = scan-shift-bad scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad \
+	ir-split-bad
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 	@echo "own-checks: $(words $^) passed, 0 failed"
@@ -315,6 +319,10 @@ reset-xcheck-bad:
 vt-share-quad: $(QUAD)/cts.odb
 	python3 scripts/vt_share.py $(QUAD)/cts.def
 
+# the top's own cells, without the partitions and memories, which are blocks in its DEF
+vt-share-top: $(TOP)/cts.odb
+	python3 scripts/vt_share.py $(TOP)/cts.def
+
 vt-share-bad:
 	! python3 scripts/vt_share.py tests/cases/vt_share_bad/slvt_heavy.v
 
@@ -323,12 +331,15 @@ QUAD_PORT_GROUPS = ingress {in_valid in_soft_i* in_soft_q* in_channel*} ready {i
 	peers {in_peer_room* in_hold} symbols sym_* reset rst_n settings {cfg_* quad_id*} status stat_* \
 	scan {scan_in* scan_out*}
 
-# DEF, corner, log
-port_skew = LIB_FILES="$(call corner_libs,$(2)) $(QUAD_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib)" LEF_FILES="$(QUAD_LEFS)" \
-	DEF_FILE=$(1) SDC_FILE=constraints/fec_quad.sdc RC_FILE=flow/scripts/set_rc.tcl PLATFORM_DIR=$(ASAP7) \
-	CORNER=$(2) SKEW_LIMIT_PS=30 PORT_GROUPS="$(QUAD_PORT_GROUPS)" \
+# settings, corner, log
+port_skew_run = $(1) PLATFORM_DIR=$(ASAP7) CORNER=$(2) SKEW_LIMIT_PS=30 \
 	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/port_skew.tcl \
 	| tee $(3) | grep -E '^(group|port_skew|[a-z]+ +$(2) )'
+
+# DEF, corner, log
+port_skew = $(call port_skew_run,LIB_FILES="$(call corner_libs,$(2)) $(QUAD_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib)" \
+	LEF_FILES="$(QUAD_LEFS)" DEF_FILE=$(1) SDC_FILE=constraints/fec_quad.sdc RC_FILE=flow/scripts/set_rc.tcl \
+	PORT_GROUPS="$(QUAD_PORT_GROUPS)",$(2),$(3))
 
 port-skew-quad: $(QUAD)/cts.odb
 	@mkdir -p $(CHECKS)
@@ -340,6 +351,34 @@ port-skew-bad: $(QUAD)/cts.odb
 	LEF_FILES="$(QUAD_LEFS)" DEF_FILE=$(QUAD)/cts.def BAD_DEF_FILE=$(CHECKS)/port_skew_bad/fec_quad.def \
 	  openroad -exit -no_init -no_splash tests/cases/port_skew_bad/delay_branch.tcl > $(CHECKS)/port_skew_bad/delay.log
 	! $(call port_skew,$(CHECKS)/port_skew_bad/fec_quad.def,FF,$(CHECKS)/port_skew_bad/port_skew_ff.log)
+
+# the same at the top. A partition's pins count at its clock pin's arrival plus the insertion delay of the
+# corner's timing view, so the ingress inputs, which have no register at the top, are measured at the partitions
+TOP_PORT_GROUPS = ingress {in_valid in_soft_i* in_soft_q* in_channel* in_ready} \
+	egress {out_valid out_data* out_channel* out_sop out_ready} ahb ahb_* scan {scan_in* scan_out*} \
+	resets {rst_n hresetn}
+
+# partition view, corner, log
+top_port_skew = $(call port_skew_run,LIB_FILES="$(call corner_libs,$(2)) $(TOP_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) $(1)" \
+	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP)/cts.def SDC_FILE=constraints/gunnel_fec.sdc \
+	RC_FILE=flow/scripts/top_set_rc.tcl PORT_GROUPS="$(TOP_PORT_GROUPS)",$(2),$(3))
+
+# both corners are reported before a failure at SS stops the target
+port-skew-top: $(TOP)/cts.odb
+	@mkdir -p $(CHECKS)
+	$(call top_port_skew,$(QUAD)/abstract/fec_quad_slow.lib,SS,$(CHECKS)/port_skew_top_ss.log); status=$$?; \
+	  $(call top_port_skew,$(QUAD)/abstract/fec_quad_fast.lib,FF,$(CHECKS)/port_skew_top_ff.log) && exit $$status
+
+# a register and a partition on one clock net and one input, the partition's pins late by the whole
+# insertion delay of its view
+port-skew-top-bad: $(QUAD)/abstract/fec_quad.lef
+	python3 tests/cases/port_skew_bad/write_block_pair.py $(CHECKS)/port_skew_top_bad/block_pair.def \
+	  $(CHECKS)/port_skew_top_bad/block_pair.sdc
+	! $(call port_skew_run,LIB_FILES="$(call corner_libs,SS) $(QUAD)/abstract/fec_quad_slow.lib" \
+	  LEF_FILES="$(CELL_LEFS) $(QUAD)/abstract/fec_quad.lef" DEF_FILE=$(CHECKS)/port_skew_top_bad/block_pair.def \
+	  SDC_FILE=$(CHECKS)/port_skew_top_bad/block_pair.sdc RC_FILE=flow/scripts/set_rc.tcl \
+	  PORT_GROUPS="ingress in_valid",SS,$(CHECKS)/port_skew_top_bad/port_skew_ss.log)
+	grep -q '^port_skew: FAIL ingress spreads .* to u_quad0/clk$$' $(CHECKS)/port_skew_top_bad/port_skew_ss.log
 
 # static IR drop of both levels from their sign-off reports: 1% for the partition, 2% for the top, 3% in all
 ir-split:
