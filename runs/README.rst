@@ -251,3 +251,69 @@ Each run has a short record in this folder.
      - 27,484
      - 62.3%
      - :doc:`top_signoff`
+   * - t22
+     - gunnel_fec
+     - GDS
+     - +29.9 (sign-off)
+     - 0
+     - -7.7 (sign-off, shift)
+     - none
+     - 0
+     - 27,845
+     - 62.3%
+     - :doc:`top_grid`
+   * - t23
+     - gunnel_fec
+     - GDS
+     - +31.7 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - none
+     - 0
+     - 27,382
+     - 62.3%
+     - :doc:`top_grid`
+   * - t24
+     - gunnel_fec
+     - global route
+     - -21.7
+     - -118.9
+     - +11.1
+     - 1 track
+     - n/a
+     - 27,453
+     - 62.2%
+     - :doc:`top_grid`
+   * - t25
+     - gunnel_fec
+     - GDS
+     - +35.0 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - none
+     - 0
+     - 27,411
+     - 62.2%
+     - :doc:`top_grid`
+   * - t26
+     - both, flat
+     - extracted, func and shift
+     - +39.2
+     - 0
+     - +9.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_grid`
+   * - t27
+     - gunnel_fec
+     - sign-off, whole
+     - +35.0 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - none
+     - 0 beyond stock rules
+     - 27,411
+     - 62.2%
+     - :doc:`top_signoff`

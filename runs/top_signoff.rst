@@ -73,3 +73,31 @@ Rerun of the configuration-dependent checks alone (t21)::
    PASS  crossings    8 of 8 items passed
    PASS  rtl          6 of 6 items passed
    PASS  faults       1 of 1 items passed
+
+Whole run on the new grid (t27)
+-------------------------------
+
+Run t27 is the second whole sign-off of ``gunnel_fec`` (``signoff run signoff/gunnel_fec.toml --record``), made from a
+clean checkout of commit ec03351 on the layout of run t25 (:doc:`top_grid`). It ends OPEN: 28 checks pass, and the two
+open ones stand in ``signoff/pending``. The mutants are 23 of 30 caught (26 needed; control logic 16 of 20 passes),
+and ``levels`` waits for a whole run of the partition, whose last one (q7) predates the RTL freeze. IR drop, DRC,
+LVS, the port buffers and gate-level simulation, which failed in t20, pass.
+
+::
+
+   PASS  electrical   13 of 13 items passed, 230 s
+   PASS  slack        36 of 36 items passed, 240 s
+   PASS  lvs          7 of 7 items passed, 805 s
+   PASS  gatesim      22 of 22 items passed, 1004 s
+   PASS  ir           2 of 2 items passed, 1290 s
+   OPEN  mutants      1 of 2 items passed, 2465 s
+   PASS  drc          3 of 3 items passed, 2804 s
+           note: the deck ran on 274 of the die's 1369 windows; --seed draws others
+           note: 113125 markers lie in 15 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN gunnel_fec (not signed off): 28 passed; open: mutants, levels
+
+Main figures, recorded in ``runs/signoff.csv``: setup slack +35.0 ps and hold slack +9.7 ps (worst mode and corner),
+21,766 cells after synthesis, 4,260 um2 of cells, 427,784 um of signal wire, 172.5 mW on the workload with each
+partition at its own 15.9 mW, 482.05 Msym/s sustained. Not covered by this run: DRC on the 1,095 windows that the
+deck did not draw, and the partitions' insides, which the partition's own run checks.
