@@ -54,7 +54,14 @@ equal the next listed byte, so a lost, repeated, reordered or changed packet fai
 deliver nothing. Packets past the end of a list are accepted with only their first byte checked, because the list ends
 before the last packets that the hardware may still decode. The last packets of a stream also stay inside the MPEG
 sync once the symbols stop, so a ``+full`` run ends when the symbols have run out and the egress is quiet, with at
-most three listed packets of a channel left undelivered.
+most three listed packets of a channel left undelivered. A short run fails in the same state, since its packet counts
+lie well inside the lists, and it does so 3,000 cycles after the egress went quiet instead of waiting for the
+watchdog.
+
+Every run but ``phases`` offers each stream from its start, the frame sync locks at the first trailer and the list
+starts right after that trailer. The first packet that a channel aligns on must therefore be one of its first six
+listed packets (the design aligns on packet 2 at 256-QAM and on packet 4 at 64-QAM). A fault that garbles the first
+packets, so that the MPEG sync locks late, fails this rule even though every packet after the lock is right.
 
 A run can allow one break on a channel whose case loses data by design (the mode change of ``modes``, the lost symbols
 of ``sync_loss``). At its first wrong byte the channel then searches forward for the packet that it is receiving.
@@ -106,13 +113,15 @@ to the end of its list, and ``+verbose`` prints every packet with its sequence n
      -
    * - ``modes``
      - ``modes``
-     - the five interleave modes with the mode status of each channel; channel 12 passes its corrupted control word
+     - the five interleave modes with the mode status of each channel, (128,1) on channel 4, whose bank starts in
+       that mode after reset; channel 12 passes its corrupted control word
        with no packet lost; with ``+full`` also channel 6, whose change of mode must give exactly one break
      - S2
    * - ``rs_errors``
      - ``rs_errors``
      - corrected and uncorrectable blocks on all four channels, the transport_error_indicator against the model, the
-       corrected and uncorrectable counters counting; weak soft values
+       corrected and uncorrectable counters counting; weak soft values with three stretches of erased G1 bits a
+       channel; the idle channels enabled and disabled throughout
      -
    * - ``phases``
      - ``phases``
@@ -181,6 +190,21 @@ confidence 1. The hard bit and both coset levels stay, so a correct decoder deco
 coded bit now weighs the same. A branch metric, depuncture or path metric fault that costs little on strong values then
 turns into decoding errors.
 
+The ``rs_errors`` run also erases the G1 bit of every trellis group in three stretches of 400 symbols of each
+channel, from its symbols 1,000, 2,000 and 3,000 on. Symbol 3 of each group (the G1 carrier) moves to the last grid
+point before the midpoint below its level, where the confidence is 0 and the hard bit names the wrong coset, and the
+other four symbols sit exactly on their levels. Only the G2 bits then carry the code. The weak values before a
+stretch keep the path metrics of a context within 5 of each other, less than the weight 7 of one exact G2 bit, so in
+the stretch each state keeps a survivor of its own and no two paths merge. The correct state keeps the lowest
+metric, so a correct decoder decodes every symbol as before. A traceback that starts one step off, or from any state
+other than the best one, now decodes wrong bits for the whole block, where the 48-step traceback depth would
+otherwise hide it. A fault that gives the erased bit any weight (for example a lost low bit of the soft value) turns
+it into a wrong bit of weight 1 in every group, which the decoder no longer outvotes.
+
+While ``rs_errors`` runs, a second process writes the enable mask over and over, enabling and disabling the twelve
+idle channels 200 cycles after each load has reached the core. Every load restarts the idle channels in their
+partitions, and the busy channel of each partition must lose no group, block or packet to it.
+
 STATUS_VALID needs every channel's status copied to ``hclk`` once, and each copy is a toggle handshake through two
 synchronizers each way, at least two ``hclk`` and two ``clk`` periods. Sixteen copies take at least 112 ns, so the
 ``registers``, ``core_reset`` and ``ahb_reset`` runs fail if STATUS_VALID reads high within 100 ns of the reset's
@@ -212,8 +236,9 @@ Verilator build replaces that line by a behavioural model of the cell (sign-off 
 Results
 -------
 
-Short runs, one at a time, built as sign-off builds them (Verilator at ``-O1``), and the same runs in the four-state
-simulator. Every run passes. The CPU seconds vary with the load of the machine by about 20%.
+Short runs as sign-off builds and runs them (Verilator at ``-O1``, four runs at a time), and the same runs in the
+four-state simulator. Every run passes. The CPU seconds vary with the load of the machine by about 20%, and run one
+at a time the same runs take about 30 CPU seconds.
 
 .. list-table::
    :header-rows: 1
@@ -228,47 +253,47 @@ simulator. Every run passes. The CPU seconds vary with the load of the machine b
      - pass
    * - ``qam64_mixed``
      - 74,211
-     - 2.5
+     - 2.4
      - pass
    * - ``modes``
-     - 203,984
-     - 5.6
+     - 204,751
+     - 6.1
      - pass
    * - ``rs_errors``
-     - 51,926
-     - 1.5
+     - 51,964
+     - 1.8
      - pass
    * - ``phases``
      - 140,861
-     - 5.1
+     - 4.7
      - pass
    * - ``sync_loss``
      - 249,576
-     - 6.5
+     - 7.4
      - pass
    * - ``egress_stall``
      - 58,094
-     - 1.5
+     - 1.7
      - pass
    * - ``ingress_stall``
      - 47,511
-     - 1.2
+     - 2.0
      - pass
    * - ``core_reset``
      - 52,941
-     - 1.3
+     - 1.6
      - pass
    * - ``ahb_reset``
      - 60,439
-     - 1.5
+     - 2.5
      - pass
    * - ``registers``
      - 54,541
-     - 1.8
+     - 1.9
      - pass
    * - all
-     - 1,122,528
-     - 32.4
+     - 1,123,333
+     - 35.9
      -
 
 The CPU seconds were taken with the RS decoder's constant multipliers reduced to fixed XOR trees at elaboration
@@ -279,6 +304,102 @@ seconds each, and ``phases`` with ``+full`` counts 0 to 4 slips exactly as the s
 constellations. The runs also pass from random initial state (Verilator ``+verilator+rand+reset+2``) once the RTL
 assertions are left out, and hand-made faults in the hold request, the ingress push condition, the error indicator,
 the packet error counter, the identifier and the port opening delay each fail a run.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants from the whole RTL of a level and 20 from its control logic, and counts a mutant as caught
+when a run fails or hangs. At the partition level a mutant sits in all four partitions at once, at the top in one
+instance. The draw stays the same while the mutated expressions do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Needed
+   * - ``fec_quad``
+     - 27 of 30
+     - 17 of 20
+     - 26 of 30, 14 of 20
+   * - ``gunnel_fec``
+     - 24 of 30
+     - 19 of 20
+     - 26 of 30, 14 of 20
+
+The erased stretches of ``rs_errors`` catch a traceback that starts one step late (``traceback.sv``), a flipped bit
+of the sampled path metrics and a lost second-level minimum (``best_state.sv``), and a lost bit 2 of the I soft value
+in one entry of the ingress FIFO (``quad_ingress.sv``). The last two garble the first packets of their channel and
+fail by the rule on the first aligned packet. The idle restarts of the same run catch a block abort that looks at the
+wrong channel (``uncoded_bits.sv``), and the (128,1) stream of ``modes`` on channel 4 catches a bank whose planner
+always sees it running (``bank_planner.sv``), which then never starts in its reset mode.
+
+The survivors below remain. Those marked as changing no output were checked against the RTL by hand, and the sweep
+also by simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Level
+     - Mutant
+     - Reason
+   * - ``fec_quad``
+     - ``acs_unit.sv:100``, ``decision_valid`` set during reset
+     - A decision word written during reset lands on an address whose steps are decided, and so written again,
+       before any traceback reads it. No output changes.
+   * - ``fec_quad``
+     - ``clock_gate.sv:14``, test pin of the sample gate in ``best_state`` stuck at 1
+     - The sample register then loads in every cycle, but the minimum search takes it only in the cycle after a
+       sample, when it holds the same value either way. No output changes.
+   * - ``fec_quad``
+     - ``uncoded_bits.sv:85``, group taken without a valid block and during an abort
+     - Differs only when a restart of a channel meets the one cycle in which a group of its block is taken. The
+       extra group goes to a framer that has just been cleared, and only a restart as the last group of a block is
+       taken shows, through a second release of the channel's delay region count. No run restarts a busy channel
+       often enough to meet that cycle.
+   * - ``fec_quad`` (control)
+     - ``frame_sync.sv:220``, data taken at a loss of lock
+     - Needs a 64-QAM channel that loses its lock. The ``sync_loss`` stream is 256-QAM, and a 64-QAM version of
+       that run would cost as much again, about 7 CPU seconds.
+   * - ``fec_quad`` (control)
+     - ``control_filter.sv:47``, the repeat count never leaves zero
+     - Needs three trailers that carry a new word, the change of mode of channel 6, which only ``+full`` runs
+       (about 10 CPU seconds more).
+   * - ``fec_quad`` (control)
+     - ``quad_ingress.sv:165``, a slip moves the group position to 4
+     - The short ``phases`` run slips only local channel 0 of two partitions (channels 4 and 12). A slip on each
+       of the other local channels needs a stream of its own, about a CPU second each.
+   * - ``gunnel_fec``
+     - ``bank_slice.sv:331``, the clearing sweep of bank 10 writes a stale symbol into one lane
+     - No word is read after reset before it is written again. A sweep that writes all ones instead of zeros
+       passes every run. No output changes.
+   * - ``gunnel_fec``
+     - ``control_filter.sv:37``, the candidate mode resets to 8
+     - The candidate is compared only while the repeat count is not zero, and the one step that makes the count
+       non-zero also loads the candidate. No output changes.
+   * - ``gunnel_fec``
+     - ``mpeg_sync.sv:471``, the IDLE decode of the channel register also holds in STEP_A
+     - In STEP_A the only first symbol of a block is that of the block under way, so the register loads its own
+       value. No output changes.
+   * - ``gunnel_fec``
+     - ``settings_sync.sv:40``, bit 11 of the holding register's 256-QAM mask resets to 0
+     - The holding register reaches the core with its reset value only after an AHB reset, together with the
+       reset enable mask. Channel 11 is then disabled, and a disabled channel's setting only restarts it. No
+       output changes.
+   * - ``gunnel_fec``
+     - ``symbol_pacer.sv:48``, bit 0 of ``sym_mode`` toggles between symbols
+     - The top takes ``sym_mode`` only with ``sym_valid``, in the bank planner and in the bank's symbol register.
+       No output changes at the top.
+   * - ``gunnel_fec``
+     - ``clock_gate.sv:14``, clock of the status copy of channel 10 inverted
+     - The copy loads on the falling edge of ``hclk``, half a period early, so a read sees a new status one
+       ``hclk`` cycle sooner. The register map promises no copy time to that precision.
+   * - ``gunnel_fec`` (control)
+     - ``depuncture.sv:130``, ``warm`` set before the trigger step issues
+     - At that step count the trigger takes the count itself, and afterwards ``warm`` is set either way. No output
+       changes.
 
 Known limits
 ------------
@@ -295,4 +416,4 @@ Known limits
   not list how many symbols each channel's blocks carry in error. The frame counter is checked for non-zero only.
 - The drops of the short ``phases`` and ``sync_loss`` runs follow the acquisition rules of :doc:`frame_sync` (32
   settling groups, a search of one frame and one group, the loss at the second missed trailer). A change to those
-  rules can move the lock past the end of the stream, and the run then fails by its watchdog.
+  rules can move the lock past the end of the stream, and the run then fails once its symbols have run out.

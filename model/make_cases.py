@@ -106,7 +106,7 @@ def _qam64_mixed(seed):
 
 def _modes(seed):
     streams = []
-    for number, qam256, mode in ((0, True, MODE_128_1), (5, True, MODE_64_2), (10, False, MODE_32_4),
+    for number, qam256, mode in ((4, True, MODE_128_1), (1, True, MODE_64_2), (10, False, MODE_32_4),
                                  (15, True, MODE_16_8), (3, True, MODE_8_16)):
         length = packets_after_fill(qam256, mode, 10) + 2 * END_MARGIN
         streams.append(Stream(number, qam256, mode, 5.0 if qam256 else 10.0, seed, after_lock=length))
