@@ -256,7 +256,7 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 OWN_CHECKS = scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top vt-share-quad vt-share-top \
-	port-skew-quad port-skew-top
+	port-skew-quad port-skew-top ir-split
 OWN_CHECKS_BAD = scan-shift-bad scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad \
 	ir-split-bad
 

@@ -28,10 +28,14 @@ def drop(path):
     check = report.get("checks", {}).get("ir")
     if not check or check.get("status") not in ("pass", "fail"):
         fail(f"{path} holds no finished ir check")
+    # the check's own figures carry each value with its recording state, the report's carry the bare number
     figures = {**report.get("figures", {}), **check.get("figures", {})}
-    if not isinstance(figures.get("ir_drop_pct"), (int, float)):
+    value = figures.get("ir_drop_pct")
+    if isinstance(value, dict):
+        value = value.get("value")
+    if not isinstance(value, (int, float)) or isinstance(value, bool):
         fail(f"{path} gives no ir_drop_pct")
-    return float(figures["ir_drop_pct"])
+    return float(value)
 
 
 def main():
