@@ -317,3 +317,14 @@ Each run has a short record in this folder.
      - 27,411
      - 62.2%
      - :doc:`top_signoff`
+   * - q8
+     - fec_quad
+     - sign-off, whole (PASS)
+     - +2.8 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - none
+     - 0 beyond stock rules
+     - 14,602
+     - 60.3%
+     - :doc:`quad_signoff`

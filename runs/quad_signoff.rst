@@ -57,3 +57,30 @@ Main figures of q7: setup slack +2.8 ps and hold slack +9.5 ps (worst mode and c
 and 14,602 placed, 60.3% utilization, 64,435 um of signal wire, 15.9 mW on the workload (11.5 mW of it in the SRAMs)
 and a static IR drop of 0.26% (1.9 mV) against the partition's 1% share. The DRC deck ran on 36 of the die's 70
 windows; 12,241 markers lie in rules that stock blocks break too and are not judged.
+
+Whole run after the RTL freeze (q8)
+-----------------------------------
+
+Run q8 is the partition's second whole sign-off (``signoff run signoff/fec_quad.toml --record``), made from a clean
+checkout of commit 8e57361 on the same layout as q7 (run q6). The RTL differs from q7's only in its checks, which now
+start at the first reset inside translate_off regions, and synthesis gives the same netlist byte for byte. The
+testbench catches 27 of 30 drawn mutants (control logic 17 of 20) with its erased trellis stretches and idle-channel
+restarts. The run passes.
+
+::
+
+   PASS  slack        36 of 36 items passed, 101 s
+   PASS  lvs          7 of 7 items passed, 134 s
+   PASS  bench        14 of 14 items passed, 261 s
+   PASS  coverage     3 of 3 items passed, 493 s
+   PASS  gatesim      22 of 22 items passed, 678 s
+   PASS  drc          3 of 3 items passed, 705 s
+           note: the deck ran on 36 of the die's 70 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 753 s
+   PASS  mutants      2 of 2 items passed, 1014 s
+   SIGNOFF PASS fec_quad: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Main figures, recorded in ``runs/signoff.csv``: setup slack +2.8 ps and hold slack +9.5 ps, 12,837 cells after
+synthesis, 2,506 um2 of cells, 64,435 um of signal wire, 15.9 mW on the workload, and a static drop of 0.26% (1.85 mV)
+against the partition's 1%. The three surviving mutants and their reasons are in the verification manual. Not covered
+by this run: DRC on the 34 windows that the deck did not draw.
