@@ -239,8 +239,13 @@ clock pins stay on the clock net while the tree is built and get a leaf buffer o
 registers. Taken off the net and hung on the nearest register leaf afterwards, the pins of the north row, which lie at
 the far end of their banks, were clocked about 180 ps after the registers around them. After the tree the
 constraints are read again, so that port delays refer to the built tree, and setup and hold are repaired at both
-corners with 10 ps of hold margin. Unlike the partition's, the top's tree has no bound on skew, since its registers
-came out within 41 ps of each other without one.
+corners with 10 ps of hold margin. The top's tree has no bound on skew: a bound of 30 ps left it unchanged, since the
+tree builder counts the spread between the partitions' pins within it.
+
+The partitions do not come out balanced. The clock enters on the west edge, and the two east partitions, some 300 um
+from the pin, are clocked about 32 ps after the two west ones in flat timing (44 to 52 ps by their pins and views at
+the clock tree stage). Timing meets in all four places, but the ingress and scan port groups, which reach all four
+partitions, spread beyond the 30 ps that the project's port-skew check allows (see ``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -250,24 +255,25 @@ came out within 41 ps of each other without one.
      - FF
      - Limit
    * - ``clk`` registers of the top, arrival (ps)
-     - 345.7 to 386.5, mean 364.1
-     - 204.0 to 229.9, mean 216.1
+     - 328.8 to 372.3, mean 347.3
+     - 196.4 to 225.2, mean 210.3
      -
-   * - registers of each partition, mean arrival (ps)
-     - 362.9 to 367.1
-     - 215.4 to 222.0
+   * - registers of the west partitions, mean arrival (ps)
+     - 328.0 and 328.5
+     - 197.2 and 197.5
      -
-   * - bank clock pins from the mean of the top's registers (ps)
-     - -9.7 to +11.0
-     - -5.9 to +8.0
+   * - registers of the east partitions, mean arrival (ps)
+     - 359.8 and 360.1
+     - 224.4 and 224.5
      -
    * - top registers at ports, furthest from the mean (ps)
-     - 13.8
-     - 10.1
+     - 16.2
+     - 11.7
      - 30
 
-The registers' arrivals come from flat timing with both levels' parasitics (see :doc:`flow`), the rest from the top's
-own timing after detailed routing.
+The registers' arrivals come from flat timing with both levels' parasitics (run t26, see :doc:`flow`), the port
+registers' from the top's own timing after detailed routing (run t25). In run t17, before the grid and port-buffer
+changes, the bank clock pins lay within -9.7 to +11.0 ps of the top registers' mean at SS.
 
 Routing
 -------

@@ -174,6 +174,10 @@ The six-cycle bound from a partition's symbol output to its bank write (R8) is a
 assertion fails the run. The unknown checks above cover R7 when the bench runs in the four-state simulator. Every
 run checks data through the deinterleaver and the delay memory (R11).
 
+The design's assertions stand in translate_off regions, so synthesis never reads them, and each module arms its
+checks at the first reset that it sees. A gate-level run that starts from random register states, with the
+partitions simulated from their RTL around the top's netlist, is then judged only from the reset on.
+
 Two short runs leave out part of a stream to save frames. The ``phases`` run drops the first 8,980 (64-QAM) or
 9,750 (256-QAM) symbols of a channel that needs one slip, so that the slip falls about 400 symbols before the trellis
 groups of a trailer, which is then found at once. The ``sync_loss`` run drops 8,380 symbols of channel 2 once it has

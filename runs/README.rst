@@ -328,3 +328,14 @@ Each run has a short record in this folder.
      - 14,602
      - 60.3%
      - :doc:`quad_signoff`
+   * - t29
+     - gunnel_fec
+     - sign-off, whole
+     - +35.0 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - none
+     - 0 beyond stock rules
+     - 27,411
+     - 62.2%
+     - :doc:`top_signoff`

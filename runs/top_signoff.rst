@@ -101,3 +101,27 @@ Main figures, recorded in ``runs/signoff.csv``: setup slack +35.0 ps and hold sl
 21,766 cells after synthesis, 4,260 um2 of cells, 427,784 um of signal wire, 172.5 mW on the workload with each
 partition at its own 15.9 mW, 482.05 Msym/s sustained. Not covered by this run: DRC on the 1,095 windows that the
 deck did not draw, and the partitions' insides, which the partition's own run checks.
+
+Whole run after the partition's pass (t29)
+------------------------------------------
+
+Run t29 is the third whole sign-off of ``gunnel_fec`` (``--record``), made from a clean checkout of commit fc7cc31 on
+the same layout as t27, after the partition's whole run q8 passed and with the testbench of commit 8e57361. A run of
+``levels`` alone on the same commit (t28) had passed first. It ends OPEN on the mutants alone.
+
+::
+
+   PASS  bench        15 of 15 items passed, 238 s
+   PASS  slack        36 of 36 items passed, 245 s
+   PASS  coverage     3 of 3 items passed, 414 s
+   PASS  gatesim      22 of 22 items passed, 705 s
+   PASS  lvs          7 of 7 items passed, 867 s
+   PASS  ir           2 of 2 items passed, 1439 s
+   OPEN  mutants      1 of 2 items passed, 2005 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 2756 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN gunnel_fec (not signed off): 29 passed; open: mutants
+
+The recorded figures are those of t27, since the layout is the same. The six surviving mutants and their reasons are
+in the verification manual; control logic passes with 19 of 20.

@@ -9,35 +9,43 @@ deinterleaver banks, the shared RS decoder, MPEG sync and egress).
 
 ![Placed top: four partitions (red) beside the bank spine of 16 SRAMs (green), logic in the central strip and the bank channels](doc/images/gunnel_fec_placed.png)
 
-The picture shows the placed top (run t10 in [runs](runs/README.rst)); `make pictures` draws it again from the
+The picture shows the placed top (run t25 in [runs](runs/README.rst)); `make pictures` draws it again from the
 stage databases.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at 1.0 GHz with all 29 macros. The partition's first
-whole sign-off passes 26 checks and fails two (mutants, record). The top's first whole sign-off passes 18 and fails IR
-drop, M6 width markers in DRC, LVS wells, one port buffer, gate-level simulation, mutants and the partition's level;
-it also failed structure, crossings, equivalence and the RTL comparison for want of configuration entries (scan as
-inserted, the clock-domain crossings, the register map's constant bits), which pass in a rerun of those checks alone.
-Flat timing across both levels meets in both modes at SS and FF; the rebudget from it is not made yet. Every miss
-stands in `signoff/pending` with its figure. The RTL is frozen at commit 280a6bf: a later RTL change names in its
-commit message the report, review finding or failing test that asks for it, and CI runs coverage from then on. Layout figures below come from the build of commit
-9fb3764 (the RTL and flow of both levels as landed), and the sign-off runs recorded in [runs](runs/README.rst).
+The design is **not signed off**: the partition is, the top is not. Both levels are routed to GDS at 1.0 GHz with
+all 29 macros, and the RTL is frozen at commit 280a6bf. A later RTL change names in its commit message the report,
+review finding or failing test that asks for it, and CI runs coverage from then on.
+
+The partition's whole sign-off (run q8, from a clean checkout of commit 8e57361) gives **SIGNOFF PASS**. The top's
+whole sign-off (run t29, from a clean checkout of commit fc7cc31) passes 29 checks in both modes and at
+every corner, IR drop, DRC and LVS included, and leaves the mutants open: 24 of 30 caught against 26, with five
+survivors that change no output and one that only moves a status copy by half an `hclk` cycle. Flat timing across
+both levels meets in both modes at SS and FF (run t26); the rebudget from it is not made yet. The own checks pass
+but for the top's port-register skew: the clock enters on the west edge, and the tree clocks the two east partitions
+about 32 ps after the two west ones (flat timing), so the ingress and scan groups spread beyond 30 ps. Every miss
+stands in `signoff/pending` with its figure. The top's figures below come from the build of commit ec03351 (run t25;
+later commits change no RTL, constraint or flow file), the partition's from the build of commit 9fb3764 (run q6),
+as recorded in [runs](runs/README.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 1.0 GHz, partition, sign-off | setup +2.8 ps, hold +9.5 ps (both modes, every corner) | q7 |
-| 1.0 GHz, top, sign-off | setup +32.3 ps, hold +1.8 ps (both modes, every corner) | t20 |
-| 1.0 GHz, both levels flat | func SS setup +36.7 ps, func FF hold +9.5 ps, shift FF hold +3.6 ps | t19 |
+| 1.0 GHz, partition, sign-off | setup +2.8 ps, hold +9.5 ps (both modes, every corner) | q8 |
+| 1.0 GHz, top, sign-off | setup +35.0 ps, hold +9.7 ps (both modes, every corner) | t29 |
+| 1.0 GHz, both levels flat | setup +39.2 ps (func, SS), hold +9.5 ps (both modes, FF) | t26 |
 | sustained ingress, 16 channels at 256-QAM, at least 85.77 Msym/s | 482.05 Msym/s | bench, workload run |
-| static IR drop, partition at most 1% | 0.26% (1.9 mV) | q7 |
-| static IR drop, top at most 2% | 5.64% VDD, 4.24% VSS at the block buffer, partitions not yet loaded (open) | t20 |
-| SLVT at most 35% of cells | 0% partition, 0% top | q6, t10 |
-| partition size (plan 22,000 cells) | 12,837 after synthesis, 14,602 placed | q7 |
-| top own logic (plan 16,000 cells) | 21,766 after synthesis, 27,484 routed | t17 |
-| testbench | 11 of 11 runs pass on the RTL; coverage passes at both levels | q7 |
-| mutants (26 of 30, control 14 of 20) | partition 25 and 17, top 23 and 16 (open) | q7, t20 |
-| power on the full-load workload | partition 15.9 mW; top's own 108.8 mW | q7, t20 |
+| static IR drop, partition at most 1% | 0.26% (1.85 mV) | q8 |
+| static IR drop, top at most 2% | 1.68% VDD, 1.65% VSS at the block buffer, with the partitions at 15.9 mW each | t29 |
+| static IR drop, both levels at most 3% | 1.95% | q8, t29 |
+| SLVT at most 35% of cells | 0% partition, 0% top | q6, t25 |
+| skew at the port registers, at most 30 ps | partition 5.0 ps; top 17.1 ps or less, but 51.6 ps in the ingress and scan groups (open) | q6, t25 |
+| partition size (plan 22,000 cells) | 12,837 after synthesis, 14,602 placed | q8 |
+| top own logic (plan 16,000 cells) | 21,766 after synthesis, 27,411 routed | t25 |
+| testbench | 11 of 11 runs pass on the RTL and on both levels' netlists; coverage passes at both levels | q8, t29 |
+| mutants (26 of 30, control 14 of 20) | partition 27 and 17; top 24 and 19 (open) | q8, t29 |
+| scan shift through every chain | 20 chains, 21,831 scan flops, no mismatch | t25 |
+| power on the full-load workload | partition 15.9 mW; top 172.5 mW with the partitions | q8, t29 |
 
 ## Layout of the repository
 
@@ -71,7 +79,7 @@ command `signoff`, which is the project's sign-off.
 | `make flat-timing` | both levels timed flat with their parasitics |
 | `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF and constraints for chip integration |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
-| `make own-checks` | scan shift, four-state reset, Vt share, port skew and IR split checks |
+| `make own-checks` | scan shift, four-state reset, Vt share and port-register skew at both levels, and the IR split across them |
 | `make cases` | regenerates `tests/cases` from the model |
 
 `build/` holds every result and is never committed.
