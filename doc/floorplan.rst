@@ -223,10 +223,12 @@ break the kit's spacing of V6 and of the vias between M8 and M9. The platform gi
 stops the drop analysis, so ``top_set_rc.tcl`` sets one for them.
 
 The static drop analysis draws the current of a macro through one place of its supply pins. The block buffer
-(1 mW) and each partition (15.9 mW) then load the straps nearest that place, so the grid is denser there: eight pairs
-of M5 straps over the block buffer, and M6 straps every 5.4 um over the partitions. The block buffer's column also
+(1 mW by the specification's split) and each partition (15.9 mW, its own sign-off run q8) then load the straps
+nearest that place, so the grid is denser there: eight pairs of M5 straps over the block buffer, and M6 straps every
+5.4 um over the partitions. With the grid of run t22 the drop was 4.7% at the block buffer and 2.4% at the partitions;
+with this one it is 1.68% at the block buffer and 0.9% at the partitions (run t25). The block buffer's column also
 carries the horizontal wires across the central strip, which is why M6 stays at 10.8 um elsewhere; at 5.4 um over the
-whole die, global routing overflowed there.
+whole die, global routing overflowed there by one track (run t24).
 
 Clock tree
 ----------

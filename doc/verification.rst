@@ -241,7 +241,8 @@ Results
 -------
 
 Short runs as sign-off builds and runs them (Verilator at ``-O1``, four runs at a time), and the same runs in the
-four-state simulator. Every run passes. The CPU seconds vary with the load of the machine by about 20%, and run one
+four-state simulator, all on the testbench of commit 8e57361. The cycles are those of the bench check of run t29, the
+CPU seconds those of a bench check alone (``--only lock,design,bench``) on the same commit. Every run passes. The CPU seconds vary with the load of the machine by about 20%, and run one
 at a time the same runs take about 30 CPU seconds.
 
 .. list-table::
@@ -314,7 +315,8 @@ Mutants
 
 Sign-off draws 30 mutants from the whole RTL of a level and 20 from its control logic, and counts a mutant as caught
 when a run fails or hangs. At the partition level a mutant sits in all four partitions at once, at the top in one
-instance. The draw stays the same while the mutated expressions do.
+instance. The draw stays the same while the mutated expressions do. The figures below come from the whole sign-off
+runs q8 (partition) and t29 (top), on the testbench of commit 8e57361.
 
 .. list-table::
    :header-rows: 1

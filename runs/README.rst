@@ -317,6 +317,17 @@ Each run has a short record in this folder.
      - 27,411
      - 62.2%
      - :doc:`top_signoff`
+   * - t27s
+     - gunnel_fec
+     - GDS, from the clock tree with a skew bound of 30 ps; discarded
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - n/a
+     - :doc:`top_grid`
    * - q8
      - fec_quad
      - sign-off, whole (PASS)
@@ -328,6 +339,17 @@ Each run has a short record in this folder.
      - 14,602
      - 60.3%
      - :doc:`quad_signoff`
+   * - t28
+     - gunnel_fec
+     - sign-off, levels alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_signoff`
    * - t29
      - gunnel_fec
      - sign-off, whole

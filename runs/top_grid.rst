@@ -128,4 +128,35 @@ still before the rebudget:
 The ready group is timed at ``u_quad0`` only, whose copy of ready drives the port. The 9.5 ps of hold lies inside a
 partition.
 
+Own checks on the layout of t25
+-------------------------------
+
+The scan shift through the routed top and the partition's routed netlist in its four places passes: 20 chains,
+21,831 of 21,831 scan flops on chains, each chain on one clock. The top's own cells are 0% SLVT (26,279 cells after the
+clock tree). The port-register skew after the clock tree fails in two groups, which reach all four partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Spread at SS
+     - Spread at FF
+   * - ingress, scan (clk)
+     - 51.6 ps
+     - 44.0 ps
+   * - egress
+     - 4.1 ps
+     - 4.3 ps
+   * - ahb
+     - 17.1 ps
+     - 27.9 ps
+   * - scan (hclk)
+     - 7.3 ps
+     - 21.1 ps
+
+The partitions' pins count at their clock pins' arrival plus the insertion delay of their views: u_quad0 and u_quad1
+at 382.7 ps at SS, u_quad2 and u_quad3 at 433.6 and 434.3 ps. Rebuilding the tree with a skew bound of 30 ps (run t27s) gave
+the same tree, since the tree builder counts that spread within its bound; that layout was discarded and the bound
+left out. The miss stands in ``signoff/pending``.
+
 Not checked here: DRC over the whole die (the whole run t27 samples it), and the partition, which is unchanged.
