@@ -63,7 +63,14 @@ export SCAN_FIRST_CHAIN = 16
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_branch.tcl
+export CLOCK_PORT = clk
+export PARTITION_CELL = fec_quad
+export CLOCK_ARM_OFFSET = 5.0
+export CLOCK_SEGMENT = 90
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_PARTITION_LAG = 15
+export CLOCK_BALANCE_TOLERANCE = 8
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

@@ -9,6 +9,15 @@ foreach region [$block getRegions] {
 
 # the memories' clock pins stay on the clock net, so that the tree gives each its own leaf, balanced
 # with the registers; hung on the nearest register leaf after the tree, the north row's pins, which
-# lie at the far end of their banks, were clocked 180 ps late. The partitions' clock pins are
-# balanced by the insertion delay of their timing views
+# lie at the far end of their banks, were clocked 180 ps late
 set ::sram_clock_pins {}
+
+# the partitions' clock pins leave the net too, and get a matched branch of their own after the tree
+set ::partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION_CELL)} continue
+  set pin [get_pins [$inst getName]/$::env(CLOCK_PORT)]
+  lappend ::partition_clock_pins [get_full_name $pin]
+  disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+}
+puts "partition clock pins taken off the tree: [llength $::partition_clock_pins]"
