@@ -455,11 +455,21 @@ pictures: $(TOP)/placed.odb $(QUAD)/final/fec_quad.gds
 cases:
 	python3 model/make_cases.py
 
-# every level from a clean checkout to GDS, then the sign-off command and the own checks
+# every level from a clean checkout to GDS, then the sign-off command and the own checks; a level
+# passes only with SIGNOFF PASS, so an open, failed or unreadable verdict fails the target. After a
+# change that moves the main figures, SIGNOFF_ARGS=--record renews them in runs/signoff.csv
+SIGNOFF_ARGS =
+
 signoff: final-quad abstract-quad final-top flat-timing
-	-signoff run -j $(THREADS) signoff/fec_quad.toml
-	-signoff run -j $(THREADS) signoff/gunnel_fec.toml
-	$(MAKE) --no-print-directory own-checks
+	@mkdir -p $(BUILD)/logs
+	failed=""; \
+	for level in fec_quad gunnel_fec; do \
+	  signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/$$level.toml | tee $(BUILD)/logs/signoff_$$level.log; \
+	  grep -q 'SIGNOFF PASS' $(BUILD)/logs/signoff_$$level.log || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: both levels give SIGNOFF PASS and the own checks pass"
 
 # the top's own views for chip integration, written as the partition's are
 abstract-top: $(TOP)/abstract/gunnel_fec.lef
