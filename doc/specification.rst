@@ -269,7 +269,10 @@ Sizes
 The first estimates were made before the RTL. ``TRACEBACK_DEPTH`` may lie within 32 to 64 and was to be set after the
 first synthesis to come nearest the planned size. With the decisions in SRAM it moves the size by a few dozen cells
 (12,886 cells at 64 against 12,840 at 48), so it cannot steer the size, and it stays at 48. The planned sizes are
-therefore corrected to the synthesized figures above, which are the sizes that the floorplans use. At the top, the
+therefore corrected to the synthesized figures above, which are the sizes that the floorplans use. The sign-off limits
+hold a separate figure for each level, a cell ceiling of 44,000 for the partition and 32,000 for the top. It is not a
+planned size. It is set at twice each level's first estimate, because synthesis settings alone move a count by half,
+and sign-off's size bar counts from it. At the top, the
 deinterleaver alone synthesized to about 11,800 cells in a unit run (about 540 a bank slice and 510 a planner), and
 the system units to about 9,000, against 16,000 planned for all of the top's own logic. The figures count logic before hold repair. The kit's SRAMs need about 50 ps of
 hold at every corner, so up to five buffers may follow each SRAM input (about 1,000 inputs at the top and 190 in each
