@@ -199,9 +199,11 @@ They are rebudgeted once from flat timing across both levels.
 Partition floorplan
 -------------------
 
-The outline is set at the floorplan from the synthesized area at 52% utilization, macros included, with a core 1.5
-times taller than wide. The core keeps 0.54 um (two rows) from the die on the south, north and east sides, so that the
-outer rails keep their vias, and none on the west side, where the SRAMs stand. The current netlist gives:
+The outline was derived from the first netlist's area at 52% utilization, macros included, with a core 1.5 times
+taller than wide, and is frozen with the RTL at 63.821 x 96.002 um (6,127 um2). The flow sets the die and core
+explicitly, so a later netlist change raises the utilization instead of moving the outline. The core keeps 0.54 um
+(two rows) from the die on the south, north and east sides, so that the outer rails keep their vias, and none on the
+west side, where the SRAMs stand. The first netlist gave:
 
 .. list-table::
    :header-rows: 1

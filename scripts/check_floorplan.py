@@ -10,6 +10,7 @@ import sys
 from collections import defaultdict
 
 # targets of the partition
+OUTLINE = (63.821, 96.002)
 UTILIZATION = 52.0
 UTILIZATION_CEILING = 65.0
 ASPECT = 1.5
@@ -146,20 +147,19 @@ def main():
     sizes, directions = read_lefs({component["master"] for component in components.values()})
 
     # flow settings
-    expected = {
-        "CORE_UTILIZATION": UTILIZATION,
-        "CORE_ASPECT_RATIO": ASPECT,
-        "SCAN_CHAINS": SCAN_CHAINS,
-    }
-    for name, value in expected.items():
-        if name not in config or float(config[name]) != value:
-            fault(f"setting {name} is {config.get(name)}, not {value:g}")
+    if config.get("SCAN_CHAINS") is None or float(config["SCAN_CHAINS"]) != SCAN_CHAINS:
+        fault(f"setting SCAN_CHAINS is {config.get('SCAN_CHAINS')}, not {SCAN_CHAINS}")
+    outline = [float(value) for value in config.get("DIE_AREA", "").split()]
+    if outline != [0.0, 0.0, *OUTLINE]:
+        fault(f"setting DIE_AREA is {config.get('DIE_AREA')}, not the frozen outline 0 0 {OUTLINE[0]} {OUTLINE[1]}")
     if config.get("MAX_ROUTING_LAYER") != TOP_LAYER:
         fault(f"signals route up to {config.get('MAX_ROUTING_LAYER')}, not {TOP_LAYER}")
 
     # outline
     width = die[2] - die[0]
     height = die[3] - die[1]
+    if abs(width - OUTLINE[0]) > 0.001 or abs(height - OUTLINE[1]) > 0.001:
+        fault(f"outline {width:.3f} x {height:.3f} um is not the frozen {OUTLINE[0]} x {OUTLINE[1]} um")
     if abs(height / width - ASPECT) > 0.02 * ASPECT:
         fault(f"outline {width:.2f} x {height:.2f} um is not {ASPECT}:1, taller than wide")
 

@@ -26,9 +26,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN = 0.54 0.54 0 0.54
+# outline frozen with the RTL: 1.5:1 at 52% of the first netlist, so that a netlist change raises the
+# utilization rather than moving the outline; the core keeps two rows from the south, north and east
+export DIE_AREA = 0 0 63.821 96.002
+export CORE_AREA = 0 0.54 63.281 95.462
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
