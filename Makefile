@@ -49,7 +49,7 @@ QUAD_LOGS = $(QUAD)/orfs/logs/asap7/fec_quad/base
 QUAD_REPORTS = $(QUAD)/orfs/reports/asap7/fec_quad/base
 QUAD_SETTINGS = flow/fec_quad/config.mk constraints/fec_quad.sdc flow/scripts/set_rc.tcl
 quad_hooks = $(patsubst %,flow/scripts/%.tcl,$(1))
-ORFS_QUAD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUAD_CONFIG) \
+ORFS_QUAD = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUAD_CONFIG) \
 	QUAD_BUILD=$(CURDIR)/$(QUAD) NUM_CORES=$(THREADS) $(FLOW_TOOLS) $(QUAD_FLOW_TOOLS)
 
 # a stage's database and its DEF: results name, stage name
@@ -146,7 +146,7 @@ TOP_LOGS = $(TOP)/orfs/logs/asap7/gunnel_fec/base
 TOP_REPORTS = $(TOP)/orfs/reports/asap7/gunnel_fec/base
 TOP_SETTINGS = flow/gunnel_fec/config.mk constraints/gunnel_fec.sdc flow/scripts/set_rc.tcl flow/scripts/top_set_rc.tcl
 QUAD_ABSTRACT = $(addprefix $(QUAD)/abstract/,fec_quad.lef fec_quad_slow.lib fec_quad_fast.lib)
-ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+ORFS_TOP = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	TOP_BUILD=$(CURDIR)/$(TOP) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
 define keep_top_stage
@@ -425,6 +425,23 @@ $(FLAT)/flat_timing.rpt: $(FLAT_RUNS:%=$(FLAT)/%.csv)
 	cat $(FLAT_RUNS:%=$(FLAT)/%.rpt) > $@
 	(echo "mode,corner,scope,group,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps"; cat $^) > $(FLAT)/flat_timing.csv
 	grep -E '^summary' $@
+
+# the partition alone, through each port group, from its routed netlist and parasitics: its side of the
+# port budgets, which the rebudget from flat timing reads beside the flat runs
+BUDGET = $(BUILD)/budget
+
+.PHONY: partition-port-slack
+partition-port-slack: $(FLAT_RUNS:%=$(BUDGET)/%.csv)
+	(echo "mode,corner,group,setup_wns_ps,hold_wns_ps"; cat $^) | tee $(BUDGET)/partition_port_slack.csv
+
+$(BUDGET)/%.csv: $(QUAD)/final/fec_quad.gds $(call hashed,scripts/partition_port_slack.tcl constraints/fec_quad.sdc \
+	constraints/fec_quad_func.sdc constraints/fec_quad_shift.sdc)
+	@mkdir -p $(@D)
+	LIB_FILES="$(call corner_libs,$(call flat_corner,$*)) $(QUAD_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib)" \
+	  NETLIST=$(QUAD)/final/fec_quad.v SPEF=$(QUAD)/final/fec_quad.spef \
+	  SDC_FILE=constraints/fec_quad_$(call flat_mode,$*).sdc MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) \
+	  CSV_FILE=$@ sta -no_init -no_splash -threads $(THREADS) -exit scripts/partition_port_slack.tcl > $(BUDGET)/$*.log 2>&1 \
+	  || { tail -20 $(BUDGET)/$*.log; exit 1; }
 
 # constraints and taps of both levels before routing
 early: $(QUAD)/placed.odb $(TOP)/synth/gunnel_fec.v

@@ -71,11 +71,13 @@ foreach chosen [lsort [array names ::clock_arrival::chosen]] {
 set groups {
   ingress {in_valid in_soft_i* in_soft_q* in_channel*}
   ready in_ready
-  room {in_room in_peer_room* in_hold}
+  room in_room
+  peers {in_peer_room* in_hold}
   symbols sym_*
-  settings cfg_*
+  settings {cfg_* quad_id*}
   status stat_*
   reset rst_n
+  scan {scan_en scan_in* scan_out*}
 }
 proc worst_through {pins side} {
   set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
