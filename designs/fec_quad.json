@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/gunnel_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/arm_checks.sv",
     "rtl/common/sram_128x64.sv",
     "rtl/common/sram_256x32.sv",
     "rtl/quad/channel_restart.sv",

@@ -4,6 +4,7 @@
     "rtl/common/gunnel_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/sync_2ff.sv",
+    "rtl/common/arm_checks.sv",
     "rtl/common/sram_128x64.sv",
     "rtl/common/sram_256x32.sv",
     "rtl/common/sram_2048x39.sv",

@@ -10,6 +10,7 @@ rtl/common/sram_128x64.sv
 rtl/common/sram_2048x39.sv
 rtl/common/sram_256x32.sv
 rtl/common/sync_2ff.sv
+rtl/common/arm_checks.sv
 rtl/quad/acs_unit.sv
 rtl/quad/best_state.sv
 rtl/quad/branch_metrics.sv

@@ -203,10 +203,10 @@ module quad_ingress
   end
 
   // synthesis translate_off
-  // The checks start at the first reset: a simulation may begin from any register state, and they hold only
-  // for states that a reset reaches.
-  bit checks_armed = 1'b0;
-  always_ff @(posedge clk) if (reset === 1'b1) checks_armed <= 1'b1;
+  bit checks_armed;
+
+  arm_checks u_arm_checks (.clk, .reset, .armed(checks_armed));
+
   assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(push && fifo_count == 4'(FIFO_DEPTH)));
   for (genvar k = 0; k < 4; k++) begin : g_region_check
     assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) occupancy[k] <= 8'(REGION_SYMBOLS));

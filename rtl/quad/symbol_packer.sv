@@ -63,10 +63,10 @@ module symbol_packer
   end
 
   // synthesis translate_off
-  // The checks start at the first reset: a simulation may begin from any register state, and they hold only
-  // for states that a reset reaches.
-  bit checks_armed = 1'b0;
-  always_ff @(posedge clk) if (reset === 1'b1) checks_armed <= 1'b1;
+  bit checks_armed;
+
+  arm_checks u_arm_checks (.clk, .reset, .armed(checks_armed));
+
   // frames hold whole symbols, so a frame start never finds a partial symbol ahead of it
   assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) append_valid & append_frame_start |-> (append_fill % 6'd7) == 6'd0);
   // synthesis translate_on

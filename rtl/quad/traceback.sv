@@ -243,10 +243,10 @@ module traceback
   assign block_group = decoded[23:0];
 
   // synthesis translate_off
-  // The checks start at the first reset: a simulation may begin from any register state, and they hold only
-  // for states that a reset reaches.
-  bit checks_armed = 1'b0;
-  always_ff @(posedge clk) if (reset === 1'b1) checks_armed <= 1'b1;
+  bit checks_armed;
+
+  arm_checks u_arm_checks (.clk, .reset, .armed(checks_armed));
+
   assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(best_valid && best_context[2] && waiting[best_context[1:0]]));
   assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(read_pipe[1] && word_ready));
   // synthesis translate_on

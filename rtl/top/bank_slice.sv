@@ -395,10 +395,10 @@ module bank_slice (
   assign read_data = sram_rdata[34:0];
 
   // synthesis translate_off
-  // The checks start at the first reset: a simulation may begin from any register state, and they hold only
-  // for states that a reset reaches.
-  bit checks_armed = 1'b0;
-  always_ff @(posedge clk) if (reset === 1'b1) checks_armed <= 1'b1;
+  bit checks_armed;
+
+  arm_checks u_arm_checks (.clk, .reset, .armed(checks_armed));
+
   // schedule checks
   always_ff @(posedge clk) begin
     if (checks_armed && !reset) begin

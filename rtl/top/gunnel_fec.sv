@@ -468,10 +468,10 @@ module gunnel_fec (
   end
 
   // synthesis translate_off
-  // The checks start at the first reset: a simulation may begin from any register state, and they hold only
-  // for states that a reset reaches.
-  bit checks_armed = 1'b0;
-  always_ff @(posedge clk) if (core_reset === 1'b1) checks_armed <= 1'b1;
+  bit checks_armed;
+
+  arm_checks u_arm_checks (.clk, .reset(core_reset), .armed(checks_armed));
+
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_write_bound
     assert property (@(posedge clk) disable iff (!checks_armed || core_reset !== 1'b0)
       $past(symbol_left[c], 6) |-> (bank_write_symbol[c] || $past(bank_write_symbol[c], 1)

@@ -242,10 +242,10 @@ module rs_decoder (
   end
 
   // synthesis translate_off
-  // The checks start at the first reset: a simulation may begin from any register state, and they hold only
-  // for states that a reset reaches.
-  bit checks_armed = 1'b0;
-  always_ff @(posedge clk) if (reset === 1'b1) checks_armed <= 1'b1;
+  bit checks_armed;
+
+  arm_checks u_arm_checks (.clk, .reset, .armed(checks_armed));
+
   // words arrive only between a read start and the last word
   assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) word_valid |-> reading);
   // synthesis translate_on
