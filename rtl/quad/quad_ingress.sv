@@ -32,6 +32,11 @@ module quad_ingress
   localparam int BLOCK_SYMBOLS = DECODE_BLOCK * 5 / 4;
   localparam int REGION_SYMBOLS = 128;
 
+  // the traceback keeps one waiting block a channel, so a channel must not complete the window of its next
+  // block before the block ahead is released; below a depth of 40 this binds before the region is full
+  localparam int NEXT_TRIGGER_SYMBOLS = (TRACEBACK_DEPTH + 2 * DECODE_BLOCK) * 5 / 4;
+  localparam int ISSUE_LIMIT = NEXT_TRIGGER_SYMBOLS <= REGION_SYMBOLS ? NEXT_TRIGGER_SYMBOLS - 1 : REGION_SYMBOLS;
+
   // pin register, with the partition number registered from its tie so that the port sees one load
   logic [1:0] quad_id_held;
   logic       ready_copy;
@@ -143,7 +148,7 @@ module quad_ingress
   // symbols are discarded until a channel sees its first group position after a restart
   assign aligned = started[head_channel] | (position[head_channel] == 3'd0);
   assign discard = ~channel_enable[head_channel] | ~aligned;
-  assign accept = ~busy[head_channel] & ~occupancy[head_channel][7];
+  assign accept = ~busy[head_channel] & (occupancy[head_channel] < 8'(ISSUE_LIMIT));
   assign pop = head_valid & ~restart[head_channel] & (discard | accept);
   assign issue = pop & ~discard;
 
@@ -209,7 +214,7 @@ module quad_ingress
 
   assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(push && fifo_count == 4'(FIFO_DEPTH)));
   for (genvar k = 0; k < 4; k++) begin : g_region_check
-    assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) occupancy[k] <= 8'(REGION_SYMBOLS));
+    assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) occupancy[k] <= 8'(ISSUE_LIMIT));
   end
   // synthesis translate_on
 
