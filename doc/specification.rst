@@ -156,6 +156,14 @@ partition registers the same ready from these inputs, so the four copies are equ
 captured symbol only when its own copy of ready was high in the cycle the symbol was offered, so a symbol held while
 ready is low is taken exactly once.
 
+A symbol at the FIFO head is not issued while its channel's delay region is full, nor, at depths below 40, while it
+would complete the traceback window of a block before the block ahead has left the partition, because the traceback
+engine keeps one waiting block a channel. The head then waits and ``in_room`` falls. At the full load no
+region fills. A region fills only when one channel is offered far above its symbol rate, and it is released when that
+channel's oldest block has left the partition. That block can wait behind one block of each other channel of the
+partition, and a block leaves in about 350 cycles at 256-QAM (43 RS symbols, one every eight cycles), so a full region
+holds ``in_ready`` low for at most 1,500 cycles while the egress takes every byte.
+
 The top raises ``in_hold`` while any channel has more than two of its four deinterleaver output blocks unread, while
 the first settings load after a core reset is pending, and while ``port_open`` is low. The two free blocks cover the
 symbols already past the ingress when ``in_hold`` rises, about 100 RS symbols a channel, so no output block is

@@ -97,6 +97,10 @@ reason = "a transfer is taken on the high bit of ahb_htrans alone (NONSEQ and SE
 patch = "tests/faults/late_bank_write.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/ahb_reset_holds_ingress.patch"
+fails = "bench"
+
 # scan, swapped in after the floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
