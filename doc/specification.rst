@@ -274,10 +274,11 @@ Sizes
      - 73,126
      - 29
 
-The first estimates were made before the RTL. ``TRACEBACK_DEPTH`` may lie within 32 to 64 and was to be set after the
-first synthesis to come nearest the planned size. With the decisions in SRAM it moves the size by a few dozen cells
-(12,886 cells at 64 against 12,840 at 48), so it cannot steer the size, and it stays at 48. The planned sizes are
-therefore corrected to the synthesized figures above, which are the sizes that the floorplans use. The sign-off limits
+The first estimates were made before the RTL. ``TRACEBACK_DEPTH`` may be any multiple of four from 32 to 64 and is set
+to the accepted value whose partition comes nearest the planned size. With the decisions in SRAM it moves the size by
+a few dozen cells (12,886 cells at 64 against 12,840 at 48), so it cannot steer the size, and it is 64, the value
+nearest the plan. The planned sizes are therefore corrected to the synthesized figures above, which are the sizes that
+the floorplans use. The sign-off limits
 hold a separate figure for each level, a cell ceiling of 44,000 for the partition and 32,000 for the top. It is not a
 planned size. It is set at twice each level's first estimate, because synthesis settings alone move a count by half,
 and sign-off's size bar counts from it. At the top, the

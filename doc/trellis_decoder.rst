@@ -138,19 +138,19 @@ Traceback
    * - Figure
      - Value
    * - ``TRACEBACK_DEPTH`` (``gunnel_pkg``)
-     - 48 steps
+     - 64 steps
    * - ``DECODE_BLOCK``
      - 32 steps, 8 groups, 40 symbols
    * - traceback window
-     - 80 steps, 20 decision words
+     - 96 steps, 24 decision words
    * - decision memory per context
      - 32 words, 128 steps
 
 Block ``b`` of a channel holds steps 32b to 32b + 31 (counted from the channel's last restart). It is decoded once
-step 32b + 79 has been decided on both rails. The compare stage samples the metrics of each step 32b + 79 into
+step 32b + 95 has been decided on both rails. The compare stage samples the metrics of each step 32b + 95 into
 ``best_state``, which finds the state of lowest metric in four pipelined levels and marks the channel as waiting for
 a traceback. The engine takes waiting channels in round-robin order. It starts at the best state of each rail and
-walks back one step a cycle for both rails at once, 48 steps to settle and 32 that it keeps. For each kept step it
+walks back one step a cycle for both rails at once, 64 steps to settle and 32 that it keeps. For each kept step it
 stores the decoded input and the two coded bits of the transition, recomputed from the state and its decision bit,
 for both rails. The steps enter the 32-step block buffer from the bottom, so that after the traceback the buffer holds
 the block in forward order with group 0 at the bottom. The group assembly takes a group at a time from the bottom.
@@ -258,18 +258,26 @@ At most four symbols are pushed after a count of five free entries, so one entry
 The head of the FIFO is issued, dropped or held. A symbol of a disabled channel is dropped. After a restart, symbols
 are dropped until the first one at group position 0. A symbol is held while its restart pulse is high, while its
 channel is busy (waiting step full, or a symbol in the issue or branch metric stages), and while the channel's delay
-region holds 128 symbols. Holding the head stops the whole FIFO, so ``in_room`` falls for all channels.
+region is at its issue limit. Holding the head stops the whole FIFO, so ``in_room`` falls for all channels.
 
 Delay region and decision window
 --------------------------------
 
 A channel's delay region counts the symbols issued since its last restart, less 40 for each block whose groups have
-all been read. The count reaches 128 only if the channel is 128 symbols ahead of the oldest block not yet read. Block
-``b`` can be decoded once symbol 40b + 99 is issued, which is 100 symbols into the region, so the stall cannot
-block the symbols that a traceback waits for. While the channel stalls, the ACS has decided at most the steps of
-symbol 40b + 127, which is step 32b + 102 in decision word 8b + 25. The newest decision word therefore stays clear of
-word 8b + 32, which would overwrite the oldest word of the window. With ``TRACEBACK_DEPTH`` at 64 the window is 96 steps
-(120 symbols) and the same holds with 8 symbols to spare.
+all been read. A symbol is issued while the count is below the issue limit, which is the region's 128 symbols. Block
+``b`` can be decoded once symbol 40b + 119 is issued, which is 120 symbols into the region, so the stall cannot block
+the symbols that a traceback waits for. While the channel stalls, the ACS has decided at most the steps of symbol
+40b + 127, which is step 32b + 102 in decision word 8b + 25. The newest decision word therefore stays clear of word
+8b + 32, which would overwrite the oldest word of the window.
+
+With only 8 symbols to spare, a channel that is offered symbols faster than its blocks leave stops 8 symbols after
+each window is complete, until the traceback and the eight groups of its oldest block are done. With one such channel
+in each partition that is about 320 cycles of every 540 (:doc:`../runs/traceback_depth`).
+
+Below a depth of 40 the window of block ``b + 1`` is complete within the region, at symbol
+40b + (``TRACEBACK_DEPTH`` + 64) x 5 / 4 - 1. The engine keeps one waiting block a channel, so a second window
+completed while the first block still waits would be lost. The issue limit is then one less than that count (119 at a
+depth of 32), so a channel never has more than one block between its window and its release.
 
 Restarts
 --------

@@ -155,7 +155,9 @@ to the end of its list, and ``+verbose`` prints every packet with its sequence n
      - R5, S3
    * - ``ahb_reset``
      - ``rs_errors``
-     - ``hresetn`` alone in mid-traffic. The core keeps taking symbols. A write, a read of the same register and a
+     - ``hresetn`` alone in mid-traffic. The core keeps taking symbols: ``hresetn`` stays low after its 16 ``hclk``
+       cycles until a symbol is taken, for as long as a full delay region may hold ``in_ready`` low
+       (:doc:`specification`), and the run fails if none is. A write, a read of the same register and a
        read of STATUS posted before the release all complete within eight ``hclk`` cycles, the read returns the
        write and STATUS shows SETTINGS_PENDING without STATUS_VALID. Every other setting reads its default, and the
        disabled channels lose frame and MPEG lock, so the defaults reached the core. STATUS_VALID timing after the
@@ -175,7 +177,8 @@ assertion fails the run. The unknown checks above cover R7 when the bench runs i
 run checks data through the deinterleaver and the delay memory (R11).
 
 The design's assertions stand in translate_off regions, so synthesis never reads them, and each module arms its
-checks at the first reset that it sees. A gate-level run that starts from random register states, with the
+checks at the first reset that it sees, through an instance of ``arm_checks`` in the same region. Synthesis reads
+that module but finds no instance of it, so the netlists do not change. A gate-level run that starts from random register states, with the
 partitions simulated from their RTL around the top's netlist, is then judged only from the reset on.
 
 Two short runs leave out part of a stream to save frames. The ``phases`` run drops the first 8,980 (64-QAM) or

@@ -11,7 +11,7 @@ package gunnel_pkg;
 
   // trellis decoder
   localparam int TRELLIS_STATES = 16;
-  localparam int TRACEBACK_DEPTH = 48;
+  localparam int TRACEBACK_DEPTH = 64;
   localparam int DECODE_BLOCK = 32;
 
   // interleave modes, as carried on sym_mode and in the status registers
