@@ -33,14 +33,9 @@ set_load 10 [all_outputs]
 set core [at_mean_arrival clk]
 set ahb [at_mean_arrival hclk]
 
-# earliest data arrival: 50 ps in function, 5 ps in shift. The flow repairs hold for both modes at
-# once, so without a mode it takes the shift figure; with 50 two AHB inputs missed hold in shift by up
-# to 8 ps
-set earliest [expr {[info exists scan_enable_case] && !$scan_enable_case ? 50 : 5}]
-
 # ingress, captured inside the partitions with no register at the top
 set_input_delay {*}$core -max 650 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
-set_input_delay {*}$core -min $earliest [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
+set_input_delay {*}$core -min 50 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
 set_output_delay {*}$core -max 650 [get_ports in_ready]
 set_output_delay {*}$core -min 0 [get_ports in_ready]
 
@@ -48,11 +43,11 @@ set_output_delay {*}$core -min 0 [get_ports in_ready]
 set_output_delay {*}$core -max 450 [get_ports {out_valid out_data[*] out_channel[*] out_sop}]
 set_output_delay {*}$core -min 0 [get_ports {out_valid out_data[*] out_channel[*] out_sop}]
 set_input_delay {*}$core -max 450 [get_ports out_ready]
-set_input_delay {*}$core -min $earliest [get_ports out_ready]
+set_input_delay {*}$core -min 50 [get_ports out_ready]
 
 # ahb-lite
 set_input_delay {*}$ahb -max 1000 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay {*}$ahb -min $earliest [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$ahb -min 50 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set_output_delay {*}$ahb -max 1000 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_output_delay {*}$ahb -min 0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 

@@ -48,6 +48,12 @@ set_input_delay {*}$ahb -max 3000 $ahb_inputs
 set_input_delay {*}$ahb -min 5 $ahb_inputs
 set_input_delay {*}$ahb -max 3000 [get_ports scan_en] -add_delay
 set_input_delay {*}$ahb -min 5 [get_ports scan_en] -add_delay
+
+# the data inputs are launched by the same outside registers as in function, so they arrive no earlier
+# than there; only the scan ports, driven by the tester or the chip's chains, keep 5 ps
+set_input_delay {*}$core -min 50 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*] out_ready}]
+set_input_delay {*}$ahb -min 50 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 set_output_delay {*}$ahb -max 3000 $ahb_outputs

@@ -465,8 +465,8 @@ Checks
 ------
 
 ``scripts/check_floorplan.py`` holds the placed DEF and ``flow/fec_quad/config.mk`` to these targets: the settings
-(52% starting utilization, 1.5:1 aspect ratio, routing up to M5, four chains), the outline, utilization between 52%
-and 65%, every SRAM mirrored and flush with the west edge, no cell in an SRAM halo, a hold buffer strip beside every
+(the frozen outline as die area, routing up to M5, four chains), the placed outline and its 1.5:1 aspect ratio,
+utilization between 52% and 65%, every SRAM mirrored and flush with the west edge, no cell in an SRAM halo, a hold buffer strip beside every
 SRAM within its density, every signal pin on the east edge on M4 in the group order above, supply pins on M5 and
 nothing above it, and every scan flop on exactly one of four balanced chains, each within one clock domain.
 ``tests/cases/floorplan_bad/write_bad_floorplan.py`` writes a small floorplan that breaks most of these, and ``make
