@@ -44,10 +44,25 @@ foreach pin $pins {
   dict lappend leaves $side [list [get_full_name $leaf]/A $x]
 }
 
-# root in the middle of the spine, one arm for each pair, mirrored
+# root in the middle of the spine, one arm for each pair, mirrored. The block buffer stands on the
+# spine's centre and leaves only M6 for wires across it, where the trunk and the west arm both crossed
+# to a root on its east side and overflowed global routing by two tracks (run t32), so a macro on the
+# centre puts the root against its west edge, and only the east arm crosses
+set root_x $centre_x
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x_min [ord::dbu_to_microns [$box xMin]]
+  set x_max [ord::dbu_to_microns [$box xMax]]
+  set y_min [ord::dbu_to_microns [$box yMin]]
+  set y_max [ord::dbu_to_microns [$box yMax]]
+  if {$centre_x > $x_min && $centre_x < $x_max && $centre_y > $y_min && $centre_y < $y_max} {
+    set root_x [expr {$x_min - $arm_offset}]
+  }
+}
 set leaf_inputs [lmap {side members} $leaves {lmap member $members {lindex $member 0}}]
 set root [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [concat {*}$leaf_inputs]] \
-  -location [list $centre_x $centre_y] -buffer_name partition_clock_root -net_name partition_clock]
+  -location [list $root_x $centre_y] -buffer_name partition_clock_root -net_name partition_clock]
 set arms {}
 dict for {side members} $leaves {
   set direction [expr {$side eq "west" ? 1 : -1}]
