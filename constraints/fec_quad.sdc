@@ -24,33 +24,35 @@ if {[info exists scan_enable_case]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# port budgets count from the mean clock arrival at the registers
+# port budgets count from the mean clock arrival at the registers; each group keeps half of the slack that
+# flat timing measured across both levels (run t33), the room flags a quarter at each end
 set outside [at_mean_arrival clk]
 
 # ingress, captured by registers at the pins; the earliest arrival is the top port's own
-set_input_delay {*}$outside -max 870 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
+set_input_delay {*}$outside -max 865 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
 set_input_delay {*}$outside -min 50 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
 
 # ready loop
-set_output_delay {*}$outside -max 820 [get_ports {in_ready in_room}]
+set_output_delay {*}$outside -max 790 [get_ports in_ready]
+set_output_delay {*}$outside -max 775 [get_ports in_room]
 set_output_delay {*}$outside -min 0 [get_ports {in_ready in_room}]
-set_input_delay {*}$outside -max 770 [get_ports {in_peer_room[*] in_hold}]
+set_input_delay {*}$outside -max 720 [get_ports {in_peer_room[*] in_hold}]
 set_input_delay {*}$outside -min 5 [get_ports {in_peer_room[*] in_hold}]
 
 # symbols to the deinterleaver, registered at the pins
-set_output_delay {*}$outside -max 820 [get_ports {sym_valid sym_channel[*] sym_data[*] sym_frame_start sym_mode[*]}]
+set_output_delay {*}$outside -max 525 [get_ports {sym_valid sym_channel[*] sym_data[*] sym_frame_start sym_mode[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {sym_valid sym_channel[*] sym_data[*] sym_frame_start sym_mode[*]}]
 
 # reset, registered at the pin
-set_input_delay {*}$outside -max 870 [get_ports rst_n]
+set_input_delay {*}$outside -max 705 [get_ports rst_n]
 set_input_delay {*}$outside -min 50 [get_ports rst_n]
 
 # settings and partition number, from top registers or ties
-set_input_delay {*}$outside -max 400 [get_ports {cfg_enable[*] cfg_qam256[*] quad_id[*]}]
+set_input_delay {*}$outside -max 610 [get_ports {cfg_enable[*] cfg_qam256[*] quad_id[*]}]
 set_input_delay {*}$outside -min 5 [get_ports {cfg_enable[*] cfg_qam256[*] quad_id[*]}]
 
 # status to the top counters
-set_output_delay {*}$outside -max 500 [get_ports {stat_locked[*] stat_slip[*] stat_frame[*]}]
+set_output_delay {*}$outside -max 565 [get_ports {stat_locked[*] stat_slip[*] stat_frame[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {stat_locked[*] stat_slip[*] stat_frame[*]}]
 
 # scan

@@ -21,7 +21,7 @@ sdc = ["constraints/fec_quad_shift.sdc"]
 [[timing.port]]
 name = ["in_valid", "in_soft_i*", "in_soft_q*", "in_channel*"]
 modes = ["func"]
-input_ns = [0.05, 0.87]
+input_ns = [0.05, 0.865]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -29,15 +29,22 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.05, 0.87]
+input_ns = [0.05, 0.705]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # ready and room flags, registered
 [[timing.port]]
-name = ["in_ready", "in_room"]
+name = ["in_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.82]
+output_ns = [0.0, 0.79]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["in_room"]
+modes = ["func"]
+output_ns = [0.0, 0.775]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -45,7 +52,7 @@ load_ff = 10
 [[timing.port]]
 name = ["in_peer_room*", "in_hold"]
 modes = ["func"]
-input_ns = [0.005, 0.77]
+input_ns = [0.005, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -53,7 +60,7 @@ load_ff = 10
 [[timing.port]]
 name = ["sym_*"]
 modes = ["func"]
-output_ns = [0.0, 0.82]
+output_ns = [0.0, 0.525]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -61,7 +68,7 @@ load_ff = 10
 [[timing.port]]
 name = ["cfg_*", "quad_id*"]
 modes = ["func"]
-input_ns = [0.005, 0.40]
+input_ns = [0.005, 0.61]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -69,7 +76,7 @@ load_ff = 10
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
-output_ns = [0.0, 0.50]
+output_ns = [0.0, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
