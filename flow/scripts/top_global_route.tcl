@@ -3,3 +3,9 @@
 # for access to cell pins, which left that column short of tracks. No pin at the top is on M6, so
 # M6 keeps no reserve
 set_global_routing_layer_adjustment M6 0
+
+# the top's cells are sparse beside its macros and channels, and its layers carry 4 to 9% of their
+# tracks; a fifth rather than a quarter kept for pin access took the last overflow at the block
+# buffer from four tracks to one on the placement of run t34
+set_global_routing_layer_adjustment M2-M5 0.2
+

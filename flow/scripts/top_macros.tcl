@@ -74,3 +74,11 @@ foreach inst [concat $banks [list $block_buffer]] {
   create_blockage -max_density $::env(HOLD_BUFFER_DENSITY) -region [lmap value \
     [list $west [$box yMin] $east [$box yMax]] {ord::dbu_to_microns $value}]
 }
+
+# the block buffer's north and south edges lie about 1 um from the banks, and the wires of the cells
+# packed against its east edge squeezed west through those gaps, where global routing overflowed by up
+# to four tracks (run t34); a strip of the same low density along that edge thins them
+set box [$block_buffer getBBox]
+set west [expr {[$box xMax] + $::halo_x + $endcap_room}]
+create_blockage -max_density $::env(HOLD_BUFFER_DENSITY) -region [lmap value \
+  [list $west [$box yMin] [expr {$west + $strip}] [$box yMax]] {ord::dbu_to_microns $value}]
