@@ -37,7 +37,8 @@ First review
        320 um, 47 ps AND, 42 ps port buffer, 366 ps against 320 ps.
      - serious
      - The port is driven by ``u_quad0``'s copy, about 90 um away, through one AND.
-     - flat timing at SS, slack of the ``in_ready`` group before and after the rebudget
+     - flat timing at SS, slack of the ``in_ready`` group before and after the rebudget: +144.3 ps (t33) and
+       +113.2 ps (t35), in :doc:`../runs/rebudget`
    * - R4
      - ``hresetn`` rises before edge 0, the synchronizer releases at edge 2, and the master's first write, sampled at
        edge 1, is dropped while ``ahb_hreadyout`` is high.

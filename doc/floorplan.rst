@@ -233,21 +233,31 @@ whole die, global routing overflowed there by one track (run t24).
 Clock tree
 ----------
 
-The clock enters on the west edge on the centre line and is built from ``BUFx12_ASAP7_75t_L`` with clock wires
-estimated on M5. The tree balances three kinds of sinks: the top's own registers, the clock pins of the 16 banks and
-the block buffer, and the clock pins of the partitions. A partition's pin is balanced by the insertion delay of its
-timing view, which is that of its own tree, so its registers are clocked together with the top's. The memories'
+The clock enters on the west edge on the centre line. The tree builder clocks the top's own registers and the clock
+pins of the 16 banks and the block buffer, with ``BUFx12_ASAP7_75t_L`` and clock wires estimated on M5. The memories'
 clock pins stay on the clock net while the tree is built and get a leaf buffer of their own, balanced with the
 registers. Taken off the net and hung on the nearest register leaf afterwards, the pins of the north row, which lie at
-the far end of their banks, were clocked about 180 ps after the registers around them. After the tree the
-constraints are read again, so that port delays refer to the built tree, and setup and hold are repaired at both
-corners with 10 ps of hold margin. The top's tree has no bound on skew: a bound of 30 ps left it unchanged, since the
-tree builder counts the spread between the partitions' pins within it.
+the far end of their banks, were clocked about 180 ps after the registers around them.
 
-The partitions do not come out balanced. The clock enters on the west edge, and the two east partitions, some 300 um
-from the pin, are clocked about 32 ps after the two west ones in flat timing (44 to 52 ps by their pins and views at
-the clock tree stage). Timing meets in all four places, but the ingress and scan port groups, which reach all four
-partitions, spread beyond the 30 ps that the project's port-skew check allows (see ``signoff/pending``).
+The partitions' clock pins are left off the tree builder's net, because its macro tree reached the east pair 49 ps
+after the west pair. They get a branch of their own (``top_clock_branch.tcl``):
+
+* a trunk buffer at the clock port, and repeaters at most 90 um apart on the long wires;
+* a root on the spine's centre line, against the west edge of the block buffer, which stands on the centre and
+  leaves only M6 to cross it, so that only one arm crosses;
+* one arm buffer for each pair, on the centre line at mirrored places beside the pairs' inner edges;
+* a leaf buffer beside each partition's clock pin, which keeps the pin's slew near 14 ps at SS.
+
+The script then times the placed top at SS. A partition's registers count at its pin's arrival plus the insertion
+delay of its timing view (about 175 ps at SS). Delay stages of ``BUFx2_ASAP7_75t_L``, about 21 ps each, go ahead of
+the tree builder's root, or of the partition root, until the partitions lie within 8 ps of 15 ps after the mean
+arrival of the top's registers, which the port budgets count from. The lag gives the ingress, which crosses the die
+to the east pair, a little of the cycle. After the tree the constraints are read again, so that port delays refer to
+the built tree, and setup and hold are repaired at both corners with 10 ps of hold margin.
+
+The branch is matched but long: about 300 ps from the west-edge port to the east pair's pins, behind which the
+partitions' own trees add 175 ps, so the top's tree takes seven or eight delay stages and the registers are clocked
+about 60 ps later than with the tree builder's macro tree (run t25).
 
 .. list-table::
    :header-rows: 1
@@ -257,25 +267,26 @@ partitions, spread beyond the 30 ps that the project's port-skew check allows (s
      - FF
      - Limit
    * - ``clk`` registers of the top, arrival (ps)
-     - 328.8 to 372.3, mean 347.3
-     - 196.4 to 225.2, mean 210.3
+     - 388.4 to 430.3, mean 407.7
+     - 224.2 to 248.2, mean 235.3
      -
-   * - registers of the west partitions, mean arrival (ps)
-     - 328.0 and 328.5
-     - 197.2 and 197.5
-     -
-   * - registers of the east partitions, mean arrival (ps)
-     - 359.8 and 360.1
-     - 224.4 and 224.5
+   * - registers of the partitions, mean arrival (ps)
+     - 416.1 to 418.2
+     - 245.6 to 247.0
      -
    * - top registers at ports, furthest from the mean (ps)
      - 16.2
-     - 11.7
+     - 8.3
+     - 30
+   * - port-register groups across the partitions, spread (ps)
+     - 29.0
+     - 27.3
      - 30
 
-The registers' arrivals come from flat timing with both levels' parasitics (run t26, see :doc:`flow`), the port
-registers' from the top's own timing after detailed routing (run t25). In run t17, before the grid and port-buffer
-changes, the bank clock pins lay within -9.7 to +11.0 ps of the top registers' mean at SS.
+The registers' arrivals come from flat timing with both levels' parasitics (run t35, see :doc:`flow`), the top's port
+registers from the top's own timing after detailed routing, and the spread of the groups that reach the partitions
+from the port-skew check at the clock tree stage, with each partition counted at its pin and view (run t35). The
+spread is widest in the scan group, whose chain-end registers in the banks lie early in the top's tree.
 
 Routing
 -------

@@ -194,7 +194,89 @@ its output delay 970 ps less the time from its register to the pin.
 
 Minimum input delays other than the ingress count nothing for the top's clock to output and wires, so hold is checked
 with the earliest possible arrival. The same budgets stand as ``[[timing.port]]`` entries in ``signoff/fec_quad.toml``.
-They are rebudgeted once from flat timing across both levels.
+The table gives the first budgets. They were set again once from flat timing across both levels, as below.
+
+Rebudget from flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing (run t33, both levels with extracted parasitics, the partition's routed netlist in all four places) gives
+the slack of every path that crosses a partition's pins, the partition's part and the top's together. Timing the
+routed partition alone against its budgets (run q9) gives the partition's part of that slack. The rest is what the top
+left over. Each group is then shared as follows:
+
+* the partition keeps half of the flat slack, and the top the other half, which is its margin for the repair and
+  routing of a new top layout on the new partition;
+* the room flags cross from one partition to another, so each end keeps a quarter and the top's wire half;
+* a budget moves by the difference between the partition's share and its own slack, rounded toward zero to 5 ps;
+* the earliest arrivals (minimum delays) stay, since they bound the launch rather than share a cycle, and so do the
+  shift mode's budgets, which are 30% of the 10 ns shift period and had more than 6 ns in hand.
+
+``scripts/rebudget.py`` reads the two runs' tables and gives the figures below (setup, func, SS, in ps; flat slack is
+the worst of the four places).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flat slack
+     - Partition slack
+     - Top's part
+     - Move to the partition
+     - Max delay, before and after
+   * - ingress
+     - +25.0
+     - +5.5
+     - +19.5
+     - +5
+     - input 870, 865
+   * - ready
+     - +144.3
+     - +39.9
+     - +104.4
+     - +30
+     - output 820, 790
+   * - room
+     - +355.6
+     - +40.2
+     - +315.4
+     - +45
+     - output 820, 775
+   * - peer room and hold
+     - +269.5
+     - +17.1
+     - +252.4
+     - +50
+     - input 770, 720
+   * - symbols
+     - +670.6
+     - +38.5
+     - +632.1
+     - +295
+     - output 820, 525
+   * - settings
+     - +260.8
+     - +340.5
+     - -79.7
+     - -210
+     - input 400, 610
+   * - status
+     - +287.9
+     - +211.0
+     - +76.9
+     - -65
+     - output 500, 565
+   * - reset
+     - +374.1
+     - +21.0
+     - +353.1
+     - +165
+     - input 870, 705
+
+The ingress, the ready loop and the reset were the partition's tightest groups, and its register-to-register paths
+had +75.6 ps, so the partition's margin was set by its ports. The top used 80 ps more than its 400 ps for the
+settings, which the partition's unused time covered; the rebudget makes that explicit. The symbols' time goes to the
+partition, whose output registers no longer need to stand at the pins. The slack of every group before and after, per
+place, mode and corner, is in :doc:`../runs/rebudget`.
 
 Partition floorplan
 -------------------
@@ -416,7 +498,7 @@ condition that disables the arc.
 ``build/flat`` holds a report for each mode and corner: the worst and total negative slack, the clock arrival at the
 registers of the top and of each place, the worst setup and hold slack through each port group of the partition in
 every place, and the worst paths. ``flat_timing.rpt`` collects the four and ``flat_timing.csv`` holds the figures.
-The current layouts give, in ps, the worst over the four places:
+The layouts after the rebudget (run t35 on partition q10) give, in ps, the worst over the four places:
 
 .. list-table::
    :header-rows: 1
@@ -426,37 +508,45 @@ The current layouts give, in ps, the worst over the four places:
      - Hold, func FF
      - Hold, shift FF
    * - ingress
-     - +36.7 (``u_quad2``)
-     - +69.0 (``u_quad1``)
-     - +24.0 (``u_quad1``)
+     - +13.3 (``u_quad3``)
+     - +62.9 (``u_quad1``)
+     - +62.9
    * - ready
-     - +131.7
-     - +78.1
-     - +78.1
-   * - room, peer room and hold
-     - +367.7
-     - +76.0
-     - +76.0
+     - +113.2
+     - +87.7
+     - +87.7
+   * - room
+     - +196.8
+     - +76.4
+     - +76.4
+   * - peer room and hold
+     - +196.8
+     - +76.4
+     - +76.4
    * - symbols
-     - +726.9
-     - +39.4 (``u_quad3``)
-     - +39.4
+     - +647.7
+     - +36.5 (``u_quad1``)
+     - +36.5
    * - settings
-     - +276.3
-     - +66.0
-     - +66.0
+     - +316.2
+     - +45.3
+     - +45.3
    * - status
-     - +328.7
-     - +91.5
-     - +91.5
+     - +290.2
+     - +68.7
+     - +68.7
    * - reset
-     - +442.1
-     - +77.3
-     - +77.7
+     - +402.6
+     - +67.1
+     - +67.1
+   * - scan
+     - +329.7
+     - +37.8
+     - +37.8
    * - whole design
-     - +36.7
-     - +9.5, inside the partitions
-     - +3.6, AHB inputs at the shift minimum of 5 ps
+     - +13.3
+     - +9.2, inside the partitions
+     - +9.2, inside the partitions
 
 Setup in shift keeps more than 6 ns in hand everywhere. The clock arrivals at the registers of both levels are
 given in :doc:`floorplan`.

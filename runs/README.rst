@@ -361,3 +361,91 @@ Each run has a short record in this folder.
      - 27,411
      - 62.2%
      - :doc:`top_signoff`
+   * - t30
+     - gunnel_fec
+     - GDS, first partition clock branch, on q6
+     - +23.8
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 27,446 (global route)
+     - 62.2% (global route)
+     - :doc:`top_clock_branch`
+   * - q9
+     - fec_quad
+     - GDS, traceback depth 64, frozen outline, first budgets
+     - +5.7
+     - 0
+     - +10.5
+     - none
+     - 0
+     - 14,781
+     - 60.0%
+     - :doc:`traceback_depth`
+   * - t31
+     - gunnel_fec
+     - GDS and flat timing, on q9
+     - +11.1 (flat +0.7)
+     - 0
+     - +11.0 (flat +10.5)
+     - none
+     - 0
+     - 27,471
+     - 62.3%
+     - :doc:`top_clock_branch`
+   * - t32
+     - gunnel_fec
+     - global route (overflow), shift inputs at 50 ps
+     - -17.0
+     - -218
+     - +10.5
+     - 2 tracks
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_clock_branch`
+   * - t33
+     - gunnel_fec
+     - GDS and flat timing, root west of the block buffer; before the rebudget
+     - +24.1 (flat +25.0)
+     - 0
+     - +8.0 (flat +8.0)
+     - none
+     - 0
+     - 27,367
+     - n/a
+     - :doc:`rebudget`
+   * - q10
+     - fec_quad
+     - GDS and abstract, budgets after the rebudget
+     - +7.7
+     - 0
+     - +9.2
+     - none
+     - 0
+     - 14,669
+     - 59.8%
+     - :doc:`rebudget`
+   * - t34
+     - gunnel_fec
+     - global route (overflow), on q10
+     - -11.5
+     - -122
+     - +10.8
+     - 4 tracks
+     - n/a
+     - 27,193
+     - n/a
+     - :doc:`top_clock_branch`
+   * - t35
+     - gunnel_fec
+     - GDS and flat timing, on q10; after the rebudget
+     - +19.0 (flat +13.3)
+     - 0
+     - +10.1 (flat +9.2)
+     - none
+     - 0
+     - 27,185
+     - 62.2%
+     - :doc:`rebudget`
