@@ -129,15 +129,31 @@ $(QUAD)/final/fec_quad.gds: $(call hashed,$(QUAD)/routed.odb $(QUAD_SETTINGS))
 # alone, because with several loaded every view takes the slow clock to output
 VIEW_CORNERS = slow typical fast
 
+# The sessions write into a folder beside the views, and the views move into place only once every
+# corner has succeeded, the LEF last, so that a failed session leaves no LEF that make takes as done.
+# The extraction that the sessions time with is kept as the level's final SPEF.
+# level, views folder, flow command, further arguments
+define write_views
+	$(foreach corner,$(VIEW_CORNERS),$(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl $(4) \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ODB_FILE=$(CURDIR)/$(dir $(2))final/$(1).odb \
+	  VIEW_SDC=$(CURDIR)/$(2).part/$(1)_views.sdc VIEW_DIR=$(CURDIR)/$(2).part \
+	  VIEW_LEF=$(if $(filter slow,$(corner)),1,0) > /dev/null || { echo "$(1): $(corner) view failed"; exit 1; };)
+	for view in $(1).lef $(1).spef $(VIEW_CORNERS:%=$(1)_%.lib); do \
+	  test -s $(2).part/$$view || { echo "$(1): no $$view"; exit 1; }; \
+	done
+	mkdir -p $(2)
+	mv $(2).part/$(1).spef $(dir $(2))final/$(1).spef
+	mv $(2).part/$(1)_views.sdc $(VIEW_CORNERS:%=$(2).part/$(1)_%.lib) $(2)/
+	mv $(2).part/$(1).lef $(2)/$(1).lef
+	rm -rf $(2).part
+endef
+
 abstract-quad: $(QUAD)/abstract/fec_quad.lef
 
-$(QUAD)/abstract/fec_quad.lef: $(call hashed,$(QUAD)/final/fec_quad.gds $(QUAD_SETTINGS) $(call quad_hooks,abstract extract))
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' constraints/fec_quad.sdc > $(@D)/fec_quad_views.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(ORFS_QUAD) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ODB_FILE=$(CURDIR)/$(QUAD)/final/fec_quad.odb \
-	  VIEW_SDC=$(CURDIR)/$(@D)/fec_quad_views.sdc VIEW_DIR=$(CURDIR)/$(@D) \
-	  VIEW_LEF=$(if $(filter slow,$(corner)),1,0) > /dev/null &&) true
+$(QUAD)/abstract/fec_quad.lef: $(call hashed,$(QUAD)/final/fec_quad.gds $(QUAD_SETTINGS) $(call quad_hooks,abstract))
+	rm -rf $(@D).part && mkdir -p $(@D).part
+	grep -v '^set_driving_cell' constraints/fec_quad.sdc > $(@D).part/fec_quad_views.sdc
+	$(call write_views,fec_quad,$(@D),$(ORFS_QUAD),)
 
 # top layout, by the stages of the stock flow with the top's hooks; the partition enters as its abstract
 TOP_CONFIG = $(CURDIR)/flow/gunnel_fec/config.mk
@@ -491,22 +507,117 @@ signoff: final-quad abstract-quad final-top flat-timing
 # the top's own views for chip integration, written as the partition's are
 abstract-top: $(TOP)/abstract/gunnel_fec.lef
 
-$(TOP)/abstract/gunnel_fec.lef: $(call hashed,$(TOP)/final/gunnel_fec.gds $(TOP_SETTINGS) $(call quad_hooks,abstract extract))
-	@mkdir -p $(@D)
-	{ echo 'set scan_enable_case 0'; grep -v '^set_driving_cell' constraints/gunnel_fec.sdc; } > $(@D)/gunnel_fec_views.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(foreach memory,$$(TOP_MEMORIES),$$(LIB_DIR)/$$(memory).lib) $$(QUAD_VIEWS)/fec_quad_typical.lib' \
-	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ODB_FILE=$(CURDIR)/$(TOP)/final/gunnel_fec.odb \
-	  VIEW_SDC=$(CURDIR)/$(@D)/gunnel_fec_views.sdc VIEW_DIR=$(CURDIR)/$(@D) \
-	  VIEW_LEF=$(if $(filter slow,$(corner)),1,0) > /dev/null &&) true
+TOP_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(foreach memory,$$(TOP_MEMORIES),$$(LIB_DIR)/$$(memory).lib) \
+	$$(QUAD_VIEWS)/fec_quad_typical.lib'
 
-# hand-off views for chip integration: GDS, LEF, Liberty by corner, netlists, SPEF and the constraints by mode
+$(TOP)/abstract/gunnel_fec.lef: $(call hashed,$(TOP)/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef $(TOP_SETTINGS) \
+	$(call quad_hooks,abstract))
+	rm -rf $(@D).part && mkdir -p $(@D).part
+	{ echo 'set scan_enable_case 0'; grep -v '^set_driving_cell' constraints/gunnel_fec.sdc; } > $(@D).part/gunnel_fec_views.sdc
+	$(call write_views,gunnel_fec,$(@D),$(ORFS_TOP),$(TOP_TYPICAL_LIBS))
+
+# stand-alone constraints for hand-off, by level and mode: each written from a timing session of its mode on the
+# routed netlist and parasitics at SS, TT and FF, which also records the worst slacks that the project's own
+# constraints give there. The sessions read the sequential libraries of the flat runs.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_SDC = $(BUILD)/handoff_sdc
+HANDOFF_MODES = func shift
+HANDOFF_LEVELS = fec_quad gunnel_fec
+HANDOFF_SEQ_LIBS = $(filter $(FLAT)/liberty/%,$(foreach corner,SS TT FF,$(call flat_libs,$(corner))))
+view_name = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+handoff_cells = $(filter-out $(ASAP7)/lib/NLDM/fake%,$(call flat_libs,$(1)))
 
-handoff: final-top abstract-top
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/final/gunnel_fec.gds $(TOP)/final/gunnel_fec.v $(TOP)/final/gunnel_fec.spef $(HANDOFF)/
-	cp $(TOP)/abstract/gunnel_fec.lef $(TOP)/abstract/gunnel_fec_*.lib $(HANDOFF)/
-	cp $(QUAD)/final/fec_quad.v $(QUAD)/final/fec_quad.spef $(HANDOFF)/
-	cp constraints/gunnel_fec.sdc constraints/gunnel_fec_func.sdc constraints/gunnel_fec_shift.sdc $(HANDOFF)/
-	ls $(HANDOFF)
+# libraries of a level at a corner: corner, folder of the partition's views
+handoff_libs_fec_quad = $(call handoff_cells,$(1)) $(QUAD_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib)
+handoff_libs_gunnel_fec = $(call handoff_cells,$(1)) $(TOP_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) $(2)/fec_quad_$(call view_name,$(1)).lib
+
+# level, folder of the partition's views, netlist, SPEF, SDC, slack file, further settings
+handoff_session = $(call handoff_run,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)),$(strip $(6)),$(7))
+define handoff_run
+	LEF_FILES="$(CELL_LEFS) $(if $(filter gunnel_fec,$(1)),$(TOP_SRAMS:%=$(ASAP7)/lef/%.lef) $(2)/fec_quad.lef,$(QUAD_SRAMS:%=$(ASAP7)/lef/%.lef))" \
+	  LIB_FILES_SS="$(call handoff_libs_$(1),SS,$(2))" LIB_FILES_TT="$(call handoff_libs_$(1),TT,$(2))" \
+	  LIB_FILES_FF="$(call handoff_libs_$(1),FF,$(2))" NETLIST=$(3) SPEF=$(4) DESIGN=$(1) SDC_FILE=$(5) SLACK_FILE=$(6) $(7) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/handoff_sdc.tcl > $(basename $(6)).log 2>&1 \
+	  || { tail -20 $(basename $(6)).log; exit 1; }
+endef
+
+# level of a check run such as gunnel_fec_func
+handoff_level = $(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1))
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-bad handoff-pins
+handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MODES:%=$(HANDOFF_SDC)/$(level)_%.sdc))
+
+$(HANDOFF_SDC)/fec_quad_%.sdc: $(QUAD)/abstract/fec_quad.lef $(HANDOFF_SEQ_LIBS) $(call hashed,scripts/handoff_sdc.tcl \
+	scripts/handoff_sdc.py constraints/fec_quad.sdc constraints/fec_quad_func.sdc constraints/fec_quad_shift.sdc)
+	@mkdir -p $(@D)
+	$(call handoff_session,fec_quad,,$(QUAD)/final/fec_quad.v,$(QUAD)/final/fec_quad.spef,constraints/fec_quad_$*.sdc,\
+	  $(@D)/fec_quad_$*_project.csv,RAW_SDC=$(@D)/fec_quad_$*_raw.sdc FACTS_FILE=$(@D)/fec_quad_$*_facts.txt)
+	python3 scripts/handoff_sdc.py write --raw $(@D)/fec_quad_$*_raw.sdc --facts $(@D)/fec_quad_$*_facts.txt \
+	  --source constraints/fec_quad_$*.sdc -o $@.part
+	mv $@.part $@
+
+$(HANDOFF_SDC)/gunnel_fec_%.sdc: $(TOP)/abstract/gunnel_fec.lef $(QUAD)/abstract/fec_quad.lef $(HANDOFF_SEQ_LIBS) \
+	$(call hashed,scripts/handoff_sdc.tcl scripts/handoff_sdc.py constraints/gunnel_fec.sdc constraints/gunnel_fec_func.sdc \
+	constraints/gunnel_fec_shift.sdc)
+	@mkdir -p $(@D)
+	$(call handoff_session,gunnel_fec,$(QUAD)/abstract,$(TOP)/final/gunnel_fec.v,$(TOP)/final/gunnel_fec.spef,\
+	  constraints/gunnel_fec_$*.sdc,$(@D)/gunnel_fec_$*_project.csv,\
+	  RAW_SDC=$(@D)/gunnel_fec_$*_raw.sdc FACTS_FILE=$(@D)/gunnel_fec_$*_facts.txt)
+	python3 scripts/handoff_sdc.py write --raw $(@D)/gunnel_fec_$*_raw.sdc --facts $(@D)/gunnel_fec_$*_facts.txt \
+	  --source constraints/gunnel_fec_$*.sdc -o $@.part
+	mv $@.part $@
+
+# the hand-off set of each level and mode read afresh with its own constraints, and the worst slack of every
+# corner, port and clock pair held to the project's within 1 ps
+HANDOFF_CHECKS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MODES:%=$(level)_%))
+
+$(HANDOFF_SDC)/check/%.csv: $(HANDOFF)/manifest.sha256
+	@mkdir -p $(@D)
+	$(call handoff_session,$(call handoff_level,$*),$(HANDOFF)/fec_quad,$(HANDOFF)/$(call handoff_level,$*)/$(call handoff_level,$*).v,\
+	  $(HANDOFF)/$(call handoff_level,$*)/$(call handoff_level,$*).spef,$(HANDOFF)/$(call handoff_level,$*)/$*.sdc,$@)
+
+handoff-sdc-check: $(HANDOFF_CHECKS:%=$(HANDOFF_SDC)/check/%.csv)
+	failed=0; for run in $(HANDOFF_CHECKS); do \
+	  python3 scripts/handoff_sdc.py compare --project $(HANDOFF_SDC)/$${run}_project.csv \
+	    --handoff $(HANDOFF_SDC)/check/$$run.csv --label $$run || failed=$$((failed + 1)); \
+	done; \
+	echo "handoff-sdc-check: $$(( $(words $(HANDOFF_CHECKS)) - failed )) passed, $$failed failed"; exit $$((failed > 0))
+
+# the partition's functional constraints with the status budget 20 ps later
+handoff-sdc-bad: $(HANDOFF)/manifest.sha256
+	@mkdir -p $(HANDOFF_SDC)/bad
+	sed 's/^set_output_delay 500 -clock clk -max /set_output_delay 520 -clock clk -max /' \
+	  $(HANDOFF)/fec_quad/fec_quad_func.sdc > $(HANDOFF_SDC)/bad/fec_quad_func.sdc
+	test "$$(diff $(HANDOFF)/fec_quad/fec_quad_func.sdc $(HANDOFF_SDC)/bad/fec_quad_func.sdc | grep -c '^>')" = 1
+	$(call handoff_session,fec_quad,,$(HANDOFF)/fec_quad/fec_quad.v,$(HANDOFF)/fec_quad/fec_quad.spef,\
+	  $(HANDOFF_SDC)/bad/fec_quad_func.sdc,$(HANDOFF_SDC)/bad/fec_quad_func.csv)
+	! python3 scripts/handoff_sdc.py compare --project $(HANDOFF_SDC)/fec_quad_func_project.csv \
+	  --handoff $(HANDOFF_SDC)/bad/fec_quad_func.csv --label fec_quad_func | tee $(HANDOFF_SDC)/bad/compare.log
+	grep -q '^handoff_sdc: FAIL fec_quad_func setup SS port stat_locked\[0\]: ' $(HANDOFF_SDC)/bad/compare.log
+
+# hand-off views for chip integration, a folder a level and a manifest of every file with its sha256. The set
+# is gathered beside its place and moved there whole once complete. The extraction has one rule set for every
+# corner, so one SPEF a level serves SS, TT and FF.
+HANDOFF_TOP_FILES = $(TOP)/final/gunnel_fec.gds $(TOP)/abstract/gunnel_fec.lef \
+	$(VIEW_CORNERS:%=$(TOP)/abstract/gunnel_fec_%.lib) $(TOP)/final/gunnel_fec.v $(TOP)/final/gunnel_fec.spef \
+	$(HANDOFF_MODES:%=$(HANDOFF_SDC)/gunnel_fec_%.sdc)
+HANDOFF_QUAD_FILES = $(QUAD)/final/fec_quad.gds $(QUAD)/abstract/fec_quad.lef \
+	$(VIEW_CORNERS:%=$(QUAD)/abstract/fec_quad_%.lib) $(QUAD)/final/fec_quad.v $(QUAD)/final/fec_quad.spef \
+	$(HANDOFF_MODES:%=$(HANDOFF_SDC)/fec_quad_%.sdc)
+
+handoff: $(HANDOFF)/manifest.sha256
+
+# the pin tables of the integration notes, from the top's abstract
+handoff-pins: $(TOP)/abstract/gunnel_fec.lef
+	python3 scripts/lef_pins.py $< > $(BUILD)/handoff_pins.rst
+	cat $(BUILD)/handoff_pins.rst
+
+$(HANDOFF)/manifest.sha256: $(TOP)/final/gunnel_fec.gds $(TOP)/abstract/gunnel_fec.lef $(QUAD)/abstract/fec_quad.lef \
+	$(HANDOFF_MODES:%=$(HANDOFF_SDC)/gunnel_fec_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF_SDC)/fec_quad_%.sdc)
+	rm -rf $(HANDOFF).part && mkdir -p $(HANDOFF).part/gunnel_fec $(HANDOFF).part/fec_quad
+	cp $(HANDOFF_TOP_FILES) $(HANDOFF).part/gunnel_fec/
+	cp $(HANDOFF_QUAD_FILES) $(HANDOFF).part/fec_quad/
+	python3 scripts/gds_places.py $(HANDOFF).part/gunnel_fec/gunnel_fec.gds gunnel_fec fec_quad 4
+	cd $(HANDOFF).part && sha256sum gunnel_fec/* fec_quad/* > manifest.sha256
+	rm -rf $(HANDOFF) && mv $(HANDOFF).part $(HANDOFF)
+	cat $@

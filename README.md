@@ -77,7 +77,8 @@ command `signoff`, which is the project's sign-off.
 | `make place-quad`, `make route-quad`, `make final-quad`, `make abstract-quad` | partition stages, GDS and abstract |
 | `make place-top`, `make route-top`, `make final-top` | top stages from the partition's abstract |
 | `make flat-timing` | both levels timed flat with their parasitics |
-| `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF and constraints for chip integration |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone constraints by mode of both levels for chip integration, with a manifest |
+| `make handoff-sdc-check`, `make handoff-sdc-bad` | the hand-off set timed afresh with its own constraints against the project's, and the check failing on a changed budget |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 | `make own-checks` | scan shift, four-state reset, Vt share and port-register skew at both levels, and the IR split across them |
 | `make cases` | regenerates `tests/cases` from the model |
