@@ -1,70 +1,558 @@
 Integration notes
 =================
 
-A gateway chip carries two instances of ``gunnel_fec``, each serving 16 SC-QAM channels. The block is delivered as a
-hard macro with the views below, built by ``make handoff`` into ``build/handoff``. Ports, registers and their
-behaviour are given in :doc:`interface`; this section covers what the chip needs around the block.
+A gateway chip carries two instances of ``gunnel_fec``, each serving 16 SC-QAM channels, for 32 channels in all. The
+block is a hard macro built in ASAP7 for a 1.0 GHz core clock. Inside it the partition ``fec_quad`` is placed four
+times beside a spine of 16 deinterleaver banks (see :doc:`floorplan`). Ports, registers and their behaviour are given
+in :doc:`interface`. This manual gives what the chip needs around the block. Figures marked TBD-run are taken from the
+closing run of both levels.
 
-Views
------
+Hand-off set
+------------
+
+``make handoff`` gathers the views into ``build/handoff``, one folder for each level, with ``manifest.sha256``, which
+lists every file with its SHA-256 (``sha256sum -c manifest.sha256`` in that folder verifies the set). The set is
+written beside its place and moved there only once it is complete.
 
 .. list-table::
    :header-rows: 1
+   :widths: 36 64
 
-   * - View
-     - File
-   * - layout
-     - ``gunnel_fec.gds`` (the four partitions merged; the SRAMs are the kit's abstract cells)
-   * - abstract
-     - ``gunnel_fec.lef``
-   * - timing, one view a corner
-     - ``gunnel_fec_slow.lib``, ``gunnel_fec_typical.lib``, ``gunnel_fec_fast.lib``
-   * - netlists
-     - ``gunnel_fec.v`` (top) and ``fec_quad.v`` (the partition, the same in all four places)
-   * - parasitics
-     - ``gunnel_fec.spef`` (top) and ``fec_quad.spef`` (each partition, read with ``read_spef -path``)
-   * - constraints
-     - ``gunnel_fec.sdc`` with ``gunnel_fec_func.sdc`` and ``gunnel_fec_shift.sdc`` for the two modes
+   * - File (``gunnel_fec/``)
+     - Content
+   * - ``gunnel_fec.gds``
+     - layout, with the partition's layout merged into its four instances; the SRAMs are empty cells
+   * - ``gunnel_fec.lef``
+     - abstract: outline, pins and obstructions
+   * - ``gunnel_fec_slow.lib``, ``gunnel_fec_typical.lib``, ``gunnel_fec_fast.lib``
+     - timing views at SS, TT and FF
+   * - ``gunnel_fec.v``
+     - routed netlist, with the partitions as instances of ``fec_quad``
+   * - ``gunnel_fec.spef``
+     - parasitics of the top's own wires, for every corner
+   * - ``gunnel_fec_func.sdc``, ``gunnel_fec_shift.sdc``
+     - constraints of the functional and scan shift modes
 
-Each timing view is written in a session with its corner alone and from constraints without driving cells, so the
-views carry the block's own delays only.
+``fec_quad/`` holds the same kinds of file for the partition: ``fec_quad.gds``, its abstract ``fec_quad.lef`` with
+``fec_quad_slow.lib``, ``fec_quad_typical.lib`` and ``fec_quad_fast.lib``, its netlist ``fec_quad.v``, its parasitics
+``fec_quad.spef`` and its constraints ``fec_quad_func.sdc`` and ``fec_quad_shift.sdc``. One netlist and one SPEF
+serve all four places. For timing across both levels, link ``gunnel_fec.v`` with ``fec_quad.v`` and read the
+partition's SPEF once for each place with ``read_spef -path u_quadN``.
 
-Clocks and resets
------------------
+The extraction of ASAP7 has one set of rules for every corner, so each level has one SPEF, which SS, TT and FF share.
+A timing session with several corners must read it once for each corner (``read_spef -corner``), because OpenROAD
+annotates only the first corner otherwise. Each timing view is written in a session with its corner alone and from the
+functional constraints without driving cells, so the views carry the block's own delays only.
 
-``clk`` runs at 1.0 GHz and ``hclk`` at up to 400 MHz, with no phase relation between them; in scan shift both run at
-100 MHz with ``scan_en`` high. After routing, the block's ``clk`` registers sit 346 to 386 ps after the ``clk`` pin at
-SS (mean 364 ps) and about 216 ps at FF; the chip's tree balances the block's clock pin against that latency. Both
-reset inputs are asynchronous, active low and synchronized inside; each must stay low for at least four cycles of its
-own clock. A reset of one domain alone is described in :doc:`interface`.
-
-Port timing
+Constraints
 -----------
 
-The port budgets are the specification's: the ingress (``in_``) 650 ps each way, the egress (``out_``) 450 ps each
-way, the AHB port (``ahb_``) 1.0 ns each way, each driven by a BUFx4 and loaded with 10 fF. Delays count from the mean
-clock arrival at the block's registers. The ingress has no register at the top of the block: the partitions capture it
-directly, so the demodulators' launch and their wire to the west edge must fit the 650 ps.
+The hand-off constraints are plain SDC. They need neither the project's helper nor its variables, and state their
+units (ps and fF) in their first line. They are written from a timing session of each mode on the routed netlist
+and parasitics at SS, TT and FF, with the project's own constraints of the mode read. Every port delay keeps the clock
+pin of the register that the project's constraints chose as its reference, the one nearest the mean arrival of its
+clock at all three corners, and a comment gives that register's arrival at each corner. The sign-off times each
+corner in a session of its own, where the register nearest the mean can differ from corner to corner, so its budgets
+can differ from these by the difference in clock arrival between the two registers. Every exception carries the
+reason given for it in the project's constraints.
 
-Floorplan and power
--------------------
+``make handoff-sdc-check`` reads the hand-off set of each level and mode in a fresh session and holds the worst setup
+and hold slack of each corner, of the paths through each port and between each pair of clocks to within 1 ps of what
+the project's constraints give in the same session. ``make handoff-sdc-bad`` shows the check failing on the
+partition's functional constraints with one budget moved by 20 ps.
 
-The die is 369.6 x 365.9 um. The ingress pins sit on the west edge at the centre line, the egress pins on the east
-edge at the centre line, and the AHB pins in the north-west corner (see :doc:`floorplan`). Signals use M1 to M7, and
-the supply mesh uses M8 and M9 with 17 pin shapes for each of VDD and VSS on M9, where the chip's bumps connect. The
-static IR drop is shared out as 1% inside each partition and 2% for the top's own mesh, since the drops of the two
-levels add. Each partition drew 15.9 mW on the testbench's full-load workload, with a static drop of 0.26% inside it.
-The top's own drop is still over its share (see ``signoff/pending``).
+The kit's clock gate loses its rising arc in the timer when ``scan_en`` holds it open, which leaves every gated
+register without a clock in the scan shift mode. The project's timing reads copies of the kit's sequential libraries
+without the condition that disables that arc, and a chip-level run of the shift mode needs the same.
+
+Pins
+----
+
+Signal pins lie on M4 on the west and east edges and on M5 on the north and south edges. Places are the pin centres,
+along the west and east edges from the south corner and along the north and south edges from the west corner, on a
+die of 369.63 x 365.85 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 10 20
+
+   * - Edge
+     - Ports
+     - Direction
+     - Layer
+     - Place (um)
+   * - west
+     - ``clk``
+     - input
+     - M4
+     - 181.452
+   * - west
+     - ``rst_n``
+     - input
+     - M4
+     - 181.548
+   * - west
+     - ``in_valid``
+     - input
+     - M4
+     - 181.644
+   * - west
+     - ``in_channel[3:0]``
+     - input
+     - M4
+     - 181.740 to 182.028
+   * - west
+     - ``in_soft_i[9:0]``
+     - input
+     - M4
+     - 182.124 to 182.988
+   * - west
+     - ``in_soft_q[9:0]``
+     - input
+     - M4
+     - 183.084 to 183.948
+   * - west
+     - ``in_ready``
+     - output
+     - M4
+     - 184.044
+   * - north
+     - ``hclk``
+     - input
+     - M5
+     - 56.268
+   * - north
+     - ``hresetn``
+     - input
+     - M5
+     - 56.364
+   * - north
+     - ``ahb_haddr[11:0]``
+     - input
+     - M5
+     - 56.460 to 57.516
+   * - north
+     - ``ahb_hrdata[31:0]``
+     - output
+     - M5
+     - 57.612 to 60.588
+   * - north
+     - ``ahb_hready``
+     - input
+     - M5
+     - 60.684
+   * - north
+     - ``ahb_hreadyout``
+     - output
+     - M5
+     - 60.780
+   * - north
+     - ``ahb_hresp``
+     - output
+     - M5
+     - 60.876
+   * - north
+     - ``ahb_hsel``
+     - input
+     - M5
+     - 60.972
+   * - north
+     - ``ahb_hsize[2:0]``
+     - input
+     - M5
+     - 61.068 to 61.260
+   * - north
+     - ``ahb_htrans[1:0]``
+     - input
+     - M5
+     - 61.356 to 61.452
+   * - north
+     - ``ahb_hwdata[31:0]``
+     - input
+     - M5
+     - 61.548 to 64.524
+   * - north
+     - ``ahb_hwrite``
+     - input
+     - M5
+     - 64.620
+   * - north
+     - ``scan_in[19]``
+     - input
+     - M5
+     - 64.716
+   * - north
+     - ``scan_out[19]``
+     - output
+     - M5
+     - 64.812
+   * - north
+     - ``scan_in[3:0]``
+     - input
+     - M5
+     - 64.908 to 65.196
+   * - north
+     - ``scan_out[3:0]``
+     - output
+     - M5
+     - 65.292 to 65.580
+   * - north
+     - ``scan_en``
+     - input
+     - M5
+     - 191.532
+   * - north
+     - ``scan_in[18:16]``
+     - input
+     - M5
+     - 191.628 to 191.820
+   * - north
+     - ``scan_out[18:16]``
+     - output
+     - M5
+     - 191.916 to 192.108
+   * - north
+     - ``scan_in[11:8]``
+     - input
+     - M5
+     - 304.044 to 304.332
+   * - north
+     - ``scan_out[11:8]``
+     - output
+     - M5
+     - 304.428 to 304.716
+   * - east
+     - ``out_valid``
+     - output
+     - M4
+     - 184.236
+   * - east
+     - ``out_channel[3:0]``
+     - output
+     - M4
+     - 184.332 to 184.620
+   * - east
+     - ``out_sop``
+     - output
+     - M4
+     - 184.716
+   * - east
+     - ``out_data[7:0]``
+     - output
+     - M4
+     - 184.812 to 185.484
+   * - east
+     - ``out_ready``
+     - input
+     - M4
+     - 185.580
+   * - south
+     - ``scan_in[7:4]``
+     - input
+     - M5
+     - 64.908 to 65.196
+   * - south
+     - ``scan_out[7:4]``
+     - output
+     - M5
+     - 65.292 to 65.580
+   * - south
+     - ``scan_in[15:12]``
+     - input
+     - M5
+     - 304.044 to 304.332
+   * - south
+     - ``scan_out[15:12]``
+     - output
+     - M5
+     - 304.428 to 304.716
+
+The supply pins are on M9, where the chip's bumps connect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 10 15
+
+   * - Net
+     - Layer
+     - Shapes
+     - Width (um)
+   * - ``VDD``
+     - M9
+     - 34
+     - 1.6
+   * - ``VSS``
+     - M9
+     - 34
+     - 1.6
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 18 20 20
+
+   * - Clock
+     - Pin
+     - Functional period
+     - Shift period
+     - Insertion delay, SS (ps)
+     - Insertion delay, FF (ps)
+   * - ``clk``
+     - west edge
+     - 1000 ps
+     - 10 ns
+     - TBD-run
+     - TBD-run
+   * - ``hclk``
+     - north edge
+     - 2500 ps (400 MHz at most)
+     - 10 ns
+     - TBD-run
+     - TBD-run
+
+The two clocks have no phase relation. The insertion delay is the mean arrival of the clock at the block's registers
+after its pin, midway between the early and late arrival. The chip's tree balances the block's clock pins against it.
+Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late, and the
+SRAMs by 10%.
+
+Port budgets
+------------
+
+Port delays count from the clock arrival at the reference register named in the constraints, which stands for the
+mean arrival at the block's registers. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
+Delays are in ps, maximum first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 22 22
+
+   * - Ports
+     - Clock
+     - Direction
+     - Functional mode
+     - Scan shift mode
+   * - ``in_valid``, ``in_soft_i``, ``in_soft_q``, ``in_channel``
+     - ``clk``
+     - in
+     - 650, 50
+     - 3000, 5
+   * - ``in_ready``
+     - ``clk``
+     - out
+     - 650, 0
+     - 3000, 0
+   * - ``out_valid``, ``out_data``, ``out_channel``, ``out_sop``
+     - ``clk``
+     - out
+     - 450, 0
+     - 3000, 0
+   * - ``out_ready``
+     - ``clk``
+     - in
+     - 450, 50
+     - 3000, 5
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - ``hclk``
+     - in
+     - 1000, 50
+     - 3000, 5
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - ``hclk``
+     - out
+     - 1000, 0
+     - 3000, 0
+   * - ``scan_in[18:0]``
+     - ``clk``
+     - in
+     - 300, 5
+     - 3000, 5
+   * - ``scan_out[18:0]``
+     - ``clk``
+     - out
+     - 300, 0
+     - 3000, 0
+   * - ``scan_in[19]``
+     - ``hclk``
+     - in
+     - 750, 5
+     - 3000, 5
+   * - ``scan_out[19]``
+     - ``hclk``
+     - out
+     - 750, 0
+     - 3000, 0
+   * - ``scan_en``
+     - ``clk``, ``hclk``
+     - in
+     - 300, 5 on ``clk``, and 5 minimum on ``hclk``
+     - held at 1
+   * - ``rst_n``
+     - ``clk``
+     - in
+     - at most 1000 to the synchronizer, no hold check
+     - at most 10000, no hold check
+   * - ``hresetn``
+     - ``hclk``
+     - in
+     - at most 2500 to the synchronizer, no hold check
+     - at most 10000, no hold check
+
+In the functional mode ``scan_en`` is held at 0. The ingress has no register at the top of the block, because the
+partitions capture it directly, so the chip's launch and its wire to the west edge must fit the 650 ps. The settings
+and status cross between ``clk`` and ``hclk`` inside the block through holding registers and toggle handshakes, and
+these paths are bounded by 1000 ps in the functional mode and 10 ns in the shift mode, with no hold check.
+
+Resets
+------
+
+Both reset inputs are asynchronous and active low, and each passes a two-flop synchronizer in its own domain. A reset
+pulse must last at least four cycles of its domain's clock, which is the shortest reset of the four-state reset check.
+The internal reset of a domain rises at the third rising edge of its clock after the input falls and falls at the
+third edge after the input rises. The two resets are independent, but the core needs ``hclk`` running to load its
+settings after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - ``clk`` edges after ``rst_n`` changes
+   * - internal core reset rises
+     - 3
+   * - last transfer that a port can take
+     - 4
+   * - internal core reset falls
+     - 3
+   * - ``port_open`` rises, the egress can offer a byte
+     - 7
+   * - ``in_ready`` can rise (settings loaded, ``hclk`` at 400 MHz)
+     - 9 to 16
+
+A symbol offered in the first cycle after ``rst_n`` rises is held by the source until ``in_ready`` is high and is then
+taken once. A register access whose address phase comes in the first ``hclk`` cycle after ``hresetn`` rises is taken.
+Its data phase waits with ``ahb_hreadyout`` low until the synchronized reset has ended, at most three ``hclk`` cycles.
+The testbench starts with both resets low for 16 ``clk`` cycles, releases ``hresetn`` first and ``rst_n`` four ``clk``
+cycles later, which the chip may follow at power-up. What a reset of one domain alone does is given in
+:doc:`interface`.
 
 Scan
 ----
 
-Twenty chains, each within one clock domain: ``scan_in[4p+3:4p]`` to ``scan_out[4p+3:4p]`` through partition ``p``
-(about 1,014 flops each), ``scan_in[18:16]`` three ``clk`` chains of the top (1,285 flops each) and ``scan_in[19]`` the
-``hclk`` chain (1,756 flops). ASAP7's scan flop has an inverting output, so a chain may invert its pattern; the scan
-shift test gives each chain's length and inversion.
+Every flop is a scan flop, and each of the 20 chains stays within one clock domain, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops in each chain
+   * - ``scan_in[4p+3:4p]`` to ``scan_out[4p+3:4p]``
+     - partition ``u_quadp``
+     - ``clk``
+     - TBD-run
+   * - ``scan_in[18:16]`` to ``scan_out[18:16]``
+     - top
+     - ``clk``
+     - TBD-run
+   * - ``scan_in[19]`` to ``scan_out[19]``
+     - top
+     - ``hclk``
+     - TBD-run
+
+To shift, hold ``scan_en`` high and run ``clk`` and ``hclk`` at up to 100 MHz, the shift mode's period of 10 ns.
+``scan_en`` also holds every clock gate open. ASAP7's scan flop has an inverting output, so a chain may invert its
+pattern. The scan shift check (``make scan-shift-top``) gives each chain's length and whether it inverts. Both modes
+hold ``scan_en`` constant, so its own change between shift and capture is timed only in the layout flow, and there for
+hold alone.
+
+Power
+-----
+
+The static IR-drop limit of 3% is shared out as 1% inside each partition and 2% for the top's own grid, since the drops
+of the two levels add. The top's drop analysis loads each partition's supply pins with the partition's whole current
+on the workload (15.9 mW, from the partition's own analysis), each bank with 3 mW and the block buffer with 1 mW.
+Inside the partition each SRAM counts 1 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level, on the testbench's full-load workload
+     - Power (mW)
+     - Static IR drop (%)
+   * - ``fec_quad``, one instance
+     - TBD-run
+     - TBD-run (limit 1)
+   * - ``gunnel_fec`` with its four partitions
+     - TBD-run
+     - TBD-run (limit 2)
+   * - both levels
+     -
+     - TBD-run (limit 3)
+
+The supply mesh of the block is on M8 and M9, and its M9 shapes are the supply pins.
+
+Two instances
+-------------
+
+The chip places the block twice, and both instances take the same views. Nothing inside the block links them. Each
+instance serves its own 16 channels, has its own register port and draws the power given above, and each needs its
+own ``clk`` and ``hclk`` pins driven by the chip's trees, balanced against the insertion delays above.
+
+Partition placements
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Channels
+     - Place
+     - Orientation
+     - Lower left (um)
+   * - ``u_quad0``
+     - 0 to 3
+     - north-west
+     - R0
+     - 1.080, 188.208
+   * - ``u_quad1``
+     - 4 to 7
+     - south-west
+     - MX
+     - 1.080, 81.286
+   * - ``u_quad2``
+     - 8 to 11
+     - north-east
+     - MY
+     - 304.722, 188.208
+   * - ``u_quad3``
+     - 12 to 15
+     - south-east
+     - R180
+     - 304.722, 81.286
+
+Each partition carries every signal pin on its inner edge, which faces the spine in all four orientations. The
+partitions block M1 to M5, and the top's wires cross them on M6 and M7.
+
+SRAMs
+-----
+
+The kit's SRAMs (``fakeram7_2048x39`` and ``fakeregfile_64x64`` at the top, ``fakeram7_128x64`` and
+``fakeram7_256x32`` in each partition) have one timing view, at the typical corner, which every corner reads. They
+take a derate of 10% instead of 5% for that reason. Every figure that rests on them is an estimate: the timing of the
+paths into and out of the memories at SS and FF, the hold buffers on their inputs, and their power, which the drop
+analysis takes from the specification's split above. The kit has no layout for them, so the block's GDS holds them as
+empty cells, and the chip's memories must be put in before tape-out.
 
 Open items
 ----------
 
-The block is not signed off. What is open stands in ``signoff/pending`` and in the README's status table.
+The block is not signed off. The top's mutants, the rebudget of the partition's ports from flat timing and the spread
+of the port registers' clocks across the four partitions are open, each on the project's pending list with its
+figure. No test patterns have been generated, and the change of ``scan_en`` is not timed in either mode. The memories
+have no layout and no timing views at SS and FF. The hand-off check holds the hand-off constraints to the project's
+own on the project's netlists and parasitics, and does not repeat the sign-off's own extraction.
