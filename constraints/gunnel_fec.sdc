@@ -68,8 +68,9 @@ set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$ahb -max 750 [get_ports {scan_out[19]}]
 set_output_delay {*}$ahb -min 0 [get_ports {scan_out[19]}]
 
-# the enable is static in function and is timed at the shift period by the shift mode file, so the flow
-# times only its hold and does not size its tree for the core period
+# the enable is held constant in both sign-off modes, so only the flow times its own paths, and only for
+# hold; it changes between shift and capture under the tester's timing, and its tree is not sized for
+# the core period
 if {![info exists scan_enable_case]} {
   set_false_path -setup -from [get_ports scan_en]
 }

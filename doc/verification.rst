@@ -426,3 +426,6 @@ Known limits
 - The drops of the short ``phases`` and ``sync_loss`` runs follow the acquisition rules of :doc:`frame_sync` (32
   settling groups, a search of one frame and one group, the loss at the second missed trailer). A change to those
   rules can move the lock past the end of the stream, and the run then fails once its symbols have run out.
+- ``scan_en`` is held constant in both sign-off modes (0 in function, 1 in shift), so the paths from it to the scan
+  flops' enables are timed only by the layout flow, and for hold only. Its change between shift and capture is left to
+  the tester's timing, and no capture mode at speed is timed.
