@@ -90,6 +90,7 @@
       "+test=workload",
       "+test=qam64_mixed",
       "+test=modes",
+      "+test=mode_change +seed=2",
       "+test=rs_errors",
       "+test=phases",
       "+test=sync_loss",
