@@ -258,7 +258,7 @@ check-floorplan-bad:
 # own checks of what sign-off does not measure, each beside a target that shows it failing on a bad input
 .PHONY: own-checks scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \
 	reset-xcheck-top reset-xcheck-bad vt-share-quad vt-share-top vt-share-bad port-skew-quad port-skew-top \
-	port-skew-bad port-skew-top-bad ir-split ir-split-bad
+	port-skew-bad port-skew-top-bad ir-split ir-split-bad mutant-proofs mutant-proofs-bad
 
 CHECKS = $(BUILD)/checks
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -272,9 +272,9 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 OWN_CHECKS = scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top vt-share-quad vt-share-top \
-	port-skew-quad port-skew-top ir-split
+	port-skew-quad port-skew-top ir-split mutant-proofs
 OWN_CHECKS_BAD = scan-shift-bad scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad \
-	ir-split-bad
+	ir-split-bad mutant-proofs-bad
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 	@echo "own-checks: $(words $^) passed, 0 failed"
@@ -404,6 +404,26 @@ ir-split:
 ir-split-bad:
 	! python3 scripts/ir_split.py --partition tests/cases/ir_split_bad/fec_quad/report.json \
 	  --top tests/cases/ir_split_bad/gunnel_fec/report.json
+
+# surviving mutants of the top that change no output of their unit, each proved on a miter from a start of zeros
+# under any inputs; the pacer and the settings transfer are compared where their outputs are read
+MUTANT_PROOFS = $(BUILD)/mutant_proofs
+
+mutant-proofs:
+	python3 scripts/mutant_proof.py --top depuncture --patch tests/cases/mutants/depuncture_warm.patch \
+	  --work $(MUTANT_PROOFS)/depuncture rtl/common/gunnel_pkg.sv rtl/quad/depuncture.sv
+	python3 scripts/mutant_proof.py --top symbol_pacer_valid --patch tests/cases/mutants/symbol_pacer_mode.patch \
+	  --work $(MUTANT_PROOFS)/symbol_pacer rtl/quad/symbol_pacer.sv tests/cases/mutants/symbol_pacer_valid.sv
+	python3 scripts/mutant_proof.py --top settings_sync_enabled --clocks 2 \
+	  --patch tests/cases/mutants/settings_sync_hold.patch --work $(MUTANT_PROOFS)/settings_sync \
+	  rtl/common/sync_2ff.sv rtl/top/settings_sync.sv tests/cases/mutants/settings_sync_enabled.sv
+
+# the same mutants at the bare units, where their outputs do change
+mutant-proofs-bad:
+	python3 scripts/mutant_proof.py --top symbol_pacer --patch tests/cases/mutants/symbol_pacer_mode.patch \
+	  --work $(MUTANT_PROOFS)/symbol_pacer_bad rtl/quad/symbol_pacer.sv; test $$? -eq 1
+	python3 scripts/mutant_proof.py --top settings_sync --clocks 2 --patch tests/cases/mutants/settings_sync_hold.patch \
+	  --work $(MUTANT_PROOFS)/settings_sync_bad rtl/common/sync_2ff.sv rtl/top/settings_sync.sv; test $$? -eq 1
 
 # timing across both levels from the final netlists and parasitics of each, the partition's in all four
 # places, in each mode and corner in a session of its own; the record that the port budgets are checked against
