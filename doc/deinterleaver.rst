@@ -329,8 +329,8 @@ taken in the cycle before the bank's update slot, unless the bank writes an outp
 in the cycle before the bank's read slot. It is not taken if the block read sequencer is reading that bank, if the
 bank reads an output word in that slot, or if a ring read was taken in the previous cycle. Responses come in request
 order. A ring read and a block read of different banks can be in the same cycle, and the ring word is then taken from
-its bank's read register one cycle later. The sweep after reset clears the ring, so an unwritten ring word reads as
-zero.
+its bank's read register one cycle later. The sweep after reset clears the ring as well, but the MPEG sync reads no
+ring word that it has not written since the reset (finding F1 of :doc:`design_review`).
 
 
 Restart

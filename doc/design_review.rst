@@ -137,3 +137,32 @@ Second review
      - The top's analysis loads each partition's supply pins with its full current from the partition's own power
        analysis; the 2% share is kept.
      - static IR drop of the top in sign-off, with each partition's current taken from its own run
+
+After the RTL freeze
+--------------------
+
+The row below came from the mutant analysis of the top (see "Mutants" in :doc:`verification`). The RTL is frozen, so
+it records the finding without a change to the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The clearing sweep after a core reset writes zero into every word of every bank, and no case uses it. Words
+       are read before they are written again: the branch words of a channel's first passes and its pointer words
+       in the second pass. What they hold only reaches the blocks that are discarded while the delay lines fill, and
+       pointer lanes that are written before the third pass reads them or that no branch of the mode uses. Output
+       blocks, the MPEG ring and the MPEG context are read only after they have been written. A restart of a channel
+       in mid-traffic has no sweep and leaves the bank in the same state, and a channel waits for a frame start
+       after every reset anyway.
+     - minor
+     - None in this design, since no requirement bounds the 2,048 cycles that the sweep takes after a core reset. A
+       later design can drop it.
+     - mutant ``bank_slice.sv:331`` (a sweep that writes a stale symbol) survives every run; the runs pass in the
+       four-state simulator with the sweep's writes left out, so the banks start unknown

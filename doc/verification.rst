@@ -115,7 +115,15 @@ to the end of its list, and ``+verbose`` prints every packet with its sequence n
      - ``modes``
      - the five interleave modes with the mode status of each channel, (128,1) on channel 4, whose bank starts in
        that mode after reset; channel 12 passes its corrupted control word
-       with no packet lost; with ``+full`` also channel 6, whose change of mode must give exactly one break
+       with no packet lost; with ``+full`` also channel 6 and its copy on channel 13, whose change of mode must
+       give exactly one break and show in MODE only after the third trailer with the new word
+     - S2
+   * - ``mode_change``
+     - ``modes``
+     - the change of mode of channel 6, offered as channel 13 alone up to 1,000 symbols past its third trailer with
+       the new word, with random gaps in 88% of the cycles. MODE must not read (16,8) before that trailer and must
+       read it after, polled every 2 us and read again with status and counters at the end. The run has one form and
+       takes ``+seed=2``.
      - S2
    * - ``rs_errors``
      - ``rs_errors``
@@ -191,6 +199,11 @@ listed packets as the full runs. The lossy stream is offered twice, as channel 2
 missed trailer is seen in the first and the last partition. Either channel fails the run if its lock is seen low
 before it has been offered 300 symbols and two frames, the place of the second missed trailer in both forms of the run.
 
+The stream of channel 6 in ``modes`` is offered again as channel 13, in the last partition, as the lossy stream of
+``sync_loss`` is. The ``mode_change`` run offers it with random gaps at about 0.12 symbols a cycle, below the one
+symbol in eight cycles that a partition decodes, so the partition goes idle at times and its timing follows the
+arrivals. With a steady stream the trailer checks of a channel stayed on one cycle parity in every run tried.
+
 The ``rs_errors`` and ``phases`` runs offer weak soft values. Every value is moved, on its own side of the midpoint
 between the two levels around it, to the nearest point where the branch metric stage of :doc:`trellis_decoder` gives
 confidence 1. The hard bit and both coset levels stay, so a correct decoder decodes every symbol as before, but every
@@ -244,9 +257,10 @@ Results
 -------
 
 Short runs as sign-off builds and runs them (Verilator at ``-O1``, four runs at a time), and the same runs in the
-four-state simulator, all on the testbench of commit 8e57361. The cycles are those of the bench check of run t29, the
-CPU seconds those of a bench check alone (``--only lock,design,bench``) on the same commit. Every run passes. The CPU seconds vary with the load of the machine by about 20%, and run one
-at a time the same runs take about 30 CPU seconds.
+four-state simulator, all on the testbench with the ``mode_change`` run. The cycles and CPU seconds are those of a
+bench check alone (``--only lock,design,bench``, run top_bench_m1). Every run passes. The CPU seconds vary with the
+load of the machine: the other eleven runs took 43.2 CPU seconds here, 35.9 on a quieter machine and about 30 run
+one at a time.
 
 .. list-table::
    :header-rows: 1
@@ -257,51 +271,55 @@ at a time the same runs take about 30 CPU seconds.
      - Four-state
    * - ``workload``
      - 128,444
-     - 3.8
+     - 4.1
      - pass
    * - ``qam64_mixed``
      - 74,211
-     - 2.4
+     - 3.2
      - pass
    * - ``modes``
      - 204,751
-     - 6.1
+     - 8.6
+     - pass
+   * - ``mode_change``
+     - 272,534
+     - 11.1
      - pass
    * - ``rs_errors``
      - 51,964
-     - 1.8
+     - 2.3
      - pass
    * - ``phases``
      - 140,861
-     - 4.7
+     - 5.2
      - pass
    * - ``sync_loss``
      - 249,576
-     - 7.4
+     - 8.7
      - pass
    * - ``egress_stall``
      - 58,094
-     - 1.7
+     - 1.8
      - pass
    * - ``ingress_stall``
      - 47,511
-     - 2.0
+     - 1.9
      - pass
    * - ``core_reset``
      - 52,941
-     - 1.6
+     - 2.3
      - pass
    * - ``ahb_reset``
      - 60,439
-     - 2.5
+     - 2.6
      - pass
    * - ``registers``
      - 54,541
-     - 1.9
+     - 2.4
      - pass
    * - all
-     - 1,123,333
-     - 35.9
+     - 1,395,867
+     - 54.3
      -
 
 The CPU seconds were taken with the RS decoder's constant multipliers reduced to fixed XOR trees at elaboration
@@ -318,8 +336,9 @@ Mutants
 
 Sign-off draws 30 mutants from the whole RTL of a level and 20 from its control logic, and counts a mutant as caught
 when a run fails or hangs. At the partition level a mutant sits in all four partitions at once, at the top in one
-instance. The draw stays the same while the mutated expressions do. The figures below come from the whole sign-off
-runs q8 (partition) and t29 (top), on the testbench of commit 8e57361.
+instance. The draw stays the same while the mutated expressions do. The partition's figures come from the whole
+sign-off run q8 on the testbench of commit 8e57361, the top's from run top_mutants_m1 (``--only
+lock,design,bench,mutants``) on the testbench with the ``mode_change`` run.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +352,7 @@ runs q8 (partition) and t29 (top), on the testbench of commit 8e57361.
      - 17 of 20
      - 26 of 30, 14 of 20
    * - ``gunnel_fec``
-     - 24 of 30
+     - 25 of 30
      - 19 of 20
      - 26 of 30, 14 of 20
 
@@ -344,8 +363,19 @@ fail by the rule on the first aligned packet. The idle restarts of the same run 
 wrong channel (``uncoded_bits.sv``), and the (128,1) stream of ``modes`` on channel 4 catches a bank whose planner
 always sees it running (``bank_planner.sv``), which then never starts in its reset mode.
 
-The survivors below remain. Those marked as changing no output were checked against the RTL by hand, and the sweep
-also by simulation.
+The ``mode_change`` run catches a candidate mode whose bit 3 flips in every cycle in which it is not loaded
+(``control_filter.sv:37``, channel 13). Its compare with the word of the next trailer then fails whenever the two
+trailer checks lie an odd number of cycles apart, and the new mode takes effect a frame late, so MODE still reads
+(8,16) at the end of the run. With a steady stream, as in the other runs, the checks stay on one parity and the
+mutant changes nothing. Random gaps move them, and about half of the seeds tried put a check on the other parity, seed
+2 among them.
+
+The survivors below remain. The proofs named there run with ``make mutant-proofs``: Yosys builds a miter of a unit and
+its mutant, with an output masked where its reader ignores it (``tests/cases/mutants``), and ABC's property directed
+reachability shows that no input sequence from a start of zeros sets the miter's output. This is the question that
+sign-off's own proof asks of the whole top, where it gives no verdict in its time. The equivalence tool of the flow
+gave no answer on the depuncture pair, finding no relation between its registers, so the open tools stand in.
+``make mutant-proofs-bad`` shows the same mutants changing the outputs of the bare units.
 
 .. list-table::
    :header-rows: 1
@@ -374,51 +404,61 @@ also by simulation.
        that run would cost as much again, about 7 CPU seconds.
    * - ``fec_quad`` (control)
      - ``control_filter.sv:47``, the repeat count never leaves zero
-     - Needs three trailers that carry a new word, the change of mode of channel 6, which only ``+full`` runs
-       (about 10 CPU seconds more).
+     - Needs three trailers that carry a new word on local channel 1. The top's ``mode_change`` run has them on
+       channel 13, but the partition's list of runs leaves it out, and ``modes`` changes the mode only on channel 6
+       (local channel 2) and only with ``+full``.
    * - ``fec_quad`` (control)
      - ``quad_ingress.sv:165``, a slip moves the group position to 4
      - The short ``phases`` run slips only local channel 0 of two partitions (channels 4 and 12). A slip on each
        of the other local channels needs a stream of its own, about a CPU second each.
    * - ``gunnel_fec``
      - ``bank_slice.sv:331``, the clearing sweep of bank 10 writes a stale symbol into one lane
-     - No word is read after reset before it is written again. A sweep that writes all ones instead of zeros
-       passes every run. No output changes.
-   * - ``gunnel_fec``
-     - ``control_filter.sv:37``, the candidate mode resets to 8
-     - The candidate is compared only while the repeat count is not zero, and the one step that makes the count
-       non-zero also loads the candidate. No output changes.
+     - Words are read after a reset before they are written: branch words in a channel's first passes and pointer
+       words in its second, some 150 to 3,200 in each run. What they hold only reaches blocks that are discarded and
+       pointer lanes that are written before they are read or that no branch of the mode uses. The MPEG ring, its
+       context and the output blocks are never read before they are written. With the sweep's writes left out all
+       twelve runs pass in the four-state simulator, although bank reads then return unknown words (22,243 in
+       ``modes``). The sweep serves no case (finding F1
+       of :doc:`design_review`), so no test can catch this mutant.
    * - ``gunnel_fec``
      - ``mpeg_sync.sv:471``, the IDLE decode of the channel register also holds in STEP_A
-     - In STEP_A the only first symbol of a block is that of the block under way, so the register loads its own
-       value. No output changes.
+     - The RS output holds the first symbol of a block until the MPEG sync takes it in STEP_A, after IDLE has loaded
+       the register from that same symbol, and it starts a block only while none is active. The register therefore
+       loads its own value. The case arises 2,471 times over the twelve runs, always with the register's own channel.
+       A proof on the RS output and the MPEG sync together, a miter of 1,362 registers, gave no answer in 15
+       minutes.
    * - ``gunnel_fec``
      - ``settings_sync.sv:40``, bit 11 of the holding register's 256-QAM mask resets to 0
-     - The holding register reaches the core with its reset value only after an AHB reset, together with the
-       reset enable mask. Channel 11 is then disabled, and a disabled channel's setting only restarts it. No
-       output changes.
+     - Proved that the core's 256-QAM bit of a channel differs only while that channel is disabled: the holding
+       register's reset value reaches the core only after an AHB reset, with the reset enable mask. A disabled
+       channel's setting only restarts it in its partition, whose ingress drops its symbols and whose framer clears
+       it in every cycle.
    * - ``gunnel_fec``
      - ``symbol_pacer.sv:48``, bit 0 of ``sym_mode`` toggles between symbols
-     - The top takes ``sym_mode`` only with ``sym_valid``, in the bank planner and in the bank's symbol register.
-       No output changes at the top.
+     - Proved that ``sym_mode`` differs only while ``sym_valid`` is low. The top registers the two side by side and
+       reads the mode only with a valid symbol, in the bank planner for an arriving symbol and in the bank's symbol
+       register, whose clock gate the symbol's valid enables.
    * - ``gunnel_fec``
      - ``clock_gate.sv:14``, clock of the status copy of channel 10 inverted
-     - The copy loads on the falling edge of ``hclk``, half a period early, so a read sees a new status one
-       ``hclk`` cycle sooner. The register map promises no copy time to that precision.
+     - The copy loads on the falling edge of ``hclk``, half a period early, so a read in the cycle in which channel
+       10's transfer arrives returns the new values where it would return the old. The register map allows either
+       (:doc:`interface`, "Requests that meet"), so no test that follows the specification can catch it.
    * - ``gunnel_fec`` (control)
      - ``depuncture.sv:130``, ``warm`` set before the trigger step issues
-     - At that step count the trigger takes the count itself, and afterwards ``warm`` is set either way. No output
-       changes.
+     - Proved. At that step count the trigger takes the count itself, and afterwards ``warm`` is set either way.
 
 Known limits
 ------------
 
 - A channel gets at most about 0.1 symbol per cycle, since the framer sends at most one RS symbol of a channel in
   eight cycles, and the simulation runs at about 25,000 cycles per second. A frame of one channel therefore costs
-  about 3 CPU seconds, which is why the short runs leave out the change of mode on channel 6 of ``modes``, the slips
-  beyond the first in ``phases`` and most of each stream. ``+full`` covers them.
-- The short runs stay under 40 CPU seconds only while the RS decoder's constant multipliers reduce at elaboration
-  (see Results).
+  about 3 CPU seconds, which is why the short runs leave out the change of mode on channel 6 of ``modes`` (whose copy
+  alone ``mode_change`` offers up to the change), the slips beyond the first in ``phases`` and most of each stream.
+  ``+full`` covers them.
+- The short runs take more than the 40 CPU seconds that sign-off asks for: 54 in run top_bench_m1, about 45 scaled
+  to the quieter machine of the earlier figures, and ``mode_change`` a fifth of that. Its three frames of one channel
+  cannot be offered faster than the partition decodes them. The RS decoder's constant multipliers must also keep
+  reducing at elaboration (see Results).
 - Unlisted packets inside a break are judged by their sequence number and flag, not by their content, and packets
   past the end of a list only by their first byte.
 - The corrected-symbol and uncorrectable-block counters are checked for zero or non-zero only, because the cases do
