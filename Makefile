@@ -499,10 +499,15 @@ ci:
 	$(foreach step,$(CI_STEPS),$(MAKE) --no-print-directory $(step) &&) true
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# layout pictures for the documents, from the stage databases' DEF
-pictures: $(TOP)/placed.odb $(QUAD)/final/fec_quad.gds
-	python3 scripts/layout_picture.py $(TOP)/placed.def doc/images/gunnel_fec_placed.png 1.6 $(QUAD)/abstract/fec_quad.lef
+# layout pictures for the documents: the routed levels' cells by unit from their final DEF, and the top's
+# metal from its GDS
+PYTHON_EXE ?= python3
+
+pictures: $(TOP)/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef
+	python3 scripts/layout_picture.py $(TOP)/final/gunnel_fec.def doc/images/gunnel_fec_routed.png 1.6 \
+	  $(QUAD)/abstract/fec_quad.lef
 	python3 scripts/layout_picture.py $(QUAD)/final/fec_quad.def doc/images/fec_quad_routed.png 4
+	$(PYTHON_EXE) scripts/gds_picture.py $(TOP)/final/gunnel_fec.gds doc/images/gunnel_fec_metal.png 600 40,50,60,70
 
 # test inputs written by the reference model
 cases:
