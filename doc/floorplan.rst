@@ -300,6 +300,11 @@ to cell pins, which left the column over the buffer some 40 tracks short in glob
 M6, so ``top_global_route.tcl`` gives M6 its full capacity. Global routing then ends without overflow, with M6 at 5%
 of its tracks over the whole die and nearly full over the buffer, and detailed routing ends without a violation.
 
+.. figure:: images/gunnel_fec_metal.png
+   :width: 60%
+
+   The routed top (run t36) on M4 to M7, with the partitions' own wiring on M4 and M5 and the strap mesh.
+
 Filler cells fill every row after detailed routing. The final stage merges the partition's GDS into the top's for
 its four instances, and leaves the memories, which have no layout in the kit, as empty cells.
 

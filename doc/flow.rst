@@ -303,6 +303,11 @@ west side, where the SRAMs stand. The first netlist gave:
    * - utilization after the scan swap and placement
      - 57 to 58%
 
+.. figure:: images/fec_quad_routed.png
+   :width: 40%
+
+   The routed partition (run q11), cells by unit.
+
 The SRAMs stand in one column against the west edge, mirrored (MY) so that their pins, which the kit puts on the
 left edge on M4, face east toward the logic. The slice memory of the uncoded bits (fakeram7_256x32, 8.36 x 42.0 um)
 is at the south, next to the symbol output, and the two decision memories of the traceback (fakeram7_128x64, 16.72 x

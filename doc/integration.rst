@@ -4,8 +4,8 @@ Integration notes
 A gateway chip carries two instances of ``gunnel_fec``, each serving 16 SC-QAM channels, for 32 channels in all. The
 block is a hard macro built in ASAP7 for a 1.0 GHz core clock. Inside it the partition ``fec_quad`` is placed four
 times beside a spine of 16 deinterleaver banks (see :doc:`floorplan`). Ports, registers and their behaviour are given
-in :doc:`interface`. This manual gives what the chip needs around the block. Figures marked TBD-run are taken from the
-closing run of both levels.
+in :doc:`interface`. This manual gives what the chip needs around the block. Its figures come from the closing run of
+both levels (runs q11 and t36).
 
 Hand-off set
 ------------
@@ -303,17 +303,18 @@ Clocks
      - west edge
      - 1000 ps
      - 10 ns
-     - TBD-run
-     - TBD-run
+     - 407.7
+     - 235.3
    * - ``hclk``
      - north edge
      - 2500 ps (400 MHz at most)
      - 10 ns
-     - TBD-run
-     - TBD-run
+     - 235.9
+     - 136.5
 
-The two clocks have no phase relation. The insertion delay is the mean arrival of the clock at the block's registers
-after its pin, midway between the early and late arrival. The chip's tree balances the block's clock pins against it.
+The two clocks have no phase relation. The insertion delay is the mean arrival of the clock at the top's own registers
+after its pin, midway between the early and late arrival, from flat timing of both levels (run t36). The partitions'
+registers lie 8 to 12 ps after those of the top. The chip's tree balances the block's clock pins against it.
 Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late, and the
 SRAMs by 10%.
 
@@ -453,15 +454,15 @@ Every flop is a scan flop, and each of the 20 chains stays within one clock doma
    * - ``scan_in[4p+3:4p]`` to ``scan_out[4p+3:4p]``
      - partition ``u_quadp``
      - ``clk``
-     - TBD-run
+     - 1,013 or 1,014
    * - ``scan_in[18:16]`` to ``scan_out[18:16]``
      - top
      - ``clk``
-     - TBD-run
+     - 1,285
    * - ``scan_in[19]`` to ``scan_out[19]``
      - top
      - ``hclk``
-     - TBD-run
+     - 1,756
 
 To shift, hold ``scan_en`` high and run ``clk`` and ``hclk`` at up to 100 MHz, the shift mode's period of 10 ns.
 ``scan_en`` also holds every clock gate open. ASAP7's scan flop has an inverting output, so a chain may invert its
@@ -485,14 +486,14 @@ Inside the partition each SRAM counts 1 mW.
      - Power (mW)
      - Static IR drop (%)
    * - ``fec_quad``, one instance
-     - TBD-run
-     - TBD-run (limit 1)
+     - 15.9
+     - 0.31 (limit 1)
    * - ``gunnel_fec`` with its four partitions
-     - TBD-run
-     - TBD-run (limit 2)
+     - 172.2
+     - 1.68 (limit 2)
    * - both levels
      -
-     - TBD-run (limit 3)
+     - 1.99 (limit 3)
 
 The supply mesh of the block is on M8 and M9, and its M9 shapes are the supply pins.
 

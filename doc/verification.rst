@@ -336,9 +336,9 @@ Mutants
 
 Sign-off draws 30 mutants from the whole RTL of a level and 20 from its control logic, and counts a mutant as caught
 when a run fails or hangs. At the partition level a mutant sits in all four partitions at once, at the top in one
-instance. The draw stays the same while the mutated expressions do. The partition's figures come from the whole
-sign-off run q8 on the testbench of commit 8e57361, the top's from run top_mutants_m1 (``--only
-lock,design,bench,mutants``) on the testbench with the ``mode_change`` run.
+instance. The draw stays the same while the mutated expressions do. The figures come from the closing run's whole
+sign-off of both levels (runs q11 and t36), on the RTL with the traceback depth of 64 and the testbench with the
+``mode_change`` run. A mutants run on the RTL before the depth change (top_mutants_m1) gave the same counts.
 
 .. list-table::
    :header-rows: 1

@@ -449,3 +449,25 @@ Each run has a short record in this folder.
      - 27,185
      - 62.2%
      - :doc:`rebudget`
+   * - q11
+     - fec_quad
+     - sign-off, whole (PASS), closing run; release run PASS
+     - +7.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - none
+     - 0 beyond stock rules
+     - 14,669
+     - 60.4%
+     - :doc:`closing_signoff`
+   * - t36
+     - gunnel_fec
+     - sign-off, whole (OPEN: mutants), closing run
+     - +12.8 (sign-off; flat +13.3)
+     - 0
+     - +9.9 (sign-off; flat +9.2)
+     - none
+     - 0 beyond stock rules
+     - 27,185
+     - 62.6%
+     - :doc:`closing_signoff`

@@ -7,45 +7,58 @@ and delivers MPEG-2 transport-stream bytes, with an AHB-Lite register port. It i
 clock as two levels: the partition `fec_quad` (four channels, placed four times) and the top `gunnel_fec` (16
 deinterleaver banks, the shared RS decoder, MPEG sync and egress).
 
-![Placed top: four partitions (red) beside the bank spine of 16 SRAMs (green), logic in the central strip and the bank channels](doc/images/gunnel_fec_placed.png)
+![Routed top: four partitions (red) beside the bank spine of 16 SRAMs (green), logic in the central strip and the bank channels](doc/images/gunnel_fec_routed.png)
 
-The picture shows the placed top (run t25 in [runs](runs/README.rst)); `make pictures` draws it again from the
-stage databases.
+The picture shows the routed top of the closing run (t36 in [runs](runs/README.rst)) by unit; `make pictures` draws it
+and the top's metal (`doc/images/gunnel_fec_metal.png`) again from the final DEF and GDS.
 
 ## Status
 
 The design is **not signed off**: the partition is, the top is not. Both levels are routed to GDS at 1.0 GHz with
-all 29 macros, and the RTL is frozen at commit 280a6bf. A later RTL change names in its commit message the report,
-review finding or failing test that asks for it, and CI runs coverage from then on.
+all 29 macros. One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit ca8e90e, with an empty build
+folder, rebuilt both levels from the RTL and gave (runs q11 and t36, [runs/closing_signoff](runs/closing_signoff.rst)):
 
-The partition's whole sign-off (run q8, from a clean checkout of commit 8e57361) gives **SIGNOFF PASS**. The top's
-whole sign-off (run t29, from a clean checkout of commit fc7cc31) passes 29 checks in both modes and at
-every corner, IR drop, DRC and LVS included, and leaves the mutants open: 24 of 30 caught against 26, with five
-survivors that change no output and one that only moves a status copy by half an `hclk` cycle. Flat timing across
-both levels meets in both modes at SS and FF (run t26); the rebudget from it is not made yet. The own checks pass
-but for the top's port-register skew: the clock enters on the west edge, and the tree clocks the two east partitions
-about 32 ps after the two west ones (flat timing), so the ingress and scan groups spread beyond 30 ps. Every miss
-stands in `signoff/pending` with its figure. The top's figures below come from the build of commit ec03351 (run t25;
-later commits change no RTL, constraint or flow file), the partition's from the build of commit 9fb3764 (run q6),
-as recorded in [runs](runs/README.rst).
+- `fec_quad`: **SIGNOFF PASS**, and `signoff run --release` on the same build also gives SIGNOFF PASS;
+- `gunnel_fec`: **SIGNOFF OPEN**. Every check passes, in both modes and at every corner, DRC, LVS and IR drop
+  included, except the mutants: 25 of 30 caught against 26 (control logic 19 of 20). Of the five survivors, four
+  change no output (two proved where their output is read, two shown in simulation, one of them the clearing sweep
+  of review finding F1) and one changes only a status read that the register map allows; the verification manual
+  gives each.
+  A release run allows nothing open, so `signoff run --release` on the top is not passed;
+- the own checks: all 10 pass (scan shift through all 20 chains, four-state reset at both levels, SLVT share and
+  port-register skew at both levels, the IR split, and the proofs of three surviving mutants), and each of the 8
+  checks on a bad input fails as it should.
+
+Flat timing across both levels meets in both modes at SS and FF with the one partition constraint set in all four
+places. The partition's port budgets were rebudgeted once from it ([runs/rebudget](runs/rebudget.rst)), after the
+partitions' clocks were brought into line with a matched branch ([runs/top_clock_branch](runs/top_clock_branch.rst)).
+The RTL was frozen at commit 280a6bf; the RTL changes since (traceback depth 64, the ingress issue limit that a
+failing run at depth 32 asked for, one simulation-only form of the checks' guard) name their cause in their commit
+messages. The open item stands in `signoff/pending` with its figure and cause.
+
+Release 1.0 is the commit tagged `v1.0`. Its build inputs are those of commit ca8e90e, from which every figure below
+comes; later commits change only documents, pictures, run records and the pictures' make target. **Release 1.0 is not
+signed off**: the top's mutants are open at 25 of 30 (26 needed).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 1.0 GHz, partition, sign-off | setup +2.8 ps, hold +9.5 ps (both modes, every corner) | q8 |
-| 1.0 GHz, top, sign-off | setup +35.0 ps, hold +9.7 ps (both modes, every corner) | t29 |
-| 1.0 GHz, both levels flat | setup +39.2 ps (func, SS), hold +9.5 ps (both modes, FF) | t26 |
-| sustained ingress, 16 channels at 256-QAM, at least 85.77 Msym/s | 482.05 Msym/s | bench, workload run |
-| static IR drop, partition at most 1% | 0.26% (1.85 mV) | q8 |
-| static IR drop, top at most 2% | 1.68% VDD, 1.65% VSS at the block buffer, with the partitions at 15.9 mW each | t29 |
-| static IR drop, both levels at most 3% | 1.95% | q8, t29 |
-| SLVT at most 35% of cells | 0% partition, 0% top | q6, t25 |
-| skew at the port registers, at most 30 ps | partition 5.0 ps; top 17.1 ps or less, but 51.6 ps in the ingress and scan groups (open) | q6, t25 |
-| partition size (plan 22,000 cells) | 12,837 after synthesis, 14,602 placed | q8 |
-| top own logic (plan 16,000 cells) | 21,766 after synthesis, 27,411 routed | t25 |
-| testbench | 11 of 11 runs pass on the RTL and on both levels' netlists; coverage passes at both levels | q8, t29 |
-| mutants (26 of 30, control 14 of 20) | partition 27 and 17; top 24 and 19 (open) | q8, t29 |
-| scan shift through every chain | 20 chains, 21,831 scan flops, no mismatch | t25 |
-| power on the full-load workload | partition 15.9 mW; top 172.5 mW with the partitions | q8, t29 |
+| 1.0 GHz, partition, sign-off | setup +7.2 ps, hold +9.0 ps (both modes, every corner) | q11 |
+| 1.0 GHz, top, sign-off | setup +12.8 ps, hold +9.9 ps (both modes, every corner) | t36 |
+| 1.0 GHz, both levels flat, one partition constraint set in four places | setup +13.3 ps (func, SS), hold +9.2 ps (both modes, FF) | t36 |
+| sustained ingress, 16 channels at 256-QAM, at least 85.77 Msym/s | 387.7 Msym/s | bench, workload run |
+| static IR drop, partition at most 1% | 0.31% | q11 |
+| static IR drop, top at most 2% | 1.68%, with the partitions at 15.9 mW each | t36 |
+| static IR drop, both levels at most 3% | 1.99% (0.31% and 1.68%) | q11, t36 |
+| SLVT at most 35% of cells | 0% partition (14,312 cells), 0% top (26,065 cells), at the clock tree stage | q11, t36 |
+| skew at the port registers, at most 30 ps | partition 4.6 ps, top 12.4 ps (sign-off); groups across the partitions 29.0 ps at SS, 27.3 ps at FF (own check) | q11, t36 |
+| partition outline 1.5:1, 52% starting utilization, frozen at 6,127 um2 | 63.821 x 96.002 um, 60.4% after routing | q11 |
+| top outline, frozen at 135,230 um2 | 369.63 x 365.85 um | t36 |
+| partition size (plan 22,000 cells) | 12,867 after synthesis, 14,669 placed | q11 |
+| top own logic (plan 16,000 cells) | 21,766 after synthesis, 27,185 placed | t36 |
+| testbench | every run passes on the RTL and on both levels' netlists (12 at the top, 11 at the partition); coverage passes at both levels | q11, t36 |
+| mutants (26 of 30, control 14 of 20) | partition 27 and 17; top 25 and 19 (open) | q11, t36 |
+| scan shift through every chain | 20 chains, 21,831 scan flops, 18,429 bits compared, no mismatch | t36 |
+| power on the full-load workload | partition 15.9 mW; top 172.2 mW with the partitions | q11, t36 |
 
 ## Layout of the repository
 
@@ -79,8 +92,9 @@ command `signoff`, which is the project's sign-off.
 | `make flat-timing` | both levels timed flat with their parasitics |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone constraints by mode of both levels for chip integration, with a manifest |
 | `make handoff-sdc-check`, `make handoff-sdc-bad` | the hand-off set timed afresh with its own constraints against the project's, and the check failing on a changed budget |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
-| `make own-checks` | scan shift, four-state reset, Vt share and port-register skew at both levels, and the IR split across them |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks; fails unless both levels give SIGNOFF PASS and the own checks pass |
+| `make own-checks` | scan shift, four-state reset, Vt share and port-register skew at both levels, the IR split across them, and the proofs of the top's surviving mutants |
+| `make pictures` | the layout pictures in `doc/images` |
 | `make cases` | regenerates `tests/cases` from the model |
 
 `build/` holds every result and is never committed.
