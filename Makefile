@@ -611,7 +611,8 @@ handoff-sdc-check: $(HANDOFF_CHECKS:%=$(HANDOFF_SDC)/check/%.csv)
 # the partition's functional constraints with the status budget 20 ps later
 handoff-sdc-bad: $(HANDOFF)/manifest.sha256
 	@mkdir -p $(HANDOFF_SDC)/bad
-	sed 's/^set_output_delay 500 -clock clk -max /set_output_delay 520 -clock clk -max /' \
+	perl -pe 'if ($$status) { s/^set_output_delay (\d+)/"set_output_delay " . ($$1 + 20)/e; $$status = 0 } \
+	  $$status = 1 if /^# status to the top counters/' \
 	  $(HANDOFF)/fec_quad/fec_quad_func.sdc > $(HANDOFF_SDC)/bad/fec_quad_func.sdc
 	test "$$(diff $(HANDOFF)/fec_quad/fec_quad_func.sdc $(HANDOFF_SDC)/bad/fec_quad_func.sdc | grep -c '^>')" = 1
 	$(call handoff_session,fec_quad,,$(HANDOFF)/fec_quad/fec_quad.v,$(HANDOFF)/fec_quad/fec_quad.spef,\
