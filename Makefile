@@ -611,8 +611,7 @@ handoff-sdc-check: $(HANDOFF_CHECKS:%=$(HANDOFF_SDC)/check/%.csv)
 # the partition's functional constraints with the status budget 20 ps later
 handoff-sdc-bad: $(HANDOFF)/manifest.sha256
 	@mkdir -p $(HANDOFF_SDC)/bad
-	perl -pe 'if ($$status) { s/^set_output_delay (\d+)/"set_output_delay " . ($$1 + 20)/e; $$status = 0 } \
-	  $$status = 1 if /^# status to the top counters/' \
+	perl -pe '$$next and s/^(set_output_delay )(\d+)/$$1 . ($$2 + 20)/e and $$next = 0; $$next = 1 if /^# status to/' \
 	  $(HANDOFF)/fec_quad/fec_quad_func.sdc > $(HANDOFF_SDC)/bad/fec_quad_func.sdc
 	test "$$(diff $(HANDOFF)/fec_quad/fec_quad_func.sdc $(HANDOFF_SDC)/bad/fec_quad_func.sdc | grep -c '^>')" = 1
 	$(call handoff_session,fec_quad,,$(HANDOFF)/fec_quad/fec_quad.v,$(HANDOFF)/fec_quad/fec_quad.spef,\
