@@ -114,3 +114,29 @@ summaries and the mean ``clk`` arrival at the registers of the top and of each p
 
 The same figures as run t35. The worst slack of every port group in every place, mode and corner is in
 ``runs/rebudget_slack.csv`` (the "after" columns).
+
+Hand-off
+--------
+
+``make handoff handoff-sdc-check handoff-sdc-bad`` on the same build wrote the top's views (each corner in a session of
+its own, moved into place once all three were written), gathered both levels' sets with their manifest, and wrote
+the stand-alone constraints of each level and mode. The top's GDS places the partition four times:
+
+::
+
+   gds_places: fec_quad at 304.722, 188.208 (m90 368.543,188.208)
+   gds_places: fec_quad at 1.080, 188.208 (r0 1.08,188.208)
+   gds_places: fec_quad at 1.080, 81.286 (m0 1.08,177.288)
+   gds_places: fec_quad at 304.722, 81.286 (r180 368.543,177.288)
+   handoff_sdc: fec_quad_func 168 of 168 slacks within 1.0 ps, largest difference 0.00 ps
+   handoff_sdc: fec_quad_shift 168 of 168 slacks within 1.0 ps, largest difference 0.00 ps
+   handoff_sdc: gunnel_fec_func 358 of 358 slacks within 1.0 ps, largest difference 0.00 ps
+   handoff_sdc: gunnel_fec_shift 358 of 358 slacks within 1.0 ps, largest difference 0.00 ps
+   handoff-sdc-check: 4 passed, 0 failed
+
+The hand-off set, read afresh with its own constraints, times every corner, port and clock pair as the project's
+constraints do. The bad input, the partition's status budget moved by 20 ps, fails the check on all 12 status ports
+by 20.00 ps. That target first stopped at its own edit, which looked for the status budget's first figure (500 ps)
+after the rebudget had made it 565 ps; it now moves the figure it finds, and passed on a second run. The sessions use
+one reference register for all three corners, where sign-off chooses one a corner, so their worst slacks can differ
+from sign-off's by up to about 1.3 ps (seen on runs t30 and q9).
