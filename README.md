@@ -37,8 +37,8 @@ failing run at depth 32 asked for, one simulation-only form of the checks' guard
 messages. The open item stands in `signoff/pending` with its figure and cause.
 
 Release 1.0 is the commit tagged `v1.0`. Its build inputs are those of commit ca8e90e, from which every figure below
-comes; later commits change only documents, pictures, run records and the pictures' make target. **Release 1.0 is not
-signed off**: the top's mutants are open at 25 of 30 (26 needed).
+comes; later commits change only documents, pictures, run records and the make targets of the pictures and of the
+hand-off check's bad input. **Release 1.0 is not signed off**: the top's mutants are open at 25 of 30 (26 needed).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
