@@ -68,9 +68,9 @@ set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$ahb -max 750 [get_ports {scan_out[19]}]
 set_output_delay {*}$ahb -min 0 [get_ports {scan_out[19]}]
 
-# the enable is held constant in both sign-off modes, so only the flow times its own paths, and only for
-# hold; it changes between shift and capture under the tester's timing, and its tree is not sized for
-# the core period
+# the enable switches between shift and capture on the shift clock, and the shift mode times it as data at
+# that period; its tree is not sized for the core period, so the flow checks only its hold, and the
+# function mode holds it at 0
 if {![info exists scan_enable_case]} {
   set_false_path -setup -from [get_ports scan_en]
 }

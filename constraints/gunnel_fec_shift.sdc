@@ -18,8 +18,7 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_64x64}]
 
-# scan shifting throughout this mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is a data input here, since the tester switches it between shift and capture on the shift clock
 
 # drivers and loads at the pins
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -466,9 +466,10 @@ Every flop is a scan flop, and each of the 20 chains stays within one clock doma
 
 To shift, hold ``scan_en`` high and run ``clk`` and ``hclk`` at up to 100 MHz, the shift mode's period of 10 ns.
 ``scan_en`` also holds every clock gate open. ASAP7's scan flop has an inverting output, so a chain may invert its
-pattern. The scan shift check (``make scan-shift-top``) gives each chain's length and whether it inverts. Both modes
-hold ``scan_en`` constant, so its own change between shift and capture is timed only in the layout flow, and there for
-hold alone.
+pattern. The scan shift check (``make scan-shift-top``) gives each chain's length and whether it inverts. The shift
+mode's constraints leave ``scan_en`` a data input, so its change between shift and capture is timed at the shift
+period, with 5 ps earliest and 3.0 ns latest arrival after the clock at the port. It reaches the flops up to about
+2.0 ns after the port at SS, so capture at the core period is not timed. The function mode holds it at 0.
 
 Power
 -----
