@@ -370,6 +370,42 @@ trailer checks lie an odd number of cycles apart, and the new mode takes effect 
 mutant changes nothing. Random gaps move them, and about half of the seeds tried put a check on the other parity, seed
 2 among them.
 
+Sign-off first tries to prove each survivor equal to the design, and then to set it aside as one whose only effect is
+on a RAM's pins while idle. Each of those analyses runs under a fixed limit of CPU time, 20 s for the proof and 33 s
+for the set-aside analysis, which the setting ``patience`` does not change: the mutants check alone at ``patience =
+20`` (run top_mutants_p20, 725 s at 6 jobs on the closing build) ran them under the same limits as the closing run at
+``patience = 3`` and gave the same verdicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Survivor
+     - Proof
+     - Set-aside analysis
+   * - ``bank_slice.sv:331``
+     - undecided
+     - undecided
+   * - ``mpeg_sync.sv:471``
+     - undecided
+     - undecided
+   * - ``settings_sync.sv:40``
+     - undecided
+     - undecided
+   * - ``symbol_pacer.sv:48``
+     - undecided
+     - undecided
+   * - ``clock_gate.sv:14`` (status copy of channel 10)
+     - differs (the outputs change)
+     - not set aside (a difference in the first cycle)
+   * - ``depuncture.sv:130`` (control)
+     - undecided
+     - undecided
+
+Undecided means that the tool's process reached its CPU limit and printed no verdict. The one mutant that the run
+replaced as proved equal is ``symbol_packer.sv:45`` (the reset and clear condition of a frame mode register stuck at 0), as in the closing
+run.
+
 The survivors below remain. The proofs named there run with ``make mutant-proofs``: Yosys builds a miter of a unit and
 its mutant, with an output masked where its reader ignores it (``tests/cases/mutants``), and ABC's property directed
 reachability shows that no input sequence from a start of zeros sets the miter's output. This is the question that
@@ -408,7 +444,7 @@ gave no answer on the depuncture pair, finding no relation between its registers
        channel 13, but the partition's list of runs leaves it out, and ``modes`` changes the mode only on channel 6
        (local channel 2) and only with ``+full``.
    * - ``fec_quad`` (control)
-     - ``quad_ingress.sv:165``, a slip moves the group position to 4
+     - ``quad_ingress.sv:170``, a slip moves the group position to 4
      - The short ``phases`` run slips only local channel 0 of two partitions (channels 4 and 12). A slip on each
        of the other local channels needs a stream of its own, about a CPU second each.
    * - ``gunnel_fec``
@@ -441,8 +477,9 @@ gave no answer on the depuncture pair, finding no relation between its registers
    * - ``gunnel_fec``
      - ``clock_gate.sv:14``, clock of the status copy of channel 10 inverted
      - The copy loads on the falling edge of ``hclk``, half a period early, so a read in the cycle in which channel
-       10's transfer arrives returns the new values where it would return the old. The register map allows either
-       (:doc:`interface`, "Requests that meet"), so no test that follows the specification can catch it.
+       10's transfer arrives returns the new values where it would return the old. The register map of release 1.0
+       allowed either. Release 1.1 gives the old values, but no port shows the cycle of an arrival, so a test that
+       follows the specification cannot tell the two apart.
    * - ``gunnel_fec`` (control)
      - ``depuncture.sv:130``, ``warm`` set before the trigger step issues
      - Proved. At that step count the trigger takes the count itself, and afterwards ``warm`` is set either way.
@@ -466,6 +503,6 @@ Known limits
 - The drops of the short ``phases`` and ``sync_loss`` runs follow the acquisition rules of :doc:`frame_sync` (32
   settling groups, a search of one frame and one group, the loss at the second missed trailer). A change to those
   rules can move the lock past the end of the stream, and the run then fails once its symbols have run out.
-- ``scan_en`` is held constant in both sign-off modes (0 in function, 1 in shift), so the paths from it to the scan
-  flops' enables are timed only by the layout flow, and for hold only. Its change between shift and capture is left to
-  the tester's timing, and no capture mode at speed is timed.
+- ``scan_en`` is held at 0 in the function mode and is a data input of the shift mode, timed at the shift period
+  (run record :doc:`../runs/scan_enable_timing`). No capture mode at the core period is timed. The partition's timing
+  views leave the enable out of setup, so at the top only flat timing checks its setup into the partitions.
