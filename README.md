@@ -19,12 +19,15 @@ all 29 macros. One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 folder, rebuilt both levels from the RTL and gave (runs q11 and t36, [runs/closing_signoff](runs/closing_signoff.rst)):
 
 - `fec_quad`: **SIGNOFF PASS**, and `signoff run --release` on the same build also gives SIGNOFF PASS;
-- `gunnel_fec`: **SIGNOFF OPEN**. Every check passes, in both modes and at every corner, DRC, LVS and IR drop
-  included, except the mutants: 25 of 30 caught against 26 (control logic 19 of 20). Of the five survivors, four
+- `gunnel_fec`: **SIGNOFF OPEN**. Every check passes, in both modes and at every corner, LVS and IR drop included,
+  except the mutants: 25 of 30 caught against 26 (control logic 19 of 20). Of the five survivors, four
   change no output (two proved where their output is read, two shown in simulation, one of them the clearing sweep
   of review finding F1) and one changes only a status read that the register map allows; the verification manual
   gives each.
   A release run allows nothing open, so `signoff run --release` on the top is not passed;
+- DRC: the deck of the sign-off command checks a sample of windows, and found nothing in them: 36 of the partition's
+  70 windows (q11) and 274 of the top's 1,369 (t36). The other windows were not checked. Markers of the 9 and 15
+  rules that stock blocks also break (12,243 and 113,230) are not judged, and the SRAMs are black boxes;
 - the own checks: all 10 pass (scan shift through all 20 chains, four-state reset at both levels, SLVT share and
   port-register skew at both levels, the IR split, and the proofs of three surviving mutants), and each of the 8
   checks on a bad input fails as it should.
@@ -36,9 +39,10 @@ The RTL was frozen at commit 280a6bf; the RTL changes since (traceback depth 64,
 failing run at depth 32 asked for, one simulation-only form of the checks' guard) name their cause in their commit
 messages. The open item stands in `signoff/pending` with its figure and cause.
 
-Release 1.0 is the commit tagged `v1.0`. Its build inputs are those of commit ca8e90e, from which every figure below
-comes; later commits change only documents, pictures, run records and the make targets of the pictures and of the
-hand-off check's bad input. **Release 1.0 is not signed off**: the top's mutants are open at 25 of 30 (26 needed).
+Release 1.0 is commit 0fd7aaf. Its build inputs are those of commit ca8e90e, from which every figure below comes;
+the commits between them change only documents, pictures, run records and the make targets of the pictures and of the
+hand-off check's bad input. Releases are listed by commit in [runs/releases](runs/releases.rst); the repository
+carries no tags. **Release 1.0 is not signed off**: the top's mutants are open at 25 of 30 (26 needed).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
