@@ -428,6 +428,7 @@ mutant-proofs-bad:
 # timing across both levels from the final netlists and parasitics of each, the partition's in all four
 # places, in each mode and corner in a session of its own; the record that the port budgets are checked against
 FLAT = $(BUILD)/flat
+QUAD_GROUPS = constraints/fec_quad_port_groups.txt
 FLAT_RUNS = func_SS func_FF shift_SS shift_FF
 flat_mode = $(firstword $(subst _, ,$(1)))
 flat_corner = $(lastword $(subst _, ,$(1)))
@@ -447,9 +448,10 @@ $(FLAT)/liberty/%.lib: $(ASAP7)/lib/NLDM/%.lib
 flat-timing: $(FLAT)/flat_timing.rpt
 
 $(FLAT)/%.csv: $(TOP)/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef $(FLAT_SEQ_LIBS) \
-	$(call hashed,scripts/flat_timing.tcl constraints/gunnel_fec.sdc constraints/gunnel_fec_func.sdc constraints/gunnel_fec_shift.sdc)
+	$(call hashed,scripts/flat_timing.tcl $(QUAD_GROUPS) constraints/gunnel_fec.sdc constraints/gunnel_fec_func.sdc \
+	constraints/gunnel_fec_shift.sdc)
 	@mkdir -p $(@D)
-	LIB_FILES="$(call flat_libs,$(call flat_corner,$*))" \
+	LIB_FILES="$(call flat_libs,$(call flat_corner,$*))" GROUPS_FILE=$(QUAD_GROUPS) \
 	  TOP_NETLIST=$(TOP)/final/gunnel_fec.v TOP_SPEF=$(TOP)/final/gunnel_fec.spef \
 	  QUAD_NETLIST=$(QUAD)/final/fec_quad.v QUAD_SPEF=$(QUAD)/final/fec_quad.spef \
 	  SDC_FILE=constraints/gunnel_fec_$(call flat_mode,$*).sdc MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) \
@@ -462,19 +464,21 @@ $(FLAT)/flat_timing.rpt: $(FLAT_RUNS:%=$(FLAT)/%.csv)
 	(echo "mode,corner,scope,group,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps"; cat $^) > $(FLAT)/flat_timing.csv
 	grep -E '^summary' $@
 
-# the partition alone, through each port group, from its routed netlist and parasitics: its side of the
-# port budgets, which the rebudget from flat timing reads beside the flat runs
+# the partition alone, through each port group, from its routed netlist and parasitics, with the port delays
+# that its session holds for each group: its side of the port budgets, which the rebudget from flat timing reads
+# beside the flat runs
 BUDGET = $(BUILD)/budget
 
 .PHONY: partition-port-slack
 partition-port-slack: $(FLAT_RUNS:%=$(BUDGET)/%.csv)
-	(echo "mode,corner,group,setup_wns_ps,hold_wns_ps"; cat $^) | tee $(BUDGET)/partition_port_slack.csv
+	(echo "mode,corner,group,setup_wns_ps,hold_wns_ps,input_max_ps,input_min_ps,output_max_ps,output_min_ps"; \
+	  cat $^) | tee $(BUDGET)/partition_port_slack.csv
 
-$(BUDGET)/%.csv: $(QUAD)/final/fec_quad.gds $(call hashed,scripts/partition_port_slack.tcl constraints/fec_quad.sdc \
-	constraints/fec_quad_func.sdc constraints/fec_quad_shift.sdc)
+$(BUDGET)/%.csv: $(QUAD)/final/fec_quad.gds $(call hashed,scripts/partition_port_slack.tcl $(QUAD_GROUPS) \
+	constraints/fec_quad.sdc constraints/fec_quad_func.sdc constraints/fec_quad_shift.sdc)
 	@mkdir -p $(@D)
 	LIB_FILES="$(call corner_libs,$(call flat_corner,$*)) $(QUAD_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib)" \
-	  NETLIST=$(QUAD)/final/fec_quad.v SPEF=$(QUAD)/final/fec_quad.spef \
+	  NETLIST=$(QUAD)/final/fec_quad.v SPEF=$(QUAD)/final/fec_quad.spef GROUPS_FILE=$(QUAD_GROUPS) \
 	  SDC_FILE=constraints/fec_quad_$(call flat_mode,$*).sdc MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) \
 	  CSV_FILE=$@ sta -no_init -no_splash -threads $(THREADS) -exit scripts/partition_port_slack.tcl > $(BUDGET)/$*.log 2>&1 \
 	  || { tail -20 $(BUDGET)/$*.log; exit 1; }

@@ -212,7 +212,10 @@ left over. Each group is then shared as follows:
   shift mode's budgets, which are 30% of the 10 ns shift period and had more than 6 ns in hand.
 
 ``scripts/rebudget.py`` reads the two runs' tables and gives the figures below (setup, func, SS, in ps; flat slack is
-the worst of the four places).
+the worst of the four places). The port groups and each group's share are listed once, in
+``constraints/fec_quad_port_groups.txt``, which the flat and partition runs read too. A run fails on a port that is in
+no group and on a pattern that matches no port. The budgets that a move starts from are the port delays that the
+partition run's timing session holds for each group, which the run writes beside its slacks.
 
 .. list-table::
    :header-rows: 1

@@ -28,6 +28,39 @@ read_parasitics $places
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_256x32}]
 
+# port groups of the partition
+set groups {}
+set file [open $::env(GROUPS_FILE)]
+foreach line [split [read $file] \n] {
+  if {![string match #* $line] && [llength $line]} {
+    dict set groups [lindex $line 0] [lrange $line 2 end]
+  }
+}
+close $file
+
+# in every place, a pin for every pattern, and every pin in a group but the one that the clock tree drives
+set group_pins {}
+foreach place $places {
+  dict for {group patterns} $groups {
+    foreach pattern $patterns {
+      set pins [get_pins -quiet $place/$pattern]
+      if {![llength $pins]} {
+        error "port group $group: no pin matches $place/$pattern"
+      }
+      dict lappend group_pins $place,$group {*}$pins
+    }
+  }
+  set grouped [lmap pin [concat {*}[dict values [dict filter $group_pins key $place,*]]] {get_full_name $pin}]
+  foreach pin [get_pins $place/*] {
+    if {[get_full_name $pin] in $grouped} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
+      -filter "direction == output && is_hierarchical == 0"]
+    if {[llength $driver] != 1 || ![sta::is_clock $driver]} {
+      error "[get_full_name $pin] is in no port group"
+    }
+  }
+}
+
 set mode $::env(MODE)
 set corner $::env(CORNER)
 proc ps {value} {
@@ -68,17 +101,6 @@ foreach chosen [lsort [array names ::clock_arrival::chosen]] {
 }
 
 # worst path through each port group of the partition, in every place
-set groups {
-  ingress {in_valid in_soft_i* in_soft_q* in_channel*}
-  ready in_ready
-  room in_room
-  peers {in_peer_room* in_hold}
-  symbols sym_*
-  settings {cfg_* quad_id*}
-  status stat_*
-  reset rst_n
-  scan {scan_en scan_in* scan_out*}
-}
 proc worst_through {pins side} {
   set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
@@ -88,11 +110,8 @@ proc worst_through {pins side} {
 }
 puts $report [format "%-8s %-9s %10s %10s" place group setup hold]
 foreach place $places {
-  foreach {group patterns} $groups {
-    set pins {}
-    foreach pattern $patterns {
-      lappend pins {*}[get_pins -quiet $place/$pattern]
-    }
+  foreach group [dict keys $groups] {
+    set pins [dict get $group_pins $place,$group]
     set setup [worst_through $pins max]
     set hold [worst_through $pins min]
     puts $report [format "%-8s %-9s %10s %10s" $place $group [expr {$setup eq "" ? "-" : $setup}] \

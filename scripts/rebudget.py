@@ -2,40 +2,25 @@
 """New partition port budgets from one flat run: rebudget.py FLAT.csv PARTITION.csv
 
 Each group's flat setup slack (func, SS, worst of the four places) is shared between the partition and
-the top: the partition keeps half of it, and for the room flags, which cross from one partition to
-another, each end keeps a quarter. A budget moves by the difference between that share and the
-partition's own slack, rounded toward zero to 5 ps.
+the top: the partition keeps the share that the port groups give it. A budget moves by the difference
+between that share and the partition's own slack, rounded toward zero to 5 ps. The budgets are the port
+delays that the partition run held.
 """
 import csv
 import math
-import re
 import sys
 
-# partition groups: constraint ports in constraints/fec_quad.sdc, direction, share of the flat slack
-GROUPS = [
-    ("ingress", "in_valid", "input", 0.5),
-    ("ready", "in_ready", "output", 0.5),
-    ("room", "in_room", "output", 0.25),
-    ("peers", "in_peer_room", "input", 0.25),
-    ("symbols", "sym_valid", "output", 0.5),
-    ("settings", "cfg_enable", "input", 0.5),
-    ("status", "stat_locked", "output", 0.5),
-    ("reset", "rst_n", "input", 0.5),
-]
-
-
-def budgets(path):
-    found = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"set_(input|output)_delay \{\*\}\$outside -max (\d+) \[get_ports (\{[^}]*\}|\S+)\]", line)
-            if match:
-                for port in match.group(3).strip("{}").split():
-                    found[port.replace("[*]", "")] = int(match.group(2))
-    return found
+GROUPS_FILE = "constraints/fec_quad_port_groups.txt"
 
 
 def main():
+    shares = {}
+    with open(GROUPS_FILE) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                group, share = line.split()[:2]
+                shares[group] = None if share == "-" else float(share)
+
     flat = {}
     with open(sys.argv[1]) as handle:
         for row in csv.reader(handle):
@@ -47,20 +32,28 @@ def main():
     with open(sys.argv[2]) as handle:
         for row in csv.DictReader(handle):
             if row["mode"] == "func" and row["corner"] == "SS":
-                partition[row["group"]] = float(row["setup_wns_ps"])
-    current = budgets("constraints/fec_quad.sdc")
+                partition[row["group"]] = row
+    for path, groups in ((sys.argv[1], flat), (sys.argv[2], partition)):
+        unknown = sorted(set(groups) - set(shares))
+        if unknown:
+            sys.exit(f"rebudget: {path} has groups that are not port groups: {' '.join(unknown)}")
 
     print(f"{'group':9} {'flat':>8} {'partition':>9} {'top':>8} {'share':>6} {'move':>6} {'budget':>7} {'new':>6}")
-    for group, port, direction, share in GROUPS:
-        if group not in flat or group not in partition or port not in current:
+    for group, share in shares.items():
+        if share is None:
+            continue
+        if group not in flat or group not in partition:
             sys.exit(f"rebudget: no figure for {group}")
+        budgets = [partition[group].get(f"{direction}_max_ps", "-") for direction in ("input", "output")]
+        budgets = [float(value) for value in budgets if value != "-"]
+        if len(budgets) != 1:
+            sys.exit(f"rebudget: {group} has {len(budgets)} maximum port delays, not one")
         flat_slack = flat[group]
-        own = partition[group]
+        own = float(partition[group]["setup_wns_ps"])
         target = share * flat_slack
         move = 5 * math.trunc((target - own) / 5)
-        new = current[port] - move
         print(f"{group:9} {flat_slack:8.1f} {own:9.1f} {flat_slack - own:8.1f} {share:6.2f} {move:+6d} "
-              f"{current[port]:7d} {new:6d}")
+              f"{budgets[0]:7g} {budgets[0] - move:6g}")
 
 
 if __name__ == "__main__":

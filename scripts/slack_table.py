@@ -11,29 +11,33 @@ import sys
 
 CHECKS = [("func", "SS", "setup"), ("func", "FF", "hold"), ("shift", "SS", "setup"), ("shift", "FF", "hold"),
           ("func", "FF", "setup"), ("func", "SS", "hold"), ("shift", "FF", "setup"), ("shift", "SS", "hold")]
-GROUPS = ["ingress", "ready", "room", "peers", "symbols", "settings", "status", "reset", "scan"]
+GROUPS_FILE = "constraints/fec_quad_port_groups.txt"
 PLACES = ["u_quad0", "u_quad1", "u_quad2", "u_quad3"]
 
 
-def read(path):
+def read(path, groups):
     table = {}
     with open(path) as handle:
         for row in csv.DictReader(handle):
             if row["scope"] == "all":
                 continue
+            if row["group"] not in groups:
+                sys.exit(f"slack_table: {row['group']} in {path} is not a port group")
             key = (row["mode"], row["corner"], row["scope"], row["group"])
             table[key] = {"setup": row["setup_wns_ps"], "hold": row["hold_wns_ps"]}
     return table
 
 
 def main():
-    before = read(sys.argv[1])
-    after = read(sys.argv[2])
+    with open(GROUPS_FILE) as handle:
+        groups = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+    before = read(sys.argv[1], groups)
+    after = read(sys.argv[2], groups)
     header = ["group", "place"]
     for mode, corner, check in CHECKS:
         header += [f"{check} {mode} {corner} before", f"{check} {mode} {corner} after"]
     rows = []
-    for group in GROUPS:
+    for group in groups:
         for place in PLACES:
             row = [group, place]
             for mode, corner, check in CHECKS:
