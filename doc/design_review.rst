@@ -166,3 +166,68 @@ it records the finding without a change to the design.
        later design can drop it.
      - mutant ``bank_slice.sv:331`` (a sweep that writes a stale symbol) survives every run; the runs pass in the
        four-state simulator with the sweep's writes left out, so the banks start unknown
+
+Counter clear (release 1.1)
+---------------------------
+
+The plan of :doc:`counter_clear` was reviewed from the requirements, the interface manual and the plan alone, before
+the patch was written. The "Covered by" column names the testbench runs of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A channel's flag is set, and a second clear of that channel meets its next arrival. The plan says the arrival
+       clears the flag and the write sets it, but not which wins. If the arrival wins, the counters take that
+       transfer's increments, which hold events from before the second clear.
+     - serious
+     - The write takes precedence over the arrival, and the arrival's increments are cleared with the rest.
+     - run ``workload``, repeated clears of one channel
+   * - C2
+     - The flag is set at the end of cycle k and the channel's transfer arrives in cycle k+1. A read in k+1 matches
+       both "zero until the next transfer" and "the transfer's increments". The manual's older row allowed either the
+       old or the new values in the arrival cycle, and no port shows an arrival.
+     - moderate
+     - An arrival is defined as the cycle at whose end the copy is written, and a read in that cycle returns the old
+       values (zero here). The testbench checks bounds, since it cannot see the arrival.
+     - runs ``workload`` and ``registers``, reads in the cycles after a clear
+   * - C3
+     - A clear as the first access after an AHB reset has its data phase stretched by wait states. If the flag were
+       set in the first data phase cycle, the reset would drop it while the write ends with OKAY. The plan also
+       relied on address phase registers without reset, which the manual's "every register resets synchronously"
+       contradicts.
+     - moderate
+     - The flag is set only at the end of the final data phase cycle (``ahb_hreadyout`` high); the manual names the
+       address phase registers as the exception to synchronous reset.
+     - run ``ahb_reset``, a clear as the first access after a second reset: its wait states, OKAY and zero reads.
+       After a reset the counters are zero, so a dropped clear there cannot be told apart at the ports
+   * - C4
+     - The plan's "give or take the events of the last 0.25 us" is one-sided: no event after the clear is lost, and at
+       most one transfer's events from before it are counted.
+     - minor
+     - The bound is stated with the per-transfer limits of the manual.
+     - run ``workload``, lower and upper bound on every read after a clear
+   * - C5
+     - With ``clk`` stopped and the core out of reset, no transfer arrives, so a flag stays set longer than the
+       0.25 us that the plan gave as its limit.
+     - minor
+     - The manual states that the flag stays set, and the counters read zero, until the next arrival.
+     - none (no run stops ``clk``); the outcome follows from the flag's description
+   * - C6
+     - A word write to 0x018 and a read of 0x018 in the next cycle: the manual's rule that such a read returns the
+       written value contradicts "reads as zero", and the access table had no row for a write-only register.
+     - minor
+     - An access row for write-only registers; the read-after-write rule is limited to read-write registers.
+     - run ``registers``, a read of 0x018 in the cycle after a write to it
+   * - C7
+     - The plan called the change an ECO but did not say how it is delivered, nor how the new flops join the scan
+       chains, which changes the length of the ``hclk`` chain.
+     - minor
+     - Section "Delivery as an ECO" of :doc:`counter_clear`.
+     - the ECO's sign-off configuration and its scan shift run

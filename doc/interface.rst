@@ -115,7 +115,7 @@ Clocks and resets
 Each reset input may change at any time. It passes a two-flop synchronizer and one register in its own domain, so the
 internal reset of a domain rises at the third rising edge of the domain's clock after the input falls and falls at the
 third edge after the input rises. A pulse must last at least four cycles of the domain's clock. Every register resets
-synchronously. The two resets are independent. The register port works while the core is in reset or ``clk`` is
+synchronously, except the address phase registers of the register port. The two resets are independent. The register port works while the core is in reset or ``clk`` is
 stopped, but the core needs ``hclk`` to load its settings after a core reset.
 
 A reset of one domain alone has these outcomes.
@@ -268,13 +268,15 @@ completes with zero wait states, outside the reset case above.
      - OKAY, the register takes ``ahb_hwdata`` at the end of the data phase
    * - word write of a read-only register
      - OKAY, the write is ignored
+   * - word write of a write-only register
+     - OKAY, the register acts at the end of the data phase and reads as zero
    * - ``ahb_hsize`` other than 32 bits, or ``ahb_haddr[1:0]`` not zero
      - ERROR, nothing is written
    * - unmapped address
      - ERROR, nothing is written
 
 An ERROR takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. ``ahb_hrdata`` is zero outside
-the data phase of an OKAY read. A read in the cycle after a write to the same register returns the written value.
+the data phase of an OKAY read. A read in the cycle after a write to the same read-write register returns the written value.
 
 
 Register map
@@ -321,6 +323,11 @@ Addresses are byte offsets. The channel registers of channel n start at 0x200 + 
      - RO
      - 0
      - bits 15:0, MPEG sync locked, per channel
+   * - 0x018
+     - COUNTER_CLEAR
+     - WO
+     - 0
+     - bits 15:0, a one in bit n clears the counters of channel n, see "Counter clear"
    * - 0x200 + 0x20 n
      - CONTROL
      - RW
@@ -409,6 +416,28 @@ transfers of a channel the core holds at most one frame, one slip, one packet wi
 and 15 corrected symbols. The partitions, the RS decoder and the MPEG sync stay below these figures at every rate of
 the design.
 
+A transfer arrives in the ``hclk`` cycle at whose end its values are written into the channel's copy. A read returns
+the values held during its data phase, so a read in the cycle of an arrival returns the old values.
+
+
+Counter clear
+-------------
+
+A word write to COUNTER_CLEAR clears the six counters (FRAMES, SLIPS, CORRECTED, FAILED_BLOCKS, PACKETS and
+PACKET_ERRORS) of every channel whose bit is one. A zero bit leaves its channel alone, bits 31:16 are ignored, and the
+channel's status and CONTROL are not changed.
+
+The counters are cleared through the same adders that add the transfers. At the end of the write's data phase (its
+final cycle, with ``ahb_hreadyout`` high), a pending flag is set for each selected channel. While its flag is set, a
+channel's counters read zero. At the channel's next arrival the counters restart from that transfer's increments, and
+the flag is cleared. A transfer reaches each channel at least every 0.25 us while ``clk`` runs and the core is out of
+reset. With ``clk`` stopped, the flag stays set and the counters read zero until the next arrival. A reset of either
+domain clears every flag together with the counters.
+
+A transfer carries the events since the core took the channel's previous transfer. After a clear the counters
+therefore hold every event after the clear and, from before it, at most the events of one transfer (one frame, one
+slip, one packet with its error flag, three failed blocks and 15 corrected symbols).
+
 
 Requests that meet
 ------------------
@@ -426,7 +455,28 @@ Requests that meet
    * - settings write while the core is in reset
      - the write completes, and the core loads the latest values when its reset ends
    * - read of a counter in the cycle its channel's transfer arrives
-     - the read returns either all of the old values or all of the new
+     - the read returns all of the old values
+   * - read of a counter of channel n in the final data phase cycle of a write to COUNTER_CLEAR with bit n set
+     - cannot occur on one bus; a read whose data phase ends before it returns the values before the clear
+   * - read of a counter of channel n in the cycle after that write, or in any later cycle up to and including channel
+       n's next arrival
+     - zero
+   * - transfer of channel n arriving in the final data phase cycle of a write to COUNTER_CLEAR with bit n set
+     - the transfer's events are added and then cleared with the rest, since the write takes precedence and leaves the
+       flag set; the counters restart at the following arrival
+   * - write to COUNTER_CLEAR while STATUS_VALID is low
+     - the flags are set as at any other time, and the counters read zero until both the flag is clear and
+       STATUS_VALID is high
+   * - write to COUNTER_CLEAR as the first access after ``hresetn`` rises
+     - taken, with wait states until the synchronized reset has ended, and the flags are set at the end of its final
+       data phase cycle
+   * - write to COUNTER_CLEAR while the core is in reset (``rst_n`` alone)
+     - completes with OKAY. Every flag is cleared while STATUS.CORE_RESET is high, and a write whose final data phase
+       cycle falls in that time sets none. The counters count from the end of the core reset
+   * - write to COUNTER_CLEAR with ``ahb_hsize`` other than 32 bits or ``ahb_haddr[1:0]`` not zero
+     - ERROR, no flag is set
+   * - two writes to COUNTER_CLEAR for one channel before its next arrival
+     - the same as one
    * - read of STATUS in the cycle after a write that changes a setting
      - SETTINGS_PENDING reads high
    * - symbol held on the ingress while ``in_ready`` is low
@@ -442,3 +492,11 @@ Requests that meet
      - the read returns the written word, since the MPEG sync issues no read while a write is pending
    * - packets of several channels on the egress
      - bytes interleave, and each channel's bytes keep their order
+
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds COUNTER_CLEAR at 0x018, which was an unmapped address that answered with ERROR, and the section
+"Counter clear". Reads of counters in the cycle of an arrival are now given exactly (the old values). The ports, the
+other registers and their timing are those of release 1.0.
