@@ -9,6 +9,7 @@ THREADS = 4
 include tools/tools.mk
 include tools/simulate.mk
 include tools/layout.mk
+include tools/eco.mk
 
 QUAD = $(BUILD)/fec_quad
 TOP = $(BUILD)/gunnel_fec
@@ -650,3 +651,94 @@ $(HANDOFF)/manifest.sha256: $(TOP)/final/gunnel_fec.gds $(TOP)/abstract/gunnel_f
 	cd $(HANDOFF).part && sha256sum gunnel_fec/* fec_quad/* > manifest.sha256
 	rm -rf $(HANDOFF) && mv $(HANDOFF).part $(HANDOFF)
 	cat $@
+
+# release 1.1: the counter clear as a functional ECO on the released routed top. The patched RTL is synthesized as
+# the top is, the patch engine writes the edits that take the routed database to the new netlist, and the ECO stage
+# applies them, places and routes the new cells, and hands the result to the flow's final stages.
+ECO = $(BUILD)/eco
+ECO_FILES = $(shell python3 scripts/design_files.py designs/gunnel_fec_eco.json)
+ECO_RESULTS = $(ECO)/orfs/results/asap7/gunnel_fec/eco
+ECO_NEW_REGISTERS = u_status_sync.clear_pending*
+ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+	TOP_BUILD=$(CURDIR)/$(ECO) QUAD_VIEWS=$(CURDIR)/$(QUAD)/abstract FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+
+.PHONY: eco-rtl eco-synth eco-patch eco-patch-bad eco-place eco-route eco-final
+eco-rtl: $(ECO)/rtl/patched
+eco-synth: $(ECO)/synth/gunnel_fec.v
+eco-patch: $(ECO)/patch/edits.tcl
+eco-place: $(ECO)/placed.odb
+eco-route: $(ECO)/routed.odb
+eco-final: $(ECO)/final/gunnel_fec.gds
+
+# the released RTL stays in place; the patch is applied to a copy, which is moved in only once it applied whole
+$(ECO)/rtl/patched: $(call hashed,$(sort $(shell find rtl -type f)) eco/rtl.patch)
+	rm -rf $(ECO)/rtl $(ECO)/rtl.part && mkdir -p $(ECO)/rtl.part
+	cp -r rtl $(ECO)/rtl.part/rtl
+	patch -s -p1 -d $(ECO)/rtl.part < eco/rtl.patch
+	mv $(ECO)/rtl.part/rtl $(ECO)/rtl && rmdir $(ECO)/rtl.part
+	touch $@
+
+$(ECO)/synth/gunnel_fec.v: $(ECO)/rtl/patched $(call hashed,designs/gunnel_fec_eco.json constraints/gunnel_fec.sdc \
+	tools/synth.tcl tools/tools.mk tools/eco.mk)
+	$(call synthesize_into,gunnel_fec,$(ECO_FILES),constraints/gunnel_fec.sdc,$(TOP_SRAMS),fec_quad,$(@D))
+	python3 scripts/cell_counts.py $@ | tee $(@D)/cells.rpt
+
+# cell functions from the kit's Liberty at SS, the macros' pins from their views. Edits that come out as before
+# are left in place, so that the stage does not run again for a change to the engine alone.
+ECO_LIBERTY = $(call corner_libs,SS) $(TOP_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) $(QUAD)/abstract/fec_quad_slow.lib
+eco_patch = python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --hold scan_en=0 --clocks clk,hclk --ignore 'scan_out*'
+
+$(ECO)/patch/edits.tcl: $(TOP)/final/gunnel_fec.v $(ECO)/synth/gunnel_fec.v $(call hashed,scripts/eco_patch.py)
+	@mkdir -p $(@D)
+	$(eco_patch) --new-registers '$(ECO_NEW_REGISTERS)' --old $(TOP)/final/gunnel_fec.v --new $(ECO)/synth/gunnel_fec.v \
+	  --edits $@.part --report $(@D)/report.txt
+	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
+# the stage: place and repair, then route and fill, each step saving its database; the flow's final stages then
+# write the final views as for the released top
+ECO_STAGE = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_NETS=$(CURDIR)/$(ECO)/placed_nets.txt \
+	ECO_PLACED=$(CURDIR)/$(ECO)/placed.odb
+
+$(ECO)/placed.odb: $(ECO)/patch/edits.tcl $(TOP)/final/gunnel_fec.odb $(call hashed,flow/scripts/eco.tcl $(TOP_SETTINGS))
+	@mkdir -p $(ECO)/logs
+	/usr/bin/time -f 'eco place: %e s' -o $(ECO)/logs/place.time $(ECO_STAGE) RUN_LOG_NAME_STEM=eco_place \
+	  ECO_STEP=place ECO_START=$(CURDIR)/$(TOP)/final/gunnel_fec.odb ECO_EDITS=$(CURDIR)/$< > $(ECO)/logs/place.log \
+	  || { rm -f $@; tail -30 $(ECO)/logs/place.log; exit 1; }
+	cat $(ECO)/logs/place.time; grep -E '^eco ' $(ECO)/logs/place.log
+
+$(ECO)/routed.odb: $(ECO)/placed.odb $(call hashed,flow/scripts/eco.tcl $(TOP_SETTINGS))
+	/usr/bin/time -f 'eco route: %e s' -o $(ECO)/logs/route.time $(ECO_STAGE) RUN_LOG_NAME_STEM=eco_route \
+	  ECO_STEP=route ECO_ROUTED=$(CURDIR)/$@ > $(ECO)/logs/route.log || { rm -f $@; tail -30 $(ECO)/logs/route.log; exit 1; }
+	cat $(ECO)/logs/route.time
+	awk '/violation type:/ { count++ } END { print "drc", count + 0; exit count > 0 }' \
+	  $(ECO)/orfs/reports/asap7/gunnel_fec/eco/eco_route_drc.rpt || { rm -f $@; exit 1; }
+
+$(ECO)/final/gunnel_fec.gds: $(ECO)/routed.odb $(QUAD)/final/fec_quad.gds $(call hashed,$(TOP_SETTINGS))
+	/usr/bin/time -f 'eco final: %e s' -o $(ECO)/logs/final.time $(ORFS_ECO) do-6_report do-gds > $(ECO)/logs/final.log \
+	  || { tail -30 $(ECO)/logs/final.log; exit 1; }
+	cat $(ECO)/logs/final.time
+	@mkdir -p $(@D)
+	for kind in odb def v spef; do cp $(ECO_RESULTS)/6_final.$$kind $(@D)/gunnel_fec.$$kind; done
+	$(ECO_STAGE) RUN_LOG_NAME_STEM=eco_report ECO_STEP=report > $(ECO)/logs/report.log \
+	  || { tail -30 $(ECO)/logs/report.log; exit 1; }
+	grep -E '^eco routed' $(ECO)/logs/report.log | tee $(@D)/timing.rpt
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# the engine on a pair of registers: a changed gate goes through, and a renamed register, a cone input that the
+# routed netlist lacks and a loop each stop it
+ECO_BAD = tests/cases/eco_patch_bad
+eco_bad_case = $(eco_patch) --old $(ECO_BAD)/routed.v --new $(ECO_BAD)/$(1).v --edits $(ECO)/bad/$(1).tcl \
+	--report $(ECO)/bad/$(1).txt | tee $(ECO)/bad/$(1).log
+
+eco-patch-bad:
+	@mkdir -p $(ECO)/bad
+	$(call eco_bad_case,changed)
+	grep -q '^eco_patch: 1 points changed, 0 registers added, 1 cells added, 1 cells removed' $(ECO)/bad/changed.log
+	! $(call eco_bad_case,renamed)
+	grep -q '^eco_patch: FAIL 1 registers of the routed netlist have no match in the new one, such as r1$$' \
+	  $(ECO)/bad/renamed.log
+	! $(call eco_bad_case,new_input)
+	grep -q '^eco_patch: FAIL input c of the new netlist has no counterpart in the routed netlist$$' $(ECO)/bad/new_input.log
+	! $(call eco_bad_case,loop)
+	grep -q '^eco_patch: FAIL .*loop.v: combinational loop through 2 cells' $(ECO)/bad/loop.log
+	@echo "eco-patch-bad: 4 passed, 0 failed"

@@ -570,6 +570,46 @@ nothing above it, and every scan flop on exactly one of four balanced chains, ea
 ``tests/cases/floorplan_bad/write_bad_floorplan.py`` writes a small floorplan that breaks most of these, and ``make
 check-floorplan-bad`` shows the check failing on it.
 
+Functional ECO
+--------------
+
+Release 1.1 is made as a functional ECO on the routed top of release 1.0. The partitions, ports, pins, outline and
+clock tree stay, and so does every cell that the change does not need. The patched RTL is a copy of ``rtl/`` in
+``build/eco/rtl`` with ``eco/rtl.patch`` applied, synthesized with the top's own script, libraries, constraints and
+partition black box into ``build/eco/synth``.
+
+``scripts/eco_patch.py`` compares the routed netlist with the new one and writes odb edits and a report to
+``build/eco/patch``. Registers pair by name, without the suffix that synthesis adds for the kind of register, and a
+register that only the new netlist has must be named as new (``ECO_NEW_REGISTERS``). The points compared are each
+register's next state, each clock gate's enable, each macro input and each output, with ``scan_en`` held at 0 and the
+scan outputs left out. Both netlists are simulated bit-parallel, with the register states, inputs and macro outputs
+free, over 8,192 random patterns in blocks of different densities of ones. A point that reads at most 12 inputs is
+compared over all their values, and so is one that reads at most 22 where the two netlists read different inputs. The
+rest are compared by the patterns, which is no proof: sign-off's equivalence check compares the final netlist with the
+new one.
+
+Each changed point takes its function from the new netlist. A net of the routed netlist with the same patterns and
+inputs is reused, or its complement through an inverter. A function that equals an old net gated by one net of its
+new cone costs one AND or OR gate. Synthesis folds a new condition into old logic (the clear into the selects of the
+counter multiplexers), and this keeps the old logic in place. Such a relation must hold again on 131,072 further
+patterns, at least 1,024 of which leave the result open at the old net. Otherwise the new gate is copied and its
+inputs are found in the same way. Pins are rewired ahead of the buffers and inverters in front of them, so hold
+buffers, buffer trees and port drivers stay, and logic that then drives nothing is removed. The patched netlist is
+simulated again on other patterns and must agree with the new one at every point. A register of the routed netlist
+missing from the new one, a new register that is not named, a cone input without a counterpart and a combinational
+loop each stop the engine, which ``make eco-patch-bad`` shows on a pair of registers.
+
+The ECO stage, ``flow/scripts/eco.tcl``, runs in the flow's environment in two steps that each save a database. The
+place step removes the fillers, applies the edits and replaces the new flops with scan flops. Each new cell is placed
+at the mean place of the cells that drive it and that it drives. Each new flop takes its clock and scan enable from
+the nearest flop on the same ungated clock, whose clock net is a leaf of the tree, and joins the shortest scan chain
+of its clock at the link that it lengthens least. Every cell of the start is locked while the new cells are legalized
+and repaired, and repair may change only the new cells and the nets whose pins changed. The route step destroys the
+wires of those nets, routes them incrementally, fills the rows and connects the supplies. Its database is the
+``6_1_fill.odb`` of the flow variant ``eco``, from which the flow's final stages write the views that are copied to
+``build/eco/final``. ``signoff/gunnel_fec_eco.toml`` freezes the released routed DEF and lists the new flops and the
+removed cells as the only exceptions.
+
 Running
 -------
 
@@ -598,5 +638,11 @@ Running
      - sign-off's early checks of constraints and taps, on the placed partition and the synthesized top
    * - ``make ci``
      - the sign-off configuration, design and bench checks of both levels, then all of the above but the clock tree
+   * - ``make eco-synth``, ``make eco-patch``
+     - the patched RTL and its netlist, and the ECO's edits and report
+   * - ``make eco-final``
+     - the ECO placed, routed and finished in ``build/eco/final``, with its slack at both corners
+   * - ``make eco-patch-bad``
+     - the patch engine on a pair of registers, passing one change and stopping on three faults
 
 ``make ci`` runs in about ten minutes on four threads. ``THREADS`` sets the threads of each tool run.

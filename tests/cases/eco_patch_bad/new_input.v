@@ -1,0 +1,16 @@
+module pair (clk, scan_en, a, b, c, y);
+  input clk;
+  input scan_en;
+  input a;
+  input b;
+  input c;
+  output y;
+  wire q0, q1, n0, n1, m;
+
+  DFFHQNx1_ASAP7_75t_R \r0$_DFF_P_  (.CLK(clk), .D(n0), .QN(q0));
+  DFFHQNx1_ASAP7_75t_R \r1$_DFF_P_  (.CLK(clk), .D(n1), .QN(q1));
+  AND2x2_ASAP7_75t_R g0 (.A(m), .B(q1), .Y(n0));
+  XOR2x2_ASAP7_75t_R g3 (.A(a), .B(c), .Y(m));
+  XOR2x2_ASAP7_75t_R g1 (.A(b), .B(q0), .Y(n1));
+  INVx1_ASAP7_75t_R g2 (.A(q1), .Y(y));
+endmodule
