@@ -663,7 +663,7 @@ ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	TOP_BUILD=$(CURDIR)/$(ECO) QUAD_VIEWS=$(CURDIR)/$(QUAD)/abstract FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
 .PHONY: eco-rtl eco-synth eco-patch eco-patch-bad eco-place eco-route eco-final
-eco-rtl: $(ECO)/rtl/patched
+eco-rtl: $(ECO)/rtl/patched $(ECO)/tb/patched
 eco-synth: $(ECO)/synth/gunnel_fec.v
 eco-patch: $(ECO)/patch/edits.tcl
 eco-place: $(ECO)/placed.odb
@@ -676,6 +676,14 @@ $(ECO)/rtl/patched: $(call hashed,$(sort $(shell find rtl -type f)) eco/rtl.patc
 	cp -r rtl $(ECO)/rtl.part/rtl
 	patch -s -p1 -d $(ECO)/rtl.part < eco/rtl.patch
 	mv $(ECO)/rtl.part/rtl $(ECO)/rtl && rmdir $(ECO)/rtl.part
+	touch $@
+
+# the testbench of release 1.1, patched in the same way
+$(ECO)/tb/patched: $(call hashed,$(sort $(shell find tb -type f)) eco/tb.patch)
+	rm -rf $(ECO)/tb $(ECO)/tb.part && mkdir -p $(ECO)/tb.part
+	cp -r tb $(ECO)/tb.part/tb
+	patch -s -p1 -d $(ECO)/tb.part < eco/tb.patch
+	mv $(ECO)/tb.part/tb $(ECO)/tb && rmdir $(ECO)/tb.part
 	touch $@
 
 $(ECO)/synth/gunnel_fec.v: $(ECO)/rtl/patched $(call hashed,designs/gunnel_fec_eco.json constraints/gunnel_fec.sdc \
