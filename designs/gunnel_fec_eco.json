@@ -78,8 +78,8 @@
   "bench": {
     "top": "gunnel_fec_tb",
     "files": [
-      "tb/gunnel_tb_pkg.sv",
-      "tb/gunnel_fec_tb.sv"
+      "build/eco/tb/gunnel_tb_pkg.sv",
+      "build/eco/tb/gunnel_fec_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -230,6 +230,48 @@ synchronizers each way, at least two ``hclk`` and two ``clk`` periods. Sixteen c
 ``registers``, ``core_reset`` and ``ahb_reset`` runs fail if STATUS_VALID reads high within 100 ns of the reset's
 release. In the design it rises about 170 ns after a core reset and 260 ns after an AHB reset.
 
+Counter clear (release 1.1)
+---------------------------
+
+Release 1.1 adds COUNTER_CLEAR (:doc:`counter_clear`). Its checks join four existing runs, through the testbench
+patch ``eco/tb.patch``, since sign-off takes twelve runs at most. No port shows when a channel's transfer arrives, so
+the bench keeps the time of each channel's last clear and checks bounds: a read in the cycle after the clear returns
+zero, a read within 100 ns of it at most one transfer's limits (one frame, one slip, one packet with its error flag,
+three failed blocks, 15 corrected symbols), and a later read of PACKETS or PACKET_ERRORS at least the packets that
+left the egress since the clear, up to 0.25 us earlier, and at most one more. The other four counters are bounded only
+while a single arrival can have come, because the bench sees packets alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Added checks
+   * - ``workload``
+     - about 16 clears at random times once packets flow: single channels, several channels, and one channel written
+       twice back to back, with random bits 31:16; around each, reads of an uncleared channel, which may move by at
+       most one transfer's limits, and of the cleared one. Four channels are never cleared and keep the exact check
+       at the end; the others are checked against the bounds
+   * - ``registers``
+     - with ``clk`` held low, so that no transfer arrives: byte, halfword and unaligned writes to 0x018 answer ERROR
+       and change no counter; a word read of 0x018 returns zero, also in the cycle after a word write to it; a counter
+       read in the cycle after a clear returns zero; cleared channels stay at zero and every other counter keeps its
+       value exactly. After ``clk`` runs again, counting resumes
+   * - ``ahb_reset``
+     - a second AHB reset at a quiet point with a clear as its first access: taken with one to three wait states and
+       OKAY; the counters read zero after it, and STATUS_VALID is low
+   * - ``core_reset``
+     - a clear of all channels written while STATUS.CORE_RESET reads high on both sides of it, answered without wait
+       states; a clear just after the release while STATUS_VALID reads low on both sides, with the counters zero and
+       the channel then held to the bounds
+
+A reset clears the counters, so a clear dropped as the first access after a reset, or a flag set while the core is
+in reset, gives the same values at the ports as the specified outcome. Those runs check the response, the wait states
+and the zero reads, not the flag itself. Three planted faults show the checks failing: the clear of channel n setting
+the flag of channel n+1 (``workload`` and ``registers`` fail, and it is the ECO configuration's fault run), the flag
+never cleared by an arrival (all four runs fail), and counters of a flagged channel not read as zero (``workload``
+and ``registers`` fail).
+
 Throughput
 ----------
 

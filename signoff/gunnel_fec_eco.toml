@@ -17,7 +17,8 @@ cell moves"""
 except = [
   # new flops on the hclk tree
   "u_status_sync.clear_pending*",
-  # cells of the old counter adders and read path that drive nothing once the patch is in
+  # cells of the old counter adders and read path that drive nothing once the patch is in, as the patch
+  # engine lists them in build/eco/patch/report.txt
   "_22978_", "_22979_", "_22983_", "_22985_", "_22986_", "_22987_", "_22988_", "_22989_",
   "_22998_", "_22999_", "_23000_", "_23001_", "_23002_", "_23003_", "_23004_", "_23005_",
   "_23006_", "_23007_", "_23008_", "_23009_", "_23010_", "_23011_", "_23012_", "_23013_",
@@ -125,14 +126,14 @@ except = [
   "remap4923", "remap4925",
 ]
 
-# size of the patch, from the patch report and the ECO stage's log
+# targets from the patch's size (the engine's report, before placement): what the ECO may touch
 [[goal]]
 figure = "cells_added"
-max = 1445  # 1389 cells of the patch and 56 buffers of the repair after placement
+max = 1600  # the engine adds 1,389 cells; repair of the new logic may add up to about 15% as buffers
 
 [[goal]]
 figure = "cells_removed"
-max = 834  # the logic of the old functions that nothing reads after the patch
+max = 850  # the engine removes 834 cells of the old functions that nothing reads after the patch
 
 [[goal]]
 figure = "cells_moved"
@@ -140,7 +141,7 @@ max = 0  # every cell of the start is locked while the new ones are placed and r
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4400  # 3318 nets whose pins or cells changed, and some 1,000 that the router moved to make way
+max = 5000  # 3,318 nets whose pins change, and up to half as many again that the router may move to make way
 
 # modes
 [[mode]]
@@ -225,6 +226,19 @@ reason = "read data bits that no register of the map uses read as zero"
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata"]
 reason = "a transfer is taken on the high bit of ahb_htrans alone (NONSEQ and SEQ), and write data bits that no writable register uses are ignored"
+
+# planted faults in the counter clear, each applied to the patched RTL copy
+[[fault]]
+patch = "eco/faults/clear_wrong_channel.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/clear_flag_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/clear_reads_not_gated.patch"
+fails = "bench"
 
 # scan, swapped in after the floorplan and stitched after global placement
 [[inserted]]
