@@ -144,6 +144,11 @@ phase is captured by flops without reset, and ``ahb_hreadyout`` is held low in a
 synchronized ``hresetn`` releases, so an access in the first cycle after an AHB reset completes correctly. Each
 clock-gate wrapper enables its clock while its local reset is asserted, so gated registers see the synchronous reset.
 
+The ``hclk`` side keeps each channel's counters as one copy register behind a clock gate, updated through one shared
+adder per counter kind when the channel's status transfer arrives. From release 1.1, a write to COUNTER_CLEAR sets a
+pending flag per channel; the channel's next arrival then adds its increments to zero instead of the old counts and
+clears the flag, and the read path returns zero for a flagged channel's counters (:doc:`counter_clear`).
+
 Ingress handshake
 -----------------
 
@@ -299,3 +304,12 @@ The static IR-drop limit of 3% is split into 1% for the partition and 2% for the
 add. The top's analysis loads each partition's supply pins with the partition's full current (cells and SRAMs, from the
 partition's own power analysis), and each bank with 3 mW and the block buffer with 1 mW; inside the partition each SRAM
 counts 1 mW.
+
+
+Releases
+--------
+
+This specification describes release 1.1. Release 1.1 adds the COUNTER_CLEAR register and its pending flags in the
+register port and the ``hclk`` side of the status transfer, as a functional ECO on the routed top of release 1.0
+(:doc:`counter_clear`). Its ``hclk`` scan chain is 16 flops longer (1,772). The partitions, the ports, the core
+clock's logic and every other register are those of release 1.0.

@@ -193,6 +193,22 @@ from = ["hresetn"]
 modes = ["func"]
 reason = "asynchronous reset input of the hclk domain, synchronized by two flops in hclk"
 
+# in the shift mode scan_en is a data input, so each synchronizer's first stage also drives its scan successor
+# there, and the raw resets are judged as reaching only the synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_core_sync.stage1"]
+modes = ["shift"]
+reason = "asynchronous core reset into the first stage of its two-flop synchronizer in clk; in shift the stage also feeds the scan chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_control.u_ahb_sync.stage1"]
+modes = ["shift"]
+reason = "asynchronous ahb reset into the first stage of its two-flop synchronizer in hclk; in shift the stage also feeds the scan chain"
+
 # settings and status between clk and hclk
 [[crossing]]
 scheme = "synchroniser"
