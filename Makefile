@@ -259,7 +259,8 @@ check-floorplan-bad:
 # own checks of what sign-off does not measure, each beside a target that shows it failing on a bad input
 .PHONY: own-checks scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \
 	reset-xcheck-top reset-xcheck-bad vt-share-quad vt-share-top vt-share-bad port-skew-quad port-skew-top \
-	port-skew-bad port-skew-top-bad ir-split ir-split-bad mutant-proofs mutant-proofs-bad
+	port-skew-bad port-skew-top-bad ir-split ir-split-bad mutant-proofs mutant-proofs-bad scan-shift-eco reset-xcheck-eco \
+	vt-share-eco port-skew-eco ir-split-eco
 
 CHECKS = $(BUILD)/checks
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -273,7 +274,8 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 OWN_CHECKS = scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top vt-share-quad vt-share-top \
-	port-skew-quad port-skew-top ir-split mutant-proofs
+	port-skew-quad port-skew-top ir-split mutant-proofs scan-shift-eco reset-xcheck-eco vt-share-eco port-skew-eco \
+	ir-split-eco
 OWN_CHECKS_BAD = scan-shift-bad scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad \
 	ir-split-bad mutant-proofs-bad
 
@@ -294,11 +296,14 @@ scan-shift-bad:
 	! python3 scripts/scan_shift.py --top scan_pair --work $(CHECKS)/scan_bad --liberty $(call corner_libs,TT) \
 	  -- tests/cases/scan_shift_bad/scan_pair.v
 
-# scan shift from every top scan input through the top and the four partitions, each chain on one clock
+# scan shift from every top scan input through the top and the four partitions, each chain on one clock: top
+# netlist, work folder
+scan_shift_top = python3 scripts/scan_shift.py --top gunnel_fec --clocks clk,hclk --work $(2) --threads $(THREADS) \
+	--liberty $(call corner_libs,TT) --models $(TOP_SRAMS:%=rtl/macros/%.sv) $(QUAD_SRAMS:%=rtl/macros/%.sv) \
+	-- $(1) $(QUAD)/final/fec_quad.v
+
 scan-shift-top: $(TOP)/final/gunnel_fec.gds $(QUAD)/final/fec_quad.gds
-	python3 scripts/scan_shift.py --top gunnel_fec --clocks clk,hclk --work $(CHECKS)/scan_top --threads $(THREADS) \
-	  --liberty $(call corner_libs,TT) --models $(TOP_SRAMS:%=rtl/macros/%.sv) $(QUAD_SRAMS:%=rtl/macros/%.sv) \
-	  -- $(TOP)/final/gunnel_fec.v $(QUAD)/final/fec_quad.v
+	$(call scan_shift_top,$(TOP)/final/gunnel_fec.v,$(CHECKS)/scan_top)
 
 # a link broken on its way out of a partition, and a chain that runs on into the other clock
 scan-shift-top-bad:
@@ -308,10 +313,11 @@ scan-shift-top-bad:
 	grep -q '^scan_shift: FAIL chain 0: the chain ends at net link0 ' $(CHECKS)/scan_top_bad/trace.log
 	grep -q '^scan_shift: FAIL chain 1: the chain mixes clocks clk .* and hclk ' $(CHECKS)/scan_top_bad/trace.log
 
-# control outputs known after the shortest reset and through idle cycles, in four states: level, work folder
+# control outputs known after the shortest reset and through idle cycles, in four states: level, work folder,
+# design description if not the level's own, files replaced
 define reset_xcheck
 	@mkdir -p $(2)
-	python3 scripts/reset_xcheck.py files designs/$(1).json tests/checks/$(1)_reset_tb.sv > $(2)/files.f
+	python3 scripts/reset_xcheck.py files designs/$(or $(3),$(1)).json tests/checks/$(1)_reset_tb.sv $(4) > $(2)/files.f
 	$(call simulate,$(2)/files.f,$(1)_reset_tb,$(2)/sim.log); python3 scripts/reset_xcheck.py judge $(2)/sim.log $$?
 endef
 
@@ -375,16 +381,18 @@ TOP_PORT_GROUPS = ingress {in_valid in_soft_i* in_soft_q* in_channel* in_ready} 
 	egress {out_valid out_data* out_channel* out_sop out_ready} ahb ahb_* scan {scan_in* scan_out*} \
 	resets {rst_n hresetn}
 
-# partition view, corner, log
-top_port_skew = $(call port_skew_run,LIB_FILES="$(call corner_libs,$(2)) $(TOP_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) $(1)" \
-	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP)/cts.def SDC_FILE=constraints/gunnel_fec.sdc \
-	RC_FILE=flow/scripts/top_set_rc.tcl PORT_GROUPS="$(TOP_PORT_GROUPS)",$(2),$(3))
+# DEF, corner, log
+top_port_skew = $(call port_skew_run,LIB_FILES="$(call corner_libs,$(2)) $(TOP_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) \
+	$(QUAD)/abstract/fec_quad_$(call view_name,$(2)).lib" LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(1) \
+	SDC_FILE=constraints/gunnel_fec.sdc RC_FILE=flow/scripts/top_set_rc.tcl PORT_GROUPS="$(TOP_PORT_GROUPS)",$(2),$(3))
 
-# both corners are reported before a failure at SS stops the target
+# both corners are reported before a failure at SS stops the target: DEF, start of the log names
+top_port_skew_corners = $(call top_port_skew,$(1),SS,$(2)_ss.log); status=$$?; \
+	$(call top_port_skew,$(1),FF,$(2)_ff.log) && exit $$status
+
 port-skew-top: $(TOP)/cts.odb
 	@mkdir -p $(CHECKS)
-	$(call top_port_skew,$(QUAD)/abstract/fec_quad_slow.lib,SS,$(CHECKS)/port_skew_top_ss.log); status=$$?; \
-	  $(call top_port_skew,$(QUAD)/abstract/fec_quad_fast.lib,FF,$(CHECKS)/port_skew_top_ff.log) && exit $$status
+	$(call top_port_skew_corners,$(TOP)/cts.def,$(CHECKS)/port_skew_top)
 
 # a register and a partition on one clock net and one input, the partition's pins late by the whole
 # insertion delay of its view
@@ -397,10 +405,13 @@ port-skew-top-bad: $(QUAD)/abstract/fec_quad.lef
 	  PORT_GROUPS="ingress in_valid",SS,$(CHECKS)/port_skew_top_bad/port_skew_ss.log)
 	grep -q '^port_skew: FAIL ingress spreads .* to u_quad0/clk$$' $(CHECKS)/port_skew_top_bad/port_skew_ss.log
 
-# static IR drop of both levels from their sign-off reports: 1% for the partition, 2% for the top, 3% in all
+# static IR drop of both levels from their sign-off reports: 1% for the partition, 2% for the top, 3% in all; the
+# sign-off name of the top
+ir_split = python3 scripts/ir_split.py --partition $(BUILD)/signoff/fec_quad/report.json \
+	--top $(BUILD)/signoff/$(1)/report.json
+
 ir-split:
-	python3 scripts/ir_split.py --partition $(BUILD)/signoff/fec_quad/report.json \
-	  --top $(BUILD)/signoff/gunnel_fec/report.json
+	$(call ir_split,gunnel_fec)
 
 ir-split-bad:
 	! python3 scripts/ir_split.py --partition tests/cases/ir_split_bad/fec_quad/report.json \
@@ -448,22 +459,32 @@ $(FLAT)/liberty/%.lib: $(ASAP7)/lib/NLDM/%.lib
 .PHONY: flat-timing cases signoff pictures abstract-top handoff
 flat-timing: $(FLAT)/flat_timing.rpt
 
-$(FLAT)/%.csv: $(TOP)/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef $(FLAT_SEQ_LIBS) \
-	$(call hashed,scripts/flat_timing.tcl $(QUAD_GROUPS) constraints/gunnel_fec.sdc constraints/gunnel_fec_func.sdc \
-	constraints/gunnel_fec_shift.sdc)
+FLAT_INPUTS = $(QUAD)/abstract/fec_quad.lef $(FLAT_SEQ_LIBS) $(call hashed,scripts/flat_timing.tcl $(QUAD_GROUPS) \
+	constraints/gunnel_fec.sdc constraints/gunnel_fec_func.sdc constraints/gunnel_fec_shift.sdc)
+
+# folder of the top's final views, run
+define flat_run
 	@mkdir -p $(@D)
-	LIB_FILES="$(call flat_libs,$(call flat_corner,$*))" GROUPS_FILE=$(QUAD_GROUPS) \
-	  TOP_NETLIST=$(TOP)/final/gunnel_fec.v TOP_SPEF=$(TOP)/final/gunnel_fec.spef \
+	LIB_FILES="$(call flat_libs,$(call flat_corner,$(2)))" GROUPS_FILE=$(QUAD_GROUPS) \
+	  TOP_NETLIST=$(1)/gunnel_fec.v TOP_SPEF=$(1)/gunnel_fec.spef \
 	  QUAD_NETLIST=$(QUAD)/final/fec_quad.v QUAD_SPEF=$(QUAD)/final/fec_quad.spef \
-	  SDC_FILE=constraints/gunnel_fec_$(call flat_mode,$*).sdc MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) \
-	  REPORT_FILE=$(FLAT)/$*.rpt CSV_FILE=$@ \
-	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 \
-	  || { tail -20 $(FLAT)/$*.log; exit 1; }
+	  SDC_FILE=constraints/gunnel_fec_$(call flat_mode,$(2)).sdc MODE=$(call flat_mode,$(2)) CORNER=$(call flat_corner,$(2)) \
+	  REPORT_FILE=$(@D)/$(2).rpt CSV_FILE=$@ \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(@D)/$(2).log 2>&1 \
+	  || { tail -20 $(@D)/$(2).log; exit 1; }
+endef
+
+define flat_report
+	cat $(FLAT_RUNS:%=$(@D)/%.rpt) > $@
+	(echo "mode,corner,scope,group,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps"; cat $^) > $(@D)/flat_timing.csv
+	grep -E '^summary' $@
+endef
+
+$(FLAT)/%.csv: $(TOP)/final/gunnel_fec.gds $(FLAT_INPUTS)
+	$(call flat_run,$(TOP)/final,$*)
 
 $(FLAT)/flat_timing.rpt: $(FLAT_RUNS:%=$(FLAT)/%.csv)
-	cat $(FLAT_RUNS:%=$(FLAT)/%.rpt) > $@
-	(echo "mode,corner,scope,group,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps"; cat $^) > $(FLAT)/flat_timing.csv
-	grep -E '^summary' $@
+	$(flat_report)
 
 # the partition alone, through each port group, from its routed netlist and parasitics, with the port delays
 # that its session holds for each group: its side of the port budgets, which the rebudget from flat timing reads
@@ -523,16 +544,23 @@ cases:
 # change that moves the main figures, SIGNOFF_ARGS=--record renews them in runs/signoff.csv
 SIGNOFF_ARGS =
 
-signoff: final-quad abstract-quad final-top flat-timing
+# the partition first, since the top's levels check reads its report; then the released top and its ECO side by side
+signoff: final-quad abstract-quad final-top flat-timing eco-rtl eco-final eco-flat-timing
 	@mkdir -p $(BUILD)/logs
 	failed=""; \
-	for level in fec_quad gunnel_fec; do \
-	  signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/$$level.toml | tee $(BUILD)/logs/signoff_$$level.log; \
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/fec_quad.toml | tee $(BUILD)/logs/signoff_fec_quad.log; \
+	grep -q 'SIGNOFF PASS' $(BUILD)/logs/signoff_fec_quad.log || failed="$$failed fec_quad"; \
+	for level in gunnel_fec gunnel_fec_eco; do \
+	  signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/$$level.toml > $(BUILD)/logs/signoff_$$level.log 2>&1 & \
+	done; \
+	wait; \
+	for level in gunnel_fec gunnel_fec_eco; do \
+	  cat $(BUILD)/logs/signoff_$$level.log; \
 	  grep -q 'SIGNOFF PASS' $(BUILD)/logs/signoff_$$level.log || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: both levels give SIGNOFF PASS and the own checks pass"
+	echo "signoff: every level gives SIGNOFF PASS and the own checks pass"
 
 # the top's own views for chip integration, written as the partition's are
 abstract-top: $(TOP)/abstract/gunnel_fec.lef
@@ -662,7 +690,7 @@ ECO_NEW_REGISTERS = u_status_sync.clear_pending*
 ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	TOP_BUILD=$(CURDIR)/$(ECO) QUAD_VIEWS=$(CURDIR)/$(QUAD)/abstract FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
-.PHONY: eco-rtl eco-synth eco-patch eco-patch-bad eco-place eco-route eco-final
+.PHONY: eco-rtl eco-synth eco-patch eco-patch-bad eco-place eco-route eco-final eco-flat-timing
 eco-rtl: $(ECO)/rtl/patched $(ECO)/tb/patched
 eco-synth: $(ECO)/synth/gunnel_fec.v
 eco-patch: $(ECO)/patch/edits.tcl
@@ -750,3 +778,36 @@ eco-patch-bad:
 	! $(call eco_bad_case,loop)
 	grep -q '^eco_patch: FAIL .*loop.v: combinational loop through 2 cells' $(ECO)/bad/loop.log
 	@echo "eco-patch-bad: 4 passed, 0 failed"
+
+# the ECO timed flat and held to the own checks as the released top is. It has no clock tree stage of its own, so the
+# Vt share and port skew read its final DEF, which also holds the repairs that routing made to the released top.
+ECO_FLAT = $(ECO)/flat
+
+eco-flat-timing: $(ECO_FLAT)/flat_timing.rpt
+
+$(ECO_FLAT)/%.csv: $(ECO)/final/gunnel_fec.gds $(FLAT_INPUTS)
+	$(call flat_run,$(ECO)/final,$*)
+
+$(ECO_FLAT)/flat_timing.rpt: $(FLAT_RUNS:%=$(ECO_FLAT)/%.csv)
+	$(flat_report)
+
+scan-shift-eco: $(ECO)/final/gunnel_fec.gds $(QUAD)/final/fec_quad.gds
+	$(call scan_shift_top,$(ECO)/final/gunnel_fec.v,$(CHECKS)/scan_eco)
+
+# the ECO's description lists the partition's files as patched copies, which stand in for the partition's own so
+# that no module is read twice
+ECO_QUAD_COPIES = $(foreach file,$(QUAD_FILES),--replace $(file)=$(ECO)/$(file))
+
+reset-xcheck-eco: $(ECO)/rtl/patched
+	$(call reset_xcheck,gunnel_fec,$(CHECKS)/reset_eco,gunnel_fec_eco,$(ECO_QUAD_COPIES))
+
+vt-share-eco: $(ECO)/final/gunnel_fec.gds
+	python3 scripts/vt_share.py $(ECO)/final/gunnel_fec.def
+
+port-skew-eco: $(ECO)/final/gunnel_fec.gds
+	@mkdir -p $(CHECKS)
+	$(call top_port_skew_corners,$(ECO)/final/gunnel_fec.def,$(CHECKS)/port_skew_eco)
+
+# the IR drop of the ECO's own sign-off run, which make signoff runs before the own checks
+ir-split-eco:
+	$(call ir_split,gunnel_fec_eco)

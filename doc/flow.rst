@@ -610,6 +610,13 @@ wires of those nets, routes them incrementally, fills the rows and connects the 
 ``build/eco/final``. ``signoff/gunnel_fec_eco.toml`` freezes the released routed DEF and lists the new flops and the
 removed cells as the only exceptions.
 
+The ECO's database is checked as the released top is. ``make eco-flat-timing`` times it flat with the partition in
+all four places, in the same four runs as the released top, into ``build/eco/flat``. ``make own-checks`` shifts through every
+scan chain of its final netlist, measures the Vt share and the port-register skew, runs the four-state reset check on
+the patched RTL and holds the IR drop of the ECO's own sign-off report to the top's share. The ECO has no clock tree
+stage, so the Vt share and the port skew are measured on its final DEF, which also holds the cells that routing added
+to the released top.
+
 Running
 -------
 
@@ -642,6 +649,8 @@ Running
      - the patched RTL and its netlist, and the ECO's edits and report
    * - ``make eco-final``
      - the ECO placed, routed and finished in ``build/eco/final``, with its slack at both corners
+   * - ``make eco-flat-timing``
+     - the ECO's top and the partition timed as one design in both modes at SS and FF, in ``build/eco/flat``
    * - ``make eco-patch-bad``
      - the patch engine on a pair of registers, passing one change and stopping on three faults
 
