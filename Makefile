@@ -529,11 +529,13 @@ ci:
 # metal from its GDS
 PYTHON_EXE ?= python3
 
-pictures: $(TOP)/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef
+pictures: $(TOP)/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef $(ECO)/final/gunnel_fec.gds
 	python3 scripts/layout_picture.py $(TOP)/final/gunnel_fec.def doc/images/gunnel_fec_routed.png 1.6 \
 	  $(QUAD)/abstract/fec_quad.lef
 	python3 scripts/layout_picture.py $(QUAD)/final/fec_quad.def doc/images/fec_quad_routed.png 4
 	$(PYTHON_EXE) scripts/gds_picture.py $(TOP)/final/gunnel_fec.gds doc/images/gunnel_fec_metal.png 600 40,50,60,70
+	python3 scripts/eco_picture.py $(TOP)/final/gunnel_fec.def $(ECO)/final/gunnel_fec.def doc/images/gunnel_fec_eco.png \
+	  1.6 $(QUAD)/abstract/fec_quad.lef
 
 # test inputs written by the reference model
 cases:
