@@ -13,6 +13,7 @@ include tools/eco.mk
 
 QUAD = $(BUILD)/fec_quad
 TOP = $(BUILD)/gunnel_fec
+ECO = $(BUILD)/eco
 QUAD_FILES = $(shell python3 scripts/design_files.py designs/fec_quad.json)
 TOP_FILES = $(shell python3 scripts/design_files.py designs/gunnel_fec.json)
 QUAD_SRAMS = fakeram7_128x64 fakeram7_256x32
@@ -456,7 +457,7 @@ $(FLAT)/liberty/%.lib: $(ASAP7)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
 
-.PHONY: flat-timing cases signoff pictures abstract-top handoff
+.PHONY: flat-timing cases signoff pictures abstract-top abstract-eco handoff
 flat-timing: $(FLAT)/flat_timing.rpt
 
 FLAT_INPUTS = $(QUAD)/abstract/fec_quad.lef $(FLAT_SEQ_LIBS) $(call hashed,scripts/flat_timing.tcl $(QUAD_GROUPS) \
@@ -564,17 +565,23 @@ signoff: final-quad abstract-quad final-top flat-timing eco-rtl eco-final eco-fl
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: every level gives SIGNOFF PASS and the own checks pass"
 
-# the top's own views for chip integration, written as the partition's are
+# the top's own views for chip integration, written as the partition's are, each from the final folder beside it:
+# those of the released top and those of its ECO
 abstract-top: $(TOP)/abstract/gunnel_fec.lef
+abstract-eco: $(ECO)/abstract/gunnel_fec.lef
 
 TOP_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(foreach memory,$$(TOP_MEMORIES),$$(LIB_DIR)/$$(memory).lib) \
 	$$(QUAD_VIEWS)/fec_quad_typical.lib'
+TOP_VIEWS = $(TOP)/abstract/gunnel_fec.lef $(ECO)/abstract/gunnel_fec.lef
 
-$(TOP)/abstract/gunnel_fec.lef: $(call hashed,$(TOP)/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef $(TOP_SETTINGS) \
-	$(call quad_hooks,abstract))
+$(TOP)/abstract/gunnel_fec.lef: VIEWS_FLOW = $(ORFS_TOP)
+$(ECO)/abstract/gunnel_fec.lef: VIEWS_FLOW = $(ORFS_ECO)
+
+$(TOP_VIEWS): %/abstract/gunnel_fec.lef: $(call hashed,%/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef \
+	$(TOP_SETTINGS) $(call quad_hooks,abstract))
 	rm -rf $(@D).part && mkdir -p $(@D).part
 	{ echo 'set scan_enable_case 0'; grep -v '^set_driving_cell' constraints/gunnel_fec.sdc; } > $(@D).part/gunnel_fec_views.sdc
-	$(call write_views,gunnel_fec,$(@D),$(ORFS_TOP),$(TOP_TYPICAL_LIBS))
+	$(call write_views,gunnel_fec,$(@D),$(VIEWS_FLOW),$(TOP_TYPICAL_LIBS))
 
 # stand-alone constraints for hand-off, by level and mode: each written from a timing session of its mode on the
 # routed netlist and parasitics at SS, TT and FF, which also records the worst slacks that the project's own
@@ -616,11 +623,16 @@ $(HANDOFF_SDC)/fec_quad_%.sdc: $(QUAD)/abstract/fec_quad.lef $(HANDOFF_SEQ_LIBS)
 	  --source constraints/fec_quad_$*.sdc -o $@.part
 	mv $@.part $@
 
-$(HANDOFF_SDC)/gunnel_fec_%.sdc: $(TOP)/abstract/gunnel_fec.lef $(QUAD)/abstract/fec_quad.lef $(HANDOFF_SEQ_LIBS) \
+# the top of release 1.1, the ECO, is handed off; its views folder must lie beside its final folder, whose SPEF
+# the views rewrite
+HANDOFF_TOP_FINAL = $(ECO)/final
+HANDOFF_TOP_VIEWS = $(ECO)/abstract
+
+$(HANDOFF_SDC)/gunnel_fec_%.sdc: $(HANDOFF_TOP_VIEWS)/gunnel_fec.lef $(QUAD)/abstract/fec_quad.lef $(HANDOFF_SEQ_LIBS) \
 	$(call hashed,scripts/handoff_sdc.tcl scripts/handoff_sdc.py constraints/gunnel_fec.sdc constraints/gunnel_fec_func.sdc \
 	constraints/gunnel_fec_shift.sdc)
 	@mkdir -p $(@D)
-	$(call handoff_session,gunnel_fec,$(QUAD)/abstract,$(TOP)/final/gunnel_fec.v,$(TOP)/final/gunnel_fec.spef,\
+	$(call handoff_session,gunnel_fec,$(QUAD)/abstract,$(HANDOFF_TOP_FINAL)/gunnel_fec.v,$(HANDOFF_TOP_FINAL)/gunnel_fec.spef,\
 	  constraints/gunnel_fec_$*.sdc,$(@D)/gunnel_fec_$*_project.csv,\
 	  RAW_SDC=$(@D)/gunnel_fec_$*_raw.sdc FACTS_FILE=$(@D)/gunnel_fec_$*_facts.txt)
 	python3 scripts/handoff_sdc.py write --raw $(@D)/gunnel_fec_$*_raw.sdc --facts $(@D)/gunnel_fec_$*_facts.txt \
@@ -658,8 +670,9 @@ handoff-sdc-bad: $(HANDOFF)/manifest.sha256
 # hand-off views for chip integration, a folder a level and a manifest of every file with its sha256. The set
 # is gathered beside its place and moved there whole once complete. The extraction has one rule set for every
 # corner, so one SPEF a level serves SS, TT and FF.
-HANDOFF_TOP_FILES = $(TOP)/final/gunnel_fec.gds $(TOP)/abstract/gunnel_fec.lef \
-	$(VIEW_CORNERS:%=$(TOP)/abstract/gunnel_fec_%.lib) $(TOP)/final/gunnel_fec.v $(TOP)/final/gunnel_fec.spef \
+HANDOFF_TOP_FILES = $(HANDOFF_TOP_FINAL)/gunnel_fec.gds $(HANDOFF_TOP_VIEWS)/gunnel_fec.lef \
+	$(VIEW_CORNERS:%=$(HANDOFF_TOP_VIEWS)/gunnel_fec_%.lib) $(HANDOFF_TOP_FINAL)/gunnel_fec.v \
+	$(HANDOFF_TOP_FINAL)/gunnel_fec.spef \
 	$(HANDOFF_MODES:%=$(HANDOFF_SDC)/gunnel_fec_%.sdc)
 HANDOFF_QUAD_FILES = $(QUAD)/final/fec_quad.gds $(QUAD)/abstract/fec_quad.lef \
 	$(VIEW_CORNERS:%=$(QUAD)/abstract/fec_quad_%.lib) $(QUAD)/final/fec_quad.v $(QUAD)/final/fec_quad.spef \
@@ -667,13 +680,14 @@ HANDOFF_QUAD_FILES = $(QUAD)/final/fec_quad.gds $(QUAD)/abstract/fec_quad.lef \
 
 handoff: $(HANDOFF)/manifest.sha256
 
-# the pin tables of the integration notes, from the top's abstract
-handoff-pins: $(TOP)/abstract/gunnel_fec.lef
+# the pin tables of the integration notes, from the abstract of the top handed off
+handoff-pins: $(HANDOFF_TOP_VIEWS)/gunnel_fec.lef
 	python3 scripts/lef_pins.py $< > $(BUILD)/handoff_pins.rst
 	cat $(BUILD)/handoff_pins.rst
 
-$(HANDOFF)/manifest.sha256: $(TOP)/final/gunnel_fec.gds $(TOP)/abstract/gunnel_fec.lef $(QUAD)/abstract/fec_quad.lef \
-	$(HANDOFF_MODES:%=$(HANDOFF_SDC)/gunnel_fec_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF_SDC)/fec_quad_%.sdc)
+$(HANDOFF)/manifest.sha256: $(HANDOFF_TOP_FINAL)/gunnel_fec.gds $(HANDOFF_TOP_VIEWS)/gunnel_fec.lef \
+	$(QUAD)/abstract/fec_quad.lef $(HANDOFF_MODES:%=$(HANDOFF_SDC)/gunnel_fec_%.sdc) \
+	$(HANDOFF_MODES:%=$(HANDOFF_SDC)/fec_quad_%.sdc)
 	rm -rf $(HANDOFF).part && mkdir -p $(HANDOFF).part/gunnel_fec $(HANDOFF).part/fec_quad
 	cp $(HANDOFF_TOP_FILES) $(HANDOFF).part/gunnel_fec/
 	cp $(HANDOFF_QUAD_FILES) $(HANDOFF).part/fec_quad/
@@ -685,7 +699,6 @@ $(HANDOFF)/manifest.sha256: $(TOP)/final/gunnel_fec.gds $(TOP)/abstract/gunnel_f
 # release 1.1: the counter clear as a functional ECO on the released routed top. The patched RTL is synthesized as
 # the top is, the patch engine writes the edits that take the routed database to the new netlist, and the ECO stage
 # applies them, places and routes the new cells, and hands the result to the flow's final stages.
-ECO = $(BUILD)/eco
 ECO_FILES = $(shell python3 scripts/design_files.py designs/gunnel_fec_eco.json)
 ECO_RESULTS = $(ECO)/orfs/results/asap7/gunnel_fec/eco
 ECO_NEW_REGISTERS = u_status_sync.clear_pending*

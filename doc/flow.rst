@@ -651,6 +651,8 @@ Running
      - the ECO placed, routed and finished in ``build/eco/final``, with its slack at both corners
    * - ``make eco-flat-timing``
      - the ECO's top and the partition timed as one design in both modes at SS and FF, in ``build/eco/flat``
+   * - ``make abstract-eco``
+     - the ECO's abstract and a timing view a corner in ``build/eco/abstract``, which ``make handoff`` delivers
    * - ``make eco-patch-bad``
      - the patch engine on a pair of registers, passing one change and stopping on three faults
 

@@ -4,8 +4,10 @@ Integration notes
 A gateway chip carries two instances of ``gunnel_fec``, each serving 16 SC-QAM channels, for 32 channels in all. The
 block is a hard macro built in ASAP7 for a 1.0 GHz core clock. Inside it the partition ``fec_quad`` is placed four
 times beside a spine of 16 deinterleaver banks (see :doc:`floorplan`). Ports, registers and their behaviour are given
-in :doc:`interface`. This manual gives what the chip needs around the block. Its figures come from the closing run of
-both levels (runs q11 and t36).
+in :doc:`interface`. This manual gives what the chip needs around the block for release 1.1, whose top is a
+functional ECO on the routed top of release 1.0 (see "Functional ECO" in :doc:`flow`). The hand-off set, the pins, the
+scan chains and the registers are those of release 1.1. The other figures come from the closing run of release 1.0
+(runs q11 and t36).
 
 Hand-off set
 ------------
@@ -13,6 +15,12 @@ Hand-off set
 ``make handoff`` gathers the views into ``build/handoff``, one folder for each level, with ``manifest.sha256``, which
 lists every file with its SHA-256 (``sha256sum -c manifest.sha256`` in that folder verifies the set). The set is
 written beside its place and moved there only once it is complete.
+
+The top's files are those of the ECO. Its layout, netlist and parasitics come from ``build/eco/final``, and its
+abstract and timing views are written from the ECO's final database into ``build/eco/abstract``. The partition is
+unchanged in release 1.1, so its files are those of release 1.0. The ECO moves no port or pin, and the top's LEF is
+identical to that of release 1.0. Its timing views differ from those of release 1.0, since the ECO changed the logic
+of the register port.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +35,7 @@ written beside its place and moved there only once it is complete.
    * - ``gunnel_fec_slow.lib``, ``gunnel_fec_typical.lib``, ``gunnel_fec_fast.lib``
      - timing views at SS, TT and FF
    * - ``gunnel_fec.v``
-     - routed netlist, with the partitions as instances of ``fec_quad``
+     - routed netlist after the ECO, with the partitions as instances of ``fec_quad``
    * - ``gunnel_fec.spef``
      - parasitics of the top's own wires, for every corner
    * - ``gunnel_fec_func.sdc``, ``gunnel_fec_shift.sdc``
@@ -200,17 +208,17 @@ die of 369.63 x 365.85 um.
      - ``scan_en``
      - input
      - M5
-     - 191.532
+     - 190.956
    * - north
      - ``scan_in[18:16]``
      - input
      - M5
-     - 191.628 to 191.820
+     - 191.052 to 191.244
    * - north
      - ``scan_out[18:16]``
      - output
      - M5
-     - 191.916 to 192.108
+     - 191.340 to 191.532
    * - north
      - ``scan_in[11:8]``
      - input
@@ -225,27 +233,27 @@ die of 369.63 x 365.85 um.
      - ``out_valid``
      - output
      - M4
-     - 184.236
+     - 185.100
    * - east
      - ``out_channel[3:0]``
      - output
      - M4
-     - 184.332 to 184.620
+     - 185.196 to 185.484
    * - east
      - ``out_sop``
      - output
      - M4
-     - 184.716
+     - 185.580
    * - east
      - ``out_data[7:0]``
      - output
      - M4
-     - 184.812 to 185.484
+     - 185.676 to 186.348
    * - east
      - ``out_ready``
      - input
      - M4
-     - 185.580
+     - 186.444
    * - south
      - ``scan_in[7:4]``
      - input
@@ -438,6 +446,29 @@ The testbench starts with both resets low for 16 ``clk`` cycles, releases ``hres
 cycles later, which the chip may follow at power-up. What a reset of one domain alone does is given in
 :doc:`interface`.
 
+Registers
+---------
+
+The register map and the behaviour of every register are given in "Register map" in :doc:`interface`. Release 1.1 adds
+one register, at an address that answered ERROR in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 14 42
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x018
+     - COUNTER_CLEAR
+     - WO
+     - 0
+     - bits 15:0, a one in bit n clears the six counters of channel n, see "Counter clear" in :doc:`interface`
+
+Like every register, COUNTER_CLEAR takes word accesses only, and a read returns zero.
+
 Scan
 ----
 
@@ -462,7 +493,9 @@ Every flop is a scan flop, and each of the 20 chains stays within one clock doma
    * - ``scan_in[19]`` to ``scan_out[19]``
      - top
      - ``hclk``
-     - 1,756
+     - 1,772
+
+In release 1.1 the 16 pending flags of COUNTER_CLEAR joined the ``hclk`` chain, which had 1,756 flops in release 1.0.
 
 To shift, hold ``scan_en`` high and run ``clk`` and ``hclk`` at up to 100 MHz, the shift mode's period of 10 ns.
 ``scan_en`` also holds every clock gate open. ASAP7's scan flop has an inverting output, so a chain may invert its

@@ -95,7 +95,7 @@ command `signoff`, which is the project's sign-off.
 | `make place-top`, `make route-top`, `make final-top` | top stages from the partition's abstract |
 | `make flat-timing` | both levels timed flat with their parasitics |
 | `make eco-final`, `make eco-flat-timing` | the counter clear of release 1.1 as an ECO on the routed top, in `build/eco/final`, and that top timed flat with the partitions in `build/eco/flat` |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone constraints by mode of both levels for chip integration, with a manifest |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone constraints by mode of the partition and of the release 1.1 top (the ECO) for chip integration, with a manifest |
 | `make handoff-sdc-check`, `make handoff-sdc-bad` | the hand-off set timed afresh with its own constraints against the project's, and the check failing on a changed budget |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off command on the partition, on the top and on its ECO, and the own checks; fails unless every level gives SIGNOFF PASS and the own checks pass |
 | `make own-checks` | scan shift, four-state reset, Vt share and port-register skew at both levels and on the ECO, the IR split across the levels with the top and with the ECO, and the proofs of the top's surviving mutants |
