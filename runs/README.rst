@@ -471,3 +471,58 @@ Each run has a short record in this folder.
      - 27,185
      - 62.6%
      - :doc:`closing_signoff`
+   * - top_mutants_p20
+     - gunnel_fec
+     - mutants check alone at patience 20 on the t36 build: 25 of 30, same verdicts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27,185
+     - 62.6%
+     - :doc:`top_mutants_patience`
+   * - q12
+     - fec_quad
+     - sign-off, whole (PASS) from a clean make signoff of b9392f9; layout identical to q11; release run PASS
+     - +7.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - none
+     - 0 beyond stock rules
+     - 14,669
+     - 60.4%
+     - :doc:`scan_enable_timing`
+   * - t37
+     - gunnel_fec
+     - sign-off of the same run, stopped after 24 checks had passed, once run e1 had shown the shift-mode crossings of the reset synchronizers unlisted
+     - +12.8 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - none
+     - n/a
+     - 27,185
+     - 62.6%
+     - :doc:`scan_enable_timing`
+   * - e1
+     - gunnel_fec_eco
+     - ECO stage and whole sign-off (FAIL: mutants, crossings in shift, record), on the released database of q12/t37
+     - +11.1 (sign-off; flat +11.6)
+     - 0
+     - +9.9 (sign-off; flat +9.2)
+     - none
+     - 0 beyond stock rules
+     - 27,796
+     - 62.7%
+     - :doc:`eco_counter_clear`
+   * - q13, t38, e2
+     - all three
+     - clean make signoff of a59a730, cut off by a machine shutdown while the top's and the ECO's mutants and DRC were running: q13 PASS; t38 and e2 had passed every check up to those two; no report of t38 or e2 was kept
+     - +7.2 (q13)
+     - 0
+     - +9.0 (q13)
+     - none
+     - 0 beyond stock rules (q13)
+     - 14,669, 27,185, 27,796
+     - n/a
+     - none
