@@ -6,8 +6,8 @@ block is a hard macro built in ASAP7 for a 1.0 GHz core clock. Inside it the par
 times beside a spine of 16 deinterleaver banks (see :doc:`floorplan`). Ports, registers and their behaviour are given
 in :doc:`interface`. This manual gives what the chip needs around the block for release 1.1, whose top is a
 functional ECO on the routed top of release 1.0 (see "Functional ECO" in :doc:`flow`). The hand-off set, the pins, the
-scan chains and the registers are those of release 1.1. The other figures come from the closing run of release 1.0
-(runs q11 and t36).
+scan chains and the registers are those of release 1.1. The figures come from one clean sign-off run of the build
+inputs of commit ba65184 (runs q14, t39 and e3); the ECO left the top's power (172.2 mW) and IR drop as they were.
 
 Hand-off set
 ------------

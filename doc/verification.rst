@@ -416,7 +416,9 @@ Sign-off first tries to prove each survivor equal to the design, and then to set
 on a RAM's pins while idle. Each of those analyses runs under a fixed limit of CPU time, 20 s for the proof and 33 s
 for the set-aside analysis, which the setting ``patience`` does not change: the mutants check alone at ``patience =
 20`` (run top_mutants_p20, 725 s at 6 jobs on the closing build) ran them under the same limits as the closing run at
-``patience = 3`` and gave the same verdicts.
+``patience = 3`` and gave the same verdicts. The clean sign-off run of release 1.0.1 and 1.1 (runs t39 and e3), made
+with a later version of the command, still ran each proof under the 20 s limit, and gave the same counts and survivors
+at the released top and at the ECO'd top: the patch adds no survivor in the new logic.
 
 .. list-table::
    :header-rows: 1

@@ -526,3 +526,36 @@ Each run has a short record in this folder.
      - 14,669, 27,185, 27,796
      - n/a
      - none
+   * - q14
+     - fec_quad
+     - clean make signoff of ba65184 (with --record): SIGNOFF PASS; layout as q11
+     - +7.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - none
+     - 0 beyond stock rules, 36 of 70 windows
+     - 14,669
+     - 60.4%
+     - :doc:`releases`
+   * - t39
+     - gunnel_fec
+     - the same run: SIGNOFF OPEN on the mutants alone (25 of 30, 26 needed); flat func SS +13.3, FF hold +9.2
+     - +12.8 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 27,185
+     - 62.6%
+     - :doc:`releases`
+   * - e3
+     - gunnel_fec_eco
+     - the same run: ECO stage and sign-off, SIGNOFF OPEN on the mutants alone (25 of 30); flat func SS +11.6, FF hold +9.2
+     - +11.1 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 27,796
+     - 62.7%
+     - :doc:`eco_counter_clear`

@@ -14,55 +14,58 @@ and the top's metal (`doc/images/gunnel_fec_metal.png`) again from the final DEF
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not. Both levels are routed to GDS at 1.0 GHz with
-all 29 macros. One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit ca8e90e, with an empty build
-folder, rebuilt both levels from the RTL and gave (runs q11 and t36, [runs/closing_signoff](runs/closing_signoff.rst)):
+The design is **not signed off**: the partition is, the top is not. Two releases stand: release 1.0.1, the top of
+release 1.0 with its scan enable timed in the shift mode and its records corrected, and release 1.1, a functional ECO
+on that routed top that adds the per-channel counter clear (COUNTER_CLEAR, see the interface manual). Both levels
+are routed to GDS at 1.0 GHz with all 29 macros. One `make signoff SIGNOFF_ARGS=--record THREADS=4` from a clean
+clone of commit ba65184, with an empty build folder, rebuilt the partition, the released top and the ECO on it from
+the committed files and gave (runs q14, t39 and e3 in [runs](runs/README.rst); [runs/eco_counter_clear](runs/eco_counter_clear.rst)):
 
-- `fec_quad`: **SIGNOFF PASS**, and `signoff run --release` on the same build also gives SIGNOFF PASS;
-- `gunnel_fec`: **SIGNOFF OPEN**. Every check passes, in both modes and at every corner, LVS and IR drop included,
-  except the mutants: 25 of 30 caught against 26 (control logic 19 of 20). Of the five survivors, four
-  change no output (two proved where their output is read, two shown in simulation, one of them the clearing sweep
-  of review finding F1) and one changes only a status read that the register map allows; the verification manual
-  gives each.
-  A release run allows nothing open, so `signoff run --release` on the top is not passed;
+- `fec_quad`: **SIGNOFF PASS** (28 checks), and `signoff run --release` on the same build: see
+  [runs/releases](runs/releases.rst);
+- `gunnel_fec` (release 1.0.1): **SIGNOFF OPEN**, 29 checks pass, in both modes and at every corner, LVS, IR drop and
+  the shift mode's crossings included, except the mutants: 25 of 30 caught against 26 (control logic 19 of 20);
+- `gunnel_fec_eco` (release 1.1): **SIGNOFF OPEN**, 30 checks pass (frozen placement and tree against the released
+  database, equivalence with the patched RTL, the three planted faults in the clear, the ECO's goals) except the
+  mutants, with the same five survivors and none in the new logic;
+- the mutants stay open in a 'tool:' row of `signoff/pending` at both tops: the command gives each survivor's proof
+  20 s of CPU, which the `patience` setting does not raise, so four of the five stay undecided. The own miters
+  (`make mutant-proofs`) prove two of them change no output where read; the verification manual gives each. A release
+  run allows nothing open, so `signoff run --release` was not run on either top;
 - DRC: the deck of the sign-off command checks a sample of windows, and found nothing in them: 36 of the partition's
-  70 windows (q11) and 274 of the top's 1,369 (t36). The other windows were not checked. Markers of the 9 and 15
-  rules that stock blocks also break (12,243 and 113,230) are not judged, and the SRAMs are black boxes;
-- the own checks: all 10 pass (scan shift through all 20 chains, four-state reset at both levels, SLVT share and
-  port-register skew at both levels, the IR split, and the proofs of three surviving mutants), and each of the 8
-  checks on a bad input fails as it should.
+  70 windows (q14) and 274 of the top's 1,369 (t39, and the same count in e3). The other windows were not checked.
+  Markers of the 9 and 15 rules that stock blocks also break (12,243 at the partition, 113,230 and 115,178 at the two
+  tops) are not judged, and the SRAMs are black boxes;
+- the own checks: 23 pass in that run, among them scan shift through all 20 chains, four-state reset, SLVT share,
+  port-register skew and the IR split at both tops, and each check on a bad input fails as it should.
 
-Flat timing across both levels meets in both modes at SS and FF with the one partition constraint set in all four
-places. The partition's port budgets were rebudgeted once from it ([runs/rebudget](runs/rebudget.rst)), after the
-partitions' clocks were brought into line with a matched branch ([runs/top_clock_branch](runs/top_clock_branch.rst)).
-The RTL was frozen at commit 280a6bf; the RTL changes since (traceback depth 64, the ingress issue limit that a
-failing run at depth 32 asked for, one simulation-only form of the checks' guard) name their cause in their commit
-messages. The open item stands in `signoff/pending` with its figure and cause.
+The scan enable is timed at the shift period in the shift mode at both levels and flat
+([runs/scan_enable_timing](runs/scan_enable_timing.rst)). The partition's port budgets were rebudgeted once from flat
+timing ([runs/rebudget](runs/rebudget.rst)). The open items stand in `signoff/pending` with their figures and causes.
 
-Release 1.0 is commit 0fd7aaf. Its build inputs are those of commit ca8e90e, from which every figure below comes;
-the commits between them change only documents, pictures, run records and the make targets of the pictures and of the
-hand-off check's bad input. Releases are listed by commit in [runs/releases](runs/releases.rst); the repository
-carries no tags. **Release 1.0 is not signed off**: the top's mutants are open at 25 of 30 (26 needed).
+Releases are named by commit in [runs/releases](runs/releases.rst); the repository carries no tags. Every figure below
+comes from the build inputs of commit ba65184 (runs q14, t39, e3). **Neither release is signed off**: the top's
+mutants are open at 25 of 30 (26 needed) in both.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Release 1.0.1 (q14, t39) | Release 1.1, ECO'd top (e3) |
 |---|---|---|
-| 1.0 GHz, partition, sign-off | setup +7.2 ps, hold +9.0 ps (both modes, every corner) | q11 |
-| 1.0 GHz, top, sign-off | setup +12.8 ps, hold +9.9 ps (both modes, every corner) | t36 |
-| 1.0 GHz, both levels flat, one partition constraint set in four places | setup +13.3 ps (func, SS), hold +9.2 ps (both modes, FF) | t36 |
-| sustained ingress, 16 channels at 256-QAM, at least 85.77 Msym/s | 387.7 Msym/s | bench, workload run |
-| static IR drop, partition at most 1% | 0.31% | q11 |
-| static IR drop, top at most 2% | 1.68%, with the partitions at 15.9 mW each | t36 |
-| static IR drop, both levels at most 3% | 1.99% (0.31% and 1.68%) | q11, t36 |
-| SLVT at most 35% of cells | 0% partition (14,312 cells), 0% top (26,065 cells), at the clock tree stage | q11, t36 |
-| skew at the port registers, at most 30 ps | partition 4.6 ps, top 12.4 ps (sign-off); groups across the partitions 29.0 ps at SS, 27.3 ps at FF (own check) | q11, t36 |
-| partition outline 1.5:1, 52% starting utilization, frozen at 6,127 um2 | 63.821 x 96.002 um, 60.4% after routing | q11 |
-| top outline, frozen at 135,230 um2 | 369.63 x 365.85 um | t36 |
-| partition size (plan 22,000 cells) | 12,867 after synthesis, 14,669 placed | q11 |
-| top own logic (plan 16,000 cells) | 21,766 after synthesis, 27,185 placed | t36 |
-| testbench | every run passes on the RTL and on both levels' netlists (12 at the top, 11 at the partition); coverage passes at both levels | q11, t36 |
-| mutants (26 of 30, control 14 of 20) | partition 27 and 17; top 25 and 19 (open) | q11, t36 |
-| scan shift through every chain | 20 chains, 21,831 scan flops, 18,429 bits compared, no mismatch | t36 |
-| power on the full-load workload | partition 15.9 mW; top 172.2 mW with the partitions | q11, t36 |
+| 1.0 GHz, partition, sign-off | setup +7.2 ps, hold +9.0 ps (both modes, every corner) | the same partition |
+| 1.0 GHz, top, sign-off | setup +12.8 ps, hold +9.9 ps (both modes, every corner) | setup +11.1 ps, hold +9.9 ps |
+| 1.0 GHz, both levels flat, one partition constraint set in four places | setup +13.3 ps (func, SS), hold +9.2 ps (both modes, FF) | setup +11.6 ps, hold +9.2 ps |
+| scan enable at the shift period, flat | setup +3,753.6 ps (SS), hold +9.2 ps (FF, whole shift mode) | setup +3,746.7 ps, hold +9.2 ps |
+| sustained ingress, 16 channels at 256-QAM, at least 85.77 Msym/s | 387.7 Msym/s (bench, workload run) | 387.7 Msym/s |
+| static IR drop, partition at most 1%, top at most 2%, both at most 3% | 0.31%, 1.68%, 1.99% (own IR split) | 1.99% both levels (own IR split) |
+| SLVT at most 35% of cells | 0% partition (14,312 cells), 0% top (26,065 cells, clock tree stage) | 0% of 27,796 |
+| skew at the port registers, at most 30 ps | partition 4.6 ps, top 12.4 ps (sign-off); groups across the partitions 29.0 ps at SS (own check) | top 12.5 ps `clk`, 9.5 ps `hclk` (sign-off); 29.0 ps (own check) |
+| partition outline 1.5:1, 52% starting utilization, frozen at 6,127 um2 | 63.821 x 96.002 um, 60.4% after routing | the same partition |
+| top outline, frozen at 135,230 um2 | 369.63 x 365.85 um | unchanged (frozen check) |
+| partition size (plan 22,000 cells) | 12,867 after synthesis, 14,669 placed | the same partition |
+| top own logic (plan 16,000 cells) | 21,766 after synthesis, 27,185 placed | 22,081 after synthesis, 27,796 placed |
+| ECO goals | | cells added 1,445 (at most 1,600), removed 834 (850), moved 0 (0), nets rerouted 4,371 (5,000) |
+| testbench | every run passes on the RTL and on both levels' netlists; coverage passes at both levels | every run passes on the patched RTL and the ECO netlist; 3 planted faults fail runs |
+| mutants (26 of 30, control 14 of 20) | partition 27 and 17; top 25 and 19 (open) | 25 and 19 (open) |
+| scan shift through every chain | 20 chains, 21,831 scan flops, 18,429 bits compared, no mismatch | 20 chains, 21,847 scan flops, 18,733 bits compared, no mismatch |
+| power on the full-load workload | partition 15.9 mW; top 172.2 mW with the partitions | 172.2 mW |
 
 ## Layout of the repository
 
