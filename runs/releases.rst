@@ -18,14 +18,14 @@ constraints, flow settings and scripts), from which its layouts and figures come
      - ``fec_quad`` SIGNOFF PASS (q11, release run passed); ``gunnel_fec`` SIGNOFF OPEN on the mutants, 25 of 30
        caught against 26 (t36). Not signed off. Record: :doc:`closing_signoff`.
    * - 1.0.1
-     - the commit that adds this entry
+     - 0e75a6d
      - ba65184
      - ``fec_quad`` SIGNOFF PASS (q14); ``gunnel_fec`` SIGNOFF OPEN on the mutants, 25 of 30 caught against 26
        (t39), in a 'tool:' row of ``signoff/pending``. The layouts of both levels are those of release 1.0; the scan
        enable is timed in the shift mode, and the records name releases by commit. Not signed off.
        Records: :doc:`scan_enable_timing`, :doc:`top_mutants_patience`.
    * - 1.1
-     - the commit that adds this entry
+     - 0e75a6d
      - ba65184
      - the ECO'd top ``gunnel_fec_eco`` (COUNTER_CLEAR) on the routed top of 1.0.1, with the same partition: SIGNOFF
        OPEN on the mutants alone, 25 of 30 caught against 26, the same survivors (e3); frozen, equivalence, faults

@@ -43,7 +43,8 @@ The scan enable is timed at the shift period in the shift mode at both levels an
 ([runs/scan_enable_timing](runs/scan_enable_timing.rst)). The partition's port budgets were rebudgeted once from flat
 timing ([runs/rebudget](runs/rebudget.rst)). The open items stand in `signoff/pending` with their figures and causes.
 
-Releases are named by commit in [runs/releases](runs/releases.rst); the repository carries no tags. Every figure below
+Releases 1.0.1 and 1.1 are commit 0e75a6d, with the build inputs of commit ba65184; releases are named by commit in
+[runs/releases](runs/releases.rst), and the repository carries no tags. Every figure below
 comes from the build inputs of commit ba65184 (runs q14, t39, e3). **Neither release is signed off**: the top's
 mutants are open at 25 of 30 (26 needed) in both.
 
