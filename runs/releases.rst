@@ -20,7 +20,7 @@ constraints, flow settings and scripts), from which its layouts and figures come
    * - 1.0.1
      - 0e75a6d
      - ba65184
-     - ``fec_quad`` SIGNOFF PASS (q14); ``gunnel_fec`` SIGNOFF OPEN on the mutants, 25 of 30 caught against 26
+     - ``fec_quad`` SIGNOFF PASS (q14), and ``signoff run --release`` on the same build SIGNOFF PASS; ``gunnel_fec`` SIGNOFF OPEN on the mutants, 25 of 30 caught against 26
        (t39), in a 'tool:' row of ``signoff/pending``. The layouts of both levels are those of release 1.0; the scan
        enable is timed in the shift mode, and the records name releases by commit. Not signed off.
        Records: :doc:`scan_enable_timing`, :doc:`top_mutants_patience`.

@@ -21,8 +21,9 @@ are routed to GDS at 1.0 GHz with all 29 macros. One `make signoff SIGNOFF_ARGS=
 clone of commit ba65184, with an empty build folder, rebuilt the partition, the released top and the ECO on it from
 the committed files and gave (runs q14, t39 and e3 in [runs](runs/README.rst); [runs/eco_counter_clear](runs/eco_counter_clear.rst)):
 
-- `fec_quad`: **SIGNOFF PASS** (28 checks), and `signoff run --release` on the same build: see
-  [runs/releases](runs/releases.rst);
+- `fec_quad`: **SIGNOFF PASS** (28 checks), and `signoff run --release` on the same build also gives SIGNOFF PASS
+  (29 checks); `make handoff` on that build wrote the hand-off views, and its constraint check passed 4 of 4 at
+  0.00 ps while its bad input failed;
 - `gunnel_fec` (release 1.0.1): **SIGNOFF OPEN**, 29 checks pass, in both modes and at every corner, LVS, IR drop and
   the shift mode's crossings included, except the mutants: 25 of 30 caught against 26 (control logic 19 of 20);
 - `gunnel_fec_eco` (release 1.1): **SIGNOFF OPEN**, 30 checks pass (frozen placement and tree against the released
