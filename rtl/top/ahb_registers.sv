@@ -27,7 +27,9 @@ module ahb_registers (
   input  logic [15:0][15:0] count_corrected,
   input  logic [15:0][15:0] count_failed_blocks,
   input  logic [15:0][15:0] count_packets,
-  input  logic [15:0][15:0] count_packet_errors
+  input  logic [15:0][15:0] count_packet_errors,
+  output logic [15:0]       counter_clear,
+  input  logic [15:0]       clear_pending
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4746_4543;
@@ -39,6 +41,7 @@ module ahb_registers (
   localparam logic [11:0] ADDR_CHANNEL_QAM256 = 12'h00C;
   localparam logic [11:0] ADDR_FRAME_LOCKED = 12'h010;
   localparam logic [11:0] ADDR_MPEG_LOCKED = 12'h014;
+  localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h018;
   localparam logic [2:0]  CHANNEL_BLOCK = 3'b001;
 
   // address phase decode
@@ -48,7 +51,7 @@ module ahb_registers (
   logic address_error;
 
   assign request = ahb_hsel & ahb_htrans[1];
-  assign address_global = (ahb_haddr[11:5] == '0) & (ahb_haddr[4:2] <= 3'd5);
+  assign address_global = (ahb_haddr[11:5] == '0) & (ahb_haddr[4:2] <= 3'd6);
   assign address_channel = (ahb_haddr[11:9] == CHANNEL_BLOCK);
   assign address_error = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00) | ~(address_global | address_channel);
 
@@ -128,6 +131,9 @@ module ahb_registers (
     reset_delay <= ahb_reset;
   end
 
+  // counter clear, one pulse a write
+  assign counter_clear = (write_done && phase_addr == ADDR_COUNTER_CLEAR) ? ahb_hwdata[15:0] : 16'd0;
+
   always_ff @(posedge hclk) begin
     if (ahb_reset) begin
       master_enable <= '0;
@@ -171,6 +177,9 @@ module ahb_registers (
       default: channel_data = {16'd0, count_packet_errors[phase_channel]};
     endcase
     if (phase_register != 3'd0 && !status_valid) begin
+      channel_data = '0;
+    end
+    if (phase_register >= 3'd2 && clear_pending[phase_channel]) begin
       channel_data = '0;
     end
   end

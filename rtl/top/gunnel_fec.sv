@@ -401,6 +401,8 @@ module gunnel_fec (
   logic [15:0][15:0] count_packet_errors;
   logic              status_valid;
   logic              status_core_reset;
+  logic [15:0]       counter_clear;
+  logic [15:0]       counter_clear_pending;
 
   status_sync u_status_sync (
     .clk                (clk),
@@ -424,7 +426,9 @@ module gunnel_fec (
     .count_packets      (count_packets),
     .count_packet_errors(count_packet_errors),
     .status_valid       (status_valid),
-    .status_core_reset  (status_core_reset)
+    .status_core_reset  (status_core_reset),
+    .counter_clear      (counter_clear),
+    .clear_pending      (counter_clear_pending)
   );
 
   // register port
@@ -455,7 +459,9 @@ module gunnel_fec (
     .count_corrected    (count_corrected),
     .count_failed_blocks(count_failed_blocks),
     .count_packets      (count_packets),
-    .count_packet_errors(count_packet_errors)
+    .count_packet_errors(count_packet_errors),
+    .counter_clear      (counter_clear),
+    .clear_pending      (counter_clear_pending)
   );
 
   // a partition symbol must reach its bank within six cycles, since the slot scheduler assumes fixed write slots

@@ -20,7 +20,9 @@ module status_sync (
   output logic [15:0][15:0] count_packets,
   output logic [15:0][15:0] count_packet_errors,
   output logic              status_valid,
-  output logic              status_core_reset
+  output logic              status_core_reset,
+  input  logic [15:0]       counter_clear,
+  output logic [15:0]       clear_pending
 );
 
   localparam int WORD_WIDTH = 2 + 4 + 10;
@@ -135,17 +137,49 @@ module status_sync (
     end
   end
 
+  // a counter clear waits for the channel's next transfer, whose increments the counters then restart from
+  logic arrived_cleared;
+
+  always_ff @(posedge hclk) begin
+    if (clear) begin
+      clear_pending <= '0;
+    end else begin
+      for (int c = 0; c < 16; c++) begin
+        if (counter_clear[c]) begin
+          clear_pending[c] <= 1'b1;
+        end else if (arrived && arrived_channel == 4'(c)) begin
+          clear_pending[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign arrived_cleared = clear_pending[arrived_channel];
+
   // counters with one adder per kind for all channels and a clock gate per channel
   logic [101:0] next_channel;
+  logic [95:0]  kept_counts;
+
+  always_comb begin
+    kept_counts = {count_frames[arrived_channel],
+                   count_slips[arrived_channel],
+                   count_corrected[arrived_channel],
+                   count_failed_blocks[arrived_channel],
+                   count_packets[arrived_channel],
+                   count_packet_errors[arrived_channel]};
+    if (arrived_cleared) begin
+      kept_counts = '0;
+    end
+  end
 
   always_comb begin
     next_channel = {hold_status,
-                    count_frames[arrived_channel] + 16'(add_frames),
-                    count_slips[arrived_channel] + 16'(add_slips),
-                    count_corrected[arrived_channel] + 16'(add_corrected),
-                    count_failed_blocks[arrived_channel] + 16'(add_failed),
-                    count_packets[arrived_channel] + 16'(add_packets),
-                    count_packet_errors[arrived_channel] + 16'(add_packet_errors)};
+                    kept_counts[95:80] + 16'(add_frames),
+                    kept_counts[79:64] + 16'(add_slips),
+                    kept_counts[63:48] + 16'(add_corrected),
+                    kept_counts[47:32] + 16'(add_failed),
+                    kept_counts[31:16] + 16'(add_packets),
+                    kept_counts[15:0] + 16'(add_packet_errors)};
     if (clear) begin
       next_channel = '0;
     end
