@@ -260,8 +260,7 @@ check-floorplan-bad:
 # own checks of what sign-off does not measure, each beside a target that shows it failing on a bad input
 .PHONY: own-checks scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \
 	reset-xcheck-top reset-xcheck-bad vt-share-quad vt-share-top vt-share-bad port-skew-quad port-skew-top \
-	port-skew-bad port-skew-top-bad ir-split ir-split-bad mutant-proofs mutant-proofs-bad scan-shift-eco reset-xcheck-eco \
-	vt-share-eco port-skew-eco ir-split-eco
+	port-skew-bad port-skew-top-bad ir-split ir-split-bad mutant-proofs mutant-proofs-bad
 
 CHECKS = $(BUILD)/checks
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -275,8 +274,7 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 OWN_CHECKS = scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top vt-share-quad vt-share-top \
-	port-skew-quad port-skew-top ir-split mutant-proofs scan-shift-eco reset-xcheck-eco vt-share-eco port-skew-eco \
-	ir-split-eco
+	port-skew-quad port-skew-top ir-split mutant-proofs
 OWN_CHECKS_BAD = scan-shift-bad scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad \
 	ir-split-bad mutant-proofs-bad
 
@@ -516,27 +514,25 @@ CI_STEPS = bench place-quad prove-quad early check-floorplan check-floorplan-bad
 
 # the testbench and its coverage on the RTL of both levels, and the mutants over the whole RTL from the top, each in a
 # folder of its own
-SIGNOFF_JOBS = 8
+SIGNOFF_JOBS = 12
 
 bench:
 	signoff run -j $(THREADS) signoff/fec_quad.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci/fec_quad
 	signoff run -j $(SIGNOFF_JOBS) signoff/gunnel_fec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci/gunnel_fec
 
 ci:
-	$(foreach step,$(CI_STEPS),$(MAKE) --no-print-directory $(step) &&) true
+	$(foreach step,$(CI_STEPS),$(SUBMAKE) --no-print-directory $(step) &&) true
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # layout pictures for the documents: the routed levels' cells by unit from their final DEF, and the top's
 # metal from its GDS
 PYTHON_EXE ?= python3
 
-pictures: $(TOP)/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef $(ECO)/final/gunnel_fec.gds
+pictures: $(TOP)/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef
 	python3 scripts/layout_picture.py $(TOP)/final/gunnel_fec.def doc/images/gunnel_fec_routed.png 1.6 \
 	  $(QUAD)/abstract/fec_quad.lef
 	python3 scripts/layout_picture.py $(QUAD)/final/fec_quad.def doc/images/fec_quad_routed.png 4
 	$(PYTHON_EXE) scripts/gds_picture.py $(TOP)/final/gunnel_fec.gds doc/images/gunnel_fec_metal.png 600 40,50,60,70
-	python3 scripts/eco_picture.py $(TOP)/final/gunnel_fec.def $(ECO)/final/gunnel_fec.def doc/images/gunnel_fec_eco.png \
-	  1.6 $(QUAD)/abstract/fec_quad.lef
 
 # test inputs written by the reference model
 cases:
@@ -547,21 +543,19 @@ cases:
 # change that moves the main figures, SIGNOFF_ARGS=--record renews them in runs/signoff.csv
 SIGNOFF_ARGS =
 
-# the partition first, since the top's levels check reads its report; then the released top and its ECO side by side
-signoff: final-quad abstract-quad final-top flat-timing eco-rtl eco-final eco-flat-timing
+# the partition first, since the top's levels check reads its report, then the top. The own checks run through a copy
+# of the make command, because a recipe line that names make itself is run even by make -n.
+SIGNOFF_LEVELS = fec_quad gunnel_fec
+SUBMAKE := $(MAKE)
+
+signoff: final-quad abstract-quad final-top flat-timing
 	@mkdir -p $(BUILD)/logs
 	failed=""; \
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/fec_quad.toml | tee $(BUILD)/logs/signoff_fec_quad.log; \
-	grep -q 'SIGNOFF PASS' $(BUILD)/logs/signoff_fec_quad.log || failed="$$failed fec_quad"; \
-	for level in gunnel_fec gunnel_fec_eco; do \
-	  signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/$$level.toml > $(BUILD)/logs/signoff_$$level.log 2>&1 & \
-	done; \
-	wait; \
-	for level in gunnel_fec gunnel_fec_eco; do \
-	  cat $(BUILD)/logs/signoff_$$level.log; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$$level.toml | tee $(BUILD)/logs/signoff_$$level.log; \
 	  grep -q 'SIGNOFF PASS' $(BUILD)/logs/signoff_$$level.log || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(SUBMAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: every level gives SIGNOFF PASS and the own checks pass"
 
@@ -623,10 +617,9 @@ $(HANDOFF_SDC)/fec_quad_%.sdc: $(QUAD)/abstract/fec_quad.lef $(HANDOFF_SEQ_LIBS)
 	  --source constraints/fec_quad_$*.sdc -o $@.part
 	mv $@.part $@
 
-# the top of release 1.1, the ECO, is handed off; its views folder must lie beside its final folder, whose SPEF
-# the views rewrite
-HANDOFF_TOP_FINAL = $(ECO)/final
-HANDOFF_TOP_VIEWS = $(ECO)/abstract
+# the top handed off; its views folder must lie beside its final folder, whose SPEF the views rewrite
+HANDOFF_TOP_FINAL = $(TOP)/final
+HANDOFF_TOP_VIEWS = $(TOP)/abstract
 
 $(HANDOFF_SDC)/gunnel_fec_%.sdc: $(HANDOFF_TOP_VIEWS)/gunnel_fec.lef $(QUAD)/abstract/fec_quad.lef $(HANDOFF_SEQ_LIBS) \
 	$(call hashed,scripts/handoff_sdc.tcl scripts/handoff_sdc.py constraints/gunnel_fec.sdc constraints/gunnel_fec_func.sdc \
@@ -696,12 +689,14 @@ $(HANDOFF)/manifest.sha256: $(HANDOFF_TOP_FINAL)/gunnel_fec.gds $(HANDOFF_TOP_VI
 	rm -rf $(HANDOFF) && mv $(HANDOFF).part $(HANDOFF)
 	cat $@
 
-# release 1.1: the counter clear as a functional ECO on the released routed top. The patched RTL is synthesized as
-# the top is, the patch engine writes the edits that take the routed database to the new netlist, and the ECO stage
-# applies them, places and routes the new cells, and hands the result to the flow's final stages.
+# a functional ECO on the routed top, built while eco/ holds its patches (rtl.patch, tb.patch). The patched RTL is
+# synthesized as the top is, the patch engine writes the edits that take the routed database to the new netlist, and
+# the ECO stage applies them, places and routes the new cells, and hands the result to the flow's final stages. An ECO
+# brings its own design description (designs/gunnel_fec_eco.json), sign-off configuration and new register names.
+ifneq ($(wildcard eco/rtl.patch),)
 ECO_FILES = $(shell python3 scripts/design_files.py designs/gunnel_fec_eco.json)
 ECO_RESULTS = $(ECO)/orfs/results/asap7/gunnel_fec/eco
-ECO_NEW_REGISTERS = u_status_sync.clear_pending*
+ECO_NEW_REGISTERS = $(strip $(file < eco/new_registers))
 ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	TOP_BUILD=$(CURDIR)/$(ECO) QUAD_VIEWS=$(CURDIR)/$(QUAD)/abstract FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
@@ -826,3 +821,4 @@ port-skew-eco: $(ECO)/final/gunnel_fec.gds
 # the IR drop of the ECO's own sign-off run, which make signoff runs before the own checks
 ir-split-eco:
 	$(call ir_split,gunnel_fec_eco)
+endif

@@ -117,6 +117,19 @@ fails = "bench"
 patch = "tests/faults/ahb_reset_holds_ingress.patch"
 fails = "bench"
 
+# counter clear
+[[fault]]
+patch = "tests/faults/clear_wrong_channel.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_flag_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_reads_not_gated.patch"
+fails = "bench"
+
 # scan, swapped in after the floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
