@@ -348,10 +348,11 @@ vt-share-top: $(TOP)/cts.odb
 vt-share-bad:
 	! python3 scripts/vt_share.py tests/cases/vt_share_bad/slvt_heavy.v
 
-# clock arrival at the registers of each port group after the clock tree, at most 30 ps apart at SS and at FF
-QUAD_PORT_GROUPS = ingress {in_valid in_soft_i* in_soft_q* in_channel*} ready {in_ready in_room} \
-	peers {in_peer_room* in_hold} symbols sym_* reset rst_n settings {cfg_* quad_id*} status stat_* \
-	scan {scan_in* scan_out*}
+# clock arrival at the registers of each port group of the level's group list, at most 30 ps apart at SS and at FF,
+# on the final layout that sign-off reads
+port_groups = $(shell awk '!/^\#/ && NF { printf "%s {", $$1; for (i = 3; i <= NF; i++) printf " %s", $$i; printf " } " }' $(1))
+QUAD_PORT_GROUPS = $(call port_groups,$(QUAD_GROUPS))
+TOP_GROUPS = constraints/gunnel_fec_port_groups.txt
 
 # settings, corner, log
 port_skew_run = $(1) PLATFORM_DIR=$(ASAP7) CORNER=$(2) SKEW_LIMIT_PS=30 \
@@ -363,22 +364,20 @@ port_skew = $(call port_skew_run,LIB_FILES="$(call corner_libs,$(2)) $(QUAD_SRAM
 	LEF_FILES="$(QUAD_LEFS)" DEF_FILE=$(1) SDC_FILE=constraints/fec_quad.sdc RC_FILE=flow/scripts/set_rc.tcl \
 	PORT_GROUPS="$(QUAD_PORT_GROUPS)",$(2),$(3))
 
-port-skew-quad: $(QUAD)/cts.odb
+port-skew-quad: $(QUAD)/final/fec_quad.gds
 	@mkdir -p $(CHECKS)
-	$(call port_skew,$(QUAD)/cts.def,SS,$(CHECKS)/port_skew_ss.log)
-	$(call port_skew,$(QUAD)/cts.def,FF,$(CHECKS)/port_skew_ff.log)
+	$(call port_skew,$(QUAD)/final/fec_quad.def,SS,$(CHECKS)/port_skew_ss.log)
+	$(call port_skew,$(QUAD)/final/fec_quad.def,FF,$(CHECKS)/port_skew_ff.log)
 
-port-skew-bad: $(QUAD)/cts.odb
+port-skew-bad: $(QUAD)/final/fec_quad.gds
 	@mkdir -p $(CHECKS)/port_skew_bad
-	LEF_FILES="$(QUAD_LEFS)" DEF_FILE=$(QUAD)/cts.def BAD_DEF_FILE=$(CHECKS)/port_skew_bad/fec_quad.def \
+	LEF_FILES="$(QUAD_LEFS)" DEF_FILE=$(QUAD)/final/fec_quad.def BAD_DEF_FILE=$(CHECKS)/port_skew_bad/fec_quad.def \
 	  openroad -exit -no_init -no_splash tests/cases/port_skew_bad/delay_branch.tcl > $(CHECKS)/port_skew_bad/delay.log
 	! $(call port_skew,$(CHECKS)/port_skew_bad/fec_quad.def,FF,$(CHECKS)/port_skew_bad/port_skew_ff.log)
 
 # the same at the top. A partition's pins count at its clock pin's arrival plus the insertion delay of the
 # corner's timing view, so the ingress inputs, which have no register at the top, are measured at the partitions
-TOP_PORT_GROUPS = ingress {in_valid in_soft_i* in_soft_q* in_channel* in_ready} \
-	egress {out_valid out_data* out_channel* out_sop out_ready} ahb ahb_* scan {scan_in* scan_out*} \
-	resets {rst_n hresetn}
+TOP_PORT_GROUPS = $(call port_groups,$(TOP_GROUPS))
 
 # DEF, corner, log
 top_port_skew = $(call port_skew_run,LIB_FILES="$(call corner_libs,$(2)) $(TOP_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) \
@@ -389,9 +388,9 @@ top_port_skew = $(call port_skew_run,LIB_FILES="$(call corner_libs,$(2)) $(TOP_S
 top_port_skew_corners = $(call top_port_skew,$(1),SS,$(2)_ss.log); status=$$?; \
 	$(call top_port_skew,$(1),FF,$(2)_ff.log) && exit $$status
 
-port-skew-top: $(TOP)/cts.odb
+port-skew-top: $(TOP)/final/gunnel_fec.gds
 	@mkdir -p $(CHECKS)
-	$(call top_port_skew_corners,$(TOP)/cts.def,$(CHECKS)/port_skew_top)
+	$(call top_port_skew_corners,$(TOP)/final/gunnel_fec.def,$(CHECKS)/port_skew_top)
 
 # a register and a partition on one clock net and one input, the partition's pins late by the whole
 # insertion delay of its view

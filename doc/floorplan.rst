@@ -318,7 +318,7 @@ about 60 ps later than with the tree builder's macro tree (run t25).
 
 The registers' arrivals come from flat timing with both levels' parasitics (run t35, see :doc:`flow`), the top's port
 registers from the top's own timing after detailed routing, and the spread of the groups that reach the partitions
-from the port-skew check at the clock tree stage, with each partition counted at its pin and view (run t35). The
+from the port-skew check (run t35 measured it at the clock tree stage; the check now reads the final layout), with each partition counted at its pin and view. The
 spread is widest in the scan group, whose chain-end registers in the banks lie early in the top's tree.
 
 Routing
