@@ -251,11 +251,13 @@ prove-quad: $(QUAD)/placed.v
 
 # floorplan and scan targets on the placed partition, and the check seen failing on a bad floorplan
 check-floorplan: $(QUAD)/placed.odb
-	python3 scripts/check_floorplan.py flow/fec_quad/config.mk $(QUAD)/placed.def
+	python3 scripts/check_floorplan.py flow/fec_quad/config.mk $(QUAD)/placed.def $(QUAD_LOGS)/*.log
 
 check-floorplan-bad:
 	python3 tests/cases/floorplan_bad/write_bad_floorplan.py $(BUILD)/floorplan_bad/fec_quad.def
-	! python3 scripts/check_floorplan.py flow/fec_quad/config.mk $(BUILD)/floorplan_bad/fec_quad.def
+	! python3 scripts/check_floorplan.py flow/fec_quad/config.mk $(BUILD)/floorplan_bad/fec_quad.def \
+	  $(BUILD)/floorplan_bad/fec_quad.log | tee $(BUILD)/floorplan_bad/check.log
+	grep -q '^FAIL .*fec_quad.log: 1 grid crossings left without a via (PDN-0110)$$' $(BUILD)/floorplan_bad/check.log
 
 # own checks of what sign-off does not measure, each beside a target that shows it failing on a bad input
 .PHONY: own-checks scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \

@@ -233,9 +233,9 @@ whole die, global routing overflowed there by one track (run t24).
 Straps at a memory's edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every layout run of release 1.0 warns 490 times that no via was inserted between M4 and M5 (PDN-0110). Each warning is
-a place where an M5 strap lies across the end of a memory's M4 supply pin and overlaps it by only 0.04 um, less than a
-V4 via needs, so the grid generator leaves that crossing open.
+The grid generator leaves a crossing open, without a via, where an M5 strap lies across the end of a memory's M4
+supply pin and overlaps it by less than a V4 via needs (PDN-0110). Release 1.0 had 490 such crossings, each where
+a strap overlapped a pin's end by 0.04 um.
 
 .. list-table::
    :header-rows: 1
@@ -243,25 +243,22 @@ V4 via needs, so the grid generator leaves that crossing open.
 
    * - Level
      - Memories
-     - Rail, x (um)
-     - Crossings left open
+     - Open crossings in release 1.0
+     - Placement from release 1.2
    * - partition
      - both traceback SRAMs, east end of their pins (0.048 to 16.672 um)
-     - VDD, 16.632 to 16.752
-     - 2 x 28 pins (56 warnings); 3 of the 4 VDD straps over each SRAM connect
+     - 2 x 28 pins on VDD (strap 16.632 to 16.752 um)
+     - M5 strap offset 0.36 um in place of 0.3 um, so the VDD strap starts at 16.692 um, clear of the pins' end,
+       and the VSS strap lies wholly on them
    * - top
      - banks of channels 0 and 4, west end of their pins (from 76.998 um)
-     - VSS, 76.920 to 77.040
-     - 2 x 217 pins (434 warnings); 3 of the 4 VSS straps over each bank connect
+     - 2 x 217 pins on VSS (strap 76.920 to 77.040 um)
+     - both banks 0.1 um further west, so that the VSS strap lies wholly on their pins
 
-The pins are still fed by the other straps that cross them, so no supply pin is left unconnected. The cost is a quarter
-of those memories' strap connections on one rail. The drop figures of the closing runs were measured on this grid and
-include it: 0.31% on the partition's VDD (q11, worst at a hold buffer, not at the SRAMs) and 1.68% at the top (t36,
-worst at the block buffer, not at the banks of channels 0 and 4). The release keeps this layout. The next layout change
-removes the open crossings by placing each memory so that its pin ends lie clear of every strap edge: at the
-partition an M5 offset of 0.36 um in place of 0.3 um takes the VDD strap off the pins' end (it then starts at
-16.692 um) and leaves the VSS strap wholly on them, and at the top the banks of channels 0 and 4 move 0.1 um west, so
-that the VSS strap lies wholly on their pins. PDN-0110 in a layout log should then fail the floorplan check.
+The pins were still fed by the other straps that cross them, so no supply pin was left unconnected, and the drop
+figures of release 1.0 (0.31% on the partition's VDD in run q11, 1.68% at the top in run t36) include the open
+crossings. From release 1.2 both levels' grid logs hold no PDN-0110, and the floorplan check fails on any PDN-0110 in
+a level's layout logs.
 
 Clock tree
 ----------

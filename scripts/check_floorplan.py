@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed partition and its flow settings to the floorplan and scan targets.
 
-usage: check_floorplan.py CONFIG.mk PLACED.def
+usage: check_floorplan.py CONFIG.mk PLACED.def LAYOUT.log...
 """
 import glob
 import os
@@ -139,6 +139,17 @@ def box_of(component, sizes):
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def check_logs(paths):
+    # a strap that overlaps a supply pin by less than a via leaves that crossing open
+    if not paths:
+        fault("no layout log given")
+    for path in paths:
+        with open(path, errors="replace") as log:
+            open_crossings = sum("PDN-0110" in line for line in log)
+        if open_crossings:
+            fault(f"{path}: {open_crossings} grid crossings left without a via (PDN-0110)")
 
 
 def main():
@@ -307,6 +318,8 @@ def main():
         fault(f"{len(twice)} scan flops on several chains, such as {sorted(twice)[0]}")
     if lengths and max(lengths) - min(lengths) > CHAIN_SPREAD * max(lengths) + 1:
         fault(f"scan chains are unbalanced: {lengths}")
+
+    check_logs(sys.argv[3:])
 
     if faults:
         print(f"floorplan check: {len(faults)} faults")

@@ -24,8 +24,11 @@ foreach inst [$block getInsts] {
 }
 
 # banks: channel 4p+k is bank k of partition p, counted from the west, in the row on the partition's side;
-# each pair faces across its channel, the west bank mirrored so that its pins face east
+# each pair faces across its channel, the west bank mirrored so that its pins face east. The banks of channels 0
+# and 4 stand 0.1 um further west, so that the VSS strap near their pins' west end lies wholly on the pins rather
+# than across their ends, where it would leave the crossings without vias.
 set pair_pitch [expr {2 * $::bank_width + $::bank_channel + $::back_gap}]
+set strap_clearance [ord::microns_to_dbu 0.1]
 set banks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -38,6 +41,9 @@ foreach inst [$block getInsts] {
     set orientation R0
   } else {
     set orientation MY
+  }
+  if {$slot == 0} {
+    set x [expr {$x - $strap_clearance}]
   }
   set y [expr {$quad % 2 ? $core_y0 : $::north_y}]
   place_fixed $inst $x $y $orientation

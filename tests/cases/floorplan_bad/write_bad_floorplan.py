@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# writes the bad floorplan that check_floorplan.py must reject: write_bad_floorplan.py OUT.def
+# writes the bad floorplan that check_floorplan.py must reject, and a grid log with an open crossing beside it:
+# write_bad_floorplan.py OUT.def
 import sys
 from pathlib import Path
 
@@ -43,3 +44,7 @@ END DESIGN
 
 Path(sys.argv[1]).parent.mkdir(parents=True, exist_ok=True)
 Path(sys.argv[1]).write_text(BAD_FLOORPLAN)
+
+# one crossing of an M5 strap and an SRAM's M4 pin left without a via
+BAD_GRID_LOG = "[WARNING PDN-0110] No via inserted between M4 and M5 at (16.632, 10.125) - (16.672, 10.173) on VDD\n"
+Path(sys.argv[1]).with_suffix(".log").write_text(BAD_GRID_LOG)
