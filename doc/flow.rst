@@ -573,14 +573,19 @@ check-floorplan-bad`` shows the check failing on it.
 Functional ECO
 --------------
 
-Release 1.1 is made as a functional ECO on the routed top of release 1.0. The partitions, ports, pins, outline and
-clock tree stay, and so does every cell that the change does not need. The patched RTL is a copy of ``rtl/`` in
-``build/eco/rtl`` with ``eco/rtl.patch`` applied, synthesized with the top's own script, libraries, constraints and
-partition black box into ``build/eco/synth``.
+Release 1.1 was made as a functional ECO on the routed top of release 1.0, and is built from its own commit (see
+``runs/releases.rst``). From release 1.2 its change, the counter clear, is part of the RTL, and ``eco/`` holds no
+patch. The ECO rules of the Makefile apply only while ``eco/`` holds one: ``eco/rtl.patch``, ``eco/tb.patch`` and
+``eco/new_registers``, beside the ECO's own design description (``designs/gunnel_fec_eco.json``) and sign-off
+configuration. This section describes the stage as release 1.1 used it.
+
+The partitions, ports, pins, outline and clock tree stay, and so does every cell that the change does not need. The
+patched RTL is a copy of ``rtl/`` in ``build/eco/rtl`` with ``eco/rtl.patch`` applied, synthesized with the top's own
+script, libraries, constraints and partition black box into ``build/eco/synth``.
 
 ``scripts/eco_patch.py`` compares the routed netlist with the new one and writes odb edits and a report to
 ``build/eco/patch``. Registers pair by name, without the suffix that synthesis adds for the kind of register, and a
-register that only the new netlist has must be named as new (``ECO_NEW_REGISTERS``). The points compared are each
+register that only the new netlist has must be named as new (``eco/new_registers``). The points compared are each
 register's next state, each clock gate's enable, each macro input and each output, with ``scan_en`` held at 0 and the
 scan outputs left out. Both netlists are simulated bit-parallel, with the register states, inputs and macro outputs
 free, over 8,192 random patterns in blocks of different densities of ones. A point that reads at most 12 inputs is
@@ -607,7 +612,7 @@ of its clock at the link that it lengthens least. Every cell of the start is loc
 and repaired, and repair may change only the new cells and the nets whose pins changed. The route step destroys the
 wires of those nets, routes them incrementally, fills the rows and connects the supplies. Its database is the
 ``6_1_fill.odb`` of the flow variant ``eco``, from which the flow's final stages write the views that are copied to
-``build/eco/final``. ``signoff/gunnel_fec_eco.toml`` freezes the released routed DEF and lists the new flops and the
+``build/eco/final``. The ECO's sign-off configuration freezes the released routed DEF and lists the new flops and the
 removed cells as the only exceptions.
 
 The ECO's database is checked as the released top is. ``make eco-flat-timing`` times it flat with the partition in
@@ -646,14 +651,13 @@ Running
    * - ``make ci``
      - the sign-off configuration, design and bench checks of both levels, then all of the above but the clock tree
    * - ``make eco-synth``, ``make eco-patch``
-     - the patched RTL and its netlist, and the ECO's edits and report
+     - while ``eco/`` holds a patch: the patched RTL and its netlist, and the ECO's edits and report
    * - ``make eco-final``
-     - the ECO placed, routed and finished in ``build/eco/final``, with its slack at both corners
+     - while ``eco/`` holds a patch: the ECO placed, routed and finished in ``build/eco/final``
    * - ``make eco-flat-timing``
-     - the ECO's top and the partition timed as one design in both modes at SS and FF, in ``build/eco/flat``
-   * - ``make abstract-eco``
-     - the ECO's abstract and a timing view a corner in ``build/eco/abstract``, which ``make handoff`` delivers
+     - while ``eco/`` holds a patch: the ECO's top and the partition timed as one design, in ``build/eco/flat``
    * - ``make eco-patch-bad``
-     - the patch engine on a pair of registers, passing one change and stopping on three faults
+     - while ``eco/`` holds a patch: the patch engine on a pair of registers, passing one change and stopping on
+       three faults
 
 ``make ci`` runs in about ten minutes on four threads. ``THREADS`` sets the threads of each tool run.
