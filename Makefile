@@ -154,7 +154,7 @@ abstract-quad: $(QUAD)/abstract/fec_quad.lef
 
 $(QUAD)/abstract/fec_quad.lef: $(call hashed,$(QUAD)/final/fec_quad.gds $(QUAD_SETTINGS) $(call quad_hooks,abstract))
 	rm -rf $(@D).part && mkdir -p $(@D).part
-	grep -v '^set_driving_cell' constraints/fec_quad.sdc > $(@D).part/fec_quad_views.sdc
+	{ echo 'set scan_enable_arcs 1'; grep -v '^set_driving_cell' constraints/fec_quad.sdc; } > $(@D).part/fec_quad_views.sdc
 	$(call write_views,fec_quad,$(@D),$(ORFS_QUAD),)
 
 # top layout, by the stages of the stock flow with the top's hooks; the partition enters as its abstract
@@ -575,7 +575,7 @@ $(ECO)/abstract/gunnel_fec.lef: VIEWS_FLOW = $(ORFS_ECO)
 $(TOP_VIEWS): %/abstract/gunnel_fec.lef: $(call hashed,%/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef \
 	$(TOP_SETTINGS) $(call quad_hooks,abstract))
 	rm -rf $(@D).part && mkdir -p $(@D).part
-	{ echo 'set scan_enable_case 0'; grep -v '^set_driving_cell' constraints/gunnel_fec.sdc; } > $(@D).part/gunnel_fec_views.sdc
+	{ echo 'set scan_enable_arcs 1'; grep -v '^set_driving_cell' constraints/gunnel_fec.sdc; } > $(@D).part/gunnel_fec_views.sdc
 	$(call write_views,gunnel_fec,$(@D),$(VIEWS_FLOW),$(TOP_TYPICAL_LIBS))
 
 # stand-alone constraints for hand-off, by level and mode: each written from a timing session of its mode on the

@@ -63,7 +63,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # the enable switches between shift and capture on the shift clock, and the shift mode times it as data at
 # that period; its tree is not sized for the core period, so the flow checks only its hold, and the
-# function mode holds it at 0
-if {![info exists scan_enable_case]} {
+# function mode holds it at 0. The timing views are written with scan_enable_arcs set, so that they keep
+# its setup arcs for the top's shift mode, and the top's flow constraints leave that setup out at its port
+if {![info exists scan_enable_case] && ![info exists scan_enable_arcs]} {
   set_false_path -setup -from [get_ports scan_en]
 }

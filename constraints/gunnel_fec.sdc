@@ -70,8 +70,9 @@ set_output_delay {*}$ahb -min 0 [get_ports {scan_out[19]}]
 
 # the enable switches between shift and capture on the shift clock, and the shift mode times it as data at
 # that period; its tree is not sized for the core period, so the flow checks only its hold, and the
-# function mode holds it at 0
-if {![info exists scan_enable_case]} {
+# function mode holds it at 0. The timing views are written with scan_enable_arcs set, so that they keep
+# its setup arcs for the chip's shift mode
+if {![info exists scan_enable_case] && ![info exists scan_enable_arcs]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 

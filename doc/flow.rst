@@ -446,6 +446,12 @@ to output, and from a copy of ``constraints/fec_quad.sdc`` without its ``set_dri
 otherwise count into every arc. Parasitics are extracted in the same session, and the views keep the clock tree's
 latency.
 
+The copy also sets ``scan_enable_arcs``, which leaves out the false path that the flow's constraints put on setup
+from ``scan_en``. Every view therefore carries a setup and a hold arc from ``scan_en`` to ``clk``, and the top's shift
+mode times the enable into each partition. The setup arc does not reach the top's layout, because the top's own flow
+constraints leave setup from its ``scan_en`` port out in the same way, and the function mode holds ``scan_en`` at 0 by
+case analysis at both levels.
+
 Top layout
 ----------
 

@@ -49,8 +49,12 @@ partition's SPEF once for each place with ``read_spef -path u_quadN``.
 
 The extraction of ASAP7 has one set of rules for every corner, so each level has one SPEF, which SS, TT and FF share.
 A timing session with several corners must read it once for each corner (``read_spef -corner``), because OpenROAD
-annotates only the first corner otherwise. Each timing view is written in a session with its corner alone and from the
-functional constraints without driving cells, so the views carry the block's own delays only.
+annotates only the first corner otherwise. Each timing view is written in a session with its corner alone and without
+driving cells, so the views carry the block's own delays only. Both levels' views are written from the flow
+constraints without the false path on setup from ``scan_en``, so each carries a setup and a hold arc from ``scan_en``
+to its clocks. The chip's shift mode then times the enable into the block, and a shift-mode run across both levels
+times it into each partition; the chip's function mode holds ``scan_en`` at 0 by case analysis. The views of
+releases 1.0 and 1.1 carried no such arc at the top and the hold arc alone in the partition.
 
 Constraints
 -----------
@@ -502,7 +506,8 @@ To shift, hold ``scan_en`` high and run ``clk`` and ``hclk`` at up to 100 MHz, t
 pattern. The scan shift check (``make scan-shift-top``) gives each chain's length and whether it inverts. The shift
 mode's constraints leave ``scan_en`` a data input, so its change between shift and capture is timed at the shift
 period, with 5 ps earliest and 3.0 ns latest arrival after the clock at the port. It reaches the flops up to about
-2.0 ns after the port at SS, so capture at the core period is not timed. The function mode holds it at 0.
+2.0 ns after the port at SS, so capture at the core period is not timed. The function mode holds it at 0. At the
+partitions' pins it is timed by the setup and hold arcs of their views.
 
 Power
 -----
@@ -588,6 +593,7 @@ Open items
 
 The block is not signed off. The top's mutants, the rebudget of the partition's ports from flat timing and the spread
 of the port registers' clocks across the four partitions are open, each on the project's pending list with its
-figure. No test patterns have been generated, and the change of ``scan_en`` is not timed in either mode. The memories
-have no layout and no timing views at SS and FF. The hand-off check holds the hand-off constraints to the project's
-own on the project's netlists and parasitics, and does not repeat the sign-off's own extraction.
+figure. No test patterns have been generated, and the change of ``scan_en`` is not timed at the core period. The
+memories have no layout and no timing views at SS and FF. The hand-off check
+holds the hand-off constraints to the project's own on the project's netlists and parasitics, and does not repeat
+the sign-off's own extraction.

@@ -549,4 +549,5 @@ Known limits
   rules can move the lock past the end of the stream, and the run then fails once its symbols have run out.
 - ``scan_en`` is held at 0 in the function mode and is a data input of the shift mode, timed at the shift period
   (run record :doc:`../runs/scan_enable_timing`). No capture mode at the core period is timed. The partition's timing
-  views leave the enable out of setup, so at the top only flat timing checks its setup into the partitions.
+  views carry the enable's setup and hold arcs, so the top's own sign-off also times it into each partition in the
+  shift mode (run record :doc:`../runs/scan_enable_views`).
