@@ -30,7 +30,8 @@ $(BUILD)/hash/%.sha: % FORCE
 FORCE:
 
 .PHONY: FORCE synth-quad synth-top floorplan-quad global-place-quad place-quad \
-	cts-quad route-quad final-quad abstract-quad prove-quad check-floorplan check-floorplan-bad early bench ci
+	cts-quad route-quad final-quad abstract-quad prove-quad check-floorplan check-floorplan-bad \
+	check-floorplan-top check-floorplan-spares-bad early bench ci
 
 # synthesis
 synth-quad: $(QUAD)/synth/fec_quad.v
@@ -66,9 +67,11 @@ global-place-quad: $(QUAD)/global_place.odb
 place-quad: $(QUAD)/placed.odb
 
 $(QUAD)/floorplan.odb: $(call hashed,$(QUAD)/synth/fec_quad.v $(QUAD_SETTINGS) \
-	$(call quad_hooks,pins scan_replace macro_place macro_keepouts tapcell pdn write_def))
+	$(call quad_hooks,pins scan_replace macro_place macro_keepouts tapcell pdn spares write_def))
 	rm -rf $(QUAD)/orfs
 	$(ORFS_QUAD) do-yosys do-1_synth do-floorplan
+	$(ORFS_QUAD) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spares.tcl RUN_LOG_NAME_STEM=2_5_spares \
+	  ODB_FILE=$(CURDIR)/$(QUAD_RESULTS)/2_floorplan.odb | grep -E '^spare(s| groups)'
 	$(call keep_stage,2_floorplan,floorplan)
 
 $(QUAD)/global_place.odb: $(call hashed,$(QUAD)/floorplan.odb $(QUAD_SETTINGS) $(call quad_hooks,scan_stitch check_flow))
@@ -180,9 +183,11 @@ place-top: $(TOP)/placed.odb
 cts-top: $(TOP)/cts.odb
 
 $(TOP)/floorplan.odb: $(call hashed,$(TOP)/synth/gunnel_fec.v $(QUAD_ABSTRACT) $(TOP_SETTINGS) \
-	$(call quad_hooks,top_floorplan top_pins scan_replace top_macros top_regions tapcell top_pdn write_def))
+	$(call quad_hooks,top_floorplan top_pins scan_replace top_macros top_regions tapcell top_pdn spares write_def))
 	rm -rf $(TOP)/orfs
 	$(ORFS_TOP) do-yosys do-1_synth do-floorplan
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spares.tcl RUN_LOG_NAME_STEM=2_5_spares \
+	  ODB_FILE=$(CURDIR)/$(TOP_RESULTS)/2_floorplan.odb | grep -E '^spare(s| groups)'
 	$(call keep_top_stage,2_floorplan,floorplan)
 
 $(TOP)/global_place.odb: $(call hashed,$(TOP)/floorplan.odb $(TOP_SETTINGS) $(call quad_hooks,scan_stitch check_flow))
@@ -259,6 +264,17 @@ check-floorplan-bad:
 	  $(BUILD)/floorplan_bad/fec_quad.log | tee $(BUILD)/floorplan_bad/check.log
 	grep -q '^FAIL .*fec_quad.log: 1 grid crossings left without a via (PDN-0110)$$' $(BUILD)/floorplan_bad/check.log
 
+check-floorplan-top: $(TOP)/placed.odb
+	python3 scripts/check_floorplan.py flow/gunnel_fec/config.mk $(TOP)/placed.def $(TOP_LOGS)/*.log
+
+# the placed partition less its spare XNORs and its first group fails on a missing kind and on a gap
+check-floorplan-spares-bad: $(QUAD)/placed.odb
+	python3 tests/cases/spares_bad/write_bad_spares.py $(QUAD)/placed.def $(BUILD)/spares_bad/fec_quad.def
+	! python3 scripts/check_floorplan.py flow/fec_quad/config.mk $(BUILD)/spares_bad/fec_quad.def $(QUAD_LOGS)/*.log \
+	  | tee $(BUILD)/spares_bad/check.log
+	grep -q '^FAIL no spare of kind xnor2 ' $(BUILD)/spares_bad/check.log
+	grep -q '^FAIL cell .* um from the nearest spare inv, over ' $(BUILD)/spares_bad/check.log
+
 # own checks of what sign-off does not measure, each beside a target that shows it failing on a bad input
 .PHONY: own-checks scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \
 	reset-xcheck-top reset-xcheck-bad vt-share-quad vt-share-top vt-share-bad port-skew-quad port-skew-top \
@@ -275,9 +291,9 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 	OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(family).lib.gz) \
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
-OWN_CHECKS = scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top vt-share-quad vt-share-top \
-	port-skew-quad port-skew-top ir-split mutant-proofs
-OWN_CHECKS_BAD = scan-shift-bad scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad \
+OWN_CHECKS = check-floorplan check-floorplan-top scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top \
+	vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs
+OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad scan-shift-bad scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad \
 	ir-split-bad mutant-proofs-bad
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
@@ -511,7 +527,7 @@ early: $(QUAD)/placed.odb $(TOP)/synth/gunnel_fec.v
 	signoff run -j $(THREADS) signoff/gunnel_fec.toml --early $(TOP)/synth/gunnel_fec.v
 
 # the partition runs through detailed placement, a minute beyond the global placement that CI needs
-CI_STEPS = bench place-quad prove-quad early check-floorplan check-floorplan-bad
+CI_STEPS = bench place-quad prove-quad early check-floorplan check-floorplan-bad check-floorplan-spares-bad
 
 # the testbench and its coverage on the RTL of both levels, and the mutants over the whole RTL from the top, each in a
 # folder of its own

@@ -231,3 +231,91 @@ the patch was written. The "Covered by" column names the testbench runs of relea
      - minor
      - Section "Delivery as an ECO" of :doc:`counter_clear`.
      - the ECO's sign-off configuration and its scan shift run
+
+Spare cells (release 1.2)
+-------------------------
+
+The plan in "Spare cells" of :doc:`floorplan` was reviewed from the requirements and that section alone, by working
+three fixes through it: an inversion missed in the register port, a missing enable on a partition's status path, and
+a register stage at the far end of the bank spine. The "Covered by" column names the check or run of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fix that adds a register puts an unscanned flop into service, since the spare flops stayed off the chains,
+       and the test loses that register and its cone.
+     - serious
+     - The spare flops are scan flops on the chains, stitched by place with the other registers (``D`` tied low).
+       A fix then changes only ``D`` and adds a load to ``QN``.
+     - scan shift check through every chain of both levels; floorplan check (every scan flop on one chain)
+   * - S2
+     - At the top the spare flops took ``hclk`` within 90 um of the ``hclk`` port and ``clk`` elsewhere, so the
+       ``clk`` logic near the register port had no ``clk`` spare flop within reach.
+     - moderate
+     - A group carries a flop on each clock that has registers in its bin, found by a trial global placement, so
+       the groups among the register port's logic have an ``hclk`` and a ``clk`` flop.
+     - the spare script's log (clocks of each group); the floorplan check counts the flops as one kind, so the
+       reach per clock is not checked
+   * - S3
+     - Five of the nine kinds were x1, and a fix of two gates (a select, or a gate and its enable from afar) needs
+       more than the 100 ps budget, which assumed one x2 gate.
+     - moderate
+     - Gates of drive x2 where the kit has them; the budget is stated for one gate, and a fix of two gates or with
+       a distant input needs a spare ``buf`` at the far source and its own slack check.
+     - the plan's spacing table; each later fix's own sign-off timing
+   * - S4
+     - The floorplan check measured distances from placed standard cells, of which the floorplan has none but taps.
+     - moderate
+     - The check runs on the detail-placed DEF of each level (``make check-floorplan``, ``make
+       check-floorplan-top``).
+     - ``make check-floorplan``, ``make check-floorplan-top``, and ``make check-floorplan-spares-bad`` failing on
+       a placed partition without one kind and one group
+   * - S5
+     - One ``TIELO`` drove every tied input of a group (48 in the partition), behind ``dont_touch``, so repair could
+       not split it and it could break the load limits.
+     - moderate
+     - Each tie cell drives at most 8 inputs; a group has as many tie cells as that needs.
+     - sign-off's load and transition checks on both levels
+   * - S6
+     - ``SDFHx1`` has only ``QN`` and no reset, so an added register stage needs an inverter, a hold-or-load
+       register two, and a top group had one.
+     - moderate
+     - Top groups carry two inverters; the plan names the reset of a spare register (a ``nor2`` ahead of ``D`` on
+       the synchronized reset).
+     - the plan's mix table
+   * - S7
+     - The spare flops are not ``dont_touch`` and their ``QN`` was open, so nothing but the absence of such a step
+       kept a stage from removing them as unloaded.
+     - moderate
+     - On the chains each ``QN`` drives the next scan input, so no step removes a spare flop as unloaded.
+     - floorplan check on the placed DEF; the spares counted in the final DEF in the run record
+   * - S8
+     - The top's count subtracted the partitions but not the 17 memories, so its count and area were overstated.
+     - minor
+     - The plan gives the counts that the script placed.
+     - the run record of the spares
+   * - S9
+     - The partition's grid of 2 x 3 groups rests on its outline; a change of outline would leave bins without a
+       group.
+     - minor
+     - The groups follow from the bins over the core, which the script derives from the rows.
+     - floorplan check, largest gap per kind
+   * - S10
+     - A fix made "at the top" for one partition instance can only act at that partition's pins, since the four
+       share one netlist.
+     - minor
+     - The plan states the limit.
+     - none; it follows from the one netlist
+   * - S11
+     - A fix on a ``clk`` to ``hclk`` path placed after the launching flop feeds the synchronizer from logic, which
+       the crossing check rejects.
+     - minor
+     - The plan requires such a fix to go ahead of the launching flop.
+     - sign-off's crossing check on a later ECO

@@ -338,6 +338,222 @@ of its tracks over the whole die and nearly full over the buffer, and detailed r
 Filler cells fill every row after detailed routing. The final stage merges the partition's GDS into the top's for
 its four instances, and leaves the memories, which have no layout in the kit, as empty cells.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later logic fix can be made in metal alone, on the base layers of the
+released layout. The spares are placed in groups on a grid before global placement, fixed in place (FIRM), and
+connected so that a fix only has to cut and reroute signal wires. The partition's spares sit in its one netlist and
+layout, so they appear in all four instances, and a fix made in the partition is made in all four alike. A fix that
+only one partition instance needs is made at the top, and can act only at that instance's pins.
+
+Mix
+~~~
+
+The mix covers the usual shapes of a late fix: an inversion, a gate on an enable, a select, a comparison and one
+more register stage. The kit has no multiplexer, so a two-input select is built from ``AO22x2`` and an inverter for
+the select, and a hold-or-load register from a spare flop behind that select. Gates have drive x2 where the kit has
+it (``AOI21`` and ``OAI21`` come in x1 at most) and buffers x4, so that a spare can drive the wire back to its load
+over the full distance below. Every cell is RVT, as are 98.5% of the partition's cells after synthesis, and none
+matches ``DONT_USE_CELLS`` (``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``, ``DFFHQx4*``) apart from the flop. The flop is
+``SDFHx1``, the kind that the scan swap makes of every ``DFFHQN``, and the spare script instantiates it as the scan
+swap does, since ``SDF*`` bars it only from synthesis and repair. ``SDFHx1`` has only an inverting output and no
+reset, so an added register stage takes an inverter as well, and a register that must reset takes a ``nor2`` ahead of
+``D`` on the level's synchronized reset. Top groups therefore carry two inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Partition, per group
+     - Top, per group
+     - Typical use
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 4
+     - 2
+     - missed inversion, select of a mux, output of a spare flop
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 2
+     - 1
+     - repeater for a distant input, hold delay
+   * - ``nand2``
+     - ``NAND2x2_ASAP7_75t_R``
+     - 3
+     - 1
+     - enable, gating
+   * - ``nor2``
+     - ``NOR2x2_ASAP7_75t_R``
+     - 3
+     - 1
+     - enable of low-active signals, reset of a spare flop
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 2
+     - 1
+     - set or clear term
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 2
+     - 1
+     - set or clear term
+   * - ``ao22``
+     - ``AO22x2_ASAP7_75t_R``
+     - 2
+     - 1
+     - two-input select with an ``inv``
+   * - ``xnor2``
+     - ``XNOR2x2_ASAP7_75t_R``
+     - 2
+     - 1
+     - comparison, parity, controlled inversion
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 4
+     - 1 for each clock with registers in the group's bin
+     - added register stage, hold-or-load register
+   * - tie cells
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - one for every 8 tied inputs
+     - one for every 8 tied inputs
+     - spare inputs, constants for a fix
+
+Count
+~~~~~
+
+The partition needs at least 1% of its standard cells as spares, 129 of the 12,867 cells after synthesis, and its
+4,055 registers make a register fix as likely as a gate fix, so each group has four flops. The top's count follows
+from its spacing, not from the 1% floor (221 of its 22,081 cells after synthesis): its logic lies in narrow channels
+spread over a large die, so it needs many small groups. The counts that the layout of release 1.2 placed are given in
+the run record of the spares (``runs/spare_cells.rst``).
+
+Spacing
+~~~~~~~
+
+A fix takes a signal from its source to a spare and from the spare to its load, so in the worst case it adds two
+wires of the distance *d* from the fixed cell to the spare, and the spare's own delay. The budget for that is 100 ps
+at SS, a tenth of the ``clk`` cycle, which a path must have as slack for a metal-only fix. With the flow's wire
+values for signals in ``set_rc.tcl`` (the platform's, 32.3 ohm and 0.173 fF a micron, between those of M2 and M7),
+an x1 driver at SS (6.4 kohm, from the delay slope of ``INVx1`` and ``NAND2x1``) on the way in and an x2 spare
+(3.2 kohm) on the way out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - At *d* = 40 um (ps)
+     - Derivation
+   * - wire to the spare
+     - 53.5
+     - 6.4 kohm x (0.173 fF x *d* + 0.6 fF) + 32.3 ohm x *d* x (0.087 fF x *d* + 0.6 fF)
+   * - spare gate, intrinsic
+     - 17
+     - ``NAND2x2`` at SS, 20 ps input slew
+   * - wire to the load
+     - 29.4
+     - as the wire in, with 3.2 kohm
+   * - total
+     - 99.8
+     - 100 ps budget
+
+A fix therefore costs about 1.7 ps a micron of distance to its spare, and every standard cell must have a spare of
+each kind within 40 um (``SPARE_MAX_GAP``), measured between cell centres along x and y, as a route runs. The groups
+stand on a grid of bins of at most 32 um (``SPARE_GROUP_PITCH``) over the core, one group in every bin that has free
+row sites, at the free sites nearest the centre of those sites. A cell then lies at most 32 um from its own bin's
+group where the group stands at the bin's centre, which leaves 8 um for a group pulled off the centre by macros and
+blockages. Bins without rows, over the partitions and memories at the top, get no group. Groups keep out of the hold
+buffer strips and of every other placement blockage.
+
+The budget holds for one spare gate on the way. A fix of two gates in series (a select from ``inv`` and ``ao22``), or
+one whose second input comes from farther than 40 um (an enable from across the partition), exceeds it by 50 to
+140 ps. Such a fix puts a spare ``buf`` at the far source, and its path needs that much more slack, which the fix's
+own timing run must show. A fix on a path from ``clk`` to ``hclk`` goes ahead of the launching flop, never between
+it and the synchronizer, which must be fed from a flop.
+
+Connections
+~~~~~~~~~~~
+
+Every spare gate input is tied, the inputs of ``inv`` and ``buf`` to ``TIEHI`` and the others to ``TIELO``, so that
+each group offers both constants to a fix. A tie cell drives at most 8 inputs (``SPARE_TIE_FANOUT``), so that no tie
+net needs repair, and a group has as many tie cells as that needs. Gate outputs are left open. The gates, the tie
+cells and the tie nets are ``dont_touch``, so that neither repair nor the removal of unloaded logic changes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop pin
+     - Partition
+     - Top
+   * - ``CLK``
+     - ``clk`` port net, ahead of the clock gates
+     - the port net of each clock that has registers in the group's bin, ``clk`` in bins without registers
+   * - ``D``
+     - ``TIELO``
+     - ``TIELO``
+   * - ``SE``
+     - ``scan_en``
+     - ``scan_en``
+   * - ``SI``, ``QN``
+     - scan chain, stitched by place with the other registers
+     - scan chain of the flop's clock
+
+At the top the script finds the registers of each clock by a trial global placement, which it undoes before the
+flow's own placement, so that ``hclk`` flops stand among the register port's registers and ``clk`` flops wherever
+``clk`` registers lie.
+
+The flops hang on their clock now, because connecting a clock pin later would load a leaf of the built tree and
+change its skew, a change that a metal-only fix cannot balance. A flop with its clock pin tied instead would also
+stop the flow check, which admits no unclocked register. The flops are not ``dont_touch``, because a
+``dont_touch`` flop on a clock net stops the tree builder (ODB-0370); each drives the next scan input, so no step
+removes it as unloaded. Their clock pins toggle every cycle while ``D`` holds 0, so they add clock power but little
+data power. The tree builder balances them with the registers around them. At the top, groups also stand in the
+corners and at the far ends of the channels, where no other register lies, so the tree reaches further and the spread
+of the register arrivals grows. The limit that counts is the one on the registers at ports (30 ps). A fix that needs
+a register behind one of the partition's clock gates adds an ``AO22``-based hold-or-load select in place of the
+gate's enable.
+
+The spare flops are on the scan chains, so a flop put into service by a fix is scanned like every other register,
+and a fix changes only its ``D`` and adds a load to its ``QN``. The chains grow by the spare flops, which keeps them
+balanced since the stitching spreads them by place.
+
+Names
+~~~~~
+
+Groups are numbered from 0 in the order the script makes them, by rows of bins from the south-west. Each instance
+is named ``spare_g<group>_<kind>_<index>`` (``spare_g03_nand2_1``), the tie cells ``spare_g<group>_tielo_<index>``
+and ``spare_g<group>_tiehi_<index>``, and their nets ``spare_g<group>_zero_<index>`` and
+``spare_g<group>_one_<index>``, so that a later table of frozen cells can name them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting (``config.mk``)
+     - Partition
+     - Top
+   * - ``SPARE_GROUP_PITCH`` (um)
+     - 32
+     - 32
+   * - ``SPARE_MAX_GAP`` (um)
+     - 40
+     - 40
+   * - ``SPARE_TIE_FANOUT``
+     - 8
+     - 8
+   * - ``SPARE_CELLS``
+     - kind:cell:count, as the mix table
+     - kind:cell:count, as the mix table
+   * - ``SPARE_CLOCKS``
+     - ``clk``
+     - ``clk hclk``, the first one for bins without registers
+
+``spares.tcl`` runs on the floorplan's database, after the taps and the power grid and before global placement.
+The floorplan check runs on each level's placed DEF. It counts the spares of each kind, fails on a missing kind or
+one that is not fixed in place, and measures the largest distance from any placed standard cell to its nearest spare
+of each kind (``make check-floorplan``, ``make check-floorplan-top``). It counts the flops as one kind whatever their
+clock, so the reach of ``hclk`` flops from the register port's logic is not checked.
+
 Stages
 ------
 
@@ -370,6 +586,9 @@ The top runs through the same stages of OpenROAD-flow-scripts as the partition, 
    * - power grid
      - ``top_pdn.tcl``
      - rails and straps on M5 to M9, denser over the block buffer and the partitions
+   * - floorplan, last
+     - ``spares.tcl``
+     - spare groups, fixed, with their tie cells
    * - placement
      - ``top_repair.tcl``
      - setup repair of the long nets after slew and load repair

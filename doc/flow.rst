@@ -576,6 +576,13 @@ nothing above it, and every scan flop on exactly one of four balanced chains, ea
 ``tests/cases/floorplan_bad/write_bad_floorplan.py`` writes a small floorplan that breaks most of these, and ``make
 check-floorplan-bad`` shows the check failing on it.
 
+At both levels the check also counts the spare cells of each kind in ``SPARE_CELLS`` and measures the largest
+distance from any placed standard cell to its nearest spare of each kind, which must stay within ``SPARE_MAX_GAP``
+(see :doc:`floorplan`). A level with a kind missing, a spare not fixed in place or a gap too wide fails. ``make
+check-floorplan-top`` holds the placed top to the spare targets alone.
+``tests/cases/spares_bad/write_bad_spares.py`` removes every spare XNOR2 and the first group from the placed
+partition, and ``make check-floorplan-spares-bad`` shows the check failing on the missing kind and on the gap.
+
 Functional ECO
 --------------
 
@@ -651,7 +658,9 @@ Running
    * - ``make prove-quad``
      - equivalence of the placed netlist with the RTL
    * - ``make check-floorplan``, ``make check-floorplan-bad``
-     - floorplan and scan targets on the placed partition, and the check failing on a bad floorplan
+     - floorplan, scan and spare targets on the placed partition, and the check failing on a bad floorplan
+   * - ``make check-floorplan-top``, ``make check-floorplan-spares-bad``
+     - spare targets on the placed top, and the check failing on a partition with spares removed
    * - ``make early``
      - sign-off's early checks of constraints and taps, on the placed partition and the synthesized top
    * - ``make ci``

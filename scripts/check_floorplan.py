@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed partition and its flow settings to the floorplan and scan targets.
+"""Hold a placed level and its flow settings to the floorplan, scan and spare cell targets.
 
 usage: check_floorplan.py CONFIG.mk PLACED.def LAYOUT.log...
 """
@@ -8,6 +8,8 @@ import os
 import re
 import sys
 from collections import defaultdict
+
+import numpy
 
 # targets of the partition
 OUTLINE = (63.821, 96.002)
@@ -41,10 +43,11 @@ def fault(text):
 def settings(path):
     values = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2)
+        text = re.sub(r"\\\n", " ", handle.read())
+    for line in text.splitlines():
+        match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            values[match.group(1)] = " ".join(match.group(2).split())
     return values
 
 
@@ -93,6 +96,7 @@ def read_def(path):
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
         components[unescape(words[1])] = {
             "master": words[2],
+            "status": place.group(1) if place else None,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
             "orient": place.group(4) if place else None,
@@ -152,10 +156,77 @@ def check_logs(paths):
             fault(f"{path}: {open_crossings} grid crossings left without a via (PDN-0110)")
 
 
+def check_spares(config, components, sizes):
+    """Spares of every kind, and every standard cell within the plan's gap of a spare of each kind."""
+    if "SPARE_CELLS" not in config or "SPARE_MAX_GAP" not in config:
+        fault("settings SPARE_CELLS and SPARE_MAX_GAP are missing")
+        return
+    limit = float(config["SPARE_MAX_GAP"])
+    kinds = {}
+    for entry in config["SPARE_CELLS"].split():
+        kind, master, _ = entry.split(":")
+        kinds[kind] = master
+
+    spares = defaultdict(list)
+    area = 0.0
+    for name, component in components.items():
+        match = re.match(r"spare_g\d+_([a-z0-9]+)_\d+$", name)
+        if not match:
+            continue
+        kind = match.group(1)
+        if kind in ("tielo", "tiehi"):
+            continue
+        if kind not in kinds:
+            fault(f"spare {name} is of no kind in SPARE_CELLS")
+            continue
+        if component["master"] != kinds[kind]:
+            fault(f"spare {name} is a {component['master']}, not {kinds[kind]}")
+        if component["x"] is None or component["status"] != "FIXED":
+            fault(f"spare {name} is not fixed in place")
+            continue
+        width, height = sizes[component["master"]]
+        spares[kind].append((component["x"] + width / 2, component["y"] + height / 2))
+        area += width * height
+
+    standard = [(name, c) for name, c in components.items()
+                if c["x"] is not None and c["master"] in sizes and sizes[c["master"]][1] < 1.0
+                and not name.startswith("spare_") and not re.match(r"(TAPCELL|FILLER|DECAP)", c["master"])]
+    names = [name for name, _ in standard]
+    centres = numpy.array([(c["x"] + sizes[c["master"]][0] / 2, c["y"] + sizes[c["master"]][1] / 2)
+                           for _, c in standard]).reshape(-1, 2)
+    total = sum(len(places) for places in spares.values())
+    print(f"spares {total} in {len(kinds)} kinds, {area:.1f} um2, {100.0 * total / max(len(names), 1):.2f}% "
+          f"of {len(names)} standard cells")
+
+    for kind, master in kinds.items():
+        places = numpy.array(spares[kind]).reshape(-1, 2)
+        if not len(places):
+            fault(f"no spare of kind {kind} ({master})")
+            continue
+        nearest = numpy.full(len(centres), numpy.inf)
+        for start in range(0, len(centres), 4096):
+            block = centres[start:start + 4096]
+            distance = numpy.abs(block[:, None, :] - places[None, :, :]).sum(axis=2)
+            nearest[start:start + 4096] = distance.min(axis=1)
+        worst = int(nearest.argmax()) if len(nearest) else None
+        gap = float(nearest[worst]) if worst is not None else 0.0
+        where = names[worst] if worst is not None else "none"
+        print(f"spares {kind}: {len(places)} of {master}, largest gap {gap:.1f} um at {where}")
+        if gap > limit:
+            fault(f"cell {where} lies {gap:.1f} um from the nearest spare {kind}, over {limit:g} um")
+
+
 def main():
     config = settings(sys.argv[1])
     die, components, pins, nets, special_layers, blockages = read_def(sys.argv[2])
     sizes, directions = read_lefs({component["master"] for component in components.values()})
+
+    check_spares(config, components, sizes)
+    check_logs(sys.argv[3:])
+
+    # the partition's own targets; the top is held to its spares alone
+    if config.get("DESIGN_NAME") != "fec_quad":
+        return report()
 
     # flow settings
     if config.get("SCAN_CHAINS") is None or float(config["SCAN_CHAINS"]) != SCAN_CHAINS:
@@ -319,8 +390,10 @@ def main():
     if lengths and max(lengths) - min(lengths) > CHAIN_SPREAD * max(lengths) + 1:
         fault(f"scan chains are unbalanced: {lengths}")
 
-    check_logs(sys.argv[3:])
+    return report()
 
+
+def report():
     if faults:
         print(f"floorplan check: {len(faults)} faults")
         return 1

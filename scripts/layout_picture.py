@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# layout_picture.py DEF PNG [pixels per micron] [LEF ...]: standard cells coloured by unit, macros outlined
+# layout_picture.py DEF PNG [pixels per micron] [LEF ...]: standard cells coloured by unit, macros and spare groups outlined
 import re
 import struct
 import sys
@@ -27,6 +27,8 @@ UNITS = [
     (r"^u_framer", (255, 80, 180)),
 ]
 BANK_COLOURS = [(120, 255, 120), (60, 200, 60)]
+SPARE_COLOUR = (255, 255, 255)
+SPARE_MARGIN = 1.0
 
 
 def macro_sizes(paths):
@@ -41,6 +43,8 @@ def macro_sizes(paths):
 
 
 def colour(name):
+    if name.startswith("spare_"):
+        return SPARE_COLOUR
     for pattern, value in UNITS:
         match = re.match(pattern, name)
         if match and value is None:
@@ -78,6 +82,7 @@ def draw(def_path, png_path, scale, extra_lefs):
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     pattern = r"- (\S+) (\S+)(?: \+ \w+ \S+)* \+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)"
     macros = []
+    groups = {}
     for match in re.finditer(pattern, components):
         name, master, orient = match.group(1), match.group(2), match.group(5)
         x = float(match.group(3)) / dbu
@@ -90,6 +95,10 @@ def draw(def_path, png_path, scale, extra_lefs):
         if master.startswith(("fakeram", "fakereg", "fec_quad")):
             macros.append((master, x, y, cell_width, cell_height))
             continue
+        group = re.match(r"spare_g(\d+)_", name)
+        if group:
+            box = groups.setdefault(group.group(1), [x, y, x + cell_width, y + cell_height])
+            box[:] = [min(box[0], x), min(box[1], y), max(box[2], x + cell_width), max(box[3], y + cell_height)]
         x0 = int(x * scale)
         y0 = int(height - (y + cell_height) * scale)
         x1 = max(x0 + 1, int((x + cell_width) * scale))
@@ -107,6 +116,16 @@ def draw(def_path, png_path, scale, extra_lefs):
         image[y0:y1, x1 - 2:x1] = edge
         image[y0:y0 + 2, x0:x1] = edge
         image[y1 - 2:y1, x0:x1] = edge
+
+    for left, bottom, right, top in groups.values():
+        x0 = max(int((left - SPARE_MARGIN) * scale), 0)
+        x1 = min(int((right + SPARE_MARGIN) * scale), width - 1)
+        y0 = max(int(height - (top + SPARE_MARGIN) * scale), 0)
+        y1 = min(int(height - (bottom - SPARE_MARGIN) * scale), height - 1)
+        image[y0:y1 + 1, x0] = SPARE_COLOUR
+        image[y0:y1 + 1, x1] = SPARE_COLOUR
+        image[y0, x0:x1 + 1] = SPARE_COLOUR
+        image[y1, x0:x1 + 1] = SPARE_COLOUR
 
     image[0:2, :] = (200, 200, 200)
     image[-2:, :] = (200, 200, 200)

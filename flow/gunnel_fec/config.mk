@@ -49,6 +49,16 @@ export HOLD_BUFFER_DENSITY = 40
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
+# spare cells as in the partition, two inverters and one of each other kind a group, and a flop on
+# each clock that has registers in the group's bin
+export SPARE_GROUP_PITCH = 32
+export SPARE_MAX_GAP = 40
+export SPARE_TIE_FANOUT = 8
+export SPARE_CLOCKS = clk hclk
+export SPARE_CELLS = inv:INVx2_ASAP7_75t_R:2 buf:BUFx4_ASAP7_75t_R:1 nand2:NAND2x2_ASAP7_75t_R:1 \
+  nor2:NOR2x2_ASAP7_75t_R:1 aoi21:AOI21x1_ASAP7_75t_R:1 oai21:OAI21x1_ASAP7_75t_R:1 ao22:AO22x2_ASAP7_75t_R:1 \
+  xnor2:XNOR2x2_ASAP7_75t_R:1 flop:SDFHx1_ASAP7_75t_R:1
+
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
