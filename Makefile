@@ -293,8 +293,8 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 
 OWN_CHECKS = check-floorplan check-floorplan-top scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top \
 	vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs
-OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad scan-shift-bad scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad \
-	ir-split-bad mutant-proofs-bad
+OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad scan-shift-bad scan-shift-top-bad reset-xcheck-bad \
+	vt-share-bad port-skew-bad port-skew-top-bad ir-split-bad mutant-proofs-bad
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 	@echo "own-checks: $(words $^) passed, 0 failed"
