@@ -168,7 +168,7 @@ def check_spares(config, components, sizes):
         kinds[kind] = master
 
     spares = defaultdict(list)
-    area = 0.0
+    areas = defaultdict(float)
     for name, component in components.items():
         match = re.match(r"spare_g\d+_([a-z0-9]+)_\d+$", name)
         if not match:
@@ -186,7 +186,7 @@ def check_spares(config, components, sizes):
             continue
         width, height = sizes[component["master"]]
         spares[kind].append((component["x"] + width / 2, component["y"] + height / 2))
-        area += width * height
+        areas[kind] += width * height
 
     standard = [(name, c) for name, c in components.items()
                 if c["x"] is not None and c["master"] in sizes and sizes[c["master"]][1] < 1.0
@@ -195,7 +195,7 @@ def check_spares(config, components, sizes):
     centres = numpy.array([(c["x"] + sizes[c["master"]][0] / 2, c["y"] + sizes[c["master"]][1] / 2)
                            for _, c in standard]).reshape(-1, 2)
     total = sum(len(places) for places in spares.values())
-    print(f"spares {total} in {len(kinds)} kinds, {area:.1f} um2, {100.0 * total / max(len(names), 1):.2f}% "
+    print(f"spares {total} in {len(kinds)} kinds, {sum(areas.values()):.1f} um2, {100.0 * total / max(len(names), 1):.2f}% "
           f"of {len(names)} standard cells")
 
     for kind, master in kinds.items():
@@ -211,7 +211,7 @@ def check_spares(config, components, sizes):
         worst = int(nearest.argmax()) if len(nearest) else None
         gap = float(nearest[worst]) if worst is not None else 0.0
         where = names[worst] if worst is not None else "none"
-        print(f"spares {kind}: {len(places)} of {master}, largest gap {gap:.1f} um at {where}")
+        print(f"spares {kind}: {len(places)} of {master}, {areas[kind]:.1f} um2, largest gap {gap:.1f} um at {where}")
         if gap > limit:
             fault(f"cell {where} lies {gap:.1f} um from the nearest spare {kind}, over {limit:g} um")
 
