@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/simulate.mk
 include tools/layout.mk
 include tools/eco.mk
+include tools/route.mk
 
 QUAD = $(BUILD)/fec_quad
 TOP = $(BUILD)/gunnel_fec
@@ -95,8 +96,10 @@ $(QUAD)/cts.odb: $(call hashed,$(QUAD)/placed.odb $(QUAD_SETTINGS) tools/layout.
 	  ODB_FILE=$(CURDIR)/$@ CLOCK_TREE_BUILT=1 | tee $(QUAD)/cts.rpt | grep -E '^(wns|tns|hold|skew|cells|utilization)'
 
 # global routing with repair, then detailed routing and filler cells; detailed routing starts only
-# from a global route without overflow and within ROUTE_WNS_FLOOR (ps) of setup at SS
-ROUTE_WNS_FLOOR = -20
+# from a global route without overflow and within ROUTE_WNS_FLOOR (ps) of setup at SS. The estimate
+# of global routing puts the top's clock tree about 50 ps later than extraction does, so the port
+# paths that bind there gained 22 to 46 ps after detailed routing (runs t17, t40 and t44)
+ROUTE_WNS_FLOOR = -30
 
 route-quad: $(QUAD)/routed.odb
 
@@ -222,8 +225,7 @@ $(TOP)/global_route.odb: $(call hashed,$(TOP)/cts.odb $(TOP_SETTINGS) $(call qua
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=global_route_report \
 	  ODB_FILE=$(CURDIR)/$@ CLOCK_TREE_BUILT=1 STAGE_PARASITICS=global_routing \
 	  | tee $(TOP)/global_route.rpt | grep -E '^(wns|tns|hold|skew|cells|utilization)'
-	cat /dev/null $$(ls $(TOP_REPORTS)/congestion_post_recover_power.rpt 2>/dev/null) \
-	  | awk '/congestion:/ { split($$NF, field, ":"); overflow += field[2] } END { print "overflow", overflow + 0 }' \
+	{ $(call global_route_overflow,$(TOP_LOGS)/5_1_grt.log,$(TOP_REPORTS)/congestion_post_recover_power.rpt); } \
 	  | tee -a $(TOP)/global_route.rpt
 
 $(TOP)/routed.odb: $(call hashed,$(TOP)/global_route.odb $(TOP_SETTINGS) $(call quad_hooks,report_stage extract fill_blockages))

@@ -426,8 +426,12 @@ Routing
 -------
 
 Global routing repairs setup and hold again with parasitics of the global routes, at both corners. Detailed routing
-starts only from a global route without overflow and within 20 ps of setup at SS (``ROUTE_WNS_FLOOR`` in the
-Makefile). Filler and decap cells then fill every row. Stage reports after the clock tree time the design with
+starts only from a global route without overflow and within 30 ps of setup at SS (``ROUTE_WNS_FLOOR`` in the
+Makefile). The estimate of the global routes puts the top's clock tree about 50 ps later than extraction does, so
+the port paths that bind there gained 22 to 46 ps after detailed routing (runs t17, t40 and t44). The top's overflow
+is read from its last global route: when that route holds no congestion, the router leaves an earlier route's markers
+in its congestion report and says so in its log, which is then taken as no overflow. Filler and decap cells then fill
+every row. Stage reports after the clock tree time the design with
 propagated clocks. The report after detailed routing extracts parasitics with the platform's rules and reads them back
 from a SPEF file, because the timer takes extracted parasitics from nowhere else. Its slack and clock arrivals come
 within 1 ps of sign-off's.
