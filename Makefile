@@ -369,8 +369,10 @@ vt-share-bad:
 	! python3 scripts/vt_share.py tests/cases/vt_share_bad/slvt_heavy.v
 
 # clock arrival at the registers of each port group of the level's group list, at most 30 ps apart at SS and at FF,
-# on the final layout that sign-off reads
-port_groups = $(shell awk '!/^\#/ && NF { printf "%s {", $$1; for (i = 3; i <= NF; i++) printf " %s", $$i; printf " } " }' $(1))
+# on the final layout that sign-off reads. scan_en is left out: it reaches every register, and the shift mode times
+# it at the shift period.
+port_groups = $(shell awk '!/^\#/ && NF { printf "%s {", $$1; for (i = 3; i <= NF; i++) if ($$i != "scan_en") \
+	printf " %s", $$i; printf " } " }' $(1))
 QUAD_PORT_GROUPS = $(call port_groups,$(QUAD_GROUPS))
 TOP_GROUPS = constraints/gunnel_fec_port_groups.txt
 
