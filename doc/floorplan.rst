@@ -412,7 +412,7 @@ reset, so an added register stage takes an inverter as well, and a register that
    * - ``flop``
      - ``SDFHx1_ASAP7_75t_R``
      - 4
-     - 1 for each clock with registers in the group's bin
+     - 1 for each clock with registers in the group's bin, none in a bin without registers
      - added register stage, hold-or-load register
    * - tie cells
      - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
@@ -488,7 +488,7 @@ cells and the tie nets are ``dont_touch``, so that neither repair nor the remova
      - Top
    * - ``CLK``
      - ``clk`` port net, ahead of the clock gates
-     - the port net of each clock that has registers in the group's bin, ``clk`` in bins without registers
+     - the port net of each clock that has registers in the group's bin
    * - ``D``
      - ``TIELO``
      - ``TIELO``
@@ -501,7 +501,9 @@ cells and the tie nets are ``dont_touch``, so that neither repair nor the remova
 
 At the top the script finds the registers of each clock by a trial global placement, which it undoes before the
 flow's own placement, so that ``hclk`` flops stand among the register port's registers and ``clk`` flops wherever
-``clk`` registers lie.
+``clk`` registers lie. Groups in bins without registers, in the die's corners beyond the partitions, hold gates only:
+a flop there would draw the clock tree into an empty corner, where in the first layout with spares it lengthened
+the tree and, as the last flop of a chain, widened the skew of the scan ports' registers to 32.0 ps.
 
 The flops hang on their clock now, because connecting a clock pin later would load a leaf of the built tree and
 change its skew, a change that a metal-only fix cannot balance. A flop with its clock pin tied instead would also
@@ -516,7 +518,8 @@ gate's enable.
 
 The spare flops are on the scan chains, so a flop put into service by a fix is scanned like every other register,
 and a fix changes only its ``D`` and adds a load to its ``QN``. The chains grow by the spare flops, which keeps them
-balanced since the stitching spreads them by place.
+balanced since the stitching spreads them by place. A chain neither starts nor ends on a spare flop
+(``scan_stitch.tcl``), so the registers at the scan ports are those of the design.
 
 Names
 ~~~~~
@@ -546,13 +549,14 @@ and ``spare_g<group>_tiehi_<index>``, and their nets ``spare_g<group>_zero_<inde
      - kind:cell:count, as the mix table
    * - ``SPARE_CLOCKS``
      - ``clk``
-     - ``clk hclk``, the first one for bins without registers
+     - ``clk hclk``
 
 ``spares.tcl`` runs on the floorplan's database, after the taps and the power grid and before global placement.
 The floorplan check runs on each level's placed DEF. It counts the spares of each kind, fails on a missing kind or
 one that is not fixed in place, and measures the largest distance from any placed standard cell to its nearest spare
-of each kind (``make check-floorplan``, ``make check-floorplan-top``). It counts the flops as one kind whatever their
-clock, so the reach of ``hclk`` flops from the register port's logic is not checked.
+of each kind, for the flops from every register (``make check-floorplan``, ``make check-floorplan-top``). It counts
+the flops as one kind whatever their clock, so the reach of ``hclk`` flops from the register port's logic is not
+checked.
 
 Stages
 ------

@@ -21,6 +21,7 @@ PIN_LAYER = "M4"
 SCAN_CHAINS = 4
 CHAIN_SPREAD = 0.05
 STRIP_DENSITY_TOLERANCE = 10.0
+REGISTER = re.compile(r"(SDF|DFF|ASYNC_DFF)")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # pin groups from south to north along the east edge
@@ -198,19 +199,22 @@ def check_spares(config, components, sizes):
     print(f"spares {total} in {len(kinds)} kinds, {sum(areas.values()):.1f} um2, {100.0 * total / max(len(names), 1):.2f}% "
           f"of {len(names)} standard cells")
 
+    # a spare flop serves a register fix, so its gap is measured from the registers
+    registers = numpy.array([bool(REGISTER.match(c["master"])) for _, c in standard], dtype=bool)
     for kind, master in kinds.items():
         places = numpy.array(spares[kind]).reshape(-1, 2)
         if not len(places):
             fault(f"no spare of kind {kind} ({master})")
             continue
-        nearest = numpy.full(len(centres), numpy.inf)
-        for start in range(0, len(centres), 4096):
-            block = centres[start:start + 4096]
+        served = numpy.flatnonzero(registers) if REGISTER.match(master) else numpy.arange(len(centres))
+        nearest = numpy.full(len(served), numpy.inf)
+        for start in range(0, len(served), 4096):
+            block = centres[served[start:start + 4096]]
             distance = numpy.abs(block[:, None, :] - places[None, :, :]).sum(axis=2)
             nearest[start:start + 4096] = distance.min(axis=1)
         worst = int(nearest.argmax()) if len(nearest) else None
         gap = float(nearest[worst]) if worst is not None else 0.0
-        where = names[worst] if worst is not None else "none"
+        where = names[served[worst]] if worst is not None else "none"
         print(f"spares {kind}: {len(places)} of {master}, {areas[kind]:.1f} um2, largest gap {gap:.1f} um at {where}")
         if gap > limit:
             fault(f"cell {where} lies {gap:.1f} um from the nearest spare {kind}, over {limit:g} um")

@@ -56,6 +56,25 @@ proc synchronizer_first_stage {inst} {
   regexp {(^|[./])stage1(\[|\.|\$|$)} [$inst getName]
 }
 
+# a chain starts and ends on a register of the design rather than on a spare flop, which may stand in a far corner
+# of the die and would then set the skew of the scan ports' registers
+proc spare {inst} {
+  string match spare_* [$inst getName]
+}
+
+proc design_ends {order} {
+  set count [llength $order]
+  for {set index 0} {$index < $count && [spare [lindex $order $index]]} {incr index} {}
+  if {$index > 0 && $index < $count} {
+    set order [linsert [lreplace $order $index $index] 0 [lindex $order $index]]
+  }
+  for {set index [expr {$count - 1}]} {$index >= 0 && [spare [lindex $order $index]]} {incr index -1} {}
+  if {$index >= 0 && $index < $count - 1} {
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  }
+  return $order
+}
+
 # flops of each domain
 set domains {}
 foreach clock [all_clocks] {
@@ -105,7 +124,7 @@ dict for {clock flops} $domains {
     set half [expr {[llength $members] / 2}]
     set west [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
     set east [lsort -integer -index 2 [lrange $members $half end]]
-    set order [lmap entry [concat $west $east] {lindex $entry 0}]
+    set order [design_ends [lmap entry [concat $west $east] {lindex $entry 0}]]
 
     if {[synchronizer_first_stage [lindex $order end]]} {
       set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]

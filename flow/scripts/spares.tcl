@@ -195,10 +195,9 @@ proc register_clock {inst} {
   return NULL
 }
 
-# With several clocks, a trial global placement shows where the registers of each lie, and each group's
-# flops take the clock of most registers in its bin, the first clock where the bin has none. The cells
-# then go back to where and how they were, so that the flow's own placement starts as it would without
-# the trial; started from the trial's positions, it came to a different result.
+# With several clocks, a trial global placement shows where the registers of each lie. The cells then go back
+# to where and how they were, so that the flow's own placement starts as it would without the trial; started
+# from the trial's positions, it came to a different result.
 set votes {}
 if {[dict size $clock_nets] > 1} {
   set before {}
@@ -222,17 +221,18 @@ if {[dict size $clock_nets] > 1} {
   }
 }
 
-# every clock with registers in the bin, the first clock where the bin has none
+# with one clock every group has flops on it; with several, a group has flops on each clock that has registers in
+# its bin, and none in a bin without registers, where a flop would only stretch the clock tree
 proc bin_clocks {bin} {
   upvar clock_nets clock_nets votes votes
+  if {[dict size $clock_nets] == 1} {
+    return [dict keys $clock_nets]
+  }
   set found {}
   foreach net [dict keys $clock_nets] {
     if {[dict exists $votes "$bin $net"]} {
       lappend found $net
     }
-  }
-  if {![llength $found]} {
-    set found [list [lindex [dict keys $clock_nets] 0]]
   }
   return $found
 }
