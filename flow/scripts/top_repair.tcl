@@ -19,6 +19,28 @@ foreach port [[ord::get_db_block] getBTerms] {
   $inst setDoNotTouch 1
 }
 
+# every output that logic drives keeps a buffer of its own at the port as well; repair had rebuilt the one on
+# ahb_hrdata[8] into the OR gate ahead of it, which then drove the port. The scan outputs come from their flops,
+# and the constant outputs from tie cells that drive other constant pins too.
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [string match TIE* [[$driver getMaster] getName]]} {
+    continue
+  }
+  if {[llength [$net getITerms]] != 1 || ![string match BUF* [[$driver getMaster] getName]]} {
+    set driver [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer]
+    puts "port buffer added on [$port getName]"
+  }
+  $driver setDoNotTouch 1
+}
+
 # the nets from the ports and between the partitions run up to 400 um, so their repeaters are placed for
 # timing here, ahead of the clock tree, where repair_design alone buffers them for slew
 repair_timing_helper -setup
