@@ -115,3 +115,11 @@ written while the core is in reset; and in the registers run, byte, halfword and
 of it after a write. The model keeps a pending flag per channel. No port shows an arrival, so the model checks bounds:
 zero until the channel's next arrival can have happened, then at least the events counted since the clear and at most
 one transfer's limits more.
+
+Release 1.2
+-----------
+
+Release 1.1 was delivered as the ECO above and is built from its own commit (:doc:`../runs/releases`). From release
+1.2 the change is part of the RTL (``rtl/top``) and its checks are part of the testbench (``tb/``), and both levels
+are laid out from that RTL. The three planted faults of the clear are in ``tests/faults``, and ``eco/`` holds no
+patch.

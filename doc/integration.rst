@@ -4,10 +4,12 @@ Integration notes
 A gateway chip carries two instances of ``gunnel_fec``, each serving 16 SC-QAM channels, for 32 channels in all. The
 block is a hard macro built in ASAP7 for a 1.0 GHz core clock. Inside it the partition ``fec_quad`` is placed four
 times beside a spine of 16 deinterleaver banks (see :doc:`floorplan`). Ports, registers and their behaviour are given
-in :doc:`interface`. This manual gives what the chip needs around the block for release 1.1, whose top is a
-functional ECO on the routed top of release 1.0 (see "Functional ECO" in :doc:`flow`). The hand-off set, the pins, the
-scan chains and the registers are those of release 1.1. The figures come from one clean sign-off run of the build
-inputs of commit ba65184 (runs q14, t39 and e3); the ECO left the top's power (172.2 mW) and IR drop as they were.
+in :doc:`interface`. This manual gives what the chip needs around the block for release 1.2. Both levels of release
+1.2 are laid out afresh from RTL that contains the counter clear (:doc:`counter_clear`), which release 1.1 delivered
+as a functional ECO on the routed top of release 1.0, and both carry spare cells for metal-only fixes (see "Spare
+cells" in :doc:`floorplan`). The hand-off set, the pins, the scan chains and the registers are those of release 1.2.
+The figures come from one clean sign-off run of commit 5e91dc8 in a fresh clone with an empty build folder (runs
+q16 and t45).
 
 Hand-off set
 ------------
@@ -16,11 +18,10 @@ Hand-off set
 lists every file with its SHA-256 (``sha256sum -c manifest.sha256`` in that folder verifies the set). The set is
 written beside its place and moved there only once it is complete.
 
-The top's files are those of the ECO. Its layout, netlist and parasitics come from ``build/eco/final``, and its
-abstract and timing views are written from the ECO's final database into ``build/eco/abstract``. The partition is
-unchanged in release 1.1, so its files are those of release 1.0. The ECO moves no port or pin, and the top's LEF is
-identical to that of release 1.0. Its timing views differ from those of release 1.0, since the ECO changed the logic
-of the register port.
+The top's layout, netlist and parasitics come from ``build/gunnel_fec/final``, and its abstract and timing views are
+written from its final database into ``build/gunnel_fec/abstract``. The partition's files come from
+``build/fec_quad/final`` and ``build/fec_quad/abstract`` in the same way. Both levels are laid out afresh in release
+1.2, and the ports and their pin places are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ of the register port.
    * - ``gunnel_fec_slow.lib``, ``gunnel_fec_typical.lib``, ``gunnel_fec_fast.lib``
      - timing views at SS, TT and FF
    * - ``gunnel_fec.v``
-     - routed netlist after the ECO, with the partitions as instances of ``fec_quad``
+     - routed netlist, with the partitions as instances of ``fec_quad``
    * - ``gunnel_fec.spef``
      - parasitics of the top's own wires, for every corner
    * - ``gunnel_fec_func.sdc``, ``gunnel_fec_shift.sdc``
@@ -315,18 +316,18 @@ Clocks
      - west edge
      - 1000 ps
      - 10 ns
-     - 407.7
-     - 235.3
+     - 426.2
+     - 242.4
    * - ``hclk``
      - north edge
      - 2500 ps (400 MHz at most)
      - 10 ns
-     - 235.9
-     - 136.5
+     - 218.1
+     - 131.1
 
 The two clocks have no phase relation. The insertion delay is the mean arrival of the clock at the top's own registers
-after its pin, midway between the early and late arrival, from flat timing of both levels (run t36). The partitions'
-registers lie 8 to 12 ps after those of the top. The chip's tree balances the block's clock pins against it.
+after its pin, from flat timing of both levels (run t45). The partitions' registers lie 1.5 to 11.0 ps after those of the top at SS and 8.0 to 16.5 ps at FF.
+The chip's tree balances the block's clock pins against it.
 Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late, and the
 SRAMs by 10%.
 
@@ -453,7 +454,7 @@ cycles later, which the chip may follow at power-up. What a reset of one domain 
 Registers
 ---------
 
-The register map and the behaviour of every register are given in "Register map" in :doc:`interface`. Release 1.1 adds
+The register map and the behaviour of every register are given in "Register map" in :doc:`interface`. Release 1.1 added
 one register, at an address that answered ERROR in release 1.0.
 
 .. list-table::
@@ -489,17 +490,19 @@ Every flop is a scan flop, and each of the 20 chains stays within one clock doma
    * - ``scan_in[4p+3:4p]`` to ``scan_out[4p+3:4p]``
      - partition ``u_quadp``
      - ``clk``
-     - 1,013 or 1,014
+     - 1,019 or 1,020
    * - ``scan_in[18:16]`` to ``scan_out[18:16]``
      - top
      - ``clk``
-     - 1,285
+     - 1,299 or 1,300
    * - ``scan_in[19]`` to ``scan_out[19]``
      - top
      - ``hclk``
-     - 1,772
+     - 1,781
 
-In release 1.1 the 16 pending flags of COUNTER_CLEAR joined the ``hclk`` chain, which had 1,756 flops in release 1.0.
+The chains hold the spare flops of their level and clock as well as the design's registers (see "Spare cells" in
+:doc:`floorplan`). The spare flops are stitched by place but never at a chain's start or end, so the registers at the
+scan ports are those of the design.
 
 To shift, hold ``scan_en`` high and run ``clk`` and ``hclk`` at up to 100 MHz, the shift mode's period of 10 ns.
 ``scan_en`` also holds every clock gate open. ASAP7's scan flop has an inverting output, so a chain may invert its
@@ -514,8 +517,8 @@ Power
 
 The static IR-drop limit of 3% is shared out as 1% inside each partition and 2% for the top's own grid, since the drops
 of the two levels add. The top's drop analysis loads each partition's supply pins with the partition's whole current
-on the workload (15.9 mW, from the partition's own analysis), each bank with 3 mW and the block buffer with 1 mW.
-Inside the partition each SRAM counts 1 mW.
+on the workload, as the partition's own analysis gives it in the table below, each bank with 3 mW and the block
+buffer with 1 mW. Inside the partition each SRAM counts 1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -526,13 +529,13 @@ Inside the partition each SRAM counts 1 mW.
      - Static IR drop (%)
    * - ``fec_quad``, one instance
      - 15.9
-     - 0.31 (limit 1)
+     - 0.33
    * - ``gunnel_fec`` with its four partitions
-     - 172.2
-     - 1.68 (limit 2)
+     - 172.4
+     - 1.68
    * - both levels
      -
-     - 1.99 (limit 3)
+     - 2.01
 
 The supply mesh of the block is on M8 and M9, and its M9 shapes are the supply pins.
 
@@ -591,9 +594,7 @@ empty cells, and the chip's memories must be put in before tape-out.
 Open items
 ----------
 
-The block is not signed off. The top's mutants, the rebudget of the partition's ports from flat timing and the spread
-of the port registers' clocks across the four partitions are open, each on the project's pending list with its
-figure. No test patterns have been generated, and the change of ``scan_en`` is not timed at the core period. The
-memories have no layout and no timing views at SS and FF. The hand-off check
-holds the hand-off constraints to the project's own on the project's netlists and parasitics, and does not repeat
-the sign-off's own extraction.
+The block is not signed off. The top's mutants are open, on the project's pending list with their figure. No test
+patterns have been generated, and the change of ``scan_en`` is not timed at the core period. The memories have no
+layout and no timing views at SS and FF. The hand-off check holds the hand-off constraints to the project's own on
+the project's netlists and parasitics, and does not repeat the sign-off's own extraction.

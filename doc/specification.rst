@@ -309,7 +309,11 @@ counts 1 mW.
 Releases
 --------
 
-This specification describes release 1.1. Release 1.1 adds the COUNTER_CLEAR register and its pending flags in the
+This specification describes release 1.2. Release 1.1 added the COUNTER_CLEAR register and its pending flags in the
 register port and the ``hclk`` side of the status transfer, as a functional ECO on the routed top of release 1.0
-(:doc:`counter_clear`). Its ``hclk`` scan chain is 16 flops longer (1,772). The partitions, the ports, the core
-clock's logic and every other register are those of release 1.0.
+(:doc:`counter_clear`), which made its ``hclk`` scan chain 16 flops longer (1,772). The partitions, the ports, the
+core clock's logic and every other register stayed those of release 1.0.
+
+In release 1.2 the counter clear is part of the RTL, and both levels are laid out afresh from it with spare cells for
+metal-only fixes (see "Spare cells" in :doc:`floorplan`). The spare flops are on the scan chains of their clock, so
+the chains grow by them. The ports and the registers are those of release 1.1.

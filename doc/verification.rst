@@ -230,16 +230,16 @@ synchronizers each way, at least two ``hclk`` and two ``clk`` periods. Sixteen c
 ``registers``, ``core_reset`` and ``ahb_reset`` runs fail if STATUS_VALID reads high within 100 ns of the reset's
 release. In the design it rises about 170 ns after a core reset and 260 ns after an AHB reset.
 
-Counter clear (release 1.1)
----------------------------
+Counter clear
+-------------
 
-Release 1.1 adds COUNTER_CLEAR (:doc:`counter_clear`). Its checks join four existing runs, through the testbench
-patch ``eco/tb.patch``, since sign-off takes twelve runs at most. No port shows when a channel's transfer arrives, so
+COUNTER_CLEAR (:doc:`counter_clear`), added in release 1.1, is checked in four existing runs of the testbench
+(``tb/gunnel_fec_tb.sv``), since sign-off takes twelve runs at most. No port shows when a channel's transfer arrives, so
 the bench keeps the time of each channel's last clear and checks bounds: a read in the cycle after the clear returns
 zero, a read within 100 ns of it at most one transfer's limits (one frame, one slip, one packet with its error flag,
-three failed blocks, 15 corrected symbols), and a later read of PACKETS or PACKET_ERRORS at least the packets that
-left the egress since the clear, up to 0.25 us earlier, and at most one more. The other four counters are bounded only
-while a single arrival can have come, because the bench sees packets alone.
+three failed blocks, 15 corrected symbols), and a later read of PACKETS or PACKET_ERRORS at least the packets that left
+the egress since the clear, up to 0.25 us earlier, and at most one more. The other four counters are bounded only while
+a single arrival can have come, because the bench sees packets alone.
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +267,11 @@ while a single arrival can have come, because the bench sees packets alone.
 
 A reset clears the counters, so a clear dropped as the first access after a reset, or a flag set while the core is
 in reset, gives the same values at the ports as the specified outcome. Those runs check the response, the wait states
-and the zero reads, not the flag itself. Three planted faults show the checks failing: the clear of channel n setting
-the flag of channel n+1 (``workload`` and ``registers`` fail, and it is the ECO configuration's fault run), the flag
-never cleared by an arrival (all four runs fail), and counters of a flagged channel not read as zero (``workload``
-and ``registers`` fail).
+and the zero reads, not the flag itself. Three planted faults in ``tests/faults``, each a fault run of the top's
+sign-off configuration, show the checks failing: the clear of channel n setting the flag of channel n+1
+(``clear_wrong_channel.patch``, ``workload`` and ``registers`` fail), the flag never cleared by an arrival
+(``clear_flag_kept.patch``, all four runs fail), and counters of a flagged channel not read as zero
+(``clear_reads_not_gated.patch``, ``workload`` and ``registers`` fail).
 
 Throughput
 ----------
@@ -418,7 +419,9 @@ for the set-aside analysis, which the setting ``patience`` does not change: the 
 20`` (run top_mutants_p20, 725 s at 6 jobs on the closing build) ran them under the same limits as the closing run at
 ``patience = 3`` and gave the same verdicts. The clean sign-off run of release 1.0.1 and 1.1 (runs t39 and e3), made
 with a later version of the command, still ran each proof under the 20 s limit, and gave the same counts and survivors
-at the released top and at the ECO'd top: the patch adds no survivor in the new logic.
+at the released top and at the ECO'd top: the ECO added no survivor in the new logic. The clean sign-off run of
+release 1.2 (run t45), with the counter clear in the RTL and spare cells in the layout, ran the proofs under the
+same limits and gave the same counts and survivors.
 
 .. list-table::
    :header-rows: 1
@@ -522,8 +525,8 @@ gave no answer on the depuncture pair, finding no relation between its registers
      - ``clock_gate.sv:14``, clock of the status copy of channel 10 inverted
      - The copy loads on the falling edge of ``hclk``, half a period early, so a read in the cycle in which channel
        10's transfer arrives returns the new values where it would return the old. The register map of release 1.0
-       allowed either. Release 1.1 gives the old values, but no port shows the cycle of an arrival, so a test that
-       follows the specification cannot tell the two apart.
+       allowed either. From release 1.1 the map gives the old values, but no port shows the cycle of an arrival, so a
+       test that follows the specification cannot tell the two apart.
    * - ``gunnel_fec`` (control)
      - ``depuncture.sv:130``, ``warm`` set before the trigger step issues
      - Proved. At that step count the trigger takes the count itself, and afterwards ``warm`` is set either way.
