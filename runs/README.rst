@@ -559,3 +559,91 @@ Each run has a short record in this folder.
      - 27,796
      - 62.7%
      - :doc:`eco_counter_clear`
+   * - q15
+     - fec_quad
+     - first layout with spare cells (144) and the grid's M5 offset; SIGNOFF PASS (29 checks); flat func SS +15.6, FF hold +8.6
+     - +2.6 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - none
+     - 0 beyond stock rules
+     - 14,885
+     - 60.3%
+     - :doc:`spare_cells`
+   * - t40
+     - gunnel_fec
+     - first top layout with spare cells (1,285, flops in every group); SIGNOFF FAIL: electrical (ahb_hrdata[8] without a port buffer), record; mutants open; own port-skew check 32.0 ps on the scan ports
+     - +32.4 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 29,932
+     - 62.5%
+     - :doc:`spare_cells`
+   * - t41
+     - gunnel_fec
+     - spare flops kept off the chain ends; stopped at global route: -26.0 ps and an overflow of 1 read from a stale congestion report
+     - -26.0 (global route)
+     - -374.6
+     - +10.6
+     - 1 (stale)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`spare_cells`
+   * - t42
+     - gunnel_fec
+     - spare flops only in bins with registers (52); stopped at global route on an overflow of 2, stale markers of an earlier route (GRT-1279)
+     - -15.3 (global route)
+     - n/a
+     - +10.4
+     - 2 (stale)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`spare_cells`
+   * - t43
+     - gunnel_fec
+     - port buffers kept at every logic-driven output; stopped at global route, -20.7 ps against the floor of -20 (in_ready from port_open)
+     - -20.7 (global route)
+     - -150.0
+     - +10.7
+     - none
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`spare_cells`
+   * - t44
+     - gunnel_fec
+     - the same, routed under the floor of -30 ps; routed +25.8, hold +10.3; sign-off electrical failed on a port buffer behind a shared tie net (slew 508 ps)
+     - +25.8 (routed report)
+     - 0
+     - +10.3 (routed report)
+     - none
+     - 0 (router)
+     - n/a
+     - n/a
+     - :doc:`spare_cells`
+   * - q16
+     - fec_quad
+     - clean make signoff of 5e91dc8 (with --record): SIGNOFF PASS (28 checks), release run PASS (29); layout as q15
+     - +2.6 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - none
+     - 0 beyond stock rules, 36 of 70 windows
+     - 14,885
+     - 60.9%
+     - :doc:`spare_cells`, :doc:`releases`
+   * - t45
+     - gunnel_fec
+     - the same run: SIGNOFF OPEN on the mutants alone (25 of 30, 26 needed); flat func SS +7.6, FF hold +8.6; own checks 22 pass
+     - +8.8 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 28,902
+     - 62.8%
+     - :doc:`spare_cells`, :doc:`releases`

@@ -30,3 +30,11 @@ constraints, flow settings and scripts), from which its layouts and figures come
      - the ECO'd top ``gunnel_fec_eco`` (COUNTER_CLEAR) on the routed top of 1.0.1, with the same partition: SIGNOFF
        OPEN on the mutants alone, 25 of 30 caught against 26, the same survivors (e3); frozen, equivalence, faults
        and goals pass. Not signed off. Record: :doc:`eco_counter_clear`.
+   * - 1.2
+     - see below
+     - 5e91dc8
+     - both levels laid out again from the RTL with the counter clear, with spare cells for metal-only fixes, the
+       grid's open crossings removed and timing views with the scan enable's arcs. ``fec_quad`` SIGNOFF PASS (q16),
+       and ``signoff run --release`` on the same build SIGNOFF PASS; ``gunnel_fec`` SIGNOFF OPEN on the mutants, 25
+       of 30 caught against 26 (t45), in a 'tool:' row of ``signoff/pending``. Not signed off. Record:
+       :doc:`spare_cells`.

@@ -1,33 +1,33 @@
 name,figure,value
 fec_quad,bench_cycles,134319
 fec_quad,bench_sustained_msym_per_s,387.7
-fec_quad,cell_area_um2,2512.5
+fec_quad,cell_area_um2,2542.18
 fec_quad,core_area_um2,5992.69
 fec_quad,die_area_um2,6126.94
 fec_quad,excepted_endpoints,0
 fec_quad,exceptions,1
-fec_quad,hold_slack_ns,0.008994
+fec_quad,hold_slack_ns,0.007929
 fec_quad,period_ns,1
-fec_quad,power_mw,15.8846
-fec_quad,setup_slack_ns,0.007157
+fec_quad,power_mw,15.895
+fec_quad,setup_slack_ns,0.002649
 fec_quad,synth_cells,12867
-fec_quad,timed_endpoints,20739
-fec_quad,wire_length_um,64385.7
+fec_quad,timed_endpoints,20811
+fec_quad,wire_length_um,64430.6
 gunnel_fec,bench_cycles,134319
 gunnel_fec,bench_sustained_msym_per_s,387.7
-gunnel_fec,cell_area_um2,4227.69
+gunnel_fec,cell_area_um2,4421.49
 gunnel_fec,core_area_um2,133645
 gunnel_fec,die_area_um2,135229
-gunnel_fec,excepted_endpoints,11702
+gunnel_fec,excepted_endpoints,11838
 gunnel_fec,exceptions,15
-gunnel_fec,hold_slack_ns,0.00993
+gunnel_fec,hold_slack_ns,0.010084
 gunnel_fec,max_delays_ns,13.5
 gunnel_fec,period_ns,1
-gunnel_fec,power_mw,172.187
-gunnel_fec,setup_slack_ns,0.012785
-gunnel_fec,synth_cells,21766
-gunnel_fec,timed_endpoints,30467
-gunnel_fec,wire_length_um,422386
+gunnel_fec,power_mw,172.439
+gunnel_fec,setup_slack_ns,0.008783
+gunnel_fec,synth_cells,22081
+gunnel_fec,timed_endpoints,30707
+gunnel_fec,wire_length_um,428905
 gunnel_fec_eco,bench_cycles,134319
 gunnel_fec_eco,bench_sustained_msym_per_s,387.7
 gunnel_fec_eco,cell_area_um2,4290.31
