@@ -31,7 +31,7 @@ constraints, flow settings and scripts), from which its layouts and figures come
        OPEN on the mutants alone, 25 of 30 caught against 26, the same survivors (e3); frozen, equivalence, faults
        and goals pass. Not signed off. Record: :doc:`eco_counter_clear`.
    * - 1.2
-     - see below
+     - 0d214e9
      - 5e91dc8
      - both levels laid out again from the RTL with the counter clear, with spare cells for metal-only fixes, the
        grid's open crossings removed and timing views with the scan enable's arcs. ``fec_quad`` SIGNOFF PASS (q16),

@@ -40,7 +40,7 @@ folder, rebuilt both levels from the committed files in 45 minutes and gave (run
 - `make handoff` on that build wrote the hand-off views of both levels, and its constraint check passed 4 of 4 at
   0.00 ps while its bad input failed.
 
-Release 1.2 is named by commit in [runs/releases](runs/releases.rst), with the build inputs of commit 5e91dc8;
+Release 1.2 is commit 0d214e9 in [runs/releases](runs/releases.rst), with the build inputs of commit 5e91dc8;
 releases 1.0.1 and 1.1 stay buildable from their commit 0e75a6d. Every figure below comes from runs q16 and t45.
 
 | Target (specification) | Release 1.2 (q16, t45) |
