@@ -257,8 +257,8 @@ a strap overlapped a pin's end by 0.04 um.
 
 The pins were still fed by the other straps that cross them, so no supply pin was left unconnected, and the drop
 figures of release 1.0 (0.31% on the partition's VDD in run q11, 1.68% at the top in run t36) include the open
-crossings. From release 1.2 both levels' grid logs hold no PDN-0110, and the floorplan check fails on any PDN-0110 in
-a level's layout logs.
+crossings. From release 1.2 both levels' grid logs hold no PDN-0110 (runs q16 and t45), and the floorplan check fails
+on any PDN-0110 in a level's layout logs.
 
 Clock tree
 ----------
@@ -297,26 +297,27 @@ about 60 ps later than with the tree builder's macro tree (run t25).
      - FF
      - Limit
    * - ``clk`` registers of the top, arrival (ps)
-     - 388.4 to 430.3, mean 407.7
-     - 224.2 to 248.2, mean 235.3
+     - 405.3 to 458.7, mean 426.2
+     - 230.4 to 265.3, mean 242.4
      -
    * - registers of the partitions, mean arrival (ps)
-     - 416.1 to 418.2
-     - 245.6 to 247.0
+     - 427.7 to 437.2
+     - 250.4 to 258.9
      -
    * - top registers at ports, furthest from the mean (ps)
-     - 16.2
-     - 8.3
+     - 11.6
+     - 5.8
      - 30
    * - port-register groups across the partitions, spread (ps)
-     - 29.0
-     - 27.3
+     - 27.8
+     - 26.7
      - 30
 
-The registers' arrivals come from flat timing with both levels' parasitics (run t35, see :doc:`flow`), the top's port
-registers from the top's own timing after detailed routing, and the spread of the groups that reach the partitions
-from the port-skew check (run t35 measured it at the clock tree stage; the check now reads the final layout), with each partition counted at its pin and view. The
-spread is widest in the scan group, whose chain-end registers in the banks lie early in the top's tree.
+The figures are those of release 1.2 (run t45). The registers' arrivals come from flat timing with both levels'
+parasitics (see :doc:`flow`), the top's port registers from sign-off's timing of the routed top, and the spread of the
+groups that reach the partitions from the port-skew check on the final layout, with each partition counted at its pin
+and view. The spread is widest in the ingress group, which reaches the east pair across the die. In release 1.0.1 it
+was widest in the scan group (29.0 ps at SS, run t39), whose chain-end registers then lay early in the top's tree.
 
 Routing
 -------
@@ -502,8 +503,8 @@ cells and the tie nets are ``dont_touch``, so that neither repair nor the remova
 At the top the script finds the registers of each clock by a trial global placement, which it undoes before the
 flow's own placement, so that ``hclk`` flops stand among the register port's registers and ``clk`` flops wherever
 ``clk`` registers lie. Groups in bins without registers, in the die's corners beyond the partitions, hold gates only:
-a flop there would draw the clock tree into an empty corner, where in the first layout with spares it lengthened
-the tree and, as the last flop of a chain, widened the skew of the scan ports' registers to 32.0 ps.
+a flop there would draw the clock tree into an empty corner, where in the first layout with spares (run t40) it
+lengthened the tree and, as the last flop of a chain, widened the skew of the scan ports' registers to 32.0 ps.
 
 The flops hang on their clock now, because connecting a clock pin later would load a leaf of the built tree and
 change its skew, a change that a metal-only fix cannot balance. A flop with its clock pin tied instead would also

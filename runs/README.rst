@@ -559,6 +559,17 @@ Each run has a short record in this folder.
      - 27,796
      - 62.7%
      - :doc:`eco_counter_clear`
+   * - top_views_scan_en
+     - gunnel_fec
+     - timing checks alone, with the partition's views written again to carry the scan enable's arcs, on the layouts of a2d4f17 (no spares): shift mode times scan_en into each partition (worst setup +4,131.1 ps at SS), function mode unchanged
+     - +27.0 (sign-off timing)
+     - 0
+     - +7.9 (sign-off timing)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`scan_enable_views`
    * - q15
      - fec_quad
      - first layout with spare cells (144) and the grid's M5 offset; SIGNOFF PASS (29 checks); flat func SS +15.6, FF hold +8.6

@@ -16,8 +16,8 @@ repair, and the function mode holds ``scan_en`` at 0 by case analysis at both le
 Runs
 ----
 
-The layouts come from a build of commit a2d4f17, which has the same RTL and constraints but for this change: the
-partition's final database and abstract, and the top's final layout. ``make abstract-quad`` wrote the views again
+Run top_views_scan_en used the layouts of a build of commit a2d4f17, which has the same RTL and constraints but for
+this change: the partition's final database and abstract, and the top's final layout. ``make abstract-quad`` wrote the views again
 from the partition's final database. Each view now has a ``setup_rising`` and a ``hold_rising`` arc from
 ``scan_en`` to ``clk`` at SS, TT and FF. Nothing else differs: each view gains the 24 lines of that arc, and the LEF
 and the extracted SPEF are identical to the reference's. The setup time of the arc is about 1.22 ns at SS and 0.56 ns
