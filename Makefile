@@ -710,24 +710,15 @@ $(HANDOFF)/manifest.sha256: $(HANDOFF_TOP_FINAL)/gunnel_fec.gds $(HANDOFF_TOP_VI
 	rm -rf $(HANDOFF) && mv $(HANDOFF).part $(HANDOFF)
 	cat $@
 
-# a functional ECO on the routed top, built while eco/ holds its patches (rtl.patch, tb.patch). The patched RTL is
-# synthesized as the top is, the patch engine writes the edits that take the routed database to the new netlist, and
-# the ECO stage applies them, places and routes the new cells, and hands the result to the flow's final stages. An ECO
-# brings its own design description (designs/gunnel_fec_eco.json), sign-off configuration and new register names.
+# changes to the released RTL and testbench, as patches in eco/ (rtl.patch, tb.patch) that are applied to copies,
+# while the released files stay in place. An ECO brings its own design description (designs/gunnel_fec_eco.json) and
+# sign-off configuration.
 ifneq ($(wildcard eco/rtl.patch),)
 ECO_FILES = $(shell python3 scripts/design_files.py designs/gunnel_fec_eco.json)
-ECO_RESULTS = $(ECO)/orfs/results/asap7/gunnel_fec/eco
-ECO_NEW_REGISTERS = $(strip $(file < eco/new_registers))
-ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
-	TOP_BUILD=$(CURDIR)/$(ECO) QUAD_VIEWS=$(CURDIR)/$(QUAD)/abstract FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
-.PHONY: eco-rtl eco-synth eco-patch eco-patch-bad eco-place eco-route eco-final eco-flat-timing
+.PHONY: eco-rtl eco-synth
 eco-rtl: $(ECO)/rtl/patched $(ECO)/tb/patched
 eco-synth: $(ECO)/synth/gunnel_fec.v
-eco-patch: $(ECO)/patch/edits.tcl
-eco-place: $(ECO)/placed.odb
-eco-route: $(ECO)/routed.odb
-eco-final: $(ECO)/final/gunnel_fec.gds
 
 # the released RTL stays in place; the patch is applied to a copy, which is moved in only once it applied whole
 $(ECO)/rtl/patched: $(call hashed,$(sort $(shell find rtl -type f)) eco/rtl.patch)
@@ -737,7 +728,7 @@ $(ECO)/rtl/patched: $(call hashed,$(sort $(shell find rtl -type f)) eco/rtl.patc
 	mv $(ECO)/rtl.part/rtl $(ECO)/rtl && rmdir $(ECO)/rtl.part
 	touch $@
 
-# the testbench of release 1.1, patched in the same way
+# the released testbench, patched in the same way
 $(ECO)/tb/patched: $(call hashed,$(sort $(shell find tb -type f)) eco/tb.patch)
 	rm -rf $(ECO)/tb $(ECO)/tb.part && mkdir -p $(ECO)/tb.part
 	cp -r tb $(ECO)/tb.part/tb
@@ -749,6 +740,22 @@ $(ECO)/synth/gunnel_fec.v: $(ECO)/rtl/patched $(call hashed,designs/gunnel_fec_e
 	tools/synth.tcl tools/tools.mk tools/eco.mk)
 	$(call synthesize_into,gunnel_fec,$(ECO_FILES),constraints/gunnel_fec.sdc,$(TOP_SRAMS),fec_quad,$(@D))
 	python3 scripts/cell_counts.py $@ | tee $(@D)/cells.rpt
+
+# a functional ECO on the routed top, for a change that needs the base layers: the patched RTL is synthesized as the
+# top is, the patch engine writes the edits that take the routed database to the new netlist, and the ECO stage
+# applies them, places and routes the new cells, and hands the result to the flow's final stages. It is built while
+# eco/ holds no metal-only fix (metal_fix.tcl), with the new register names in eco/new_registers.
+ifeq ($(wildcard eco/metal_fix.tcl),)
+ECO_RESULTS = $(ECO)/orfs/results/asap7/gunnel_fec/eco
+ECO_NEW_REGISTERS = $(strip $(file < eco/new_registers))
+ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+	TOP_BUILD=$(CURDIR)/$(ECO) QUAD_VIEWS=$(CURDIR)/$(QUAD)/abstract FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+
+.PHONY: eco-patch eco-patch-bad eco-place eco-route eco-final eco-flat-timing
+eco-patch: $(ECO)/patch/edits.tcl
+eco-place: $(ECO)/placed.odb
+eco-route: $(ECO)/routed.odb
+eco-final: $(ECO)/final/gunnel_fec.gds
 
 # cell functions from the kit's Liberty at SS, the macros' pins from their views. Edits that come out as before
 # are left in place, so that the stage does not run again for a change to the engine alone.
@@ -842,4 +849,5 @@ port-skew-eco: $(ECO)/final/gunnel_fec.gds
 # the IR drop of the ECO's own sign-off run, which make signoff runs before the own checks
 ir-split-eco:
 	$(call ir_split,gunnel_fec_eco)
+endif
 endif
