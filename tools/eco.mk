@@ -9,3 +9,5 @@ define synthesize_into
 	  || { tail -20 $(6)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|wns|tns) ' $(6)/synth.log
 endef
+# the layout tool's commands that the metal-only ECO stage calls
+METAL_HOOKS = tools/metal.tcl
