@@ -849,5 +849,56 @@ port-skew-eco: $(ECO)/final/gunnel_fec.gds
 # the IR drop of the ECO's own sign-off run, which make signoff runs before the own checks
 ir-split-eco:
 	$(call ir_split,gunnel_fec_eco)
+else
+# a metal-only ECO on the routed top, for a change that the spare cells can take: eco/metal_fix.tcl names the load
+# that changes, the signals that the fix taps and its gates by spare kind. The edit takes the spares off their tie
+# nets, the scratch session routes only the changed nets with every other net held as special wiring, and the
+# routed nets are spliced into the edited layout, which the flow's final stages then report and stream out.
+METAL = $(BUILD)/metal
+METAL_RESULTS = $(METAL)/orfs/results/asap7/gunnel_fec/metal
+ORFS_METAL = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+	TOP_BUILD=$(CURDIR)/$(METAL) QUAD_VIEWS=$(CURDIR)/$(QUAD)/abstract FLOW_VARIANT=metal NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+
+# nets that keep their wire may use the top's routing layers for their branches, nets routed anew only the two lowest
+METAL_SETTINGS = METAL_LEFS="$(TOP_LEFS)" METAL_LAYERS_ALL=M2-M7 METAL_LAYERS_NEW=M2-M3 METAL_HOOKS=$(METAL_HOOKS)
+
+# step, folder, further settings
+define metal_step
+	METAL_STEP=$(1) METAL_DIR=$(2) $(METAL_SETTINGS) $(3) $(PNR) -exit -no_init -no_splash -threads $(THREADS) \
+	  flow/scripts/metal_eco.tcl > $(2)/$(1).log 2>&1 || { tail -20 $(2)/$(1).log; exit 1; }
+	grep '^metal' $(2)/$(1).log
+endef
+
+METAL_SCRIPTS = eco/metal_fix.tcl flow/scripts/metal_eco.tcl scripts/def_splice.py $(METAL_HOOKS)
+
+.PHONY: metal-edit metal-route metal-final
+metal-edit: $(METAL)/edit/cut.def
+metal-route: $(METAL)/route/routed.def
+metal-final: $(METAL)/final/gunnel_fec.gds
+
+$(METAL)/edit/cut.def: $(TOP)/final/gunnel_fec.gds $(call hashed,$(METAL_SCRIPTS))
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call metal_step,edit,$(@D),METAL_START=$(TOP)/final/gunnel_fec.odb METAL_FIX=eco/metal_fix.tcl)
+	python3 scripts/def_splice.py cut $(@D)/edited.def $(@D)/fix.tsv $@
+
+$(METAL)/route/routed.def: $(METAL)/edit/cut.def
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call metal_step,route,$(@D),METAL_DEF=$< METAL_MANIFEST=$(METAL)/edit/fix.tsv)
+	awk '/violation type:/ { count++ } END { print "router violations", count + 0; exit count > 0 }' $(@D)/route_drc.rpt
+
+# the spliced layout passes the router's checker and the wiring check before the final stages; the fill is the
+# released top's, since no cell moves
+$(METAL)/final/gunnel_fec.gds: $(METAL)/route/routed.def $(QUAD)/final/fec_quad.gds $(call hashed,$(TOP_SETTINGS))
+	rm -rf $(METAL)/splice $(METAL)/orfs $(@D) && mkdir -p $(METAL)/splice $(METAL_RESULTS) $(METAL)/logs
+	python3 scripts/def_splice.py splice $(METAL)/edit/cut.def $< $(METAL)/edit/fix.tsv $(METAL)/splice/final.def
+	$(call metal_step,finish,$(METAL)/splice,METAL_DEF=$(METAL)/splice/final.def RESULTS_DIR=$(METAL_RESULTS))
+	awk '/violation type:/ { count++ } END { print "router violations", count + 0; exit count > 0 }' \
+	  $(METAL)/splice/final_drc.rpt
+	grep -q '^metal finish: 0 wiring faults$$' $(METAL)/splice/finish.log
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/
+	$(ORFS_METAL) do-6_final.sdc do-6_report do-gds > $(METAL)/logs/final.log 2>&1 || { tail -30 $(METAL)/logs/final.log; exit 1; }
+	@mkdir -p $(@D)
+	for kind in odb def v spef; do cp $(METAL_RESULTS)/6_final.$$kind $(@D)/gunnel_fec.$$kind; done
+	cp $(METAL_RESULTS)/6_final.gds $@
 endif
 endif

@@ -12,9 +12,10 @@ gds = "build/metal/final/gunnel_fec.gds"
 [frozen]
 start = "build/gunnel_fec/final/gunnel_fec.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = """the fix connects seven spare gates of one group to six input nets and the error register's data input; \
-its nets are routed on M2 and M3 alone, through V1 and V2"""
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = """the fix takes seven spare gates of one group and routes only the 17 nets that it changes, on M2 and M3: each new \
+wire enters a cell pin through a VIA12, whose lower enclosure lies on M1, and joins its net through V1 and V2, so M1, \
+V1, M2, V2 and M3 change and every layer from V3 up is held"""
 
 [[goal]]
 figure = "cells_added"
@@ -31,6 +32,12 @@ max = 0  # a metal-only fix
 [[goal]]
 figure = "cells_resized"
 max = 0  # a metal-only fix
+
+[[goal]]
+figure = "nets_rerouted"
+max = 17  # six tapped nets gain a branch, the old data net of the error register is routed anew to its new loads
+          # while its old wire carries the fix's output, six more new nets join the spares, and the group's three
+          # tie nets lose the inputs that the fix takes
 
 
 # modes
