@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Hold a placed level and its flow settings to the floorplan, scan and spare cell targets.
 
-usage: check_floorplan.py CONFIG.mk PLACED.def LAYOUT.log...
+usage: check_floorplan.py CONFIG.mk PLACED.def LAYOUT.log... [--spares-used LIST]
 """
+import argparse
 import glob
 import os
 import re
@@ -22,6 +23,9 @@ SCAN_CHAINS = 4
 CHAIN_SPREAD = 0.05
 STRIP_DENSITY_TOLERANCE = 10.0
 REGISTER = re.compile(r"(SDF|DFF|ASYNC_DFF)")
+SPARE = re.compile(r"spare_g\d+_([a-z0-9]+)_\d+$")
+TIE_NET = re.compile(r"spare_g\d+_(zero|one)_\d+$")
+FLOP_SCAN_PINS = ("CLK", "SE", "SI")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # pin groups from south to north along the east edge
@@ -116,10 +120,12 @@ def read_def(path):
             "supply": bool(use and use.group(1) in ("POWER", "GROUND")),
         }
 
+    # a routed net's wiring follows its terminals and has points in the same brackets
     nets = {}
     for entry in statements(text, "NETS"):
         name = unescape(entry.split()[1])
-        nets[name] = [(unescape(a), unescape(b)) for a, b in re.findall(r"\( (\S+) (\S+) \)", entry)]
+        terminals = entry.split(" + ")[0]
+        nets[name] = [(unescape(a), unescape(b)) for a, b in re.findall(r"\( (\S+) (\S+) \)", terminals)]
 
     special_layers = set()
     for entry in statements(text, "SPECIALNETS"):
@@ -157,12 +163,45 @@ def check_logs(paths):
             fault(f"{path}: {open_crossings} grid crossings left without a via (PDN-0110)")
 
 
-def check_spares(config, components, sizes):
-    """Spares of every kind, and every standard cell within the plan's gap of a spare of each kind."""
-    if "SPARE_CELLS" not in config or "SPARE_MAX_GAP" not in config:
-        fault("settings SPARE_CELLS and SPARE_MAX_GAP are missing")
+def clock_port(instance, components, nets, net_of, directions):
+    """Port that a register's clock pin reaches back through buffers, inverters and clock gates."""
+    net = net_of.get((instance, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        drivers = [owner for owner, pin in nets[net]
+                   if owner != "PIN" and directions[components[owner]["master"]].get(pin) == "OUTPUT"]
+        if not drivers:
+            ports = [pin for owner, pin in nets[net] if owner == "PIN"]
+            return ports[0] if ports else None
+        master = components[drivers[0]]["master"]
+        if master.startswith("ICG"):
+            net = net_of.get((drivers[0], "CLK"))
+        elif re.match(r"(BUF|INV|HB)", master):
+            net = net_of.get((drivers[0], "A"))
+        else:
+            return None
+    return None
+
+
+def nearest(points, places):
+    distances = numpy.full(len(points), numpy.inf)
+    for start in range(0, len(points), 4096):
+        block = points[start:start + 4096]
+        distances[start:start + 4096] = numpy.abs(block[:, None, :] - places[None, :, :]).sum(axis=2).min(axis=1)
+    return distances
+
+
+def check_spares(config, components, sizes, clocks):
+    """Spares of every kind, every standard cell within the plan's gap of a spare of each kind, and every
+    register within it of a spare flop on its own clock."""
+    missing = [name for name in ("SPARE_CELLS", "SPARE_MAX_GAP", "SPARE_CLOCKS") if name not in config]
+    for name in missing:
+        fault(f"setting {name} is missing")
+    if missing:
         return
     limit = float(config["SPARE_MAX_GAP"])
+    spare_clocks = config["SPARE_CLOCKS"].split()
     kinds = {}
     for entry in config["SPARE_CELLS"].split():
         kind, master, _ = entry.split(":")
@@ -171,7 +210,7 @@ def check_spares(config, components, sizes):
     spares = defaultdict(list)
     areas = defaultdict(float)
     for name, component in components.items():
-        match = re.match(r"spare_g\d+_([a-z0-9]+)_\d+$", name)
+        match = SPARE.match(name)
         if not match:
             continue
         kind = match.group(1)
@@ -186,7 +225,7 @@ def check_spares(config, components, sizes):
             fault(f"spare {name} is not fixed in place")
             continue
         width, height = sizes[component["master"]]
-        spares[kind].append((component["x"] + width / 2, component["y"] + height / 2))
+        spares[kind].append((name, component["x"] + width / 2, component["y"] + height / 2))
         areas[kind] += width * height
 
     standard = [(name, c) for name, c in components.items()
@@ -199,34 +238,135 @@ def check_spares(config, components, sizes):
     print(f"spares {total} in {len(kinds)} kinds, {sum(areas.values()):.1f} um2, {100.0 * total / max(len(names), 1):.2f}% "
           f"of {len(names)} standard cells")
 
-    # a spare flop serves a register fix, so its gap is measured from the registers
-    registers = numpy.array([bool(REGISTER.match(c["master"])) for _, c in standard], dtype=bool)
+    # a spare flop serves a register fix on its own clock, so its gap is measured from the registers of that clock
+    register_clocks = numpy.array([clocks.get(name) if REGISTER.match(c["master"]) else "" for name, c in standard])
+    unclocked = [name for name, c in standard if REGISTER.match(c["master"]) and clocks.get(name) not in spare_clocks]
+    if unclocked:
+        fault(f"{len(unclocked)} registers are clocked from no port of SPARE_CLOCKS, such as {unclocked[0]}")
     for kind, master in kinds.items():
-        places = numpy.array(spares[kind]).reshape(-1, 2)
-        if not len(places):
+        if not spares[kind]:
             fault(f"no spare of kind {kind} ({master})")
             continue
-        served = numpy.flatnonzero(registers) if REGISTER.match(master) else numpy.arange(len(centres))
-        nearest = numpy.full(len(served), numpy.inf)
-        for start in range(0, len(served), 4096):
-            block = centres[served[start:start + 4096]]
-            distance = numpy.abs(block[:, None, :] - places[None, :, :]).sum(axis=2)
-            nearest[start:start + 4096] = distance.min(axis=1)
-        worst = int(nearest.argmax()) if len(nearest) else None
-        gap = float(nearest[worst]) if worst is not None else 0.0
-        where = names[served[worst]] if worst is not None else "none"
-        print(f"spares {kind}: {len(places)} of {master}, {areas[kind]:.1f} um2, largest gap {gap:.1f} um at {where}")
-        if gap > limit:
-            fault(f"cell {where} lies {gap:.1f} um from the nearest spare {kind}, over {limit:g} um")
+        if not REGISTER.match(master):
+            distances = nearest(centres, numpy.array([place[1:] for place in spares[kind]]))
+            worst = int(distances.argmax()) if len(distances) else None
+            gap = float(distances[worst]) if worst is not None else 0.0
+            where = names[worst] if worst is not None else "none"
+            print(f"spares {kind}: {len(spares[kind])} of {master}, {areas[kind]:.1f} um2, "
+                  f"largest gap {gap:.1f} um at {where}")
+            if gap > limit:
+                fault(f"cell {where} lies {gap:.1f} um from the nearest spare {kind}, over {limit:g} um")
+            continue
+
+        print(f"spares {kind}: {len(spares[kind])} of {master}, {areas[kind]:.1f} um2")
+        for name, _, _ in spares[kind]:
+            if clocks.get(name) not in spare_clocks:
+                fault(f"spare {name} is clocked from {clocks.get(name)}, not from a port of SPARE_CLOCKS")
+        for clock in spare_clocks:
+            places = numpy.array([place[1:] for place in spares[kind] if clocks.get(place[0]) == clock]).reshape(-1, 2)
+            served = numpy.flatnonzero(register_clocks == clock)
+            if not len(places):
+                print(f"spares {kind} on {clock}: none, for {len(served)} registers")
+                if len(served):
+                    fault(f"no spare {kind} on {clock} for its {len(served)} registers")
+                continue
+            distances = nearest(centres[served], places)
+            worst = int(distances.argmax()) if len(distances) else None
+            gap = float(distances[worst]) if worst is not None else 0.0
+            where = names[served[worst]] if worst is not None else "none"
+            print(f"spares {kind} on {clock}: {len(places)}, for {len(served)} registers, "
+                  f"largest gap {gap:.1f} um at {where}")
+            if gap > limit:
+                fault(f"register {where} on {clock} lies {gap:.1f} um from the nearest spare {kind} on {clock}, "
+                      f"over {limit:g} um")
+
+
+def check_spares_in_use(components, nets, net_of, directions, listing):
+    """Spares that a fix has taken, against the plan's list of them where one is given."""
+    def loads(net, driver):
+        return [terminal for terminal in nets.get(net, []) if terminal != driver]
+
+    # a spare flop's output feeds the next scan input, through any buffers that the flow put on the chain
+    def scan_only(net, driver, depth=0):
+        for instance, pin in loads(net, driver):
+            if instance == "PIN" and pin.startswith("scan_out"):
+                continue
+            if instance != "PIN" and pin == "SI":
+                continue
+            if instance != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", components[instance]["master"]):
+                if depth < 16 and scan_only(net_of.get((instance, "Y")), (instance, "Y"), depth + 1):
+                    continue
+            return False
+        return True
+
+    spares = {}
+    in_use = {}
+    for name, component in sorted(components.items()):
+        match = SPARE.match(name)
+        if not match or match.group(1) in ("tielo", "tiehi"):
+            continue
+        spares[name] = match.group(1)
+        master = component["master"]
+        flop = bool(REGISTER.match(master))
+        taken = False
+        for pin, way in directions[master].items():
+            net = net_of.get((name, pin))
+            if way == "INPUT" and not (flop and pin in FLOP_SCAN_PINS) and not (net and TIE_NET.match(net)):
+                taken = True
+            if way == "OUTPUT" and net:
+                free = scan_only(net, (name, pin)) if flop else not loads(net, (name, pin))
+                taken = taken or not free
+        if taken:
+            in_use[name] = " ".join(f"{pin}={net_of.get((name, pin), '-')}" for pin, way in directions[master].items()
+                                    if way in ("INPUT", "OUTPUT"))
+    print(f"spares in use {len(in_use)} of {len(spares)}")
+    for name, connections in in_use.items():
+        print(f"spare in use {name} ({spares[name]}): {connections}")
+
+    if listing is None:
+        for name in in_use:
+            fault(f"spare {name} is in use, and no list of spares in use was given")
+        return
+    if not os.path.isfile(listing):
+        fault(f"list of spares in use {listing} is missing")
+        return
+    with open(listing) as handle:
+        listed = [line.split("#")[0].strip() for line in handle]
+    listed = [name for name in listed if name]
+    print(f"spares listed in use {len(listed)} in {listing}")
+    for name in listed:
+        if name not in spares:
+            fault(f"{name} named in {listing} is no spare gate or flop of the level")
+        elif name not in in_use:
+            fault(f"spare {name} is named in {listing} but not in use")
+    for name in in_use:
+        if name not in listed:
+            fault(f"spare {name} is in use but not named in {listing}")
 
 
 def main():
-    config = settings(sys.argv[1])
-    die, components, pins, nets, special_layers, blockages = read_def(sys.argv[2])
-    sizes, directions = read_lefs({component["master"] for component in components.values()})
+    parser = argparse.ArgumentParser()
+    parser.add_argument("config")
+    parser.add_argument("layout")
+    parser.add_argument("logs", nargs="*")
+    parser.add_argument("--spares-used")
+    arguments = parser.parse_args()
 
-    check_spares(config, components, sizes)
-    check_logs(sys.argv[3:])
+    config = settings(arguments.config)
+    die, components, pins, nets, special_layers, blockages = read_def(arguments.layout)
+    sizes, directions = read_lefs({component["master"] for component in components.values()})
+    net_of = {}
+    loads = defaultdict(list)
+    for net, terminals in nets.items():
+        for instance, pin in terminals:
+            net_of[(instance, pin)] = net
+            loads[net].append((instance, pin))
+    clocks = {name: clock_port(name, components, nets, net_of, directions)
+              for name, component in components.items() if REGISTER.match(component["master"])}
+
+    check_spares(config, components, sizes, clocks)
+    check_spares_in_use(components, nets, net_of, directions, arguments.spares_used)
+    check_logs(arguments.logs)
 
     # the partition's own targets; the top is held to its spares alone
     if config.get("DESIGN_NAME") != "fec_quad":
@@ -322,34 +462,10 @@ def main():
         fault(f"supply wires on {above}, above {TOP_LAYER}")
 
     # scan chains from scan_in to scan_out, through flops and any buffers that the flow added
-    loads = defaultdict(list)
-    net_of = {}
-    for net, terminals in nets.items():
-        for instance, pin in terminals:
-            net_of[(instance, pin)] = net
-            loads[net].append((instance, pin))
     flops = {name for name, c in cells.items() if c["master"].startswith("SDFH")}
     plain = [name for name, c in cells.items() if re.match(r"DFF", c["master"])]
     if plain:
         fault(f"{len(plain)} flops have no scan, such as {plain[0]}")
-
-    def clock_root(flop):
-        net = net_of.get((flop, "CLK"))
-        for _ in range(64):
-            if net is None:
-                return None
-            ports = [pin for instance, pin in nets[net] if instance == "PIN"]
-            if ports:
-                return ports[0]
-            drivers = [(instance, pin) for instance, pin in nets[net]
-                       if instance != "PIN" and directions[cells[instance]["master"]].get(pin) == "OUTPUT"]
-            if not drivers:
-                return None
-            instance = drivers[0][0]
-            inputs = [pin for pin, way in directions[cells[instance]["master"]].items()
-                      if way == "INPUT" and pin in ("A", "CLK")]
-            net = net_of.get((instance, inputs[0])) if inputs else None
-        return None
 
     chained = defaultdict(int)
     lengths = []
@@ -376,7 +492,7 @@ def main():
         if net is None or ("PIN", f"scan_out[{chain}]") not in nets.get(net, []):
             fault(f"scan chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
             continue
-        roots = {clock_root(flop) for flop in order}
+        roots = {clocks.get(flop) for flop in order}
         if len(roots) != 1:
             fault(f"scan chain {chain} crosses clock domains {sorted(str(root) for root in roots)}")
         if order and re.search(r"(^|[./])stage1(\[|\.|\$|$)", order[-1]):
