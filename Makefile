@@ -277,6 +277,20 @@ check-floorplan-spares-bad: $(QUAD)/placed.odb
 	grep -q '^FAIL no spare of kind xnor2 ' $(BUILD)/spares_bad/check.log
 	grep -q '^FAIL cell .* um from the nearest spare inv, over ' $(BUILD)/spares_bad/check.log
 
+# spares on the routed top: the released top takes none, and one with a spare input off its tie net fails
+# against a list that names no spare
+.PHONY: check-floorplan-final-top check-floorplan-metal-bad
+check-floorplan-final-top: $(TOP)/final/gunnel_fec.gds
+	python3 scripts/check_floorplan.py flow/gunnel_fec/config.mk $(TOP)/final/gunnel_fec.def $(TOP_LOGS)/*.log
+
+check-floorplan-metal-bad: $(TOP)/final/gunnel_fec.gds
+	python3 tests/cases/metal_bad/write_bad_metal.py $(TOP)/final/gunnel_fec.def $(BUILD)/metal_bad/gunnel_fec.def
+	echo '# no spare in use' > $(BUILD)/metal_bad/spares_used.txt
+	! python3 scripts/check_floorplan.py flow/gunnel_fec/config.mk $(BUILD)/metal_bad/gunnel_fec.def $(TOP_LOGS)/*.log \
+	  --spares-used $(BUILD)/metal_bad/spares_used.txt | tee $(BUILD)/metal_bad/check.log
+	grep -q '^spare in use spare_g40_nand2_0 (nand2): A=rst_n ' $(BUILD)/metal_bad/check.log
+	grep -q '^FAIL spare spare_g40_nand2_0 is in use but not named in ' $(BUILD)/metal_bad/check.log
+
 # own checks of what sign-off does not measure, each beside a target that shows it failing on a bad input
 .PHONY: own-checks scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \
 	reset-xcheck-top reset-xcheck-bad vt-share-quad vt-share-top vt-share-bad port-skew-quad port-skew-top \
