@@ -553,11 +553,39 @@ and ``spare_g<group>_tiehi_<index>``, and their nets ``spare_g<group>_zero_<inde
      - ``clk hclk``
 
 ``spares.tcl`` runs on the floorplan's database, after the taps and the power grid and before global placement.
-The floorplan check runs on each level's placed DEF. It counts the spares of each kind, fails on a missing kind or
-one that is not fixed in place, and measures the largest distance from any placed standard cell to its nearest spare
-of each kind, for the flops from every register (``make check-floorplan``, ``make check-floorplan-top``). It counts
-the flops as one kind whatever their clock, so the reach of ``hclk`` flops from the register port's logic is not
-checked.
+The floorplan check runs on each level's placed DEF (``make check-floorplan``, ``make check-floorplan-top``) and on
+the top's final DEF (``make check-floorplan-final-top``). It counts the spares of each kind, fails on a missing kind
+or one that is not fixed in place, and measures the largest distance from any placed standard cell to its nearest
+spare of each kind. Each flop is counted by the port of ``SPARE_CLOCKS`` that its clock pin reaches back through the
+tree's buffers, inverters and clock gates, and its gap is measured from the registers of that clock alone, so the
+``hclk`` flops are held to ``SPARE_MAX_GAP`` from the register port's logic as the ``clk`` flops are from the rest.
+
+The check also lists every spare in use, with the net on each pin. A spare is in use when an input other than a
+flop's ``CLK``, ``SE`` or ``SI`` is off the tie nets, or when its output drives a load, which for a flop means any load
+besides the next scan input. A metal-only fix names the spares that it takes in a list (``--spares-used``, one
+instance a line), and the check fails on a spare in use that the list does not name and on a listed one that is not
+in use. Without a list every spare in use fails, as it must on a released base. ``make check-floorplan-metal-bad``
+moves one spare input off its tie net in a copy of the top's final DEF and shows the check failing on it. On the
+layout of release 1.2 the check gives these figures, the same in the top's placed and final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan check, release 1.2
+     - Partition
+     - Top
+   * - on ``clk``, for registers
+     - 24, for 4,055
+     - 43, for 3,855
+   * - on ``hclk``, for registers
+     - none
+     - 9, for 1,772
+   * - largest gap on ``clk``, ``hclk`` (um)
+     - 30.5, none
+     - 28.0, 29.2
+   * - spares in use
+     - none of 144
+     - none of 1,204
 
 Stages
 ------
