@@ -307,9 +307,9 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 	OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(family).lib.gz) \
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
-OWN_CHECKS = check-floorplan check-floorplan-top scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top \
+OWN_CHECKS = check-floorplan check-floorplan-top check-floorplan-final-top scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top \
 	vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs
-OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad scan-shift-bad scan-shift-top-bad reset-xcheck-bad \
+OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad check-floorplan-metal-bad scan-shift-bad scan-shift-top-bad reset-xcheck-bad \
 	vt-share-bad port-skew-bad port-skew-top-bad ir-split-bad mutant-proofs-bad
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
@@ -490,7 +490,7 @@ $(FLAT)/liberty/%.lib: $(ASAP7)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
 
-.PHONY: flat-timing cases signoff pictures abstract-top abstract-eco handoff
+.PHONY: flat-timing cases signoff pictures abstract-top abstract-eco abstract-metal handoff
 flat-timing: $(FLAT)/flat_timing.rpt
 
 FLAT_INPUTS = $(QUAD)/abstract/fec_quad.lef $(FLAT_SEQ_LIBS) $(call hashed,scripts/flat_timing.tcl $(QUAD_GROUPS) \
@@ -598,13 +598,15 @@ signoff: final-quad abstract-quad final-top flat-timing
 # those of the released top and those of its ECO
 abstract-top: $(TOP)/abstract/gunnel_fec.lef
 abstract-eco: $(ECO)/abstract/gunnel_fec.lef
+abstract-metal: $(BUILD)/metal/abstract/gunnel_fec.lef
 
 TOP_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(foreach memory,$$(TOP_MEMORIES),$$(LIB_DIR)/$$(memory).lib) \
 	$$(QUAD_VIEWS)/fec_quad_typical.lib'
-TOP_VIEWS = $(TOP)/abstract/gunnel_fec.lef $(ECO)/abstract/gunnel_fec.lef
+TOP_VIEWS = $(TOP)/abstract/gunnel_fec.lef $(ECO)/abstract/gunnel_fec.lef $(BUILD)/metal/abstract/gunnel_fec.lef
 
 $(TOP)/abstract/gunnel_fec.lef: VIEWS_FLOW = $(ORFS_TOP)
 $(ECO)/abstract/gunnel_fec.lef: VIEWS_FLOW = $(ORFS_ECO)
+$(BUILD)/metal/abstract/gunnel_fec.lef: VIEWS_FLOW = $(ORFS_METAL)
 
 $(TOP_VIEWS): %/abstract/gunnel_fec.lef: $(call hashed,%/final/gunnel_fec.gds $(QUAD)/abstract/fec_quad.lef \
 	$(TOP_SETTINGS) $(call quad_hooks,abstract))
@@ -653,8 +655,14 @@ $(HANDOFF_SDC)/fec_quad_%.sdc: $(QUAD)/abstract/fec_quad.lef $(HANDOFF_SEQ_LIBS)
 	mv $@.part $@
 
 # the top handed off; its views folder must lie beside its final folder, whose SPEF the views rewrite
+# while eco/ holds a metal-only fix, the fixed top is handed off with the partition of the release it is made on
+ifneq ($(wildcard eco/metal_fix.tcl),)
+HANDOFF_TOP_FINAL = $(BUILD)/metal/final
+HANDOFF_TOP_VIEWS = $(BUILD)/metal/abstract
+else
 HANDOFF_TOP_FINAL = $(TOP)/final
 HANDOFF_TOP_VIEWS = $(TOP)/abstract
+endif
 
 $(HANDOFF_SDC)/gunnel_fec_%.sdc: $(HANDOFF_TOP_VIEWS)/gunnel_fec.lef $(QUAD)/abstract/fec_quad.lef $(HANDOFF_SEQ_LIBS) \
 	$(call hashed,scripts/handoff_sdc.tcl scripts/handoff_sdc.py constraints/gunnel_fec.sdc constraints/gunnel_fec_func.sdc \
@@ -755,6 +763,13 @@ $(ECO)/synth/gunnel_fec.v: $(ECO)/rtl/patched $(call hashed,designs/gunnel_fec_e
 	$(call synthesize_into,gunnel_fec,$(ECO_FILES),constraints/gunnel_fec.sdc,$(TOP_SRAMS),fec_quad,$(@D))
 	python3 scripts/cell_counts.py $@ | tee $(@D)/cells.rpt
 
+# control outputs of the patched RTL known after reset; its description lists the partition's files as patched copies, which stand in for the partition's own so
+# that no module is read twice
+ECO_QUAD_COPIES = $(foreach file,$(QUAD_FILES),--replace $(file)=$(ECO)/$(file))
+
+reset-xcheck-eco: $(ECO)/rtl/patched
+	$(call reset_xcheck,gunnel_fec,$(CHECKS)/reset_eco,gunnel_fec_eco,$(ECO_QUAD_COPIES))
+
 # a functional ECO on the routed top, for a change that needs the base layers: the patched RTL is synthesized as the
 # top is, the patch engine writes the edits that take the routed database to the new netlist, and the ECO stage
 # applies them, places and routes the new cells, and hands the result to the flow's final stages. It is built while
@@ -846,13 +861,6 @@ $(ECO_FLAT)/flat_timing.rpt: $(FLAT_RUNS:%=$(ECO_FLAT)/%.csv)
 scan-shift-eco: $(ECO)/final/gunnel_fec.gds $(QUAD)/final/fec_quad.gds
 	$(call scan_shift_top,$(ECO)/final/gunnel_fec.v,$(CHECKS)/scan_eco)
 
-# the ECO's description lists the partition's files as patched copies, which stand in for the partition's own so
-# that no module is read twice
-ECO_QUAD_COPIES = $(foreach file,$(QUAD_FILES),--replace $(file)=$(ECO)/$(file))
-
-reset-xcheck-eco: $(ECO)/rtl/patched
-	$(call reset_xcheck,gunnel_fec,$(CHECKS)/reset_eco,gunnel_fec_eco,$(ECO_QUAD_COPIES))
-
 vt-share-eco: $(ECO)/final/gunnel_fec.gds
 	python3 scripts/vt_share.py $(ECO)/final/gunnel_fec.def
 
@@ -914,5 +922,62 @@ $(METAL)/final/gunnel_fec.gds: $(METAL)/route/routed.def $(QUAD)/final/fec_quad.
 	@mkdir -p $(@D)
 	for kind in odb def v spef; do cp $(METAL_RESULTS)/6_final.$$kind $(@D)/gunnel_fec.$$kind; done
 	cp $(METAL_RESULTS)/6_final.gds $@
+
+# sign-off of the fix after the base, and its own checks beside the base's
+SIGNOFF_LEVELS += gunnel_fec_metal
+signoff: $(METAL)/final/gunnel_fec.gds $(ECO)/rtl/patched $(ECO)/tb/patched $(ECO)/synth/gunnel_fec.v \
+	$(METAL)/flat/flat_timing.rpt
+own-checks: check-floorplan-metal metal-connections metal-connections-bad scan-shift-metal reset-xcheck-eco \
+	vt-share-metal port-skew-metal ir-split-metal
+
+.PHONY: metal-flat-timing check-floorplan-metal metal-connections metal-connections-bad scan-shift-metal \
+	reset-xcheck-eco vt-share-metal port-skew-metal ir-split-metal
+
+# the fixed top timed flat with the partitions, as the released top is
+metal-flat-timing: $(METAL)/flat/flat_timing.rpt
+
+$(METAL)/flat/%.csv: $(METAL)/final/gunnel_fec.gds $(FLAT_INPUTS)
+	$(call flat_run,$(METAL)/final,$*)
+
+$(METAL)/flat/flat_timing.rpt: $(FLAT_RUNS:%=$(METAL)/flat/%.csv)
+	$(flat_report)
+
+# the spares in use on the fixed top are those of the fix's list
+check-floorplan-metal: $(METAL)/final/gunnel_fec.gds
+	python3 scripts/check_floorplan.py flow/gunnel_fec/config.mk $(METAL)/final/gunnel_fec.def $(TOP_LOGS)/*.log \
+	  --spares-used eco/spares_used.txt
+
+# each stage of the fix, wire in, spare and wire out, within the spare cells' budget of 100 ps at SS, and the
+# setup and hold slack at the changed load at SS and FF: corner, budget, log
+metal_connections = LIB_FILES="$(call corner_libs,$(1)) $(TOP_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) \
+	$(QUAD)/abstract/fec_quad_$(call view_name,$(1)).lib" LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(METAL)/final/gunnel_fec.def \
+	SDC_FILE=constraints/gunnel_fec.sdc SPEF_FILE=$(METAL)/final/gunnel_fec.spef BUDGET_PS=$(2) \
+	MANIFEST=$(METAL)/edit/fix.tsv ROUTE_LOG=$(METAL)/route/route.log \
+	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/metal_connections.tcl > $(3) 2>&1; status=$$?; \
+	grep -E '^(stage|metal_connections|u_ahb)' $(3); exit $$status
+
+metal-connections: $(METAL)/final/gunnel_fec.gds
+	@mkdir -p $(CHECKS)
+	$(call metal_connections,SS,100,$(CHECKS)/metal_connections_ss.log)
+	$(call metal_connections,FF,100,$(CHECKS)/metal_connections_ff.log)
+
+# the same at half the budget, which the XNOR2 stage does not meet
+metal-connections-bad: $(METAL)/final/gunnel_fec.gds
+	@mkdir -p $(CHECKS)
+	! ( $(call metal_connections,SS,50,$(CHECKS)/metal_connections_bad.log) )
+	grep -q '^metal_connections: FAIL stage page_match from ' $(CHECKS)/metal_connections_bad.log
+
+scan-shift-metal: $(METAL)/final/gunnel_fec.gds $(QUAD)/final/fec_quad.gds
+	$(call scan_shift_top,$(METAL)/final/gunnel_fec.v,$(CHECKS)/scan_metal)
+
+vt-share-metal: $(METAL)/final/gunnel_fec.gds
+	python3 scripts/vt_share.py $(METAL)/final/gunnel_fec.def
+
+port-skew-metal: $(METAL)/final/gunnel_fec.gds
+	@mkdir -p $(CHECKS)
+	$(call top_port_skew_corners,$(METAL)/final/gunnel_fec.def,$(CHECKS)/port_skew_metal)
+
+ir-split-metal:
+	$(call ir_split,gunnel_fec_metal)
 endif
 endif

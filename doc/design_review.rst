@@ -319,3 +319,54 @@ a register stage at the far end of the bank spine. The "Covered by" column names
      - minor
      - The plan requires such a fix to go ahead of the launching flop.
      - sign-off's crossing check on a later ECO
+
+Metal fix (release 1.3)
+-----------------------
+
+The plan of the metal fix (:doc:`metal_fix`) was reviewed from the requirements, the interface manual, "Spare cells"
+of :doc:`floorplan` and the plan alone, by working every register address, the gates, the bus and reset cases, the
+delay arithmetic and the mask claims through it. The review found the decode right at every offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new term is not qualified by a transfer: after an ERROR of a write to 0x004, an IDLE in the second cycle
+       that keeps ``haddr`` 0x004 and ``hwrite`` high sets the error register again, and so does a write to another
+       slave with ``hsel`` low.
+     - none in the design; the plan was unclear
+     - A response needs ``phase_valid`` as well, the registered transfer, as for unmapped addresses since release
+       1.0, so those cycles still answer OKAY. The plan now says so.
+     - run ``registers`` (IDLE after an ERROR on a read-only address, ``hsel`` low); sign-off's equivalence of the
+       fixed netlist with the patched RTL
+   * - E2
+     - The plan names no testbench change, so a bench written from the manual of release 1.2 fails on the fix, or
+       leaves it untested.
+     - serious
+     - ``eco/tb.patch`` checks every read-only register, the unchanged ones, the two ERROR cycles, the transfer after
+       them and the meeting cases of the change request.
+     - runs ``registers``, ``ahb_reset`` and ``core_reset`` on the patched RTL; sign-off of the fix (bench, gatesim)
+   * - E3
+     - The delay figures leave out the wires inside the group and hold four spares to a budget stated for one; the
+       old error path gains more than the 30 ps given.
+     - minor
+     - Each stage is held to 100 ps and the chain to its path's slack of about 1.1 ns; the figures are measured on
+       the routed fix.
+     - ``make metal-connections`` (SS and FF), sign-off timing of the fix
+   * - E4
+     - The interface manual still says that every word access to a mapped address completes with zero wait states.
+     - minor
+     - The manual describes release 1.3: a write to a read-only register takes the two ERROR cycles.
+     - :doc:`interface`, "Register port"
+   * - E5
+     - Once the fix takes one spare of each kind from its group, cells of that bin lie farther from a free spare.
+     - minor
+     - None: the neighbouring groups lie 30 to 32 um away, inside the 40 um gap; the floorplan check on the fixed top
+       names the spares in use.
+     - ``make check-floorplan-metal``

@@ -591,10 +591,11 @@ Functional ECO
 --------------
 
 Release 1.1 was made as a functional ECO on the routed top of release 1.0, and is built from its own commit (see
-``runs/releases.rst``). From release 1.2 its change, the counter clear, is part of the RTL, and ``eco/`` holds no
-patch. The ECO rules of the Makefile apply only while ``eco/`` holds one: ``eco/rtl.patch``, ``eco/tb.patch`` and
-``eco/new_registers``, beside the ECO's own design description (``designs/gunnel_fec_eco.json``) and sign-off
-configuration. This section describes the stage as release 1.1 used it.
+the release list). From release 1.2 its change, the counter clear, is part of the RTL. A change that needs the base
+layers is made with this stage again: it applies while ``eco/`` holds ``eco/rtl.patch``, ``eco/tb.patch`` and
+``eco/new_registers`` but no metal-only fix (below), beside the ECO's own design description
+(``designs/gunnel_fec_eco.json``) and sign-off configuration. This section describes the stage as release 1.1 used
+it.
 
 The partitions, ports, pins, outline and clock tree stay, and so does every cell that the change does not need. The
 patched RTL is a copy of ``rtl/`` in ``build/eco/rtl`` with ``eco/rtl.patch`` applied, synthesized with the top's own
@@ -639,6 +640,43 @@ the patched RTL and holds the IR drop of the ECO's own sign-off report to the to
 stage, so the Vt share and the port skew are measured on its final DEF, which also holds the cells that routing added
 to the released top.
 
+Metal-only ECO
+--------------
+
+Release 1.3 is made on the routed top of release 1.2 in metal alone. The RTL and scripts of release 1.2 stay as they
+are, so ``make`` rebuilds that top as the start, and the change is a patch of the RTL and of the testbench in ``eco/``
+that make applies to copies (``build/eco/rtl``, ``build/eco/tb``), as for the functional ECO. The stage applies while
+``eco/`` holds ``metal_fix.tcl``, which names the load that changes, the signals that the fix taps (by input port, or
+by a cell's pin) and the fix's gates by spare kind. Its plan and figures are in :doc:`metal_fix`.
+
+``flow/scripts/metal_eco.tcl`` runs in three steps, each a layout session of its own in ``build/metal``:
+
+#. ``edit`` reads the released top's final database and takes, among the spare groups in which every kind that the
+   fix needs is free, the one nearest the load, and in it the spare of each kind nearest the load. Each tapped signal
+   goes on the net of its port's buffer tree that comes nearest the group. The spares' inputs leave their tie nets for
+   the tapped nets, their outputs drive new nets, and the load moves to the fix's output. The old wire stays on the
+   load and passes to the fix's output net, cut at the old driver's pin, and the old net is routed anew from its
+   driver. The step writes the edited DEF and the list of spares, nets and cuts (``fix.tsv``), and
+   ``scripts/def_splice.py cut`` removes the cut via.
+#. ``route`` reads that DEF in a scratch session. Every net that the fix leaves alone becomes a special net whose
+   wire is turned into special shapes, so that the router can neither move nor reroute it. The tapped nets keep their
+   wire and gain a branch, and the new nets, the old net and the group's tie nets are routed anew on M2 and M3. The
+   step prints, for each changed net, its wire and what it gained and lost by layer.
+#. ``scripts/def_splice.py splice`` puts the changed nets, pins and wiring, into the edited DEF, whose other nets are
+   text for text those of release 1.2. ``finish`` reads the result, runs the router's checker over the whole layout
+   and the wiring check (opens, dead ends, rings), and saves it as ``6_1_fill.odb`` of the flow variant ``metal``, from
+   which the flow's final stages write the views that are copied to ``build/metal/final``. The fill cells are those
+   of release 1.2, since no cell moves.
+
+No cell is added, removed, moved or resized. The fix's sign-off configuration, ``signoff/gunnel_fec_metal.toml``,
+freezes the released top's final DEF, keeps its ports, pins, outline, clock tree, placement and base layers, and holds
+every layer from V3 up. It is judged as the top is, with the patched RTL, the patched testbench and planted faults of
+the change. ``make own-checks`` adds the fix's own checks: the floorplan check on the fixed top with the spares in use
+held to ``eco/spares_used.txt``, the wire and delay of each stage of the fix at SS and FF (``make
+metal-connections``, and ``make metal-connections-bad`` at half the budget), the scan shift through its final
+netlist, the four-state reset check on the patched RTL, the Vt share and port skew on its final DEF, and its share of
+the IR drop. ``make metal-flat-timing`` times it flat with the partition in all four places.
+
 Running
 -------
 
@@ -669,14 +707,21 @@ Running
      - sign-off's early checks of constraints and taps, on the placed partition and the synthesized top
    * - ``make ci``
      - the sign-off configuration, design and bench checks of both levels, then all of the above but the clock tree
-   * - ``make eco-synth``, ``make eco-patch``
-     - while ``eco/`` holds a patch: the patched RTL and its netlist, and the ECO's edits and report
-   * - ``make eco-final``
-     - while ``eco/`` holds a patch: the ECO placed, routed and finished in ``build/eco/final``
+   * - ``make eco-synth``
+     - while ``eco/`` holds a patch: the patched RTL and its netlist
+   * - ``make eco-patch``, ``make eco-final``
+     - while ``eco/`` holds a functional ECO: the ECO's edits and report, and the ECO placed, routed and finished in
+       ``build/eco/final``
    * - ``make eco-flat-timing``
-     - while ``eco/`` holds a patch: the ECO's top and the partition timed as one design, in ``build/eco/flat``
+     - while ``eco/`` holds a functional ECO: the ECO's top and the partition timed as one design, in
+       ``build/eco/flat``
    * - ``make eco-patch-bad``
-     - while ``eco/`` holds a patch: the patch engine on a pair of registers, passing one change and stopping on
+     - while ``eco/`` holds a functional ECO: the patch engine on a pair of registers, passing one change and stopping on
        three faults
+   * - ``make metal-final``, ``make abstract-metal``
+     - while ``eco/`` holds a metal-only fix: the fixed top in ``build/metal/final``, and its views
+   * - ``make metal-flat-timing``, ``make metal-connections``
+     - while ``eco/`` holds a metal-only fix: the fixed top and the partition timed as one design, and each stage of
+       the fix against the spare budget
 
 ``make ci`` runs in about ten minutes on four threads. ``THREADS`` sets the threads of each tool run.

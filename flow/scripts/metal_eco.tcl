@@ -311,8 +311,10 @@ if {$step eq "route"} {
   set anew [concat [lmap entry [dict get $manifest new] {expr {[lindex $entry 0] eq $moved ? [continue] : [lindex $entry 0]}}] \
     [lmap entry [dict get $manifest tie] {lindex $entry 0}] [lmap entry [dict get $manifest old] {lindex $entry 0}]]
   set before {}
+  set length_before {}
   foreach name $kept {
     dict set before $name [wire_shapes [$block findNet $name]]
+    dict set length_before $name [[[$block findNet $name] getWire] getLength]
   }
   foreach name $anew {
     set net [$block findNet $name]
@@ -367,6 +369,14 @@ if {$step eq "route"} {
       if {$shape ni $new} { dict incr removed [mask_layer $shape] }
     }
     puts "metal route: net $name added {$added} removed {$removed}"
+  }
+
+  # wire of every changed net, and what the kept nets gained
+  foreach name [concat $kept $anew] {
+    set wire [[$block findNet $name] getWire]
+    set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    set gained [expr {[dict exists $length_before $name] ? $length - [dict get $length_before $name] : $length}]
+    puts "metal route: length $name [microns $length] um, [microns $gained] um new"
   }
   write_def $work/routed.def
 }
