@@ -979,5 +979,10 @@ port-skew-metal: $(METAL)/final/gunnel_fec.gds
 
 ir-split-metal:
 	$(call ir_split,gunnel_fec_metal)
+
+# the wiring of the changed nets over the cells around the spare group, for the run record
+.PHONY: metal-picture
+metal-picture: $(METAL)/final/gunnel_fec.gds
+	python3 scripts/metal_picture.py $(METAL)/final/gunnel_fec.def $(METAL)/edit/fix.tsv doc/images/gunnel_fec_metal_fix.png 30
 endif
 endif
