@@ -109,15 +109,37 @@
    function automatic int events_between(input int channel, input int counter, input realtime from_time,
                                          input realtime to_time);
      int count;
-@@ -1014,6 +1077,7 @@
+@@ -985,6 +1048,7 @@
+     logic [31:0] data;
+     int channels [2];
+     int tickets [4];
++    int refused;
+     int nonzero;
+     channels[0] = first_channel();
+     channels[1] = channels[0];
+@@ -1014,8 +1078,11 @@
      ahb_expect_response(1, REG_COUNTER_CLEAR + 12'h1, 3'b000, 1, "byte write of COUNTER_CLEAR", 32'hffff_ffff);
      ahb_expect_response(0, REG_COUNTER_CLEAR, 3'b010, 0, "word read of COUNTER_CLEAR");
      compare_counters(snapshot, '0, "after refused writes to COUNTER_CLEAR");
 +    sweep_read_only();
  
-     // a read of the register right behind a clear, then a counter read right behind another
+-    // a read of the register right behind a clear, then a counter read right behind another
++    // a clear right behind a refused write, a read of the register right behind the clear, then a counter read
++    // right behind another clear
++    refused = ahb_post(1, channel_counter(channels[0], COUNTER_FRAMES), 32'hffff_ffff);
      tickets[0] = ahb_post(1, REG_COUNTER_CLEAR, {16'hffff, 16'h1 << channels[0]});
-@@ -1444,7 +1508,7 @@
+     tickets[1] = ahb_post(0, REG_COUNTER_CLEAR, 32'h0);
+     tickets[2] = ahb_post(1, REG_COUNTER_CLEAR, 32'h1 << channels[1]);
+@@ -1025,6 +1092,8 @@
+         || ahb_read_error[tickets[3]]) begin
+       fail("error response to a word access of COUNTER_CLEAR");
+     end
++    check_response(refused, 1, 0, "word write of FRAMES before a clear");
++    check_next(tickets[0], "clear behind a refused write");
+     if (ahb_read_data[tickets[1]] !== 32'h0) begin
+       fail($sformatf("COUNTER_CLEAR reads %h right after a write", ahb_read_data[tickets[1]]));
+     end
+@@ -1444,7 +1513,7 @@
      start_case(SHARED_CASE, SHARED_SHORT);
      first = first_channel();
      wait_traffic(run_channels, RESET_PACKETS);
@@ -126,7 +148,7 @@
  
      hclocks(4);
      ahb_expect(REG_ID, '1, ID_VALUE, "id during the core reset");
-@@ -1461,7 +1525,10 @@
+@@ -1461,7 +1530,10 @@
        fail("no symbol offered at the release");
      end
      counters_cleared();
@@ -138,7 +160,7 @@
      ahb_expect(REG_GLOBAL_STATUS, SETTINGS_PENDING | CORE_IN_RESET, 32'h0, "core reset over, seen from hclk");
      clear_around_status(16'h1 << first, first, CORE_IN_RESET | STATUS_VALID, 32'h0, "with STATUS_VALID low", ticket);
      note_clear(16'h1 << first, ticket);
-@@ -1474,6 +1541,94 @@
+@@ -1474,6 +1546,94 @@
      finish_run('0);
    endtask
  
@@ -233,7 +255,7 @@
    // An AHB reset at a quiet moment whose first access is a clear of the channel that ran through the first one.
    // The clear waits until the synchronized reset has ended, and both the flag and STATUS_VALID keep the counters
    // at zero after it.
-@@ -1605,6 +1760,7 @@
+@@ -1605,6 +1765,7 @@
      wait_settings_applied();
      drain();
      ahb_reset_with_clear(first);
@@ -241,7 +263,7 @@
      restart_channels();
      counters_from_here();
      configure(run_channels, case_qam256);
-@@ -1672,16 +1828,7 @@
+@@ -1672,16 +1833,7 @@
        end
      end
  
@@ -259,7 +281,7 @@
  
      // unmapped, unaligned and narrow accesses end in an error and change nothing
      ahb_expect_response(0, UNMAPPED_ADDRESS, 3'b010, 1, "unmapped address");
-@@ -1733,6 +1880,146 @@
+@@ -1733,6 +1885,146 @@
      finish_run('0);
    endtask
  
@@ -406,7 +428,7 @@
    // a counter read while it counts never steps back
    task automatic check_counters_counting();
      logic [31:0] data;
-@@ -1788,6 +2075,8 @@
+@@ -1788,6 +2080,8 @@
      ahb_address_valid = 0;
      ahb_data_valid = 0;
      ahb_waited_error = 0;
