@@ -160,7 +160,7 @@
      ahb_expect(REG_GLOBAL_STATUS, SETTINGS_PENDING | CORE_IN_RESET, 32'h0, "core reset over, seen from hclk");
      clear_around_status(16'h1 << first, first, CORE_IN_RESET | STATUS_VALID, 32'h0, "with STATUS_VALID low", ticket);
      note_clear(16'h1 << first, ticket);
-@@ -1474,6 +1546,94 @@
+@@ -1474,6 +1546,97 @@
      finish_run('0);
    endtask
  
@@ -197,7 +197,8 @@
 +    tickets[2] = ahb_post(1, REG_QAM256, {16'h0, case_qam256});
 +    tickets[3] = ahb_post(0, REG_QAM256, 32'h0);
 +    ahb_wait(tickets[3]);
-+    if (ahb_start_time[tickets[0]] - release_time > 2.0 * 2.5 * period_ns) begin
++    if (ahb_start_time[tickets[0]] - release_time < 2.5 * period_ns
++        || ahb_start_time[tickets[0]] - release_time > 2.0 * 2.5 * period_ns) begin
 +      fail($sformatf("write after rst_n rose: data phase from %t, rst_n high at %t", ahb_start_time[tickets[0]],
 +                     release_time));
 +    end
@@ -210,9 +211,9 @@
 +    check_read(tickets[3], '1, {16'h0, case_qam256}, "256-QAM mask behind a refused write");
 +  endtask
 +
-+  // An AHB reset whose first access is a refused write of STATUS, followed by a read of STATUS and a write and a
-+  // read of the channel's CONTROL. The refused write waits like any first access and then takes its two ERROR
-+  // cycles.
++  // An AHB reset after which a refused write of STATUS has its address phase in the first hclk cycle, followed by
++  // a read of STATUS and a write and a read of the channel's CONTROL. The refused write waits like any first access
++  // and then takes its two ERROR cycles.
 +  task automatic ahb_reset_with_refused_write(input int channel);
 +    int tickets [4];
 +    int waits;
@@ -221,14 +222,14 @@
 +    hresetn = 1'b0;
 +    ahb_check_x = 0;
 +    hclocks(RESET_CYCLES);
-+    tickets[0] = ahb_post(1, REG_GLOBAL_STATUS, 32'hffff_ffff);
-+    tickets[1] = ahb_post(0, REG_GLOBAL_STATUS, 32'h0);
-+    tickets[2] = ahb_post(1, channel_control(channel), 32'h0);
-+    tickets[3] = ahb_post(0, channel_control(channel), 32'h0);
 +    @(posedge hclk);
 +    #(2.5 * period_ns - 0.2 * period_ns);
 +    hresetn = 1'b1;
 +    release_time = $realtime;
++    tickets[0] = ahb_post(1, REG_GLOBAL_STATUS, 32'hffff_ffff);
++    tickets[1] = ahb_post(0, REG_GLOBAL_STATUS, 32'h0);
++    tickets[2] = ahb_post(1, channel_control(channel), 32'h0);
++    tickets[3] = ahb_post(0, channel_control(channel), 32'h0);
 +    hclocks(FIRST_ACCESS_LIMIT + 4);
 +    if (ahb_completed <= tickets[3]) begin
 +      fail($sformatf("a refused write and three accesses after the ahb reset took more than %0d hclk cycles",
@@ -236,8 +237,10 @@
 +    end
 +    ahb_check_x = 1;
 +
++    // the address phase is the first cycle after the release, so the data phase starts at the second edge
 +    waits = ahb_data_cycles[tickets[0]] - 2;
-+    if (ahb_start_time[tickets[0]] - release_time > 2.5 * period_ns || waits < 1 || waits > 3) begin
++    if (ahb_start_time[tickets[0]] - release_time < 2.5 * period_ns
++        || ahb_start_time[tickets[0]] - release_time > 2.0 * 2.5 * period_ns || waits < 1 || waits > 3) begin
 +      fail($sformatf("write of STATUS as the first access after the ahb reset: data phase from %t, responses%s",
 +                     ahb_start_time[tickets[0]], response_text(tickets[0])));
 +    end
@@ -255,7 +258,7 @@
    // An AHB reset at a quiet moment whose first access is a clear of the channel that ran through the first one.
    // The clear waits until the synchronized reset has ended, and both the flag and STATUS_VALID keep the counters
    // at zero after it.
-@@ -1605,6 +1765,7 @@
+@@ -1605,6 +1768,7 @@
      wait_settings_applied();
      drain();
      ahb_reset_with_clear(first);
@@ -263,7 +266,7 @@
      restart_channels();
      counters_from_here();
      configure(run_channels, case_qam256);
-@@ -1672,16 +1833,7 @@
+@@ -1672,16 +1836,7 @@
        end
      end
  
@@ -281,7 +284,7 @@
  
      // unmapped, unaligned and narrow accesses end in an error and change nothing
      ahb_expect_response(0, UNMAPPED_ADDRESS, 3'b010, 1, "unmapped address");
-@@ -1733,6 +1885,146 @@
+@@ -1733,6 +1888,146 @@
      finish_run('0);
    endtask
  
@@ -428,7 +431,7 @@
    // a counter read while it counts never steps back
    task automatic check_counters_counting();
      logic [31:0] data;
-@@ -1788,6 +2080,8 @@
+@@ -1788,6 +2083,8 @@
      ahb_address_valid = 0;
      ahb_data_valid = 0;
      ahb_waited_error = 0;
