@@ -9,7 +9,8 @@ in :doc:`interface`. This manual gives what the chip needs around the block for 
 as a functional ECO on the routed top of release 1.0, and both carry spare cells for metal-only fixes (see "Spare
 cells" in :doc:`floorplan`). The hand-off set, the pins, the scan chains and the registers are those of release 1.2.
 The figures come from one clean sign-off run of commit 5e91dc8 in a fresh clone with an empty build folder (runs
-q16 and t45).
+q16 and t45). Release 1.3 changes the response to one kind of register access (see "Registers"), is made in metal on
+the routed top of release 1.2, and keeps its ports and pins.
 
 Hand-off set
 ------------
@@ -473,6 +474,35 @@ one register, at an address that answered ERROR in release 1.0.
      - bits 15:0, a one in bit n clears the six counters of channel n, see "Counter clear" in :doc:`interface`
 
 Like every register, COUNTER_CLEAR takes word accesses only, and a read returns zero.
+
+Release 1.3 changes one response. A word write of a read-only register (ID, STATUS, FRAME_LOCKED, MPEG_LOCKED, and
+CHANNEL_STATUS and the six counters of each channel) answers ERROR, as an unmapped address does: ``ahb_hreadyout``
+low with ``ahb_hresp`` high for one cycle, then both high. Release 1.2 answered OKAY. Nothing is written in either
+release. Chip software that writes the whole map, for example in a register test, must leave these registers out or
+expect a bus error. The block takes the next address phase
+at the end of the ERROR's second cycle, so a master that keeps its next transfer and one that cancels it in the first
+ERROR cycle are both served. Writes of CHANNEL_ENABLE, CHANNEL_QAM256, CONTROL and COUNTER_CLEAR, every read and
+every other response keep the responses and timing of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - Release 1.2
+     - Release 1.3
+   * - word write of a read-only register
+     - OKAY in one cycle, ignored
+     - ERROR in two cycles, nothing written
+   * - word write of a read-write register or of COUNTER_CLEAR
+     - OKAY in one cycle
+     - OKAY in one cycle
+   * - word read of a mapped address
+     - OKAY in one cycle
+     - OKAY in one cycle
+   * - unmapped address, narrow or unaligned access
+     - ERROR in two cycles
+     - ERROR in two cycles
 
 Scan
 ----

@@ -251,8 +251,8 @@ the egress or the ring is busy.
 Register port
 -------------
 
-The port is an AHB-Lite slave for 32-bit word accesses. Every access to a mapped address with ``ahb_hsize`` of 32 bits
-completes with zero wait states, outside the reset case above.
+The port is an AHB-Lite slave for 32-bit word accesses. Every word read of a mapped address and every word write of
+a read-write or write-only register completes with zero wait states, outside the reset case above.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ completes with zero wait states, outside the reset case above.
    * - word write of a read-write register
      - OKAY, the register takes ``ahb_hwdata`` at the end of the data phase
    * - word write of a read-only register
-     - OKAY, the write is ignored
+     - ERROR, nothing is written
    * - word write of a write-only register
      - OKAY, the register acts at the end of the data phase and reads as zero
    * - ``ahb_hsize`` other than 32 bits, or ``ahb_haddr[1:0]`` not zero
@@ -277,6 +277,37 @@ completes with zero wait states, outside the reset case above.
 
 An ERROR takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. ``ahb_hrdata`` is zero outside
 the data phase of an OKAY read. A read in the cycle after a write to the same read-write register returns the written value.
+
+The read-only registers are ID, STATUS, FRAME_LOCKED, MPEG_LOCKED, and CHANNEL_STATUS and the six counters of each
+channel. The address phase of the transfer behind an ERROR is held through the ERROR's first cycle and taken at the
+end of its second, so that transfer starts its data phase in the next cycle and completes as it would after an OKAY.
+A refused write changes no register, no setting and no counter, and sets no pending flag of the counter clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Word write of a read-only register
+     - Outcome
+   * - address phase in the first ``hclk`` cycle after ``hresetn`` rises
+     - taken, with wait states (``ahb_hreadyout`` and ``ahb_hresp`` low) until the synchronized reset has ended, at
+       most three cycles as for any access there, then the two ERROR cycles
+   * - address phase in the first ``hclk`` cycle after ``rst_n`` rises, ``hresetn`` high
+     - ERROR in two cycles without wait states, since a core reset alone does not hold the register port
+   * - directly followed by a read of the same register
+     - the read completes with OKAY and zero wait states and returns the register's value, which the write has not
+       changed
+   * - directly followed by a write of a read-write register
+     - the write completes with OKAY and zero wait states and the register takes its value, so a read right behind
+       it returns that value and SETTINGS_PENDING reads high if a setting changed
+   * - directly followed by a write of COUNTER_CLEAR
+     - the clear completes with OKAY and acts as at any other time
+   * - directly followed by another word write of a read-only register
+     - each answers ERROR in two cycles
+   * - with ``ahb_hsize`` other than 32 bits or ``ahb_haddr[1:0]`` not zero
+     - ERROR in two cycles, as in release 1.2, nothing is written
+   * - ``rst_n`` falls during its two ERROR cycles, ``hresetn`` high
+     - the ERROR completes in its two cycles, nothing is written, and the transfer behind it completes as usual
 
 
 Register map
@@ -492,6 +523,15 @@ Requests that meet
      - the read returns the written word, since the MPEG sync issues no read while a write is pending
    * - packets of several channels on the egress
      - bytes interleave, and each channel's bytes keep their order
+
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 answers a word write of a read-only register with ERROR, in the same two cycles as an unmapped address,
+where release 1.2 answered OKAY and ignored the write. Nothing is written in either release. Writes of the read-write
+registers and of COUNTER_CLEAR, every read and every other response are those of release 1.2, and so are the ports
+and the register map.
 
 
 Changes in release 1.1

@@ -309,7 +309,7 @@ counts 1 mW.
 Releases
 --------
 
-This specification describes release 1.2. Release 1.1 added the COUNTER_CLEAR register and its pending flags in the
+This specification describes release 1.3. Release 1.1 added the COUNTER_CLEAR register and its pending flags in the
 register port and the ``hclk`` side of the status transfer, as a functional ECO on the routed top of release 1.0
 (:doc:`counter_clear`), which made its ``hclk`` scan chain 16 flops longer (1,772). The partitions, the ports, the
 core clock's logic and every other register stayed those of release 1.0.
@@ -317,3 +317,10 @@ core clock's logic and every other register stayed those of release 1.0.
 In release 1.2 the counter clear is part of the RTL, and both levels are laid out afresh from it with spare cells for
 metal-only fixes (see "Spare cells" in :doc:`floorplan`). The spare flops are on the scan chains of their clock, so
 the chains grow by them. The ports and the registers are those of release 1.1.
+
+Release 1.3 answers a word write of a read-only register (ID, STATUS, FRAME_LOCKED, MPEG_LOCKED, and CHANNEL_STATUS
+and the six counters of each channel) with ERROR, in the two cycles of an unmapped address, where release 1.2 answered
+OKAY. Nothing is written in either release (see "Register port" in :doc:`interface`). The change adds the read-only
+registers to the error decode of the register port's address phase and touches no other logic. It is made in metal
+alone on the routed top of release 1.2, from the top's spare cells, so the partitions, the ports, the pins and the
+placement are those of release 1.2.

@@ -85,6 +85,7 @@ Port rules checked in every cycle once both resets are over:
   across a core reset
 - ``ahb_hreadyout`` and ``ahb_hresp`` are known, read data is known and zero outside the data phase of an OKAY read,
   no access gets a wait state, and an ERROR always shows its first cycle with ``ahb_hreadyout`` low
+- an OKAY takes exactly one cycle and an ERROR exactly two, outside the wait states of an AHB reset
 
 Runs
 ----
@@ -174,10 +175,10 @@ to the end of its list, and ``+verbose`` prints every packet with its sequence n
    * - ``registers``
      - ``rs_errors``
      - reset values and STATUS_VALID timing; read and write of both views of the settings; a read right behind a
-       write; SETTINGS_PENDING right after a change; read-only registers ignore writes; unmapped, unaligned and
-       narrow accesses get ERROR and change nothing; back-to-back writes and writes during the shadow loads after a
-       core reset, where the last value must reach the core (checked by decoding); a counter read while it counts
-       never steps back
+       write; SETTINGS_PENDING right after a change; word writes of read-only registers get ERROR and change
+       nothing (see "Read-only registers"); unmapped, unaligned and narrow accesses get ERROR and change nothing;
+       back-to-back writes and writes during the shadow loads after a core reset, where the last value must reach
+       the core (checked by decoding); a counter read while it counts never steps back
      - S4
 
 The six-cycle bound from a partition's symbol output to its bank write (R8) is an assertion in the top, and a failed
@@ -272,6 +273,83 @@ sign-off configuration, show the checks failing: the clear of channel n setting 
 (``clear_wrong_channel.patch``, ``workload`` and ``registers`` fail), the flag never cleared by an arrival
 (``clear_flag_kept.patch``, all four runs fail), and counters of a flagged channel not read as zero
 (``clear_reads_not_gated.patch``, ``workload`` and ``registers`` fail).
+
+Read-only registers
+-------------------
+
+From release 1.3 a word write of a read-only register answers ERROR in two cycles and writes nothing ("Register port"
+in :doc:`interface`). The testbench change stands in ``eco/tb.patch``, which ``make eco-rtl`` applies to a copy of
+the testbench in ``build/eco/tb``, and the patched RTL and testbench are run from ``designs/gunnel_fec_eco.json``.
+The AHB master records, for every data phase, its number of cycles and ``ahb_hreadyout`` and ``ahb_hresp`` in each
+cycle, so an ERROR is checked cycle by cycle as one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high and one
+with both high, and an OKAY as one cycle with ``ahb_hresp`` low. The transfer behind an ERROR must start its data phase
+in the cycle after the ERROR's second cycle. The checks follow the register map and its reset values, not the RTL,
+and are added to three existing runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Added checks
+   * - ``registers``
+     - with ``clk`` running after the power-on reset: a word write of each of the four global read-only registers,
+       each followed directly by a read of it, which must return its value; writes of CHANNEL_ENABLE and of the
+       channel's CONTROL directly behind refused writes, which must take their values (read back directly, and
+       SETTINGS_PENDING high), and the old values written back in the same way; COUNTER_CLEAR written and read
+       directly behind a refused write; two refused writes in a row, then a read; byte, halfword, doubleword and
+       unaligned writes of read-only registers, which answer ERROR as before. With ``clk`` held low, so that no
+       status or counter moves: a word write of every read-only register, the 4 global ones and the 7 of each of
+       the 16 channels, with the complement of its value, each followed directly by a read that must return the
+       value, then all 116 read again and both settings masks unchanged, with SETTINGS_PENDING low; and a counter
+       clear directly behind a refused write, which must still clear its channel
+   * - ``core_reset``
+     - ``rst_n`` falls in the first of the two ERROR cycles of a write of a counter: the ERROR keeps its two cycles
+       and the read of CONTROL behind it returns the setting. A write of FRAME_LOCKED whose address phase is the
+       first ``hclk`` cycle after ``rst_n`` rises answers ERROR without wait states; the read of FRAME_LOCKED behind
+       it returns zero (STATUS_VALID low), and a write and a read of CHANNEL_QAM256 behind that complete with OKAY
+   * - ``ahb_reset``
+     - a third AHB reset at a quiet point, with a write of STATUS whose address phase is the first ``hclk`` cycle
+       after ``hresetn`` rises: it waits one to three cycles (one in the run) and then takes its two ERROR cycles;
+       the read of STATUS behind it shows SETTINGS_PENDING without STATUS_VALID, and a write of CONTROL behind that
+       takes its value
+
+Two planted faults in ``eco/faults``, each applied to the patched RTL copy by the faults check of the metal-only
+sign-off configuration, show the checks failing: CHANNEL_QAM256 decoded as read-only
+(``rw_register_error.patch``, ``core_reset`` and ``registers`` fail) and FAILED_BLOCKS of channel 11 left out of the
+decode, so that a write of it answers OKAY (``counter_write_okay.patch``, only the sweep of ``registers`` fails). The
+five faults of ``tests/faults`` stand beside them, retargeted to the patched copy, and each still fails the bench
+(run metal_faults, 7 of 7 caught). On the released RTL the patched testbench fails ``registers``, ``core_reset`` and
+``ahb_reset`` at the first refused write, and passes the other nine runs. On the patched RTL all twelve runs of the
+patched testbench pass in Verilator (run metal_bench) and in the four-state simulator.
+
+The changed runs take 20 to 270 cycles more than the released testbench takes on the released RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles, release 1.2 (run base_bench)
+     - Cycles, release 1.3 (run metal_bench)
+   * - ``registers``
+     - 73,098
+     - 73,281
+   * - ``core_reset``
+     - 68,464
+     - 68,484
+   * - ``ahb_reset``
+     - 73,431
+     - 73,701
+
+These are not checked:
+
+- A master that cancels the transfer behind an ERROR in the ERROR's first cycle. The bench's master always keeps it.
+- ``rst_n`` falling in the second ERROR cycle, and ``hresetn`` falling during an ERROR, which abandons the transfer
+  as it abandons any other.
+- A write of each read-only register as the first access after an AHB reset or after a core reset. Only STATUS and
+  FRAME_LOCKED are written there, and every register in the sweep of ``registers``.
+- That a refused write sets no pending flag of the counter clear, except on the counters that hold a non-zero value
+  when the sweep runs with ``clk`` held low (6 of the 96 in ``registers``), since a flag only shows as a zero read.
 
 Throughput
 ----------
@@ -422,6 +500,14 @@ with a later version of the command, still ran each proof under the 20 s limit, 
 at the released top and at the ECO'd top: the ECO added no survivor in the new logic. The clean sign-off run of
 release 1.2 (run t45), with the counter clear in the RTL and spare cells in the layout, ran the proofs under the
 same limits and gave the same counts and survivors.
+
+The coverage and mutants checks of release 1.3 (run metal_mut, ``--only coverage,mutants`` on the metal-only
+configuration) draw from the patched RTL and run the patched testbench. They give the same counts and survivors as
+run t45: 25 of 30 caught with 26 needed, and 19 of 20 in control logic. One mutant of the draw lies in the register
+port (``ahb_registers.sv:55``, the upper bound of the global addresses stuck at 0), which ``rs_errors`` catches, and
+none lies in the read-only decode, for which the two planted faults of "Read-only registers" stand in. The same run
+reaches 99.72% of the lines (2,134 of 2,140) and 99.03% of the branches (820 of 828), and both arms of the decode's
+condition.
 
 .. list-table::
    :header-rows: 1
