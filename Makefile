@@ -554,6 +554,7 @@ SIGNOFF_JOBS = 12
 bench:
 	signoff run -j $(THREADS) signoff/fec_quad.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci/fec_quad
 	signoff run -j $(SIGNOFF_JOBS) signoff/gunnel_fec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci/gunnel_fec
+	$(BENCH_METAL)
 
 ci:
 	$(foreach step,$(CI_STEPS),$(SUBMAKE) --no-print-directory $(step) &&) true
@@ -984,5 +985,10 @@ ir-split-metal:
 .PHONY: metal-picture
 metal-picture: $(METAL)/final/gunnel_fec.gds
 	python3 scripts/metal_picture.py $(METAL)/final/gunnel_fec.def $(METAL)/edit/fix.tsv doc/images/gunnel_fec_metal_fix.png 30
+
+# CI runs the patched testbench on the patched RTL as well
+bench: $(ECO)/rtl/patched $(ECO)/tb/patched
+BENCH_METAL = signoff run -j $(SIGNOFF_JOBS) signoff/gunnel_fec_metal.toml --only lock,design,bench \
+	--out $(BUILD)/signoff/ci/gunnel_fec_metal
 endif
 endif

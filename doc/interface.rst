@@ -308,6 +308,9 @@ A refused write changes no register, no setting and no counter, and sets no pend
      - ERROR in two cycles, as in release 1.2, nothing is written
    * - ``rst_n`` falls during its two ERROR cycles, ``hresetn`` high
      - the ERROR completes in its two cycles, nothing is written, and the transfer behind it completes as usual
+   * - on the bus without a transfer (``ahb_htrans`` IDLE or BUSY, or ``ahb_hsel`` low), also in the ERROR's second
+       cycle
+     - no transfer, OKAY
 
 
 Register map

@@ -86,6 +86,7 @@ Port rules checked in every cycle once both resets are over:
 - ``ahb_hreadyout`` and ``ahb_hresp`` are known, read data is known and zero outside the data phase of an OKAY read,
   no access gets a wait state, and an ERROR always shows its first cycle with ``ahb_hreadyout`` low
 - an OKAY takes exactly one cycle and an ERROR exactly two, outside the wait states of an AHB reset
+- ``ahb_hresp`` is high only in the data phase of a transfer (release 1.3 testbench)
 
 Runs
 ----
@@ -302,7 +303,9 @@ and are added to three existing runs.
        status or counter moves: a word write of every read-only register, the 4 global ones and the 7 of each of
        the 16 channels, with the complement of its value, each followed directly by a read that must return the
        value, then all 116 read again and both settings masks unchanged, with SETTINGS_PENDING low; and a counter
-       clear directly behind a refused write, which must still clear its channel
+       clear directly behind a refused write, which must still clear its channel; and, behind a refused write of STATUS,
+       three cycles that carry a word write of a read-only register but no transfer (IDLE in the ERROR's second
+       cycle, NONSEQ with ``ahb_hsel`` low, IDLE again), which must leave the port quiet, then a read of ID
    * - ``core_reset``
      - ``rst_n`` falls in the first of the two ERROR cycles of a write of a counter: the ERROR keeps its two cycles
        and the read of CONTROL behind it returns the setting. A write of FRAME_LOCKED whose address phase is the
@@ -317,9 +320,10 @@ and are added to three existing runs.
 Two planted faults in ``eco/faults``, each applied to the patched RTL copy by the faults check of the metal-only
 sign-off configuration, show the checks failing: CHANNEL_QAM256 decoded as read-only
 (``rw_register_error.patch``, ``core_reset`` and ``registers`` fail) and FAILED_BLOCKS of channel 11 left out of the
-decode, so that a write of it answers OKAY (``counter_write_okay.patch``, only the sweep of ``registers`` fails). The
-five faults of ``tests/faults`` stand beside them, retargeted to the patched copy, and each still fails the bench
-(run metal_faults, 7 of 7 caught). On the released RTL the patched testbench fails ``registers``, ``core_reset`` and
+decode, so that a write of it answers OKAY (``counter_write_okay.patch``, only the sweep of ``registers`` fails). A
+third, an error response taken from the address phase's error flag without the transfer flag
+(``error_without_transfer.patch``), shows the check of cycles without a transfer failing. The five faults of
+``tests/faults`` stand beside them, retargeted to the patched copy, and each still fails the bench. On the released RTL the patched testbench fails ``registers``, ``core_reset`` and
 ``ahb_reset`` at the first refused write, and passes the other nine runs. On the patched RTL all twelve runs of the
 patched testbench pass in Verilator (run metal_bench) and in the four-state simulator.
 

@@ -1,6 +1,15 @@
 --- a/tb/gunnel_fec_tb.sv
 +++ b/tb/gunnel_fec_tb.sv
-@@ -302,6 +302,12 @@
+@@ -286,6 +286,8 @@
+     logic [11:0] addr;
+     logic [2:0]  size;
+     logic [31:0] data;
++    bit          idle;
++    bit          deselected;
+   } ahb_request;
+ 
+   ahb_request ahb_queue[$];
+@@ -302,6 +304,12 @@
    realtime ahb_end_time[$];
    bit ahb_check_x;
  
@@ -13,10 +22,13 @@
    always @(posedge hclk) begin
      if (ahb_check_x && $isunknown({ahb_hreadyout, ahb_hresp})) begin
        fail("ahb_hreadyout or ahb_hresp unknown");
-@@ -312,19 +318,31 @@
+@@ -312,21 +320,36 @@
      if (ahb_check_x && ahb_data_valid && ahb_hready === 1'b0 && ahb_hresp === 1'b0) begin
        fail($sformatf("wait state in the data phase of %h", ahb_data.addr));
      end
++    if (ahb_check_x && !ahb_data_valid && ahb_hresp === 1'b1) begin
++      fail("ahb error response without a transfer");
++    end
 +    if (ahb_data_valid) begin
 +      ahb_cycles++;
 +      ahb_shape = {ahb_shape[29:0], ahb_hready === 1'b1, ahb_hresp === 1'b1};
@@ -43,9 +55,41 @@
 +      ahb_cycles = 0;
 +      ahb_shape = '0;
        ahb_data = ahb_address;
-       ahb_data_valid = ahb_address_valid;
+-      ahb_data_valid = ahb_address_valid;
++      ahb_data_valid = ahb_address_valid && !ahb_address.idle && !ahb_address.deselected;
        ahb_address_valid = 0;
-@@ -494,6 +512,10 @@
+       if (ahb_data_valid) begin
+         ahb_start_time.push_back($realtime);
+@@ -339,13 +362,26 @@
+       ahb_address = ahb_queue.pop_front();
+       ahb_address_valid = 1;
+     end
+-    ahb_hsel <= ahb_address_valid;
+-    ahb_htrans <= ahb_address_valid ? 2'b10 : 2'b00;
++    ahb_hsel <= ahb_address_valid && !ahb_address.deselected;
++    ahb_htrans <= ahb_address_valid && !ahb_address.idle ? 2'b10 : 2'b00;
+     ahb_haddr <= ahb_address_valid ? ahb_address.addr : 12'h0;
+     ahb_hwrite <= ahb_address_valid && ahb_address.write;
+     ahb_hsize <= ahb_address_valid ? ahb_address.size : 3'b010;
+   end
+ 
++  // one address cycle with a write of addr on the bus but no transfer: IDLE with ahb_hsel high, or NONSEQ with
++  // ahb_hsel low, as when the master addresses another slave
++  function automatic void ahb_post_no_transfer(input logic [11:0] addr, input bit deselected);
++    ahb_request request;
++    request.write = 1;
++    request.addr = addr;
++    request.size = 3'b010;
++    request.data = 32'hffff_ffff;
++    request.idle = !deselected;
++    request.deselected = deselected;
++    ahb_queue.push_back(request);
++  endfunction
++
+   function automatic int ahb_post(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                   input logic [2:0] size = 3'b010);
+     ahb_request request;
+@@ -494,6 +530,10 @@
    // both ports take nothing from the fifth edge after rst_n falls
    task automatic core_reset_start();
      wait_mid_traffic();
@@ -56,7 +100,7 @@
      rst_n = 1'b0;
      $display("rst_n low at %t", $realtime);
      clocks(4);
-@@ -801,11 +823,52 @@
+@@ -801,11 +841,52 @@
        fail($sformatf("%s: %s of %h size %0d answered %s", what, write ? "write" : "read", addr, size,
                       ahb_read_error[ticket] ? "ERROR" : "OKAY"));
      end
@@ -109,7 +153,7 @@
    function automatic int events_between(input int channel, input int counter, input realtime from_time,
                                          input realtime to_time);
      int count;
-@@ -985,6 +1048,7 @@
+@@ -985,6 +1066,7 @@
      logic [31:0] data;
      int channels [2];
      int tickets [4];
@@ -117,7 +161,7 @@
      int nonzero;
      channels[0] = first_channel();
      channels[1] = channels[0];
-@@ -1014,8 +1078,11 @@
+@@ -1014,8 +1096,11 @@
      ahb_expect_response(1, REG_COUNTER_CLEAR + 12'h1, 3'b000, 1, "byte write of COUNTER_CLEAR", 32'hffff_ffff);
      ahb_expect_response(0, REG_COUNTER_CLEAR, 3'b010, 0, "word read of COUNTER_CLEAR");
      compare_counters(snapshot, '0, "after refused writes to COUNTER_CLEAR");
@@ -130,7 +174,7 @@
      tickets[0] = ahb_post(1, REG_COUNTER_CLEAR, {16'hffff, 16'h1 << channels[0]});
      tickets[1] = ahb_post(0, REG_COUNTER_CLEAR, 32'h0);
      tickets[2] = ahb_post(1, REG_COUNTER_CLEAR, 32'h1 << channels[1]);
-@@ -1025,6 +1092,8 @@
+@@ -1025,6 +1110,8 @@
          || ahb_read_error[tickets[3]]) begin
        fail("error response to a word access of COUNTER_CLEAR");
      end
@@ -139,7 +183,7 @@
      if (ahb_read_data[tickets[1]] !== 32'h0) begin
        fail($sformatf("COUNTER_CLEAR reads %h right after a write", ahb_read_data[tickets[1]]));
      end
-@@ -1444,7 +1513,7 @@
+@@ -1444,7 +1531,7 @@
      start_case(SHARED_CASE, SHARED_SHORT);
      first = first_channel();
      wait_traffic(run_channels, RESET_PACKETS);
@@ -148,7 +192,7 @@
  
      hclocks(4);
      ahb_expect(REG_ID, '1, ID_VALUE, "id during the core reset");
-@@ -1461,7 +1530,10 @@
+@@ -1461,7 +1548,10 @@
        fail("no symbol offered at the release");
      end
      counters_cleared();
@@ -160,7 +204,7 @@
      ahb_expect(REG_GLOBAL_STATUS, SETTINGS_PENDING | CORE_IN_RESET, 32'h0, "core reset over, seen from hclk");
      clear_around_status(16'h1 << first, first, CORE_IN_RESET | STATUS_VALID, 32'h0, "with STATUS_VALID low", ticket);
      note_clear(16'h1 << first, ticket);
-@@ -1474,6 +1546,97 @@
+@@ -1474,6 +1564,97 @@
      finish_run('0);
    endtask
  
@@ -258,7 +302,7 @@
    // An AHB reset at a quiet moment whose first access is a clear of the channel that ran through the first one.
    // The clear waits until the synchronized reset has ended, and both the flag and STATUS_VALID keep the counters
    // at zero after it.
-@@ -1605,6 +1768,7 @@
+@@ -1605,6 +1786,7 @@
      wait_settings_applied();
      drain();
      ahb_reset_with_clear(first);
@@ -266,7 +310,7 @@
      restart_channels();
      counters_from_here();
      configure(run_channels, case_qam256);
-@@ -1672,16 +1836,7 @@
+@@ -1672,16 +1854,7 @@
        end
      end
  
@@ -284,7 +328,7 @@
  
      // unmapped, unaligned and narrow accesses end in an error and change nothing
      ahb_expect_response(0, UNMAPPED_ADDRESS, 3'b010, 1, "unmapped address");
-@@ -1733,6 +1888,146 @@
+@@ -1733,6 +1906,158 @@
      finish_run('0);
    endtask
  
@@ -365,6 +409,18 @@
 +                        32'hffff_ffff);
 +    ahb_expect_response(1, REG_FRAME_LOCKED, 3'b011, 1, "doubleword write of FRAME_LOCKED", 32'hffff_ffff);
 +    ahb_expect_response(0, REG_ID, 3'b001, 1, "halfword read of ID");
++
++    // cycles that carry a write of a read-only register but no transfer, IDLE in the second ERROR cycle and then
++    // with ahb_hsel low, answer OKAY; an error response without a transfer fails the run
++    tickets[0] = ahb_post(1, REG_GLOBAL_STATUS, 32'hffff_ffff);
++    ahb_post_no_transfer(REG_GLOBAL_STATUS, 0);
++    ahb_post_no_transfer(channel_counter(channel, COUNTER_FRAMES), 1);
++    ahb_post_no_transfer(REG_FRAME_LOCKED, 0);
++    tickets[1] = ahb_post(0, REG_ID, 32'h0);
++    ahb_wait(tickets[1]);
++    check_response(tickets[0], 1, 0, "word write of STATUS before cycles without a transfer");
++    check_response(tickets[1], 0, 0, "read of ID after cycles without a transfer");
++    check_read(tickets[1], '1, ID_VALUE, "id after cycles without a transfer");
 +    ahb_expect(REG_ID, '1, ID_VALUE, "id after refused writes");
 +    ahb_expect(channel_status(channel), '1, status, "channel status after refused writes");
 +    for (int k = 0; k < COUNTERS; k++) begin
@@ -431,7 +487,7 @@
    // a counter read while it counts never steps back
    task automatic check_counters_counting();
      logic [31:0] data;
-@@ -1788,6 +2083,8 @@
+@@ -1788,6 +2113,8 @@
      ahb_address_valid = 0;
      ahb_data_valid = 0;
      ahb_waited_error = 0;

@@ -150,6 +150,10 @@ patch = "eco/faults/counter_write_okay.patch"
 fails = "bench"
 
 [[fault]]
+patch = "eco/faults/error_without_transfer.patch"
+fails = "bench"
+
+[[fault]]
 patch = "eco/faults/late_bank_write.patch"
 fails = "bench"
 
