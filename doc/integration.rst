@@ -4,13 +4,14 @@ Integration notes
 A gateway chip carries two instances of ``gunnel_fec``, each serving 16 SC-QAM channels, for 32 channels in all. The
 block is a hard macro built in ASAP7 for a 1.0 GHz core clock. Inside it the partition ``fec_quad`` is placed four
 times beside a spine of 16 deinterleaver banks (see :doc:`floorplan`). Ports, registers and their behaviour are given
-in :doc:`interface`. This manual gives what the chip needs around the block for release 1.2. Both levels of release
-1.2 are laid out afresh from RTL that contains the counter clear (:doc:`counter_clear`), which release 1.1 delivered
-as a functional ECO on the routed top of release 1.0, and both carry spare cells for metal-only fixes (see "Spare
-cells" in :doc:`floorplan`). The hand-off set, the pins, the scan chains and the registers are those of release 1.2.
-The figures come from one clean sign-off run of commit 5e91dc8 in a fresh clone with an empty build folder (runs
-q16 and t45). Release 1.3 changes the response to one kind of register access (see "Registers"), is made in metal on
-the routed top of release 1.2, and keeps its ports and pins.
+in :doc:`interface`. This manual gives what the chip needs around the block for release 1.3, a metal-only fix on the
+routed top of release 1.2 (see "Registers" and :doc:`metal_fix`). Both levels of release 1.2 are laid out afresh from
+RTL that contains the counter clear (:doc:`counter_clear`), which release 1.1 delivered as a functional ECO on the
+routed top of release 1.0, and both carry spare cells for metal-only fixes (see "Spare cells" in :doc:`floorplan`).
+Release 1.3 takes seven of the top's spare gates and reroutes 17 nets on M2 and M3. Its ports, pins, clock tree, cells
+and every layer from V3 up are those of release 1.2, and so are the partition and its views. The figures come from
+one clean sign-off run of commit 3778ea6 in a fresh clone with an empty build folder (runs q17 and m1, with the top of
+release 1.2 rebuilt as run t46).
 
 Hand-off set
 ------------
@@ -19,10 +20,10 @@ Hand-off set
 lists every file with its SHA-256 (``sha256sum -c manifest.sha256`` in that folder verifies the set). The set is
 written beside its place and moved there only once it is complete.
 
-The top's layout, netlist and parasitics come from ``build/gunnel_fec/final``, and its abstract and timing views are
-written from its final database into ``build/gunnel_fec/abstract``. The partition's files come from
-``build/fec_quad/final`` and ``build/fec_quad/abstract`` in the same way. Both levels are laid out afresh in release
-1.2, and the ports and their pin places are those of release 1.1.
+The top's layout, netlist and parasitics come from the fixed top in ``build/metal/final``, and its abstract and timing
+views are written from its final database into ``build/metal/abstract``. The partition's files come from
+``build/fec_quad/final`` and ``build/fec_quad/abstract`` in the same way, unchanged from release 1.2. The ports and
+their pin places are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +328,7 @@ Clocks
      - 131.1
 
 The two clocks have no phase relation. The insertion delay is the mean arrival of the clock at the top's own registers
-after its pin, from flat timing of both levels (run t45). The partitions' registers lie 1.5 to 11.0 ps after those of the top at SS and 8.0 to 16.5 ps at FF.
+after its pin, from flat timing of both levels (run m1). The partitions' registers lie 1.5 to 11.0 ps after those of the top at SS and 8.0 to 16.5 ps at FF.
 The chip's tree balances the block's clock pins against it.
 Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late, and the
 SRAMs by 10%.

@@ -658,3 +658,47 @@ Each run has a short record in this folder.
      - 28,902
      - 62.8%
      - :doc:`spare_cells`, :doc:`releases`
+   * - m0
+     - gunnel_fec_metal
+     - first trial of the metal-only stage in the working tree, tapping ``hwrite``: frozen found V3, M4, V4 and M5 changed for one branch; the fix taps the write register's next state instead
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0 (router)
+     - 28,902
+     - 62.8%
+     - :doc:`metal_fix`
+   * - q17
+     - fec_quad
+     - clean make signoff of 3778ea6 (with --record): SIGNOFF PASS (28 checks), release run PASS (29); layout byte for byte that of q16
+     - +2.6 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - none
+     - 0 beyond stock rules, 36 of 70 windows
+     - 14,885
+     - 60.9%
+     - :doc:`metal_fix`, :doc:`releases`
+   * - t46
+     - gunnel_fec
+     - the same run: the top of release 1.2 rebuilt byte for byte as the fix's start; SIGNOFF OPEN on the mutants alone (25 of 30, 26 needed)
+     - +8.8 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 28,902
+     - 62.8%
+     - :doc:`metal_fix`, :doc:`releases`
+   * - m1
+     - gunnel_fec_metal
+     - the same run: the metal-only fix of release 1.3; SIGNOFF OPEN on the mutants alone (25 of 30, 26 needed); frozen and goals pass (0 cells added, removed, moved, resized; 17 nets rerouted; V3 and up unchanged); flat func SS +7.6, FF hold +8.6; own checks 32 pass
+     - +8.8 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 28,902
+     - 62.8%
+     - :doc:`metal_fix`, :doc:`releases`

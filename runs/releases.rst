@@ -38,3 +38,11 @@ constraints, flow settings and scripts), from which its layouts and figures come
        and ``signoff run --release`` on the same build SIGNOFF PASS; ``gunnel_fec`` SIGNOFF OPEN on the mutants, 25
        of 30 caught against 26 (t45), in a 'tool:' row of ``signoff/pending``. Not signed off. Record:
        :doc:`spare_cells`.
+   * - 1.3
+     - this commit
+     - 3778ea6
+     - a metal-only fix on the routed top of 1.2, with the same partition: a word write of a read-only register
+       answers ERROR. Seven spare gates and 17 rerouted nets on M2 and M3; no cell added, removed, moved or resized,
+       and no layer from V3 up changed (masks M1, V1, M2, V2, M3). ``fec_quad`` SIGNOFF PASS (q17); the top of 1.2
+       rebuilt byte for byte (t46); the fix ``gunnel_fec_metal`` SIGNOFF OPEN (m1). Not signed off. Record:
+       :doc:`metal_fix`.

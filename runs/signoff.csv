@@ -43,3 +43,18 @@ gunnel_fec_eco,setup_slack_ns,0.011124
 gunnel_fec_eco,synth_cells,22081
 gunnel_fec_eco,timed_endpoints,30547
 gunnel_fec_eco,wire_length_um,444236
+gunnel_fec_metal,bench_cycles,134319
+gunnel_fec_metal,bench_sustained_msym_per_s,387.7
+gunnel_fec_metal,cell_area_um2,4421.49
+gunnel_fec_metal,core_area_um2,133645
+gunnel_fec_metal,die_area_um2,135229
+gunnel_fec_metal,excepted_endpoints,11838
+gunnel_fec_metal,exceptions,15
+gunnel_fec_metal,hold_slack_ns,0.010076
+gunnel_fec_metal,max_delays_ns,13.5
+gunnel_fec_metal,period_ns,1
+gunnel_fec_metal,power_mw,172.439
+gunnel_fec_metal,setup_slack_ns,0.008783
+gunnel_fec_metal,synth_cells,22048
+gunnel_fec_metal,timed_endpoints,30707
+gunnel_fec_metal,wire_length_um,428952
