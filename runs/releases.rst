@@ -39,7 +39,7 @@ constraints, flow settings and scripts), from which its layouts and figures come
        of 30 caught against 26 (t45), in a 'tool:' row of ``signoff/pending``. Not signed off. Record:
        :doc:`spare_cells`.
    * - 1.3
-     - this commit
+     - a05e5ad
      - 3778ea6
      - a metal-only fix on the routed top of 1.2, with the same partition: a word write of a read-only register
        answers ERROR. Seven spare gates and 17 rerouted nets on M2 and M3; no cell added, removed, moved or resized,

@@ -51,7 +51,7 @@ in 79 minutes, and gave:
 - `make handoff` on that build wrote the hand-off views of the fixed top with the partition of release 1.2, and its
   constraint check passed 4 of 4 at 0.00 ps while its bad input failed.
 
-Release 1.3 is the commit of these records in [runs/releases](runs/releases.rst), with the build inputs of commit 3778ea6;
+Release 1.3 is commit a05e5ad in [runs/releases](runs/releases.rst), with the build inputs of commit 3778ea6;
 release 1.2 stays buildable from its commits 0d214e9 and 5e91dc8. Every figure below comes from runs q17, t46 and m1.
 
 | Target (specification) | Release 1.3 (q17, m1; t46 where the top of release 1.2 is meant) |
