@@ -69,7 +69,11 @@ inputs that the fix takes. The router's log of the stage:
     metal route: net _22303_ added {M3 2 M2 3 V2 4 V1 1} removed {}
     metal route: net eco_error added {M3 1 M2 2 V2 2 V1 1} removed {M2 1}
 
-The shapes removed from kept nets are segments that the new branch split; the router moved no held net. Sign-off's
+The shapes removed from kept nets are segments that the new branch split; the router moved no held net. A text
+comparison of the final DEFs of t46 and m1 finds the COMPONENTS, PINS and SPECIALNETS sections identical, and of the
+28,910 nets of t46 exactly the ten above differ (six tapped nets, the old data net and the three tie nets), with the
+seven ``eco_*`` nets added. ASAP7 has no antenna rules (sign-off's antenna check does not apply), and the stage adds
+no cell, so no diode could stand in for routing. Sign-off's
 frozen check finds the ports, pins, pin order, outline, clock tree, placement and base layers unchanged, and every
 layer from V3 up unchanged, M8 and M9 among them. M1 changes by the lower enclosures of 15 new VIA12s, which every
 wire into a cell pin needs. A metal-only revision of this fix therefore needs five masks: M1, V1, M2, V2 and M3.
