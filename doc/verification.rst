@@ -323,21 +323,23 @@ sign-off configuration, show the checks failing: CHANNEL_QAM256 decoded as read-
 decode, so that a write of it answers OKAY (``counter_write_okay.patch``, only the sweep of ``registers`` fails). A
 third, an error response taken from the address phase's error flag without the transfer flag
 (``error_without_transfer.patch``), shows the check of cycles without a transfer failing. The five faults of
-``tests/faults`` stand beside them, retargeted to the patched copy, and each still fails the bench. On the released RTL the patched testbench fails ``registers``, ``core_reset`` and
-``ahb_reset`` at the first refused write, and passes the other nine runs. On the patched RTL all twelve runs of the
-patched testbench pass in Verilator (run metal_bench) and in the four-state simulator.
+``tests/faults`` stand beside them, retargeted to the patched copy, and each still fails the bench (run m1, 8 of 8).
+On the released RTL the patched testbench fails ``registers``, ``core_reset`` and ``ahb_reset`` at the first refused
+write, and passes the other nine runs (run metal_bench in the working tree, before the cycles without a transfer were
+added). On the patched RTL all twelve runs of the patched testbench pass in Verilator (run m1) and in the four-state
+simulator (metal_bench).
 
-The changed runs take 20 to 270 cycles more than the released testbench takes on the released RTL.
+The changed runs take 20 to 270 cycles more than the released testbench takes on the released RTL (runs t46 and m1).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Cycles, release 1.2 (run base_bench)
-     - Cycles, release 1.3 (run metal_bench)
+     - Cycles, release 1.2 (run t46)
+     - Cycles, release 1.3 (run m1)
    * - ``registers``
      - 73,098
-     - 73,281
+     - 73,313
    * - ``core_reset``
      - 68,464
      - 68,484
@@ -505,11 +507,10 @@ at the released top and at the ECO'd top: the ECO added no survivor in the new l
 release 1.2 (run t45), with the counter clear in the RTL and spare cells in the layout, ran the proofs under the
 same limits and gave the same counts and survivors.
 
-The coverage and mutants checks of release 1.3 (run metal_mut, ``--only coverage,mutants`` on the metal-only
-configuration) draw from the patched RTL and run the patched testbench. They give the same counts and survivors as
-run t45: 25 of 30 caught with 26 needed, and 19 of 20 in control logic. One mutant of the draw lies in the register
+The coverage and mutants checks of release 1.3 (run m1, the fix's sign-off in the clean run) draw from the patched
+RTL and run the patched testbench. They give the same counts and survivors as run t45: 25 of 30 caught with 26 needed, and 19 of 20 in control logic. One mutant of the draw lies in the register
 port (``ahb_registers.sv:55``, the upper bound of the global addresses stuck at 0), which ``rs_errors`` catches, and
-none lies in the read-only decode, for which the two planted faults of "Read-only registers" stand in. The same run
+none lies in the read-only decode, for which the planted faults of "Read-only registers" stand in. The same run
 reaches 99.72% of the lines (2,134 of 2,140) and 99.03% of the branches (820 of 828), and both arms of the decode's
 condition.
 
