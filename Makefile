@@ -350,7 +350,7 @@ scan-shift-top-bad:
 # design description if not the level's own, files replaced
 define reset_xcheck
 	@mkdir -p $(2)
-	python3 scripts/reset_xcheck.py files designs/$(or $(3),$(1)).json tests/checks/$(1)_reset_tb.sv $(4) > $(2)/files.f
+	python3 scripts/reset_xcheck.py files $(or $(3),designs/$(1).json) tests/checks/$(1)_reset_tb.sv $(4) > $(2)/files.f
 	$(call simulate,$(2)/files.f,$(1)_reset_tb,$(2)/sim.log); python3 scripts/reset_xcheck.py judge $(2)/sim.log $$?
 endef
 
@@ -734,13 +734,24 @@ $(HANDOFF)/manifest.sha256: $(HANDOFF_TOP_FINAL)/gunnel_fec.gds $(HANDOFF_TOP_VI
 	cat $@
 
 # changes to the released RTL and testbench, as patches in eco/ (rtl.patch, tb.patch) that are applied to copies,
-# while the released files stay in place. An ECO brings its own design description (designs/gunnel_fec_eco.json) and
-# sign-off configuration.
+# while the released files stay in place. The ECO's design description is the top's with the copies in place of its
+# RTL and bench files, and the top's planted faults are retargeted to the copies; the ECO brings its own sign-off
+# configuration.
 ifneq ($(wildcard eco/rtl.patch),)
-ECO_FILES = $(shell python3 scripts/design_files.py designs/gunnel_fec_eco.json)
+ECO_FILES = $(TOP_FILES:%=$(ECO)/%)
+ECO_DESIGN = $(ECO)/gunnel_fec_eco.json
+ECO_FAULTS = $(patsubst tests/faults/%,$(ECO)/faults/%,$(wildcard tests/faults/*.patch))
 
 .PHONY: eco-rtl eco-synth
-eco-rtl: $(ECO)/rtl/patched $(ECO)/tb/patched
+eco-rtl: $(ECO)/rtl/patched $(ECO)/tb/patched $(ECO_DESIGN) $(ECO_FAULTS)
+
+$(ECO_DESIGN): designs/gunnel_fec.json scripts/eco_design.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_design.py $< $(ECO) > $@.part && mv $@.part $@
+
+$(ECO)/faults/%.patch: tests/faults/%.patch
+	@mkdir -p $(@D)
+	sed -E 's#^(---|\+\+\+) (a|b)/rtl/#\1 \2/$(ECO)/rtl/#' $< > $@
 eco-synth: $(ECO)/synth/gunnel_fec.v
 
 # the released RTL stays in place; the patch is applied to a copy, which is moved in only once it applied whole
@@ -759,7 +770,7 @@ $(ECO)/tb/patched: $(call hashed,$(sort $(shell find tb -type f)) eco/tb.patch)
 	mv $(ECO)/tb.part/tb $(ECO)/tb && rmdir $(ECO)/tb.part
 	touch $@
 
-$(ECO)/synth/gunnel_fec.v: $(ECO)/rtl/patched $(call hashed,designs/gunnel_fec_eco.json constraints/gunnel_fec.sdc \
+$(ECO)/synth/gunnel_fec.v: $(ECO)/rtl/patched $(call hashed,designs/gunnel_fec.json constraints/gunnel_fec.sdc \
 	tools/synth.tcl tools/tools.mk tools/eco.mk)
 	$(call synthesize_into,gunnel_fec,$(ECO_FILES),constraints/gunnel_fec.sdc,$(TOP_SRAMS),fec_quad,$(@D))
 	python3 scripts/cell_counts.py $@ | tee $(@D)/cells.rpt
@@ -768,8 +779,8 @@ $(ECO)/synth/gunnel_fec.v: $(ECO)/rtl/patched $(call hashed,designs/gunnel_fec_e
 # that no module is read twice
 ECO_QUAD_COPIES = $(foreach file,$(QUAD_FILES),--replace $(file)=$(ECO)/$(file))
 
-reset-xcheck-eco: $(ECO)/rtl/patched
-	$(call reset_xcheck,gunnel_fec,$(CHECKS)/reset_eco,gunnel_fec_eco,$(ECO_QUAD_COPIES))
+reset-xcheck-eco: $(ECO)/rtl/patched $(ECO_DESIGN)
+	$(call reset_xcheck,gunnel_fec,$(CHECKS)/reset_eco,$(ECO_DESIGN),--designs designs $(ECO_QUAD_COPIES))
 
 # a functional ECO on the routed top, for a change that needs the base layers: the patched RTL is synthesized as the
 # top is, the patch engine writes the edits that take the routed database to the new netlist, and the ECO stage
@@ -892,6 +903,9 @@ define metal_step
 	grep '^metal' $(2)/$(1).log
 endef
 
+# markers in a report of the router's checker, none allowed
+router_violations = awk '/violation type:/ { count++ } END { print "router violations", count + 0; exit count > 0 }' $(1)
+
 METAL_SCRIPTS = eco/metal_fix.tcl flow/scripts/metal_eco.tcl scripts/def_splice.py $(METAL_HOOKS)
 
 .PHONY: metal-edit metal-route metal-final
@@ -907,7 +921,7 @@ $(METAL)/edit/cut.def: $(TOP)/final/gunnel_fec.gds $(call hashed,$(METAL_SCRIPTS
 $(METAL)/route/routed.def: $(METAL)/edit/cut.def
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call metal_step,route,$(@D),METAL_DEF=$< METAL_MANIFEST=$(METAL)/edit/fix.tsv)
-	awk '/violation type:/ { count++ } END { print "router violations", count + 0; exit count > 0 }' $(@D)/route_drc.rpt
+	$(call router_violations,$(@D)/route_drc.rpt)
 
 # the spliced layout passes the router's checker and the wiring check before the final stages; the fill is the
 # released top's, since no cell moves
@@ -915,8 +929,7 @@ $(METAL)/final/gunnel_fec.gds: $(METAL)/route/routed.def $(QUAD)/final/fec_quad.
 	rm -rf $(METAL)/splice $(METAL)/orfs $(@D) && mkdir -p $(METAL)/splice $(METAL_RESULTS) $(METAL)/logs
 	python3 scripts/def_splice.py splice $(METAL)/edit/cut.def $< $(METAL)/edit/fix.tsv $(METAL)/splice/final.def
 	$(call metal_step,finish,$(METAL)/splice,METAL_DEF=$(METAL)/splice/final.def RESULTS_DIR=$(METAL_RESULTS))
-	awk '/violation type:/ { count++ } END { print "router violations", count + 0; exit count > 0 }' \
-	  $(METAL)/splice/final_drc.rpt
+	$(call router_violations,$(METAL)/splice/final_drc.rpt)
 	grep -q '^metal finish: 0 wiring faults$$' $(METAL)/splice/finish.log
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/
 	$(ORFS_METAL) do-6_final.sdc do-6_report do-gds > $(METAL)/logs/final.log 2>&1 || { tail -30 $(METAL)/logs/final.log; exit 1; }
@@ -926,7 +939,7 @@ $(METAL)/final/gunnel_fec.gds: $(METAL)/route/routed.def $(QUAD)/final/fec_quad.
 
 # sign-off of the fix after the base, and its own checks beside the base's
 SIGNOFF_LEVELS += gunnel_fec_metal
-signoff: $(METAL)/final/gunnel_fec.gds $(ECO)/rtl/patched $(ECO)/tb/patched $(ECO)/synth/gunnel_fec.v \
+signoff: $(METAL)/final/gunnel_fec.gds eco-rtl $(ECO)/synth/gunnel_fec.v \
 	$(METAL)/flat/flat_timing.rpt
 own-checks: check-floorplan-metal metal-connections metal-connections-bad scan-shift-metal reset-xcheck-eco \
 	vt-share-metal port-skew-metal ir-split-metal
@@ -987,7 +1000,7 @@ metal-picture: $(METAL)/final/gunnel_fec.gds
 	python3 scripts/metal_picture.py $(METAL)/final/gunnel_fec.def $(METAL)/edit/fix.tsv doc/images/gunnel_fec_metal_fix.png 30
 
 # CI runs the patched testbench on the patched RTL as well
-bench: $(ECO)/rtl/patched $(ECO)/tb/patched
+bench: eco-rtl
 BENCH_METAL = signoff run -j $(SIGNOFF_JOBS) signoff/gunnel_fec_metal.toml --only lock,design,bench \
 	--out $(BUILD)/signoff/ci/gunnel_fec_metal
 endif

@@ -594,7 +594,8 @@ Release 1.1 was made as a functional ECO on the routed top of release 1.0, and i
 the release list). From release 1.2 its change, the counter clear, is part of the RTL. A change that needs the base
 layers is made with this stage again: it applies while ``eco/`` holds ``eco/rtl.patch``, ``eco/tb.patch`` and
 ``eco/new_registers`` but no metal-only fix (below), beside the ECO's own design description
-(``designs/gunnel_fec_eco.json``) and sign-off configuration. This section describes the stage as release 1.1 used
+(``build/eco/gunnel_fec_eco.json``, which make writes from the top's with the patched copies in place of its RTL
+and bench files) and sign-off configuration. This section describes the stage as release 1.1 used
 it.
 
 The partitions, ports, pins, outline and clock tree stay, and so does every cell that the change does not need. The

@@ -2,12 +2,13 @@
 # metal_picture.py FIXED.def FIX.tsv PNG [pixels per micron]: the wiring that the metal fix changed, by layer, over
 # the cells around its spare group; the spares in use are outlined in red and the other cells in grey
 import re
-import shlex
 import sys
 from pathlib import Path
 
 import numpy as np
 
+from def_splice import nets_section, read_manifest
+from eco_picture import components
 from layout_picture import BACKGROUND, KIT_LEF, macro_sizes, write_png
 
 CELLS = (70, 70, 80)
@@ -15,11 +16,10 @@ SPARES = (255, 60, 60)
 LAYERS = {"M1": (150, 150, 150), "M2": (80, 160, 255), "M3": (80, 230, 120), "M4": (255, 200, 60),
           "M5": (230, 110, 255)}
 MARGIN = 12.0
-PATTERN = r"- (\S+) (\S+)(?: \+ \w+ \S+)* \+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)"
 
 
 def manifest(path):
-    lines = [shlex.split(line.replace("{", '"').replace("}", '"')) for line in Path(path).read_text().splitlines()]
+    lines = read_manifest(path)
     spares = [line[1] for line in lines if line and line[0] == "spare"]
     nets = [line[1] for line in lines if line and line[0] in ("tap", "new", "tie", "old")]
     return spares, nets
@@ -49,21 +49,14 @@ def main():
     text = Path(sys.argv[1]).read_text()
     spares, nets = manifest(sys.argv[2])
     scale = float(sys.argv[4]) if len(sys.argv) > 4 else 40.0
-    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    dbu, placed = components(text)
+    places = {name: (master, x, y) for name, (master, x, y, orient) in placed.items()}
     sizes = macro_sizes(sorted(KIT_LEF.glob("asap7sc7p5t_28_*_1x_220121a.lef")))
-
-    body = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    places = {}
-    for match in re.finditer(PATTERN, body):
-        places[match.group(1)] = (match.group(2), float(match.group(3)) / dbu, float(match.group(4)) / dbu)
     xs = [places[name][1] for name in spares]
     ys = [places[name][2] for name in spares]
 
-    routes = {}
-    nets_body = text[text.index("\nNETS"):text.index("END NETS")]
-    for match in re.finditer(r"^\s*- (\S+) .*?;\s*$", nets_body, re.M | re.S):
-        if match.group(1) in nets:
-            routes[match.group(1)] = segments(match.group(0), dbu)
+    before, entries, order, after = nets_section(text)
+    routes = {name: segments(entries[name], dbu) for name in order if name in nets}
     missing = sorted(set(nets) - set(routes))
     if missing:
         sys.exit(f"metal_picture: FAIL nets not in the layout: {' '.join(missing)}")

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """File list for the four-state reset check of a design, and the verdict from its log.
 
-usage: reset_xcheck.py files DESIGN.json HARNESS.sv [--replace RTL=COPY]... > FILES.f
+usage: reset_xcheck.py files DESIGN.json HARNESS.sv [--designs FOLDER] [--replace RTL=COPY]... > FILES.f
        reset_xcheck.py judge LOG STATUS
 """
 import argparse
@@ -19,7 +19,7 @@ def fail(text):
     sys.exit(1)
 
 
-def design_files(path, seen):
+def design_files(path, seen, folder=None):
     if not Path(path).is_file():
         fail(f"{path} is missing")
     design = json.loads(Path(path).read_text())
@@ -28,15 +28,15 @@ def design_files(path, seen):
         if macro in seen:
             continue
         seen.add(macro)
-        inner = Path(path).parent / f"{macro}.json"
-        files += design_files(inner, seen) if inner.is_file() else [f"rtl/macros/{macro}.sv"]
+        inner = Path(folder or Path(path).parent) / f"{macro}.json"
+        files += design_files(inner, seen, folder) if inner.is_file() else [f"rtl/macros/{macro}.sv"]
     return files
 
 
 def files(arguments):
     replace = dict(pair.split("=", 1) for pair in arguments.replace)
     listed = []
-    for name in design_files(arguments.design, set()):
+    for name in design_files(arguments.design, set(), arguments.designs):
         name = replace.pop(name, name)
         if name not in listed:
             listed.append(name)
@@ -73,6 +73,7 @@ def main():
     listing.add_argument("design")
     listing.add_argument("harness")
     listing.add_argument("--replace", action="append", default=[])
+    listing.add_argument("--designs", help="folder of the blocks' own descriptions; default the design's")
     verdict = steps.add_parser("judge")
     verdict.add_argument("log")
     verdict.add_argument("status", type=int)

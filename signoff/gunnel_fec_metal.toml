@@ -1,5 +1,5 @@
 include = "signoff/gunnel_fec.limits.toml"
-design = "designs/gunnel_fec_eco.json"
+design = "build/eco/gunnel_fec_eco.json"
 patience = 3
 
 [files]
@@ -140,7 +140,8 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata"]
 reason = "a transfer is taken on the high bit of ahb_htrans alone (NONSEQ and SEQ), and write data bits that no writable register uses are ignored"
 
-# planted faults, each applied to the patched RTL copy: the new response first, then the release's earlier faults
+# planted faults, each applied to the patched RTL copy: the new response first, then the top's own, which make
+# retargets to the copy
 [[fault]]
 patch = "eco/faults/rw_register_error.patch"
 fails = "bench"
@@ -154,23 +155,23 @@ patch = "eco/faults/error_without_transfer.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/late_bank_write.patch"
+patch = "build/eco/faults/late_bank_write.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/ahb_reset_holds_ingress.patch"
+patch = "build/eco/faults/ahb_reset_holds_ingress.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/clear_wrong_channel.patch"
+patch = "build/eco/faults/clear_wrong_channel.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/clear_flag_kept.patch"
+patch = "build/eco/faults/clear_flag_kept.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/clear_reads_not_gated.patch"
+patch = "build/eco/faults/clear_reads_not_gated.patch"
 fails = "bench"
 
 # scan, swapped in after the floorplan and stitched after global placement

@@ -89,6 +89,7 @@ release 1.2 stays buildable from its commits 0d214e9 and 5e91dc8. Every figure b
 | `scripts/` | own checks, layout pictures and helpers of the Makefile |
 | `signoff/` | sign-off configuration and limits of each level, and `pending` |
 | `designs/` | design descriptions read by sign-off |
+| `eco/` | the change of release 1.3 as patches of the RTL and testbench, its metal-only fix (`metal_fix.tcl`), the spares it takes and its planted faults |
 | `doc/` | specification and reference manual (reStructuredText) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
