@@ -53,6 +53,9 @@ in 79 minutes, and gave:
 
 Release 1.3 is commit a05e5ad in [runs/releases](runs/releases.rst), with the build inputs of commit 3778ea6;
 release 1.2 stays buildable from its commits 0d214e9 and 5e91dc8. Every figure below comes from runs q17, t46 and m1.
+Commit 6794798, after the release, has make write the ECO's design description and retarget the top's planted faults
+instead of keeping copies; on it the fix's lock, design, bench and faults checks, the reset checks and the patched
+netlist were checked again on the working build, and no clean run was made.
 
 | Target (specification) | Release 1.3 (q17, m1; t46 where the top of release 1.2 is meant) |
 |---|---|
