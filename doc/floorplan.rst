@@ -566,12 +566,13 @@ besides the next scan input. A metal-only fix names the spares that it takes in 
 instance a line), and the check fails on a spare in use that the list does not name and on a listed one that is not
 in use. Without a list every spare in use fails, as it must on a released base. ``make check-floorplan-metal-bad``
 moves one spare input off its tie net in a copy of the top's final DEF and shows the check failing on it. On the
-layout of release 1.2 the check gives these figures, the same in the top's placed and final DEF:
+layout of release 1.2 the check gives these figures (runs q17 and t46, which rebuilt q16 and t45 byte for byte), the
+same in the top's placed and final DEF:
 
 .. list-table::
    :header-rows: 1
 
-   * - Floorplan check, release 1.2
+   * - Floorplan check, release 1.2 (q17, t46)
      - Partition
      - Top
    * - on ``clk``, for registers

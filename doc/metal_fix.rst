@@ -68,7 +68,9 @@ Nets and load
 The one load that changes is the D pin of ``phase_error``. Its old wire stays on that pin and becomes the wire of
 ``eco_error``, cut at the old driver's pin (one VIA12 is removed), and the old net is routed anew from its driver
 (``_38621_``, AO332) to the two B pins of the ``ao22``. Each tapped signal is taken on the net of its port's buffer
-tree that comes nearest the spare group, or on the named pin's net:
+tree that comes nearest the spare group, or on the named pin's net. The distances here and under "Spares" are those
+that the stage's edit step found (run m1); the delays under "Timing and layers" are estimates from the wire values of
+"Spare cells", and run m1's measured figures are in its run record:
 
 .. list-table::
    :header-rows: 1
