@@ -130,6 +130,19 @@ fails = "bench"
 patch = "tests/faults/clear_reads_not_gated.patch"
 fails = "bench"
 
+# error response to a write of a read-only register
+[[fault]]
+patch = "tests/faults/rw_register_error.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/counter_write_okay.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_without_transfer.patch"
+fails = "bench"
+
 # scan, swapped in after the floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,182 +1,0 @@
-include = "signoff/gunnel_fec.limits.toml"
-design = "build/eco/gunnel_fec_eco.json"
-patience = 3
-
-[files]
-synth = "build/eco/synth/gunnel_fec.v"
-def = "build/metal/final/gunnel_fec.def"
-gds = "build/metal/final/gunnel_fec.gds"
-
-# release 1.3 is made in metal alone on the routed top of release 1.2: spare cells of the top take the new logic, and
-# only the nets that the fix connects are routed again
-[frozen]
-start = "build/gunnel_fec/final/gunnel_fec.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = """the fix takes seven spare gates of one group and routes only the 17 nets that it changes, on M2 and M3: each new \
-wire enters a cell pin through a VIA12, whose lower enclosure lies on M1, and joins its net through V1 and V2, so M1, \
-V1, M2, V2 and M3 change and every layer from V3 up is held"""
-
-[[goal]]
-figure = "cells_added"
-max = 0  # a metal-only fix
-
-[[goal]]
-figure = "cells_removed"
-max = 0  # a metal-only fix
-
-[[goal]]
-figure = "cells_moved"
-max = 0  # a metal-only fix
-
-[[goal]]
-figure = "cells_resized"
-max = 0  # a metal-only fix
-
-[[goal]]
-figure = "nets_rerouted"
-max = 17  # six tapped nets gain a branch, the old data net of the error register is routed anew to its new loads
-          # while its old wire carries the fix's output, six more new nets join the spares, and the group's three
-          # tie nets lose the inputs that the fix takes
-
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/gunnel_fec_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gunnel_fec_shift.sdc"]
-
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["rtl/macros/fakeram7_2048x39.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["rtl/macros/fakeram7_256x32.sv"]
-
-# each partition draws its own workload power at the top, so that the top's drop includes the partitions' current
-# (15.9 mW from the partition's whole sign-off run on the same workload)
-[power]
-macro_mw = { fec_quad = 15.9 }
-
-[[macro]]
-name = "fec_quad"
-lef = "build/fec_quad/abstract/fec_quad.lef"
-gds = "build/fec_quad/final/fec_quad.gds"
-lib = { slow = "build/fec_quad/abstract/fec_quad_slow.lib", typical = "build/fec_quad/abstract/fec_quad_typical.lib", fast = "build/fec_quad/abstract/fec_quad_fast.lib" }
-
-# core reset input
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous reset input of the core domain, synchronized by two flops in clk"
-
-# ahb reset input
-[[crossing]]
-scheme = "synchroniser"
-from = ["hresetn"]
-modes = ["func"]
-reason = "asynchronous reset input of the hclk domain, synchronized by two flops in hclk"
-
-# in the shift mode scan_en is a data input, so each synchronizer's first stage also drives its scan successor
-# there, and the raw resets are judged as reaching only the synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_control.u_core_sync.stage1"]
-modes = ["shift"]
-reason = "asynchronous core reset into the first stage of its two-flop synchronizer in clk; in shift the stage also feeds the scan chain"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_reset_control.u_ahb_sync.stage1"]
-modes = ["shift"]
-reason = "asynchronous ahb reset into the first stage of its two-flop synchronizer in hclk; in shift the stage also feeds the scan chain"
-
-# settings and status between clk and hclk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_settings_sync.acknowledge_toggle", "u_settings_sync.request_toggle", "u_settings_sync.settings_loaded", "u_status_sync.acknowledge_toggle", "u_status_sync.request_toggle"]
-reason = "toggle handshakes of the settings and status transfers, and the settings-loaded flag, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_control.core_reset"]
-reason = "the core reset is shown in the hclk status register through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_settings_sync.hold_enable", "u_settings_sync.hold_qam256"]
-to = ["u_settings_sync.cfg_enable", "u_settings_sync.cfg_qam256"]
-reason = "the holding register changes only while no transfer is outstanding, and the core loads it when the synchronized request toggle changes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_status_sync.hold_word", "u_status_sync.hold_channel"]
-to = ["u_status_sync.arrived_word", "u_status_sync.arrived_channel"]
-reason = "the status holding register is still while a transfer is outstanding, and hclk takes it when the synchronized request toggle changes"
-
-# register map
-[[allow]]
-what = "constant_output"
-names = ["ahb_hrdata"]
-reason = "read data bits that no register of the map uses read as zero"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata"]
-reason = "a transfer is taken on the high bit of ahb_htrans alone (NONSEQ and SEQ), and write data bits that no writable register uses are ignored"
-
-# planted faults, each applied to the patched RTL copy: the new response first, then the top's own, which make
-# retargets to the copy
-[[fault]]
-patch = "eco/faults/rw_register_error.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/counter_write_okay.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/error_without_transfer.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/faults/late_bank_write.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/faults/ahb_reset_holds_ingress.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/faults/clear_wrong_channel.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/faults/clear_flag_kept.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/faults/clear_reads_not_gated.patch"
-fails = "bench"
-
-# scan, swapped in after the floorplan and stitched after global placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the top's chains are stitched after global placement"
