@@ -1,5 +1,6 @@
 module sram_128x64 (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            ce,
   input  logic            we,
   input  logic [6:0] addr,
@@ -12,8 +13,20 @@ module sram_128x64 (
   logic [63:0] macro_rdata;
   logic        read_pending;
 
+  // the macro's clock runs only in cycles that access it, so that its clock pin draws no power in the
+  // others; scan shift holds the gate open, as at every other clock gate
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
+    .clk      (clk),
+    .enable   (ce),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (ce),
     .we_in  (we),
     .addr_in(addr),

@@ -243,6 +243,7 @@ module fec_quad (
   uncoded_bits u_uncoded (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .restart       (restart),
     .channel_qam256(channel_qam256),
     .metric_valid  (metric_valid),

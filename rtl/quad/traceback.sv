@@ -64,6 +64,7 @@ module traceback
 
   sram_128x64 u_decisions_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ce         (write_a | read_grant),
     .we         (write_a),
     .addr       (write_a ? decision_address : read_address),
@@ -74,6 +75,7 @@ module traceback
 
   sram_128x64 u_decisions_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ce         (write_b | read_grant),
     .we         (write_b),
     .addr       (write_b ? decision_address : read_address),

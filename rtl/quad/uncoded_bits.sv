@@ -3,6 +3,7 @@ module uncoded_bits
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [3:0]  restart,
   input  logic [3:0]  channel_qam256,
   input  logic        metric_valid,
@@ -74,6 +75,7 @@ module uncoded_bits
 
   sram_256x32 u_delay (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ce         (write_valid | read_grant),
     .we         (write_valid),
     .addr       (write_valid ? write_address : read_address),

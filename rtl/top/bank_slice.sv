@@ -384,6 +384,7 @@ module bank_slice (
 
   sram_2048x39 u_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ce         (sram_ce),
     .we         (sram_we),
     .addr       (sram_addr),

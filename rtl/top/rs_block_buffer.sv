@@ -1,5 +1,6 @@
 module rs_block_buffer (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic        write_slot,
   input  logic [4:0]  write_word,
@@ -17,6 +18,7 @@ module rs_block_buffer (
 
   regfile_64x64 u_regfile (
     .clk         (clk),
+    .scan_en     (scan_en),
     .write_enable(write_enable),
     .write_addr  ({write_slot, write_word}),
     .write_data  ({29'd0, write_data}),

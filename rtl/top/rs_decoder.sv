@@ -142,6 +142,7 @@ module rs_decoder (
 
   rs_block_buffer u_block_buffer (
     .clk         (clk),
+    .scan_en     (scan_en),
     .write_enable(word_valid),
     .write_slot  (write_slot),
     .write_word  (write_word),
