@@ -75,7 +75,7 @@ $(QUAD)/floorplan.odb: $(call hashed,$(QUAD)/synth/fec_quad.v $(QUAD_SETTINGS) \
 	  ODB_FILE=$(CURDIR)/$(QUAD_RESULTS)/2_floorplan.odb | grep -E '^spare(s| groups)'
 	$(call keep_stage,2_floorplan,floorplan)
 
-$(QUAD)/global_place.odb: $(call hashed,$(QUAD)/floorplan.odb $(QUAD_SETTINGS) $(call quad_hooks,scan_stitch check_flow))
+$(QUAD)/global_place.odb: $(call hashed,$(QUAD)/floorplan.odb $(QUAD_SETTINGS) $(call quad_hooks,post_global_place scan_stitch macro_clock_gates check_flow))
 	$(ORFS_QUAD) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call keep_stage,3_3_place_gp,global_place)
 	$(ORFS_QUAD) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
@@ -193,7 +193,7 @@ $(TOP)/floorplan.odb: $(call hashed,$(TOP)/synth/gunnel_fec.v $(QUAD_ABSTRACT) $
 	  ODB_FILE=$(CURDIR)/$(TOP_RESULTS)/2_floorplan.odb | grep -E '^spare(s| groups)'
 	$(call keep_top_stage,2_floorplan,floorplan)
 
-$(TOP)/global_place.odb: $(call hashed,$(TOP)/floorplan.odb $(TOP_SETTINGS) $(call quad_hooks,scan_stitch check_flow))
+$(TOP)/global_place.odb: $(call hashed,$(TOP)/floorplan.odb $(TOP_SETTINGS) $(call quad_hooks,post_global_place scan_stitch macro_clock_gates check_flow))
 	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call keep_top_stage,3_3_place_gp,global_place)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \

@@ -57,7 +57,7 @@ export SPARE_CELLS = inv:INVx2_ASAP7_75t_R:4 buf:BUFx4_ASAP7_75t_R:2 nand2:NAND2
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAINS = 4
 
 # clock tree

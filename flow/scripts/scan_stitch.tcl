@@ -153,6 +153,20 @@ dict for {clock flops} $domains {
         $tie_net rename "scan_out_${chain}_tie"
       }
     }
+
+    # a last flop that also drives logic reaches its port through a buffer of its own, placed at the port
+    if {[llength [$previous getITerms]] > 1} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
+      set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $buffered
+      set port_box [[lindex [$scan_output getBPins] 0] getBBox]
+      $buffer setLocation [$port_box xMin] [$port_box yMin]
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      set previous $buffered
+      puts "scan chain $chain: buffer at the port"
+    }
     $scan_output connect $previous
 
     puts "scan chain $chain: clock $clock, [llength $order] flops"
@@ -166,3 +180,6 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is on no chain"
   }
 }
+
+# supplies of the port buffers
+global_connect

@@ -1,0 +1,3 @@
+set scripts [file dirname [info script]]
+source $scripts/scan_stitch.tcl
+source $scripts/macro_clock_gates.tcl
