@@ -1005,3 +1005,23 @@ BENCH_METAL = signoff run -j $(SIGNOFF_JOBS) signoff/gunnel_fec_metal.toml --onl
 	--out $(BUILD)/signoff/ci/gunnel_fec_metal
 endif
 endif
+
+# clock of each memory on a routed level at SS and FF, against its registers: level, final folder, log folder
+.PHONY: macro-clocks-quad macro-clocks-top
+macro_clocks_run = LIB_FILES="$(call corner_libs,$(4)) $(QUAD_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) \
+	$(if $(filter gunnel_fec,$(1)),$(TOP_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) $(QUAD)/abstract/fec_quad_$(call view_name,$(4)).lib)" \
+	LEF_FILES="$(if $(filter gunnel_fec,$(1)),$(TOP_LEFS),$(QUAD_LEFS))" DEF_FILE=$(2)/$(1).def SPEF_FILE=$(2)/$(1).spef \
+	SDC_FILE=constraints/$(1).sdc CORNER=$(4) openroad -exit -no_init -no_splash -threads $(THREADS) scripts/macro_clocks.tcl \
+	> $(3)/macro_clocks_$(1)_$(4).log 2>&1 || { tail -5 $(3)/macro_clocks_$(1)_$(4).log; exit 1; }; \
+	grep '^macro_clocks' $(3)/macro_clocks_$(1)_$(4).log
+MACRO_CLOCKS_FROM = $(BUILD)
+
+macro-clocks-quad:
+	@mkdir -p $(CHECKS)
+	@$(call macro_clocks_run,fec_quad,$(MACRO_CLOCKS_FROM)/fec_quad/final,$(CHECKS),SS)
+	@$(call macro_clocks_run,fec_quad,$(MACRO_CLOCKS_FROM)/fec_quad/final,$(CHECKS),FF)
+
+macro-clocks-top:
+	@mkdir -p $(CHECKS)
+	@$(call macro_clocks_run,gunnel_fec,$(MACRO_CLOCKS_FROM)/gunnel_fec/final,$(CHECKS),SS)
+	@$(call macro_clocks_run,gunnel_fec,$(MACRO_CLOCKS_FROM)/gunnel_fec/final,$(CHECKS),FF)
