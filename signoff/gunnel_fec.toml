@@ -33,10 +33,8 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
 
-# each partition draws its own workload power at the top, so that the top's drop includes the partitions' current
-# (15.9 mW from the partition's whole sign-off run on the same workload)
-[power]
-macro_mw = { fec_quad = 15.9 }
+# each partition counts at the top with the power of its own sign-off run of the same build, which also
+# loads the top's grid for the drop
 
 [[macro]]
 name = "fec_quad"
