@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+import tomllib
+from collections import defaultdict
+from pathlib import Path
+
+GROUPS = [
+    ("power_mw", "total"),
+    ("internal_power_mw", "internal"),
+    ("switching_power_mw", "switching"),
+    ("leakage_power_mw", "leakage"),
+    ("clock_power_mw", "clock"),
+    ("sequential_power_mw", "sequential"),
+    ("combinational_power_mw", "combinational"),
+    ("macro_power_mw", "macro"),
+    ("pad_power_mw", "pad"),
+]
+COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+KINDS = ["macros", "clock gates", "clock tree", "other buffers", "registers", "logic", "fillers and taps"]
+FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+REGISTER = re.compile(r"(DFF|SDF|ASYNC|DHL|DLL)")
+BUFFER = re.compile(r"(BUF|INV|HB)")
+CLOCK_TREE = re.compile(r"(clkbuf|clkload|sram_clock|partition_clock|clock_delay)")
+PHYSICAL = re.compile(r"(FILLER|DECAP|TAPCELL)")
+STANDARD = re.compile(r"_ASAP7_75t_(\w+)$")
+OUTPUTS = ("Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L")
+
+
+def fail(text):
+    print(f"power_breakdown: FAIL {text}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        fail(f"{path} does not read: {error.strerror}")
+
+
+def figures(folder):
+    path = Path(folder) / "report.json"
+    try:
+        found = json.loads(read(path)).get("figures", {})
+    except json.JSONDecodeError as error:
+        fail(f"{path} does not parse: {error}")
+    for key, _ in GROUPS:
+        if not isinstance(found.get(key), (int, float)):
+            fail(f"{path} gives no {key}")
+    return found
+
+
+def instances(folder):
+    path = Path(folder) / "power" / "instances.tsv"
+    lines = read(path).splitlines()
+    header = lines[0].split("\t") if lines else []
+    for column in header:
+        if column not in COLUMNS:
+            fail(f"{path} has an unknown column: {column}")
+    if header != COLUMNS:
+        fail(f"{path} has the columns {header}, not {COLUMNS}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(COLUMNS):
+                raise ValueError(f"{len(fields)} fields")
+            rows.append((fields[0], fields[1], *(float(value) * 1e3 for value in fields[2:])))
+        except ValueError as error:
+            fail(f"{path} line {number} does not read ({error}): {line[:80]!r}")
+    if not rows:
+        fail(f"{path} holds no instance")
+    return rows
+
+
+def additions(paths):
+    fixed = {}
+    for path in paths:
+        try:
+            fixed.update(tomllib.loads(read(path)).get("power", {}).get("macro_mw", {}))
+        except tomllib.TOMLDecodeError as error:
+            fail(f"{path} does not parse: {error}")
+    return fixed
+
+
+def kind(name, cell):
+    if PHYSICAL.match(cell):
+        return "fillers and taps"
+    if not STANDARD.search(cell):
+        return "macros"
+    if cell.startswith("ICG"):
+        return "clock gates"
+    if BUFFER.match(cell):
+        return "clock tree" if CLOCK_TREE.match(name) else "other buffers"
+    if REGISTER.match(cell):
+        return "registers"
+    return "logic"
+
+
+def unit(name):
+    return name.split(".")[0] if "." in name else "(level)"
+
+
+def text(value):
+    return f"{value:.3f}" if isinstance(value, float) else str(value)
+
+
+def table(title, header, rows):
+    print(f".. list-table:: {title}")
+    print("   :header-rows: 1")
+    print()
+    for row in [header] + rows:
+        for index, cell in enumerate(row):
+            print(f"   {'*' if index == 0 else ' '} - {cell}")
+    print()
+
+
+def free_registers(folder, netlist, rows):
+    # trace each register's clock back through buffers and inverters to a clock gate or a root
+    text = read(netlist)
+    body = text[text.index(");", text.index("module")) + 2:text.rindex("endmodule")]
+    statement = re.compile(r"\s*(\w+)\s+\\?(\S+)\s*\((.*)\)\s*$", re.S)
+    connection = re.compile(r"\.(\w+)\(\s*\\?(\S+?)?\s*\)")
+    cells, driver = {}, {}
+    for part in body.split(";"):
+        match = statement.match(part)
+        if not match or match.group(1) in ("input", "output", "inout", "wire", "assign"):
+            continue
+        pins = dict(connection.findall(match.group(3)))
+        cells[match.group(2)] = (match.group(1), pins)
+        for pin in OUTPUTS:
+            if pins.get(pin):
+                driver[pins[pin]] = match.group(2)
+
+    # output toggle rates of the workload, in transitions per second
+    rates = {}
+    for line in read(Path(folder) / "activity" / "activity.tcl").splitlines():
+        match = re.match(r'set "::so::activity\((.*)\)" \{(\S+) \S+\}', line)
+        if match:
+            rates[match.group(1).replace("\\", "")] = float(match.group(2))
+
+    internal = {name: values[0] for name, _, *values in rows}
+    summary = defaultdict(lambda: [0, 0, 0.0, 0, 0.0])
+    for name, (cell, pins) in cells.items():
+        if not REGISTER.match(cell):
+            continue
+        if name not in internal:
+            fail(f"{netlist} has {name}, which instances.tsv lacks")
+        net, gated = pins.get("CLK"), False
+        while net in driver and not gated:
+            source, source_pins = cells[driver[net]]
+            gated = source.startswith("ICG")
+            net = source_pins.get("A") if BUFFER.match(source) else None
+        line = summary[unit(name)]
+        line[0] += 1
+        if gated:
+            continue
+        output = next((f"{name}.{pin}" for pin in ("QN", "Q") if pin in pins), None)
+        if output not in rates:
+            fail(f"activity.tcl gives no rate for the output of {name}")
+        line[1] += 1
+        line[2] += internal[name]
+        # under one change in 100 cycles of the 1 GHz clock
+        if rates[output] < 1e7:
+            line[3] += 1
+            line[4] += internal[name]
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report")
+    parser.add_argument("--limits")
+    parser.add_argument("--config")
+    parser.add_argument("--before")
+    parser.add_argument("--label")
+    parser.add_argument("--netlist")
+    arguments = parser.parse_args()
+    if bool(arguments.limits) != bool(arguments.config):
+        fail("--limits and --config go together")
+
+    after = figures(arguments.report)
+    rows = instances(arguments.report)
+    label = arguments.label or Path(arguments.report).name
+
+    # level groups
+    if arguments.before:
+        before = figures(arguments.before)
+        table(f"Power groups of {label}", ["Group (mW)", "before", label],
+              [[name, f"{before[key]:.3f}", f"{after[key]:.3f}"] for key, name in GROUPS])
+    else:
+        table(f"Power groups of {label}", ["Group (mW)", label],
+              [[name, f"{after[key]:.3f}"] for key, name in GROUPS])
+
+    # instances against the level's total
+    counts = defaultdict(int)
+    for _, cell, *_ in rows:
+        counts[cell] += 1
+    summed = sum(row[5] for row in rows)
+    lines = [["instances.tsv", f"{summed:.3f}"]]
+    fixed = additions([arguments.limits, arguments.config]) if arguments.limits else {}
+    for cell in sorted(fixed):
+        if counts[cell]:
+            lines.append([f"{counts[cell]} x {fixed[cell]:g} ({cell})", f"{counts[cell] * fixed[cell]:.3f}"])
+            summed += counts[cell] * fixed[cell]
+    difference = round(after["power_mw"] - summed, 6) + 0.0
+    # a table cut at a line end reads cleanly, so only the sum can tell
+    if arguments.limits and abs(difference) > 0.001:
+        fail(f"the instances and the fixed figures come to {summed:.3f} mW, not {after['power_mw']:.3f}")
+    lines += [["sum", f"{summed:.3f}"], ["power_mw", f"{after['power_mw']:.3f}"],
+              ["difference", f"{difference:+.6f}"]]
+    table(f"Instances and fixed figures of {label}", ["Part", "mW"], lines)
+
+    # units by kind of cell
+    units = defaultdict(lambda: defaultdict(float))
+    for name, cell, _, _, _, total in rows:
+        units[unit(name)][kind(name, cell)] += total
+    order = sorted(units, key=lambda name: -sum(units[name].values()))
+    totals = [sum(units[name].get(column, 0.0) for name in order) for column in KINDS]
+    # a unit without cells of a kind shows none rather than a zero
+    table(f"Power of {label} by unit and kind of cell", ["Unit (mW)"] + KINDS + ["total"],
+          [[name] + [f"{units[name][column]:.3f}" if column in units[name] else "none" for column in KINDS]
+           + [f"{sum(units[name].values()):.3f}"] for name in order]
+          + [["all"] + [f"{value:.3f}" for value in totals] + [f"{sum(totals):.3f}"]])
+
+    # macros
+    macros = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for _, cell, internal, _, leakage, total in rows:
+        if not STANDARD.search(cell) and not PHYSICAL.match(cell):
+            for index, value in enumerate((1, internal, leakage, total)):
+                macros[cell][index] += value
+    header = ["Macro", "count", "internal (mW)", "leakage (mW)", "total (mW)"]
+    lines = [[f"``{cell}``"] + [text(value) for value in values] for cell, values in sorted(macros.items())]
+    if arguments.limits:
+        header.append("added by sign-off (mW)")
+        for line, cell in zip(lines, sorted(macros)):
+            line.append(f"{macros[cell][0] * fixed[cell]:.3f}" if cell in fixed else "none")
+    table(f"Macros of {label}", header, lines)
+
+    # leakage by threshold voltage
+    flavors = defaultdict(lambda: [0, 0.0])
+    for _, cell, _, _, leakage, _ in rows:
+        if PHYSICAL.match(cell):
+            continue
+        match = STANDARD.search(cell)
+        flavor = FLAVORS.get(match.group(1), match.group(1)) if match else "macros"
+        flavors[flavor][0] += 1
+        flavors[flavor][1] += leakage
+    table(f"Leakage of {label} by threshold voltage", ["Cells", "count", "leakage (mW)"],
+          [[flavor] + [text(value) for value in values] for flavor, values in sorted(flavors.items())])
+
+    if arguments.netlist:
+        summary = free_registers(arguments.report, arguments.netlist, rows)
+        order = sorted(summary, key=lambda name: -summary[name][2])
+        totals = [sum(summary[name][index] for name in order) for index in range(5)]
+        header = ["Unit", "registers", "on the free clock", "their internal (mW)", "output changes < 1e7/s",
+                  "their internal (mW)"]
+        table(f"Registers of {label} on the free clock", header,
+              [[name] + [text(value) for value in summary[name]] for name in order]
+              + [["all"] + [text(value) for value in totals]])
+
+
+if __name__ == "__main__":
+    main()
