@@ -370,3 +370,49 @@ delay arithmetic and the mask claims through it. The review found the decode rig
      - None: the neighbouring groups lie 30 to 32 um away, inside the 40 um gap; the floorplan check on the fixed top
        names the spares in use.
      - ``make check-floorplan-metal``
+
+Memory clock gates (release 2.0)
+--------------------------------
+
+The plan in "Memory clock gates" of :doc:`flow` was reviewed from the requirements, the specification's sections on
+clocks and memories, and that section alone. The reviewer worked an enable from the far end of the bank spine at SS,
+the first access after each reset and the clearing sweep, a read captured after the gate has closed, scan shift with
+the gates held open, and hold at the macro pins at FF, and found no fault in them. The findings below concern the
+power grid's load and the specification's wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The top loads each partition with its own run's power, which falls from 15.9 to 8.3 mW. With the SRAMs' clock
+       power gone, the partition's SRAMs would seem to carry well under the 1 mW each that the specification assumes
+       for the drop, so the top's drop would be optimistic.
+     - none in the design; the plan was unclear
+     - The partition's sign-off power adds 1 mW for each SRAM to the views' own figure, so each partition still loads
+       the top with 3 mW of SRAM current. The plan and the specification now say so.
+     - sign-off power and IR of both levels; ``make ir-split``
+   * - G2
+     - The specification says that every clock-gate wrapper runs its clock while its local reset is asserted, so a
+       bench written from it expects the 30 memory gates open during reset, where their reset input is tied low.
+     - minor
+     - The sentence now names the gates of register groups; the memory gates follow the access alone.
+     - :doc:`specification`, "Clocks, modes and resets"
+   * - G3
+     - The specification says that the top's tree balances the banks with its flops, while the plan measures them
+       66 to 78 ps later at SS, which their hold and read paths must absorb.
+     - minor
+     - The specification states the banks' later clock, as in release 1.3, and what it costs.
+     - ``make macro-clocks-top``; sign-off timing of the top
+   * - G4
+     - "Leaves the timing at the ports of the wrapper unchanged" is false for the chip enable, which is now captured
+       at the gate's clock pin, about 70 ps ahead of the macro pin at the top.
+     - minor
+     - The specification says that only the latency is unchanged and where the enable is timed.
+     - ``make macro-clocks-top`` (enable setup at every gate)
+

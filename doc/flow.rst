@@ -396,12 +396,13 @@ every branch is balanced, and the free branches take one more level. The clock p
 reached about 115 ps before the registers, which reports of skew between all clock pins count as skew (129 ps before
 the bound), and which the checks of clock gating setup see as an earlier capture.
 
-The SRAMs' clock pins are taken off the clock net while the tree is built, because the tree builder would otherwise
-give them a macro tree of their own. Afterwards each SRAM gets a buffer of the leaf buffers' type of its own, driven
-from the net that feeds the nearest leaf buffer with no clock gate behind it. An SRAM clock pin loads 25 fF, about as
-much as the forty registers of a leaf, so joined directly to a leaf it would delay and slow the edge at those
-registers. The constraints are then read again, so that port delays refer to the mean arrival of the built tree, and
-setup and hold are repaired at both corners with 10 ps of hold margin.
+From release 2.0 every SRAM clock pin is driven by a clock gate of its own (see "Memory clock gates" below). The gate's
+clock pin is a sink of the register tree, and the gated net keeps the SRAM pin while the tree is built. The tree
+builder gives each gated net a tree of its own, one ``BUFx12_ASAP7_75t_L`` beside the gate, which drives the pin's
+25 fF without loading a leaf of the register tree. An SRAM clock pin left on the free clock net would still be taken
+off it while the tree is built and hung on a buffer of its own beside the nearest ungated leaf, as in release 1.3. The
+constraints are then read again, so that port delays refer to the mean arrival of the built tree, and setup and hold
+are repaired at both corners with 10 ps of hold margin.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +422,111 @@ setup and hold are repaired at both corners with 10 ps of hold margin.
    * - mean arrival at SS, TT and FF
      - 173, 127 and 101 ps
      -
+
+Memory clock gates
+------------------
+
+The kit's SRAM views charge 1.345 pJ on each edge of a clock pin whatever ``ce_in`` holds, so a macro whose clock runs
+freely draws 2.69 mW a pin at 1 GHz, while the workload accesses each macro in a few percent of the cycles. From
+release 2.0 each SRAM wrapper drives every clock pin of its macro through the ``clock_gate`` wrapper, enabled by the
+access of that cycle on that port and held open by ``scan_en``. The gate's reset input is tied low, because the macro
+holds no state that a reset must reach. The read-capture register beside the macro stays on the free clock with its
+own enable, so read data is taken one cycle after the read whether the gate is open then or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macro and clock pin
+     - Gate
+     - Enable
+   * - partition
+     - ``u_traceback.u_decisions_a.u_macro/clk``, ``u_decisions_b`` likewise (fakeram7_128x64)
+     - ``u_macro_gate`` in the wrapper
+     - decision write of the rail, or the traceback's read grant
+   * - partition
+     - ``u_uncoded.u_delay.u_macro/clk`` (fakeram7_256x32)
+     - ``u_macro_gate``
+     - delay memory write, or its read grant
+   * - top
+     - ``u_deinterleaver.g_channel[k].u_bank.u_sram.u_macro/clk``, k = 0 to 15 (fakeram7_2048x39)
+     - ``u_macro_gate``
+     - the bank's ``sram_ce``: clearing sweep, symbol, pointer and output writes, pointer read, prefetch, ring
+       access and block read
+   * - top
+     - ``u_rs_decoder.u_block_buffer.u_regfile.u_macro/rclk`` and ``/wclk`` (fakeregfile_64x64)
+     - ``u_read_gate``, ``u_write_gate``
+     - the block buffer's read enable and write enable
+
+Each level thus holds its own gates: three in each partition and 18 at the top, 30 for the block with its four
+partitions. The gate is an ``ICGx1_ASAP7_75t_R``, whose latch holds the enable while the clock is high, so the enable
+must settle before the rising edge at the gate, about 70 ps earlier than at the macro pin at the top.
+
+Placement. After global placement, ``flow/scripts/macro_clock_gates.tcl`` finds every pin of a block whose net a clock
+gate drives, and places that gate half a micron off the macro's edge at the pin's height, on the side of the pin.
+Detailed placement then legalizes it. The tree builder's buffer lands between the gate and the pin. In runs q18 and t47
+each gate's centre lies 2.5 to 3.6 um from its pin in the partition and 4.2 to 5.3 um at the top.
+
+Clock tree. The gate's clock pin is one more sink of the register tree, and the gated branch is balanced with the rest
+through the gate's delay. At SS the partition's macro pins are reached 3 to 13 ps before the mean register and the top's
+66 to 78 ps after it, where release 1.3 had +3 to +8 ps and +62 to +70 ps. A later macro clock gives the macro's
+inputs more setup time and less hold time, and the read data path less setup time.
+
+Timing. The enable is timed at the gate's enable pin against the gate's own clock pin, about 70 ps ahead of the
+macro pin at the top, so it has that much less time than the macro's chip enable. The figures below are from ``make macro-clocks-quad`` and ``make macro-clocks-top`` on the routed layouts of runs
+q18 and t47, with extracted parasitics. Enable setup is the slack at the gate's enable pin, the start point being the
+furthest register that sets the enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Partition SS
+     - Partition FF
+     - Top SS
+     - Top FF
+   * - macro clock against the mean register arrival
+     - -13.2 to -3.4
+     - -10.4 to -4.4
+     - +65.5 to +78.1
+     - +30.6 to +42.2
+   * - worst enable setup, with its start point
+     - +281.3, ``u_restart.restart[0]``
+     - +630.8
+     - +137.7 (bank 6), ``u_deinterleaver.slot[2]``
+     - +542.3
+   * - worst setup at the macro inputs
+     - +123.2
+     - +537.4
+     - +30.3 (bank 3, ``wd_in[10]``)
+     - +437.9
+   * - worst hold at the macro inputs
+     - +81.6
+     - +13.2
+     - +89.0
+     - +19.4
+   * - worst setup of read data into the capture register
+     - +637.2
+     - +685.1
+     - +556.4
+     - +628.9
+
+The bank enables come from the slot scheduler's registers in the spine (``slot``, ``ring_channel``, ``sweeping``) and
+reach every bank with at least 137.7 ps to spare at SS. The block buffer's enables come from the decoder's
+``word_valid`` and the output stage's read address (+385.4 ps). Hold at the macro pins is repaired by the flow as before,
+and the kit's 50 ps hold requirement of the SRAM inputs is part of those slacks. Every figure includes the
+constraints' clock uncertainty and on-chip variation derates. The block buffer's two gated clocks reach their pins
+within 2.2 ps of each other at SS. The decoder never reads and writes one word in the same cycle, because a block's
+slot is written only before its read starts (see "Block buffer" in :doc:`rs_decoder`), so no timing between the two
+pins is needed.
+
+Power. The partition's sign-off power falls from 15.9 mW (q17) to 8.3 mW (q18). It includes the 1 mW that the
+specification assumes for each SRAM at full access, so the top, which loads each partition's supply pins with that
+power for the drop, still counts 3 mW of SRAM current a partition. At the top, the 18 gated pins drew 48.4
+mW of clock-pin power in t46, and each partition counts with its own run's power, so the block is expected at about
+100 mW against 172.4 mW. These figures rest on the kit's SRAM views and are estimates. A real SRAM charges most of its
+clock energy only in enabled cycles, since its precharge and sense circuits fire on an access, so gating its clock
+saves less on silicon than the views show.
 
 Routing
 -------

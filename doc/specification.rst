@@ -142,7 +142,14 @@ the core is in reset. An AHB reset alone returns the settings to their defaults 
 to the core. After a core reset, ``in_ready`` stays low until the first settings load has completed. The AHB address
 phase is captured by flops without reset, and ``ahb_hreadyout`` is held low in a data phase that begins before the
 synchronized ``hresetn`` releases, so an access in the first cycle after an AHB reset completes correctly. Each
-clock-gate wrapper enables its clock while its local reset is asserted, so gated registers see the synchronous reset.
+clock gate of a register group enables its clock while its local reset is asserted, so gated registers see the
+synchronous reset.
+
+From release 2.0 every SRAM clock pin is gated by the access of its port. Each partition holds three such gates (the two
+traceback memories and the delay memory) and the top 18 (one a bank, and one a port of the block buffer), beside the
+gates of the register groups. Each is enabled in exactly the cycles in which the wrapper's chip enable, or the block
+buffer's read or write enable, is high, with no reset term, and ``scan_en`` holds it open in shift. The macro keeps its
+own chip enable, and its read data register stays on the free clock.
 
 The ``hclk`` side keeps each channel's counters as one copy register behind a clock gate, updated through one shared
 adder per counter kind when the channel's status transfer arrives. From release 1.1, a write to COUNTER_CLEAR sets a
@@ -204,7 +211,9 @@ Memories
      - see :doc:`rs_decoder`
 
 Every SRAM is reached through a wrapper that registers its read data beside the macro, so read data returns two
-cycles after the request. The kit's simulation models OR each write into the old word and return unknown data after a
+cycles after the request. The wrapper also gates the macro's clock with the access (see "Clocks, modes and resets"). The
+latency is unchanged, but the chip enable (and the block buffer's read and write enables) must now settle before the
+rising edge at the gate's clock pin, which is reached about 70 ps before the macro pin at the top. The kit's simulation models OR each write into the old word and return unknown data after a
 cycle with ``ce_in`` low, so the project carries its own models of the four macros. Memory content is random after
 power-up, and the design reads no word that it has not written since reset.
 
@@ -297,19 +306,21 @@ Test, clocks and power
 
 Every flop is a scan flop. Chains stay within one clock domain, so no lockup latch is needed: four chains in each
 partition, three ``clk`` chains and one ``hclk`` chain at the top, 20 in all. Clock gates are ICGx1 cells behind a
-wrapper, with the test enable on ``scan_en``. The top's clock tree balances the partitions' clock pins, using the
-latency that their abstracts give, against its own flops and the banks.
+latency that their abstracts give, against its own flops. The banks and the block buffer are clocked 60 to 80 ps after
+the top's mean register arrival at SS (30 to 45 ps at FF), in release 1.3 as in 2.0. Their inputs are timed against
+that later edge, and hold repair buffers them for it, while their read data has that much less time to the capture
+register.
 
 The static IR-drop limit of 3% is split into 1% for the partition and 2% for the top, since the drops of the two levels
-add. The top's analysis loads each partition's supply pins with the partition's full current (cells and SRAMs, from the
-partition's own power analysis), and each bank with 3 mW and the block buffer with 1 mW; inside the partition each SRAM
-counts 1 mW.
+add. The top's analysis loads each partition's supply pins with the partition's full current from the partition's own
+power analysis of the same build, and each bank with 3 mW and the block buffer with 1 mW. Inside the partition each SRAM
+counts 1 mW, which that power includes, on top of the SRAM views' own figure.
 
 
 Releases
 --------
 
-This specification describes release 1.3. Release 1.1 added the COUNTER_CLEAR register and its pending flags in the
+This specification describes release 2.0. Release 1.1 added the COUNTER_CLEAR register and its pending flags in the
 register port and the ``hclk`` side of the status transfer, as a functional ECO on the routed top of release 1.0
 (:doc:`counter_clear`), which made its ``hclk`` scan chain 16 flops longer (1,772). The partitions, the ports, the
 core clock's logic and every other register stayed those of release 1.0.
@@ -324,3 +335,7 @@ OKAY. Nothing is written in either release (see "Register port" in :doc:`interfa
 registers to the error decode of the register port's address phase and touches no other logic. It is made in metal
 alone on the routed top of release 1.2, from the top's spare cells, so the partitions, the ports, the pins and the
 placement are those of release 1.2.
+
+Release 2.0 has the function, ports and registers of release 1.3, with the read-only error in the RTL. It gates the
+clock of every SRAM by its accesses, to cut the block's power on the workload, and both levels are laid out afresh
+from the RTL on the floorplans, pins and outlines of release 1.2.
