@@ -592,6 +592,7 @@ signoff: final-quad abstract-quad final-top flat-timing
 	  grep -q 'SIGNOFF PASS' $(BUILD)/logs/signoff_$$level.log || failed="$$failed $$level"; \
 	done; \
 	$(SUBMAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(SUBMAKE) --no-print-directory macro-clocks-quad macro-clocks-top || failed="$$failed macro-clocks"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: every level gives SIGNOFF PASS and the own checks pass"
 
