@@ -750,11 +750,14 @@ to the released top.
 Metal-only ECO
 --------------
 
-Release 1.3 is made on the routed top of release 1.2 in metal alone. The RTL and scripts of release 1.2 stay as they
-are, so ``make`` rebuilds that top as the start, and the change is a patch of the RTL and of the testbench in ``eco/``
-that make applies to copies (``build/eco/rtl``, ``build/eco/tb``), as for the functional ECO. The stage applies while
-``eco/`` holds ``metal_fix.tcl``, which names the load that changes, the signals that the fix taps (by input port, or
-by a cell's pin) and the fix's gates by spare kind. Its plan and figures are in :doc:`metal_fix`.
+Release 1.3 was made on the routed top of release 1.2 in metal alone, and is built from its own commits (see the
+release list). From release 2.0 its change is part of the RTL and ``eco/`` holds no change, so the stage below stands
+ready for a later fix. The RTL and scripts of the released top stay as they are, so ``make`` rebuilds that top as the
+start, and the change is a patch of the RTL and of the testbench in ``eco/`` that make applies to copies
+(``build/eco/rtl``, ``build/eco/tb``), as for the functional ECO. The stage applies while ``eco/`` holds the patches
+and ``metal_fix.tcl``, which names the load that changes, the signals that the fix taps (by input port, or by a
+cell's pin) and the fix's gates by spare kind, beside a sign-off configuration of its own. The plan and figures of
+release 1.3 are in :doc:`metal_fix`.
 
 ``flow/scripts/metal_eco.tcl`` runs in three steps, each a layout session of its own in ``build/metal``:
 

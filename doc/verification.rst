@@ -279,9 +279,8 @@ Read-only registers
 -------------------
 
 From release 1.3 a word write of a read-only register answers ERROR in two cycles and writes nothing ("Register port"
-in :doc:`interface`). The testbench change stands in ``eco/tb.patch``, which ``make eco-rtl`` applies to a copy of
-the testbench in ``build/eco/tb``, and the patched RTL and testbench are run from ``build/eco/gunnel_fec_eco.json``, which make writes from the top's
-design description.
+in :doc:`interface`). In release 1.3 the testbench change stood as a patch applied to a copy; from release 2.0 it is
+part of ``tb/``, as the change is part of the RTL.
 The AHB master records, for every data phase, its number of cycles and ``ahb_hreadyout`` and ``ahb_hresp`` in each
 cycle, so an ERROR is checked cycle by cycle as one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high and one
 with both high, and an OKAY as one cycle with ``ahb_hresp`` low. The transfer behind an ERROR must start its data phase
@@ -318,13 +317,12 @@ and are added to three existing runs.
        the read of STATUS behind it shows SETTINGS_PENDING without STATUS_VALID, and a write of CONTROL behind that
        takes its value
 
-Three planted faults in ``eco/faults``, each applied to the patched RTL copy by the faults check of the metal-only
-sign-off configuration, show the checks failing: CHANNEL_QAM256 decoded as read-only
+Three planted faults in ``tests/faults``, each applied to the RTL by the top's faults check, show the checks failing: CHANNEL_QAM256 decoded as read-only
 (``rw_register_error.patch``, ``core_reset`` and ``registers`` fail) and FAILED_BLOCKS of channel 11 left out of the
 decode, so that a write of it answers OKAY (``counter_write_okay.patch``, only the sweep of ``registers`` fails). A
 third, an error response taken from the address phase's error flag without the transfer flag
-(``error_without_transfer.patch``), shows the check of cycles without a transfer failing. The five faults of
-``tests/faults`` stand beside them, which make retargets to the patched copy (``build/eco/faults``), and each still fails the bench (run m1, 8 of 8).
+(``error_without_transfer.patch``), shows the check of cycles without a transfer failing. The top's five other faults
+stand beside them, and each still fails the bench (run m1 on the patched copy, 8 of 8).
 On the released RTL the patched testbench fails ``registers``, ``core_reset`` and ``ahb_reset`` at the first refused
 write, and passes the other nine runs (run metal_bench in the working tree, before the cycles without a transfer were
 added). On the patched RTL all twelve runs of the patched testbench pass in Verilator (run m1) and in the four-state
