@@ -221,16 +221,36 @@ if {[dict size $clock_nets] > 1} {
   }
 }
 
-# with one clock every group has flops on it; with several, a group has flops on each clock that has registers in
-# its bin, and none in a bin without registers, where a flop would only stretch the clock tree
+# with one clock every group has flops on it; with several, a group in a bin with registers has flops on each
+# clock that has registers in its bin or a neighbouring one, since the flow's own placement can move a clock's
+# registers a bin away from the trial's, and a group in a bin without registers has none, where a flop would only
+# stretch the clock tree
 proc bin_clocks {bin} {
   upvar clock_nets clock_nets votes votes
   if {[dict size $clock_nets] == 1} {
     return [dict keys $clock_nets]
   }
-  set found {}
+  set occupied 0
   foreach net [dict keys $clock_nets] {
     if {[dict exists $votes "$bin $net"]} {
+      set occupied 1
+    }
+  }
+  if {!$occupied} {
+    return {}
+  }
+  lassign [split $bin ,] column line
+  set found {}
+  foreach net [dict keys $clock_nets] {
+    set near 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[dict exists $votes "[expr {$column + $dx}],[expr {$line + $dy}] $net"]} {
+          set near 1
+        }
+      }
+    }
+    if {$near} {
       lappend found $net
     }
   }
