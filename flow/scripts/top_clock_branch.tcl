@@ -165,4 +165,5 @@ for {set step 0} {$step <= $step_limit} {incr step} {
   }
 }
 
+source [file join [file dirname [info script]] scan_ends.tcl]
 source [file join [file dirname [info script]] cts_post.tcl]

@@ -1,0 +1,193 @@
+# The chains were stitched by place before the tree existed, so their first and last flops, which are the
+# registers of the scan ports, may sit anywhere in the spread of the built tree. Each chain of the level's own
+# flops takes as its ends the flops among the first and last of its order whose clock arrives nearest the mean
+# of their clock's registers, which moves a few scan links between neighbours and no cell.
+set block [ord::get_db_block]
+set window 64
+
+proc scan_flop {inst} {
+  string match SDFH* [[$inst getMaster] getName]
+}
+
+# scan inputs and output ports that a net reaches through buffers and inverters, each with the pin of the net
+# that leads there
+proc downstream {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port $bterm $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $iterm $iterm]
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach item [downstream [$output getNet]] {
+          lappend found [list [lindex $item 0] [lindex $item 1] $iterm]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc chain_order {net} {
+  set order {}
+  while {1} {
+    set next ""
+    foreach item [downstream $net] {
+      if {[lindex $item 0] eq "flop"} {
+        set next [[lindex $item 1] getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend order $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $order
+}
+
+proc arrival {inst} {
+  get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise
+}
+
+proc clock_name {inst} {
+  get_name [lindex [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks] 0]
+}
+
+proc spare {inst} {
+  string match spare_* [$inst getName]
+}
+
+# no chain ends on a synchronizer's first stage
+proc synchronizer_first_stage {inst} {
+  regexp {(^|[./])stage1(\[|\.|\$|$)} [$inst getName]
+}
+
+# the flop of a list whose arrival lies nearest a time, leaving out the spares and any that a test names
+proc nearest {candidates target skip} {
+  set best ""
+  foreach inst $candidates {
+    if {[spare $inst] || [{*}$skip $inst]} continue
+    set distance [expr {abs([arrival $inst] - $target)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc no_flop {inst} {
+  return 0
+}
+
+proc relink {inst net} {
+  set scan_input [$inst findITerm SI]
+  $scan_input disconnect
+  $scan_input connect $net
+}
+
+proc output_net {inst} {
+  [$inst findITerm QN] getNet
+}
+
+proc input_net {inst} {
+  [$inst findITerm SI] getNet
+}
+
+# mean arrival of the registers of each clock
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sums {}
+set counts {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} continue
+  set name [get_name $clocks]
+  dict incr counts $name
+  if {![dict exists $sums $name]} {
+    dict set sums $name 0.0
+  }
+  dict set sums $name [expr {[dict get $sums $name] + [get_property $pin arrival_max_rise]}]
+}
+
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> chain]} continue
+  set in_net [$port getNet]
+  set order [chain_order $in_net]
+  if {[llength $order] < 2 * $window + 2} continue
+  set clock [clock_name [lindex $order 0]]
+  set target [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+  set first_before [arrival [lindex $order 0]]
+  set last_before [arrival [lindex $order end]]
+
+  # first flop: the chosen one moves to the head, and its neighbours close up behind it
+  set start [nearest [lrange $order 0 [expr {$window - 1}]] $target no_flop]
+  set index [lsearch -exact $order $start]
+  if {$index > 0} {
+    set head [lindex $order 0]
+    set head_input [input_net $head]
+    set start_input [input_net $start]
+    set after [lindex $order [expr {$index + 1}]]
+    relink $start $head_input
+    relink $head [output_net $start]
+    relink $after $start_input
+  }
+
+  # last flop: the chosen one moves to the tail, and the path to the port now starts at it
+  set order [chain_order $in_net]
+  set end [nearest [lrange $order end-[expr {$window - 1}] end] $target synchronizer_first_stage]
+  set index [lsearch -exact $order $end]
+  set tail [lindex $order end]
+  if {$index < [llength $order] - 1} {
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set after [lindex $order [expr {$index + 1}]]
+    relink $after [input_net $end]
+    relink $end [output_net $tail]
+    set end_net [output_net $end]
+
+    # the port's own buffer, if it drives the port alone, now takes its input from the new last flop;
+    # otherwise the port gets a buffer of its own, as at stitching
+    set port_net [$out_port getNet]
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set loads [llength [$port_net getITerms]]
+    if {$driver ne "" && $loads == 1 && [string match BUF* [[$driver getMaster] getName]]} {
+      set buffer_input [$driver findITerm A]
+      set kept [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      $buffer_input disconnect
+      $buffer_input connect $end_net
+      $driver setDoNotTouch $kept
+    } else {
+      $out_port disconnect
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_end_buffer_$chain"]
+      set buffered [odb::dbNet_create $block "scan_out_end_$chain"]
+      [$buffer findITerm A] connect $end_net
+      [$buffer findITerm Y] connect $buffered
+      set port_box [[lindex [$out_port getBPins] 0] getBBox]
+      $buffer setLocation [$port_box xMin] [$port_box yMin]
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      global_connect
+      $out_port connect $buffered
+    }
+  }
+
+  set order [chain_order $in_net]
+  if {[lindex $order end] ne $end || [lindex $order 0] ne $start} {
+    error "scan ends: chain $chain did not take its new ends"
+  }
+  puts [format "scan ends: chain %s on %s, mean %.1f ps, first %.1f -> %.1f ps, last %.1f -> %.1f ps" $chain $clock \
+    $target $first_before [arrival $start] $last_before [arrival $end]]
+}
