@@ -502,7 +502,9 @@ cells and the tie nets are ``dont_touch``, so that neither repair nor the remova
 
 At the top the script finds the registers of each clock by a trial global placement, which it undoes before the
 flow's own placement, so that ``hclk`` flops stand among the register port's registers and ``clk`` flops wherever
-``clk`` registers lie. Groups in bins without registers, in the die's corners beyond the partitions, hold gates only:
+``clk`` registers lie. A group in a bin with registers takes a flop on each clock that has registers in its bin or in
+a neighbouring one. In release 2.0 the flow's own placement put some ``hclk`` status registers a bin below the trial's,
+59.3 um from the nearest ``hclk`` flop under the rule of release 1.2, which counted the group's own bin alone. Groups in bins without registers, in the die's corners beyond the partitions, hold gates only:
 a flop there would draw the clock tree into an empty corner, where in the first layout with spares (run t40) it
 lengthened the tree and, as the last flop of a chain, widened the skew of the scan ports' registers to 32.0 ps.
 
@@ -566,27 +568,37 @@ besides the next scan input. A metal-only fix names the spares that it takes in 
 instance a line), and the check fails on a spare in use that the list does not name and on a listed one that is not
 in use. Without a list every spare in use fails, as it must on a released base. ``make check-floorplan-metal-bad``
 moves one spare input off its tie net in a copy of the top's final DEF and shows the check failing on it. On the
-layout of release 1.2 the check gives these figures (runs q17 and t46, which rebuilt q16 and t45 byte for byte), the
-same in the top's placed and final DEF:
+layouts of release 1.2 (runs q17 and t46, which rebuilt q16 and t45 byte for byte) and release 2.0 (runs q19 and t48)
+the check gives these figures, the same in the top's placed and final DEF:
 
 .. list-table::
    :header-rows: 1
 
-   * - Floorplan check, release 1.2 (q17, t46)
-     - Partition
-     - Top
-   * - on ``clk``, for registers
+   * - Floorplan check
+     - Partition, 1.2
+     - Top, 1.2
+     - Partition, 2.0
+     - Top, 2.0
+   * - flops on ``clk``, for registers
      - 24, for 4,055
      - 43, for 3,855
-   * - on ``hclk``, for registers
+     - 24, for 4,055
+     - 55, for 3,855
+   * - flops on ``hclk``, for registers
      - none
      - 9, for 1,772
+     - none
+     - 18, for 1,772
    * - largest gap on ``clk``, ``hclk`` (um)
      - 30.5, none
      - 28.0, 29.2
+     - 30.1, none
+     - 27.0, 28.1
    * - spares in use
      - none of 144
      - none of 1,204
+     - none of 144
+     - none of 1,225
 
 Stages
 ------

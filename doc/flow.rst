@@ -383,7 +383,15 @@ domain (``clk``) and four chains, ``scan_in[k]`` to ``scan_out[k]``. The flops a
 east with equal counts (about 1,014 flops each). Each chain runs north to south through the west half of its strip
 and back north through the east half, so both ends lie near the scan pins in the north-east. A chain never crosses a
 clock domain, and a synchronizer's first stage may lie inside a chain but never at its end. The scan enable gets its
-buffer tree from the slew and load repair after placement.
+buffer tree from the slew and load repair after placement. A last flop that also drives logic reaches its scan output
+through a buffer of its own, placed at the port.
+
+The chain ends are the registers of the scan ports, whose clock arrivals count in the port-register skew. At the top
+they are chosen again once the tree is built (``flow/scripts/scan_ends.tcl``, before the repair after the tree): of the
+first and of the last 64 flops of each chain, the one whose clock arrives nearest the mean of its clock's registers
+becomes the first or last, and its neighbours close up behind it. Only scan links between neighbours change. In the
+first layout of release 2.0 the stitched ends were read-data registers of the banks, 36.1 ps apart at SS against the
+30 ps limit; with the new ends they lie 18.3 ps apart, the partitions' scan pins included.
 
 Clock tree
 ----------

@@ -528,6 +528,13 @@ Requests that meet
      - bytes interleave, and each channel's bytes keep their order
 
 
+Changes in release 2.0
+----------------------
+
+Nothing that the ports show changes from release 1.3. The SRAM clocks are gated by their accesses inside the block,
+which moves no response, latency or register value, and the testbench of release 1.3 passes unchanged.
+
+
 Changes in release 1.3
 ----------------------
 
