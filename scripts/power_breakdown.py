@@ -178,6 +178,8 @@ def main():
     parser.add_argument("--before")
     parser.add_argument("--label")
     parser.add_argument("--netlist")
+    parser.add_argument("--block", action="append", default=[],
+                        help="NAME=REPORT: a hardened block counted at the power of its own run")
     arguments = parser.parse_args()
     if bool(arguments.limits) != bool(arguments.config):
         fail("--limits and --config go together")
@@ -202,9 +204,14 @@ def main():
     summed = sum(row[5] for row in rows)
     lines = [["instances.tsv", f"{summed:.3f}"]]
     fixed = additions([arguments.limits, arguments.config]) if arguments.limits else {}
+    for block in arguments.block:
+        name, _, folder = block.partition("=")
+        if not folder:
+            fail(f"--block {block} is not NAME=REPORT")
+        fixed[name] = figures(folder)["power_mw"]
     for cell in sorted(fixed):
         if counts[cell]:
-            lines.append([f"{counts[cell]} x {fixed[cell]:g} ({cell})", f"{counts[cell] * fixed[cell]:.3f}"])
+            lines.append([f"{counts[cell]} x {fixed[cell]:.4g} ({cell})", f"{counts[cell] * fixed[cell]:.3f}"])
             summed += counts[cell] * fixed[cell]
     difference = round(after["power_mw"] - summed, 6) + 0.0
     # a table cut at a line end reads cleanly, so only the sum can tell
