@@ -568,7 +568,7 @@ besides the next scan input. A metal-only fix names the spares that it takes in 
 instance a line), and the check fails on a spare in use that the list does not name and on a listed one that is not
 in use. Without a list every spare in use fails, as it must on a released base. ``make check-floorplan-metal-bad``
 moves one spare input off its tie net in a copy of the top's final DEF and shows the check failing on it. On the
-layouts of release 1.2 (runs q17 and t46, which rebuilt q16 and t45 byte for byte) and release 2.0 (runs q19 and t48)
+layouts of release 1.2 (runs q17 and t46, which rebuilt q16 and t45 byte for byte) and release 2.0 (runs q19 and t49)
 the check gives these figures, the same in the top's placed and final DEF:
 
 .. list-table::

@@ -28,7 +28,7 @@ changes and not when a file is only touched, and the stages after it follow.
      - netlist, flow settings and hooks
      - ``floorplan.odb``, ``floorplan.def``
    * - ``global-place-quad``
-     - timing-driven global placement at both corners, scan stitching, flow check
+     - timing-driven global placement at both corners, scan stitching, memory clock gates beside their pins, flow check
      - floorplan
      - ``global_place.odb``, ``global_place.def``
    * - ``place-quad``
@@ -36,7 +36,7 @@ changes and not when a file is only touched, and the stages after it follow.
      - global placement
      - ``placed.odb``, ``placed.def``, ``placed.rpt``
    * - ``cts-quad``
-     - clock tree, SRAM clocks on the register tree, constraints read again, setup and hold repair
+     - clock tree, memory clock gates on the register tree, constraints read again, setup and hold repair
      - placement
      - ``cts.odb``, ``cts.def``, ``cts.rpt``
    * - ``route-quad``
@@ -472,17 +472,17 @@ must settle before the rising edge at the gate, about 70 ps earlier than at the 
 
 Placement. After global placement, ``flow/scripts/macro_clock_gates.tcl`` finds every pin of a block whose net a clock
 gate drives, and places that gate half a micron off the macro's edge at the pin's height, on the side of the pin.
-Detailed placement then legalizes it. The tree builder's buffer lands between the gate and the pin. In runs q18 and t47
-each gate's centre lies 2.5 to 3.6 um from its pin in the partition and 4.2 to 5.3 um at the top.
+Detailed placement then legalizes it. The tree builder's buffer lands between the gate and the pin. In runs q19 and t49
+each gate's centre lies 2.5 to 3.6 um from its pin in the partition and 4.2 to 5.5 um at the top.
 
 Clock tree. The gate's clock pin is one more sink of the register tree, and the gated branch is balanced with the rest
 through the gate's delay. At SS the partition's macro pins are reached 3 to 13 ps before the mean register and the top's
-66 to 78 ps after it, where release 1.3 had +3 to +8 ps and +62 to +70 ps. A later macro clock gives the macro's
+62 to 76 ps after it, where release 1.3 had +3 to +8 ps and +62 to +70 ps. A later macro clock gives the macro's
 inputs more setup time and less hold time, and the read data path less setup time.
 
 Timing. The enable is timed at the gate's enable pin against the gate's own clock pin, about 70 ps ahead of the
 macro pin at the top, so it has that much less time than the macro's chip enable. The figures below are from ``make macro-clocks-quad`` and ``make macro-clocks-top`` on the routed layouts of runs
-q18 and t47, with extracted parasitics. Enable setup is the slack at the gate's enable pin, the start point being the
+q19 and t49, with extracted parasitics. Enable setup is the slack at the gate's enable pin, the start point being the
 furthest register that sets the enable.
 
 .. list-table::
@@ -496,43 +496,43 @@ furthest register that sets the enable.
    * - macro clock against the mean register arrival
      - -13.2 to -3.4
      - -10.4 to -4.4
-     - +65.5 to +78.1
-     - +30.6 to +42.2
+     - +62.0 to +76.3
+     - +30.6 to +45.9
    * - worst enable setup, with its start point
      - +281.3, ``u_restart.restart[0]``
      - +630.8
-     - +137.7 (bank 6), ``u_deinterleaver.slot[2]``
-     - +542.3
+     - +167.0 (bank 0), ``u_deinterleaver.ring_channel[0]``
+     - +551.6
    * - worst setup at the macro inputs
      - +123.2
      - +537.4
-     - +30.3 (bank 3, ``wd_in[10]``)
-     - +437.9
+     - +27.1 (bank 9, ``wd_in[3]``)
+     - +429.9
    * - worst hold at the macro inputs
      - +81.6
      - +13.2
-     - +89.0
-     - +19.4
+     - +78.7
+     - +18.6
    * - worst setup of read data into the capture register
      - +637.2
      - +685.1
-     - +556.4
-     - +628.9
+     - +538.3
+     - +633.9
 
 The bank enables come from the slot scheduler's registers in the spine (``slot``, ``ring_channel``, ``sweeping``) and
-reach every bank with at least 137.7 ps to spare at SS. The block buffer's enables come from the decoder's
-``word_valid`` and the output stage's read address (+385.4 ps). Hold at the macro pins is repaired by the flow as before,
+reach every bank with at least 167.0 ps to spare at SS. The block buffer's enables come from the decoder's
+``word_valid`` and the output stage's read address (+326.3 ps). Hold at the macro pins is repaired by the flow as before,
 and the kit's 50 ps hold requirement of the SRAM inputs is part of those slacks. Every figure includes the
 constraints' clock uncertainty and on-chip variation derates. The block buffer's two gated clocks reach their pins
-within 2.2 ps of each other at SS. The decoder never reads and writes one word in the same cycle, because a block's
+within 3.2 ps of each other at SS. The decoder never reads and writes one word in the same cycle, because a block's
 slot is written only before its read starts (see "Block buffer" in :doc:`rs_decoder`), so no timing between the two
 pins is needed.
 
-Power. The partition's sign-off power falls from 15.9 mW (q17) to 8.3 mW (q18). It includes the 1 mW that the
+Power. The partition's sign-off power falls from 15.9 mW (q17) to 8.3 mW (q19). It includes the 1 mW that the
 specification assumes for each SRAM at full access, so the top, which loads each partition's supply pins with that
 power for the drop, still counts 3 mW of SRAM current a partition. At the top, the 18 gated pins drew 48.4
 mW of clock-pin power in t46, and each partition counts with its own run's power, so the block is expected at about
-100 mW against 172.4 mW. These figures rest on the kit's SRAM views and are estimates. A real SRAM charges most of its
+100 mW against 172.4 mW; run t49 gives 99.6 mW. These figures rest on the kit's SRAM views and are estimates. A real SRAM charges most of its
 clock energy only in enabled cycles, since its precharge and sense circuits fire on an access, so gating its clock
 saves less on silicon than the views show.
 

@@ -4,14 +4,11 @@ Integration notes
 A gateway chip carries two instances of ``gunnel_fec``, each serving 16 SC-QAM channels, for 32 channels in all. The
 block is a hard macro built in ASAP7 for a 1.0 GHz core clock. Inside it the partition ``fec_quad`` is placed four
 times beside a spine of 16 deinterleaver banks (see :doc:`floorplan`). Ports, registers and their behaviour are given
-in :doc:`interface`. This manual gives what the chip needs around the block for release 1.3, a metal-only fix on the
-routed top of release 1.2 (see "Registers" and :doc:`metal_fix`). Both levels of release 1.2 are laid out afresh from
-RTL that contains the counter clear (:doc:`counter_clear`), which release 1.1 delivered as a functional ECO on the
-routed top of release 1.0, and both carry spare cells for metal-only fixes (see "Spare cells" in :doc:`floorplan`).
-Release 1.3 takes seven of the top's spare gates and reroutes 17 nets on M2 and M3. Its ports, pins, clock tree, cells
-and every layer from V3 up are those of release 1.2, and so are the partition and its views. The figures come from
-one clean sign-off run of commit 3778ea6 in a fresh clone with an empty build folder (runs q17 and m1, with the top of
-release 1.2 rebuilt as run t46).
+in :doc:`interface`. This manual gives what the chip needs around the block for release 2.0. Its function, ports and
+registers are those of release 1.3, whose read-only error is now part of the RTL (see "Registers"), and it gates the
+clock of every SRAM by its accesses, which lowers the block's power on the workload (see "Power"). Both levels are
+laid out afresh from the RTL on the floorplans, pins, outlines and spare-cell plans of release 1.2. The figures come
+from one clean sign-off run of commit c74ad5d in a fresh clone with an empty build folder (runs q19 and t49).
 
 Hand-off set
 ------------
@@ -20,10 +17,10 @@ Hand-off set
 lists every file with its SHA-256 (``sha256sum -c manifest.sha256`` in that folder verifies the set). The set is
 written beside its place and moved there only once it is complete.
 
-The top's layout, netlist and parasitics come from the fixed top in ``build/metal/final``, and its abstract and timing
-views are written from its final database into ``build/metal/abstract``. The partition's files come from
-``build/fec_quad/final`` and ``build/fec_quad/abstract`` in the same way, unchanged from release 1.2. The ports and
-their pin places are those of release 1.1.
+The top's layout, netlist and parasitics come from ``build/gunnel_fec/final``, and its abstract and timing views are
+written from its final database into ``build/gunnel_fec/abstract``. The partition's files come from
+``build/fec_quad/final`` and ``build/fec_quad/abstract`` in the same way. The ports and their pin places are those of
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -318,17 +315,17 @@ Clocks
      - west edge
      - 1000 ps
      - 10 ns
-     - 426.2
-     - 242.4
+     - 420.6
+     - 241.6
    * - ``hclk``
      - north edge
      - 2500 ps (400 MHz at most)
      - 10 ns
-     - 218.1
-     - 131.1
+     - 237.0
+     - 137.3
 
 The two clocks have no phase relation. The insertion delay is the mean arrival of the clock at the top's own registers
-after its pin, from flat timing of both levels (run m1). The partitions' registers lie 1.5 to 11.0 ps after those of the top at SS and 8.0 to 16.5 ps at FF.
+after its pin, from flat timing of both levels (run t49). The partitions' registers lie 5.1 to 13.6 ps after those of the top at SS and 8.2 to 15.2 ps at FF.
 The chip's tree balances the block's clock pins against it.
 Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late, and the
 SRAMs by 10%.
@@ -476,7 +473,7 @@ one register, at an address that answered ERROR in release 1.0.
 
 Like every register, COUNTER_CLEAR takes word accesses only, and a read returns zero.
 
-Release 1.3 changes one response. A word write of a read-only register (ID, STATUS, FRAME_LOCKED, MPEG_LOCKED, and
+From release 1.3 one response differs from release 1.2. A word write of a read-only register (ID, STATUS, FRAME_LOCKED, MPEG_LOCKED, and
 CHANNEL_STATUS and the six counters of each channel) answers ERROR, as an unmapped address does: ``ahb_hreadyout``
 low with ``ahb_hresp`` high for one cycle, then both high. Release 1.2 answered OKAY. Nothing is written in either
 release. Chip software that writes the whole map, for example in a register test, must leave these registers out or
@@ -525,11 +522,11 @@ Every flop is a scan flop, and each of the 20 chains stays within one clock doma
    * - ``scan_in[18:16]`` to ``scan_out[18:16]``
      - top
      - ``clk``
-     - 1,299 or 1,300
+     - 1,303 or 1,304
    * - ``scan_in[19]`` to ``scan_out[19]``
      - top
      - ``hclk``
-     - 1,781
+     - 1,790
 
 The chains hold the spare flops of their level and clock as well as the design's registers (see "Spare cells" in
 :doc:`floorplan`). The spare flops are stitched by place but never at a chain's start or end, so the registers at the
@@ -548,8 +545,10 @@ Power
 
 The static IR-drop limit of 3% is shared out as 1% inside each partition and 2% for the top's own grid, since the drops
 of the two levels add. The top's drop analysis loads each partition's supply pins with the partition's whole current
-on the workload, as the partition's own analysis gives it in the table below, each bank with 3 mW and the block
-buffer with 1 mW. Inside the partition each SRAM counts 1 mW.
+on the workload, as the partition's own sign-off run of the same build gives it in the table below, each bank with
+3 mW and the block buffer with 1 mW. Inside the partition each SRAM counts 1 mW, which that power includes. From
+release 2.0 every SRAM clock is gated by its accesses, which brought the partition from 15.9 mW to 8.3 mW and the
+block from 172.4 mW to 99.6 mW. The SRAM figures rest on the kit's views and are estimates (see "SRAMs" below).
 
 .. list-table::
    :header-rows: 1
@@ -559,14 +558,17 @@ buffer with 1 mW. Inside the partition each SRAM counts 1 mW.
      - Power (mW)
      - Static IR drop (%)
    * - ``fec_quad``, one instance
-     - 15.9
-     - 0.33
+     - 8.3
+     - 0.23
    * - ``gunnel_fec`` with its four partitions
-     - 172.4
-     - 1.68
+     - 99.6
+     - 0.49
    * - both levels
      -
-     - 2.01
+     - 0.72
+   * - a chip with two instances
+     - 199.3
+     -
 
 The supply mesh of the block is on M8 and M9, and its M9 shapes are the supply pins.
 

@@ -307,7 +307,7 @@ Test, clocks and power
 Every flop is a scan flop. Chains stay within one clock domain, so no lockup latch is needed: four chains in each
 partition, three ``clk`` chains and one ``hclk`` chain at the top, 20 in all. Clock gates are ICGx1 cells behind a
 latency that their abstracts give, against its own flops. The banks and the block buffer are clocked 60 to 80 ps after
-the top's mean register arrival at SS (30 to 45 ps at FF), in release 1.3 as in 2.0. Their inputs are timed against
+the top's mean register arrival at SS (30 to 46 ps at FF), in release 1.3 as in 2.0. Their inputs are timed against
 that later edge, and hold repair buffers them for it, while their read data has that much less time to the capture
 register.
 

@@ -513,6 +513,15 @@ none lies in the read-only decode, for which the planted faults of "Read-only re
 reaches 99.72% of the lines (2,134 of 2,140) and 99.03% of the branches (820 of 828), and both arms of the decode's
 condition.
 
+Release 2.0 draws from the RTL with the SRAM clock gates and the read-only decode (runs q19 and t49). The partition
+catches 27 of 30 and 17 of 20 in control logic, as before. The top catches 25 of 30 with 26 needed, and 19 of 20 in
+control logic, with the same five survivors as release 1.2. One drawn mutant lies in an SRAM wrapper
+(``sram_256x32.sv:28``, a write data bit inverted at the delay memory), which ``rs_errors`` catches; none lies in a
+memory clock gate or its enable. A gate stuck open would change nothing at the ports, only the power, so no run of
+the testbench can catch it; the power goals of sign-off would show it only where it lifts a level over its goal. A
+gate that misses an access cycle loses a write or a read, which the runs check as wrong data. Neither kind was
+drawn.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50

@@ -702,3 +702,58 @@ Each run has a short record in this folder.
      - 28,902
      - 62.8%
      - :doc:`metal_fix`, :doc:`releases`
+   * - q18
+     - fec_quad
+     - working tree, RTL of release 2.0 with the SRAM clock gates, memory gates placed by query: SIGNOFF PASS at 8.3 mW (15.9 in q17); an earlier layout without the scan output buffers had failed sign-off's port buffer item on three scan outputs
+     - +9.3 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - none
+     - 0 beyond stock rules, 36 of 70 windows
+     - 14,597
+     - 60.0%
+     - :doc:`power_recovery`
+   * - t47
+     - gunnel_fec
+     - working tree, the top with its 18 memory gates on q18: every sign-off check but record passes, mutants open as before, 99.6 mW; the floorplan check fails on a ``hclk`` register 59.3 um from the nearest ``hclk`` spare flop
+     - +34.9 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 29,865
+     - 62.4%
+     - :doc:`power_recovery`
+   * - t48
+     - gunnel_fec
+     - working tree, spare flops by neighbouring bins: floorplan check clean (gaps 27.0 and 28.1 um); the port-register skew check fails, the ``clk`` scan chain ends 36.1 ps apart at SS
+     - +27.4 (routed, extracted)
+     - 0
+     - +10.0 (routed)
+     - none
+     - 0 (router)
+     - 29,885
+     - 62.4%
+     - :doc:`power_recovery`
+   * - q19
+     - fec_quad
+     - clean make signoff of c74ad5d (with --record): SIGNOFF PASS (28 checks), release run PASS (29); layout as q18
+     - +9.3 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - none
+     - 0 beyond stock rules, 36 of 70 windows
+     - 14,597
+     - 60.0%
+     - :doc:`power_recovery`, :doc:`releases`
+   * - t49
+     - gunnel_fec
+     - the same run, scan chain ends chosen after the tree: SIGNOFF OPEN on the mutants alone (25 of 30, 26 needed), 99.6 mW; flat func SS +19.4, FF hold +9.4; own checks 24 pass
+     - +29.7 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 29,955
+     - 62.4%
+     - :doc:`power_recovery`, :doc:`releases`

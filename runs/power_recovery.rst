@@ -780,3 +780,550 @@ The other buffers and the logic (0.263 mW in q17 and 3.083 mW at the top) and th
 0.053 mW) leave little to recover. No change was made or laid out for this section. The enables of the free registers
 were not read from the RTL, the ``hclk`` registers are judged by the same 1e7 changes a second (2.5 % of their
 cycles), and the macro figures rest on the kit's models.
+
+Release 2.0
+-----------
+
+Release 2.0 takes the first candidate alone: every SRAM clock pin is gated by the access of its port, with a
+``clock_gate`` wrapper in each SRAM wrapper (three gates in each partition and 18 at the top, 30 for the block with
+its partitions). The top's sign-off now counts each partition at the power of the partition's own run of the same
+build, where release 1.3 typed in 15.9 mW. The free-clock registers (up to 8.6 mW for the block, an upper bound) and
+the clock trees' leaves were not taken: both goals are met without them, and each register group would need an
+enable and a clock gate of its own in its unit's RTL, a change to the units' logic that this release leaves out. The
+plan and its review are in "Memory clock gates" of :doc:`../doc/flow` and in :doc:`../doc/design_review`.
+
+Breakdown after
+~~~~~~~~~~~~~~~
+
+The clean sign-off run of the release's build inputs gives these figures (run q19 for the partition and t49 for the
+block). The tables were printed by ``scripts/power_breakdown.py`` on each level's report, with ``--before`` naming
+release 1.3's and, at the top, ``--block fec_quad=`` naming the partition's own report of the same run, whose 8.334 mW
+each partition adds. The partition's macros fall from 8.46 mW to 1.04 mW of their own, which leaves 1 mW a macro that
+sign-off adds for the drop; the top's 16 banks fall from 43.1 mW to 5.5 mW of internal power (45.2 mW to 7.6 mW in all). The clock group grows by
+0.1 mW at the top, for the 18 gates and the buffers between each gate and its pin.
+
+.. list-table:: Power groups of q19
+   :header-rows: 1
+
+   * - Group (mW)
+     - q17
+     - q19
+   * - total
+     - 15.895
+     - 8.334
+   * - internal
+     - 11.457
+     - 3.933
+   * - switching
+     - 1.048
+     - 1.011
+   * - leakage
+     - 0.390
+     - 0.390
+   * - clock
+     - 1.296
+     - 1.165
+   * - sequential
+     - 2.872
+     - 2.870
+   * - combinational
+     - 0.263
+     - 0.264
+   * - macro
+     - 11.464
+     - 4.035
+   * - pad
+     - 0.000
+     - 0.000
+
+.. list-table:: Instances and fixed figures of q19
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - instances.tsv
+     - 5.334
+   * - 2 x 1 (fakeram7_128x64)
+     - 2.000
+   * - 1 x 1 (fakeram7_256x32)
+     - 1.000
+   * - sum
+     - 8.334
+   * - power_mw
+     - 8.334
+   * - difference
+     - +0.000000
+
+.. list-table:: Power of q19 by unit and kind of cell
+   :header-rows: 1
+
+   * - Unit (mW)
+     - macros
+     - clock gates
+     - clock tree
+     - other buffers
+     - registers
+     - logic
+     - fillers and taps
+     - total
+   * - (level)
+     - none
+     - none
+     - 1.159
+     - 0.124
+     - 0.040
+     - 0.140
+     - 0.000
+     - 1.463
+   * - u_traceback
+     - 0.643
+     - 0.002
+     - none
+     - none
+     - 0.291
+     - none
+     - none
+     - 0.936
+   * - u_framer
+     - none
+     - none
+     - none
+     - none
+     - 0.825
+     - none
+     - none
+     - 0.825
+   * - u_uncoded
+     - 0.392
+     - 0.001
+     - none
+     - none
+     - 0.350
+     - none
+     - none
+     - 0.743
+   * - u_acs
+     - none
+     - 0.003
+     - none
+     - none
+     - 0.500
+     - none
+     - none
+     - 0.503
+   * - u_ingress
+     - none
+     - none
+     - none
+     - none
+     - 0.344
+     - none
+     - none
+     - 0.344
+   * - u_depuncture
+     - none
+     - none
+     - none
+     - none
+     - 0.238
+     - none
+     - none
+     - 0.238
+   * - u_best
+     - none
+     - 0.000
+     - none
+     - none
+     - 0.183
+     - none
+     - none
+     - 0.183
+   * - u_metrics
+     - none
+     - none
+     - none
+     - none
+     - 0.079
+     - 0.000
+     - none
+     - 0.079
+   * - u_restart
+     - none
+     - none
+     - none
+     - none
+     - 0.020
+     - none
+     - none
+     - 0.020
+   * - all
+     - 1.035
+     - 0.006
+     - 1.159
+     - 0.124
+     - 2.870
+     - 0.140
+     - 0.000
+     - 5.334
+
+.. list-table:: Macros of q19
+   :header-rows: 1
+
+   * - Macro
+     - count
+     - internal (mW)
+     - leakage (mW)
+     - total (mW)
+     - added by sign-off (mW)
+   * - ``fakeram7_128x64``
+     - 2
+     - 0.384
+     - 0.258
+     - 0.643
+     - 2.000
+   * - ``fakeram7_256x32``
+     - 1
+     - 0.263
+     - 0.129
+     - 0.392
+     - 1.000
+
+.. list-table:: Power groups of t49
+   :header-rows: 1
+
+   * - Group (mW)
+     - t46
+     - t49
+   * - total
+     - 172.439
+     - 99.625
+   * - internal
+     - 53.654
+     - 11.166
+   * - switching
+     - 3.984
+     - 3.924
+   * - leakage
+     - 2.201
+     - 2.201
+   * - clock
+     - 2.594
+     - 2.699
+   * - sequential
+     - 3.469
+     - 3.492
+   * - combinational
+     - 3.083
+     - 3.170
+   * - macro
+     - 163.293
+     - 90.264
+   * - pad
+     - 0.000
+     - 0.000
+
+.. list-table:: Instances and fixed figures of t49
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - instances.tsv
+     - 17.291
+   * - 16 x 3 (fakeram7_2048x39)
+     - 48.000
+   * - 1 x 1 (fakeregfile_64x64)
+     - 1.000
+   * - 4 x 8.334 (fec_quad)
+     - 33.334
+   * - sum
+     - 99.625
+   * - power_mw
+     - 99.625
+   * - difference
+     - +0.000000
+
+.. list-table:: Power of t49 by unit and kind of cell
+   :header-rows: 1
+
+   * - Unit (mW)
+     - macros
+     - clock gates
+     - clock tree
+     - other buffers
+     - registers
+     - logic
+     - fillers and taps
+     - total
+   * - u_deinterleaver
+     - 7.601
+     - 0.053
+     - none
+     - none
+     - 1.649
+     - 0.000
+     - none
+     - 9.304
+   * - (level)
+     - 0.000
+     - none
+     - 2.635
+     - 1.650
+     - 0.149
+     - 1.520
+     - 0.000
+     - 5.954
+   * - u_rs_decoder
+     - 0.329
+     - 0.002
+     - none
+     - none
+     - 0.558
+     - 0.000
+     - none
+     - 0.888
+   * - u_mpeg_sync
+     - none
+     - none
+     - none
+     - none
+     - 0.691
+     - none
+     - none
+     - 0.691
+   * - u_status_counters
+     - none
+     - none
+     - none
+     - none
+     - 0.253
+     - none
+     - none
+     - 0.253
+   * - u_settings_sync
+     - none
+     - none
+     - none
+     - none
+     - 0.063
+     - none
+     - none
+     - 0.063
+   * - u_status_sync
+     - none
+     - 0.003
+     - none
+     - none
+     - 0.051
+     - 0.000
+     - none
+     - 0.055
+   * - u_egress_fifo
+     - none
+     - 0.005
+     - none
+     - none
+     - 0.037
+     - none
+     - none
+     - 0.043
+   * - u_ahb_registers
+     - none
+     - none
+     - none
+     - none
+     - 0.026
+     - none
+     - none
+     - 0.026
+   * - u_reset_control
+     - none
+     - none
+     - none
+     - none
+     - 0.012
+     - none
+     - none
+     - 0.012
+   * - all
+     - 7.930
+     - 0.064
+     - 2.635
+     - 1.650
+     - 3.492
+     - 1.520
+     - 0.000
+     - 17.291
+
+.. list-table:: Macros of t49
+   :header-rows: 1
+
+   * - Macro
+     - count
+     - internal (mW)
+     - leakage (mW)
+     - total (mW)
+     - added by sign-off (mW)
+   * - ``fakeram7_2048x39``
+     - 16
+     - 5.505
+     - 2.062
+     - 7.601
+     - 48.000
+   * - ``fakeregfile_64x64``
+     - 1
+     - 0.199
+     - 0.129
+     - 0.329
+     - 1.000
+   * - ``fec_quad``
+     - 4
+     - 0.000
+     - 0.000
+     - 0.000
+     - 33.334
+
+.. list-table:: Sign-off figures before and after
+   :header-rows: 1
+
+   * - Figure
+     - q17
+     - q19
+     - t46
+     - t49
+   * - power (mW)
+     - 15.9
+     - 8.3
+     - 172.4
+     - 99.6
+   * - setup slack, worst mode and corner (ps)
+     - +2.6
+     - +9.3
+     - +8.8
+     - +29.7
+   * - hold slack, worst mode and corner (ps)
+     - +7.9
+     - +9.3
+     - +10.1
+     - +9.7
+   * - cells after synthesis
+     - 12,867
+     - 12,869
+     - 22,081
+     - 21,906
+   * - cells placed
+     - 14,885
+     - 14,597
+     - 28,902
+     - 29,955
+   * - standard-cell area (um2)
+     - 2,542.2
+     - 2,521.6
+     - 4,421.5
+     - 4,515.8
+   * - static IR drop (%)
+     - 0.33
+     - 0.23
+     - 1.68
+     - 0.49
+   * - mutants caught of 30, control of 20
+     - 27, 17
+     - 27, 17
+     - 25, 19
+     - 25, 19
+
+
+Gates, clocks and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition gains three ``ICGx1_ASAP7_75t_R`` gates and the top 18, each with one ``BUFx12_ASAP7_75t_L`` of the
+tree between the gate and its macro pin. ``make macro-clocks-quad`` and ``make macro-clocks-top`` read each macro clock
+pin on the routed layouts; the figures before come from the same script on release 1.3's build (q17, t46). Times are
+in ps, the macro pins' arrival against the mean arrival of the level's registers, and the worst slacks over all
+macros of the level.
+
+.. list-table:: Memory clocks before and after
+   :header-rows: 1
+
+   * - Figure (ps)
+     - q17
+     - q19
+     - t46
+     - t49
+   * - macro pins against the registers, SS
+     - +2.8 to +7.6
+     - -13.2 to -3.4
+     - +56.5 to +74.7
+     - +62.0 to +76.3
+   * - macro pins against the registers, FF
+     - +1.7 to +7.0
+     - -10.4 to -4.4
+     - +29.3 to +44.8
+     - +30.6 to +45.9
+   * - setup at the macro inputs, SS
+     - +118.3
+     - +123.2
+     - +41.1
+     - +27.1
+   * - hold at the macro inputs, FF
+     - +14.7
+     - +13.2
+     - +14.3
+     - +18.6
+   * - read data into the capture register, SS
+     - +621.3
+     - +637.2
+     - +563.6
+     - +538.3
+   * - gate enable setup, SS
+     - none
+     - +281.3
+     - none
+     - +167.0
+
+The own port-register skew check (``make port-skew-quad``, ``make port-skew-top``) gives the widest group of each level
+at 3.6 ps (q17) and 4.2 ps (q19) in the partition at SS, and across the top with the partitions' pins at 27.8 ps
+(t46) and 23.5 ps (t49) at SS, 26.7 and 27.4 ps at FF, all in the ingress group except the partition's scan group. The
+scan group of the top's ``clk`` chains spreads 20.6 ps in t46 and 18.3 ps in t49 (36.1 ps in t48).
+
+Sign-off excerpt
+~~~~~~~~~~~~~~~~
+
+From the log of the clean ``make signoff SIGNOFF_ARGS=--record THREADS=4`` of commit c74ad5d (54 minutes)::
+
+    SIGNOFF PASS fec_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  power        4 of 4 items passed, 412 s
+            note: each fec_quad counts with the 8.334 mW of its own run
+    PASS  ir           2 of 2 items passed, 730 s
+    OPEN  mutants      1 of 2 items passed, 1494 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN gunnel_fec (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, record
+    own-checks: 24 passed, 0 failed
+
+Both levels meet their power goals there: 8.3335 mW against 10.0 and 99.625 mW against 110.0 (``goals``).
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The first partition run with the gates (q18's predecessor in the working tree) failed sign-off's port buffer item:
+  three scan outputs met logic with no buffer, because their last flops also drove logic and repair had not put a
+  buffer there by chance, as it had in release 1.3. Scan stitching now gives such a port a buffer of its own.
+- Run t47, the first top with the gates, passed every sign-off check but the record and the open mutants, at
+  99.6 mW, but its floorplan check failed: a ``hclk`` status register lay 59.3 um from the nearest ``hclk`` spare
+  flop, over the 40 um limit. The spare flops now follow a clock's registers into the neighbouring bins (see "Spare
+  cells" in :doc:`../doc/floorplan`), with 18 ``hclk`` flops instead of 10 and gaps of 27.0 and 28.1 um.
+- Run t48, the top with that rule, failed the port-register skew check: its ``clk`` scan chains started and ended on
+  bank read-data registers 36.1 ps apart at SS. The chain ends are now chosen again after the tree
+  (``flow/scripts/scan_ends.tcl``), which gave 18.3 ps in t49.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Every power figure rests on the kit's SRAM views and is an estimate. Their clock pins draw 1.345 pJ an edge
+  whatever ``ce_in`` holds, so gating saves all of it here. A real SRAM draws most of its clock energy only on an
+  access, since its precharge and sense circuits fire only when it is enabled, so on silicon the saving would be
+  much smaller. The drop still counts the specification's 1 mW and 3 mW a macro at full access.
+- Activity comes from a simulation without cell delays, so glitch power is left out, at both releases.
+- The macro clock report (``make macro-clocks-quad``, ``make macro-clocks-top``) is a report, not a check with a
+  limit; sign-off's timing checks every path into and out of the macros and gates.
+- The free-register and clock-leaf savings were named and not laid out.

@@ -46,3 +46,12 @@ constraints, flow settings and scripts), from which its layouts and figures come
        and no layer from V3 up changed (masks M1, V1, M2, V2, M3). ``fec_quad`` SIGNOFF PASS (q17); the top of 1.2
        rebuilt byte for byte (t46); the fix ``gunnel_fec_metal`` SIGNOFF OPEN (m1). Not signed off. Record:
        :doc:`metal_fix`.
+   * - 2.0
+     - @RECORDS@
+     - c74ad5d
+     - both levels laid out again from the RTL with release 1.3's read-only error and every SRAM clock gated by its
+       accesses (three gates in each partition, 18 at the top). ``fec_quad`` SIGNOFF PASS at 8.3 mW against 10.0
+       (q19), and ``signoff run --release`` on the same build SIGNOFF PASS (29 checks); ``gunnel_fec`` SIGNOFF OPEN on the mutants,
+       25 of 30 caught against 26, at 99.6 mW against 110.0 (t49), in a 'tool:' row of ``signoff/pending``. Not
+       signed off. Record: :doc:`power_recovery`.
+

@@ -9,75 +9,63 @@ deinterleaver banks, the shared RS decoder, MPEG sync and egress).
 
 ![Routed top: four partitions (red) beside the bank spine of 16 SRAMs (green), logic in the central strip and the bank channels](doc/images/gunnel_fec_routed.png)
 
-The picture shows the routed top of release 1.2 (run t45 in [runs](runs/README.rst), rebuilt byte for byte as t46)
-by unit, with the spare-cell groups as white squares; `make pictures` draws it and the top's metal
-(`doc/images/gunnel_fec_metal.png`) again from the final DEF and GDS. The wiring that the fix of release 1.3 changed
-is drawn over the cells around its spare group in `doc/images/gunnel_fec_metal_fix.png` (`make metal-picture`, run
-m1).
+The picture shows the routed top of release 2.0 (run t49 in [runs](runs/README.rst)) by unit, with the spare-cell
+groups as white squares; `make pictures` draws it and the top's metal (`doc/images/gunnel_fec_metal.png`) again
+from the final DEF and GDS.
 
 ## Status
 
-The design is **not signed off**: the partition is, the top and its fix are not. Release 1.3 is a metal-only fix on
-the routed top of release 1.2: a word write of a read-only register now answers ERROR in the two cycles of an unmapped
-address, and nothing is written (interface manual, "Register port"). Seven spare gates of one group take the new
-logic and 17 nets are routed again on M2 and M3; every cell of release 1.2 keeps its master, place and orientation,
-and every layer from V3 up is unchanged, so the revision needs the masks M1, V1, M2, V2 and M3 (plan:
-`doc/metal_fix.rst`; record: [runs/metal_fix](runs/metal_fix.rst)). The RTL and scripts of release 1.2 stay as they
-are; the change to the RTL and to the testbench is a patch in `eco/` that make applies to copies, and
-`eco/metal_fix.tcl` describes the fix that `flow/scripts/metal_eco.tcl` makes on the routed top. One
-`make signoff SIGNOFF_ARGS=--record THREADS=4` from a fresh clone of commit 3778ea6, with an empty build folder,
-rebuilt release 1.2's layouts byte for byte from the committed files (runs q17 and t46) and the fix on them (run m1),
-in 79 minutes, and gave:
+The design is **not signed off**: the partition is, the top is not, because of its mutants alone. Release 2.0 has the
+function, ports and registers of release 1.3, with 1.3's read-only error now in the RTL, and gates the clock of every
+SRAM by its accesses: three clock gates in each partition and 18 at the top (plan: "Memory clock gates" in
+`doc/flow.rst`; record: [runs/power_recovery](runs/power_recovery.rst)). Both levels are laid out afresh from the
+RTL on the floorplans, pins, outlines and spare-cell plans of release 1.2. One
+`make signoff SIGNOFF_ARGS=--record THREADS=4` from a fresh clone of commit c74ad5d, with an empty build folder,
+rebuilt both levels in 54 minutes and gave:
 
-- `fec_quad`: **SIGNOFF PASS** (28 checks), and `signoff run --release` on the same build also gives SIGNOFF PASS (29 checks);
-- `gunnel_fec` (release 1.2's top): **SIGNOFF OPEN** on the mutants alone, 25 of 30 caught against 26 (control logic
-  19 of 20), as in t45;
-- `gunnel_fec_metal` (the fix): **SIGNOFF OPEN**, 30 checks pass, among them frozen (no change to the
-  ports, pins, outline, clock tree, placement, base layers or any layer from V3 up), the goals (no cell added,
-  removed, moved or resized, 17 nets rerouted), equivalence of the fixed netlist with the patched RTL, LVS, IR drop
-  and the eight planted faults, three of them in the change; the mutants stay open as at the top, 25 of 30, with the
-  same survivors;
-- the mutants of both tops stand in 'tool:' rows of `signoff/pending`: the command gives each survivor's proof 20 s of
-  CPU, which the `patience` setting does not raise, so four of the five stay undecided. The own miters
-  (`make mutant-proofs`) prove two of them change no output where read; the verification manual gives each. A release
-  run allows nothing open, so `signoff run --release` was run on the partition alone;
-- DRC: the deck of the sign-off command checks a sample of windows and found nothing in them: 36 of the partition's 70 windows and 274 of the top's 1,369, for the top of release 1.2 and for the fix alike. The other
-  windows were not checked. Markers of the rules that stock blocks also break are not judged, and the SRAMs are black
-  boxes;
-- the own checks: 32 pass in that run, among them the floorplan check of the fixed top (the seven spares in use
-  are those of `eco/spares_used.txt`, spare flops counted by clock), each stage of the fix against the spare budget
-  (worst 85.2 ps at SS against 100 ps), scan shift, four-state reset on the patched RTL, SLVT share, port-register
-  skew and the IR split of the fix, and each check on a bad input fails as it should;
-- `make handoff` on that build wrote the hand-off views of the fixed top with the partition of release 1.2, and its
-  constraint check passed 4 of 4 at 0.00 ps while its bad input failed.
+- `fec_quad`: **SIGNOFF PASS** (28 checks) at 8.3 mW against the goal of 10.0 mW, and `signoff run --release` on
+  the same build also gives SIGNOFF PASS (29 checks);
+- `gunnel_fec`: **SIGNOFF OPEN** on the mutants alone, at 99.6 mW against the goal of 110.0 mW, with each
+  partition counted at its own run's power; 25 of 30 mutants caught against 26 (control logic 19 of 20), the same
+  survivors as in releases 1.2 and 1.3 and none in the new clock gates;
+- the mutants stand in a 'tool:' row of `signoff/pending`: the command gives each survivor's proof 20 s of CPU, which
+  the `patience` setting does not raise, so four of the five stay undecided. The own miters (`make mutant-proofs`)
+  prove two of them change no output where read; the verification manual gives each. A release run allows nothing
+  open, so `signoff run --release` was run on the partition alone;
+- DRC: the deck of the sign-off command checks a sample of windows and found nothing in them: 36 of the partition's
+  70 windows and 274 of the top's 1,369. The other windows were not checked. Markers of the rules that stock blocks
+  also break are not judged, and the SRAMs are black boxes;
+- the own checks: 24 pass in that run, among them the floorplan and spare checks, scan shift through all 20
+  chains, four-state reset, SLVT share, port-register skew and the IR split, and each check on a bad input fails as
+  it should; `make macro-clocks-quad` and `make macro-clocks-top` report each SRAM's clock;
+- `make handoff` on the working build, whose final DEFs and netlists are those of that run byte for byte, wrote the
+  hand-off views of both levels, and its constraint check passed 4 of 4 at 0.00 ps while its bad input failed.
 
-Release 1.3 is commit a05e5ad in [runs/releases](runs/releases.rst), with the build inputs of commit 3778ea6;
-release 1.2 stays buildable from its commits 0d214e9 and 5e91dc8. Every figure below comes from runs q17, t46 and m1.
-Commit 6794798, after the release, has make write the ECO's design description and retarget the top's planted faults
-instead of keeping copies; on it the fix's lock, design, bench and faults checks, the reset checks and the patched
-netlist were checked again on the working build, and no clean run was made.
+The power figures rest on the kit's SRAM views, whose clock pins draw 1.345 pJ an edge whatever the chip enable
+holds, and are estimates: a real SRAM draws most of its clock energy only on an access, so gating its clock saves
+less on silicon. Release 2.0 is commit @RECORDS@ in [runs/releases](runs/releases.rst), with the build inputs of
+commit c74ad5d; releases 1.2 and 1.3 stay buildable from their commits. Every figure below comes from runs q19 and t49.
 
-| Target (specification) | Release 1.3 (q17, m1; t46 where the top of release 1.2 is meant) |
+| Target (specification) | Release 2.0 (q19, t49) |
 |---|---|
-| 1.0 GHz, partition, sign-off | setup +2.6 ps, hold +7.9 ps (both modes, every corner) |
-| 1.0 GHz, top, sign-off | setup +8.8 ps, hold +10.1 ps (both modes, every corner), the fix and t46 alike |
-| 1.0 GHz, both levels flat, one partition constraint set in four places | setup +7.6 ps (func, SS), hold +8.6 ps (both modes, FF), the fix and t46 alike |
-| scan enable at the shift period | flat setup +4,255.9 ps (SS); into each partition through its views, at the top's sign-off |
+| 1.0 GHz, partition, sign-off | setup +9.3 ps, hold +9.3 ps (both modes, every corner) |
+| 1.0 GHz, top, sign-off | setup +29.7 ps, hold +9.7 ps (both modes, every corner) |
+| 1.0 GHz, both levels flat, one partition constraint set in four places | setup +19.4 ps (func, SS), hold +9.4 ps (both modes, FF) |
+| scan enable at the shift period | flat setup +3,667.5 ps (SS); into each partition through its views, at the top's sign-off |
 | sustained ingress, 16 channels at 256-QAM, at least 85.77 Msym/s | 387.7 Msym/s (bench, workload run) |
-| static IR drop, partition at most 1%, top at most 2%, both at most 3% | 0.33%, 1.68%, 2.01% (own IR split) |
-| SLVT at most 35% of cells | 0% partition (14,447 cells), 0% top (27,872 cells, clock tree stage) |
-| skew at the port registers, at most 30 ps | partition 3.4 ps, top 11.6 ps `clk`, 9.7 ps `hclk` (sign-off, SS); groups across the partitions 27.8 ps at SS (own check) |
-| spare cells, at least 1% of each level's cells, each kind within 40 um | partition 144 (1.07%), largest gap 30.5 um; top 1,204 (4.75%), 29.2 um (spare flops: `clk` 43, `hclk` 9, 29.2 um); the fix takes 7 |
-| metal-only fix: each stage within 100 ps at SS | worst stage 85.2 ps (XNOR2); the changed load keeps +986.9 ps of setup at SS and +79.0 ps of hold at FF |
-| metal-only fix: cells added, removed, moved, resized; layers held | 0, 0, 0, 0; 17 nets rerouted; every layer from V3 up unchanged, masks M1, V1, M2, V2, M3 |
-| partition outline 1.5:1, 52% starting utilization, frozen at 6,127 um2 | 63.821 x 96.002 um, 60.9% after routing |
+| power on the full-load workload, partition at most 10.0 mW | 8.3 mW (15.9 in release 1.3) |
+| power on the full-load workload, block with its partitions at most 110.0 mW | 99.6 mW (172.4 in release 1.3) |
+| static IR drop, partition at most 1%, top at most 2%, both at most 3% | 0.23%, 0.49%, 0.72% (own IR split) |
+| SLVT at most 35% of cells | 0% partition (14,204 cells), 0% top (28,406 cells, clock tree stage) |
+| skew at the port registers, at most 30 ps | partition 4.2 ps, top 9.5 ps `clk`, 9.2 ps `hclk` (sign-off, SS); groups across the partitions 23.5 ps at SS, 27.4 ps at FF (own check) |
+| spare cells, at least 1% of each level's cells, each kind within 40 um | partition 144, largest gap 30.1 um; top 1,225, spare flops `clk` 55 and `hclk` 18, gaps 27.0 and 28.1 um |
+| partition outline 1.5:1, 52% starting utilization, frozen at 6,127 um2 | 63.821 x 96.002 um, 60.0% after routing |
 | top outline, frozen at 135,230 um2 | 369.63 x 365.85 um |
-| partition size (plan 22,000 cells) | 12,867 after synthesis, 14,885 placed |
-| top own logic (plan 16,000 cells) | 22,081 after synthesis, 28,902 placed |
-| testbench | every run passes on the RTL and on both levels' netlists, and the patched bench on the patched RTL and the fix's netlist; coverage passes at every level; the top's 5 planted faults and the fix's 8 fail runs |
-| mutants (26 of 30, control 14 of 20) | partition 27 and 17; top 25 and 19 (open); fix 25 and 19 (open) |
-| scan shift through every chain | 20 chains, 21,995 scan flops, 18,765 bits compared, no mismatch |
-| power on the full-load workload | partition 15.9 mW; top 172.4 mW with the partitions, the fix and t46 alike |
+| partition size (plan 22,000 cells) | 12,869 after synthesis, 14,597 placed |
+| top own logic (plan 16,000 cells) | 21,906 after synthesis, 29,955 placed |
+| testbench | every run passes on the RTL and on both levels' netlists; coverage passes at every level; the top's 8 planted faults fail runs |
+| mutants (26 of 30, control 14 of 20) | partition 27 and 17; top 25 and 19 (open) |
+| scan shift through every chain | 20 chains, 22,016 scan flops, no mismatch |
 
 ## Layout of the repository
 
@@ -92,7 +80,6 @@ netlist were checked again on the working build, and no clean run was made.
 | `scripts/` | own checks, layout pictures and helpers of the Makefile |
 | `signoff/` | sign-off configuration and limits of each level, and `pending` |
 | `designs/` | design descriptions read by sign-off |
-| `eco/` | the change of release 1.3 as patches of the RTL and testbench, its metal-only fix (`metal_fix.tcl`), the spares it takes and its planted faults |
 | `doc/` | specification and reference manual (reStructuredText) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -111,12 +98,12 @@ command `signoff`, which is the project's sign-off.
 | `make place-top`, `make route-top`, `make final-top` | top stages from the partition's abstract |
 | `make flat-timing` | both levels timed flat with their parasitics |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan, grid-log and spare-cell checks of each placed level |
-| `make metal-final`, `make metal-flat-timing`, `make metal-connections` | the metal-only fix of release 1.3 on the routed top (`eco/metal_fix.tcl`), timed flat, and each of its stages against the spare budget |
-| `make eco-final`, `make eco-flat-timing` | a functional ECO on the routed top, while `eco/` holds one without a metal-only fix |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone constraints by mode of the partition and of the fixed top for chip integration, with a manifest |
+| `make eco-final`, `make metal-final` | a functional or a metal-only ECO on the routed top, while `eco/` holds its patches (none in release 2.0; see the flow manual) |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone constraints by mode of the partition and of the top for chip integration, with a manifest |
 | `make handoff-sdc-check`, `make handoff-sdc-bad` | the hand-off set timed afresh with its own constraints against the project's, and the check failing on a changed budget |
-| `make signoff` | both levels from a clean checkout to GDS and the fix on them, then the sign-off command on the partition, the top and the fix, and the own checks; fails unless every level gives SIGNOFF PASS and the own checks pass |
-| `make own-checks` | floorplan and spare checks, scan shift, four-state reset, Vt share and port-register skew at both levels and on the fix, the fix's stages, the IR split across the levels, and the proofs of the top's surviving mutants |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command on the partition and the top, the own checks and the memory clock reports; fails unless every level gives SIGNOFF PASS and the own checks pass |
+| `make own-checks` | floorplan and spare checks, scan shift, four-state reset, Vt share and port-register skew at both levels, the IR split across the levels, and the proofs of the top's surviving mutants |
+| `make macro-clocks-quad`, `make macro-clocks-top` | each SRAM's clock insertion delay against the registers, the slack at its pins and its clock gate's enable setup, at SS and FF |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make cases` | regenerates `tests/cases` from the model |
 
