@@ -47,7 +47,7 @@ constraints, flow settings and scripts), from which its layouts and figures come
        rebuilt byte for byte (t46); the fix ``gunnel_fec_metal`` SIGNOFF OPEN (m1). Not signed off. Record:
        :doc:`metal_fix`.
    * - 2.0
-     - @RECORDS@
+     - dd31da0
      - c74ad5d
      - both levels laid out again from the RTL with release 1.3's read-only error and every SRAM clock gated by its
        accesses (three gates in each partition, 18 at the top). ``fec_quad`` SIGNOFF PASS at 8.3 mW against 10.0

@@ -43,7 +43,7 @@ rebuilt both levels in 54 minutes and gave:
 
 The power figures rest on the kit's SRAM views, whose clock pins draw 1.345 pJ an edge whatever the chip enable
 holds, and are estimates: a real SRAM draws most of its clock energy only on an access, so gating its clock saves
-less on silicon. Release 2.0 is commit @RECORDS@ in [runs/releases](runs/releases.rst), with the build inputs of
+less on silicon. Release 2.0 is commit dd31da0 in [runs/releases](runs/releases.rst), with the build inputs of
 commit c74ad5d; releases 1.2 and 1.3 stay buildable from their commits. Every figure below comes from runs q19 and t49.
 
 | Target (specification) | Release 2.0 (q19, t49) |
