@@ -635,6 +635,9 @@ The top runs through the same stages of OpenROAD-flow-scripts as the partition, 
    * - floorplan, last
      - ``spares.tcl``
      - spare groups, fixed, with their tie cells
+   * - global placement
+     - ``post_global_place.tcl``
+     - scan stitching (``scan_stitch.tcl``) and the memory clock gates beside their macro pins (``macro_clock_gates.tcl``)
    * - placement
      - ``top_repair.tcl``
      - setup repair of the long nets after slew and load repair
@@ -643,7 +646,10 @@ The top runs through the same stages of OpenROAD-flow-scripts as the partition, 
      - group membership of the repairs' cells
    * - clock tree
      - ``top_cts.tcl``
-     - groups removed, memories kept on the tree
+     - groups removed, memory clock gates kept on the tree
+   * - clock tree
+     - ``top_clock_branch.tcl``
+     - the partitions' matched branch, then the scan chain ends chosen again (``scan_ends.tcl``)
    * - clock tree
      - ``cts_post.tcl``
      - constraints read again, setup and hold repair
