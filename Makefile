@@ -75,7 +75,7 @@ $(QUAD)/floorplan.odb: $(call hashed,$(QUAD)/synth/fec_quad.v $(QUAD_SETTINGS) \
 	  ODB_FILE=$(CURDIR)/$(QUAD_RESULTS)/2_floorplan.odb | grep -E '^spare(s| groups)'
 	$(call keep_stage,2_floorplan,floorplan)
 
-$(QUAD)/global_place.odb: $(call hashed,$(QUAD)/floorplan.odb $(QUAD_SETTINGS) $(call quad_hooks,post_global_place scan_stitch macro_clock_gates check_flow))
+$(QUAD)/global_place.odb: $(call hashed,$(QUAD)/floorplan.odb $(QUAD_SETTINGS) $(call quad_hooks,post_global_place scan_stitch scan_common macro_clock_gates check_flow))
 	$(ORFS_QUAD) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call keep_stage,3_3_place_gp,global_place)
 	$(ORFS_QUAD) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
@@ -89,7 +89,7 @@ $(QUAD)/placed.odb: $(call hashed,$(QUAD)/global_place.odb $(QUAD_SETTINGS) $(ca
 
 cts-quad: $(QUAD)/cts.odb
 
-$(QUAD)/cts.odb: $(call hashed,$(QUAD)/placed.odb $(QUAD_SETTINGS) tools/layout.mk $(call quad_hooks,cts_pre cts_post))
+$(QUAD)/cts.odb: $(call hashed,$(QUAD)/placed.odb $(QUAD_SETTINGS) tools/layout.mk $(call quad_hooks,cts_post))
 	$(ORFS_QUAD) do-cts
 	$(call keep_stage,4_cts,cts)
 	$(ORFS_QUAD) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=cts_report \
@@ -193,7 +193,7 @@ $(TOP)/floorplan.odb: $(call hashed,$(TOP)/synth/gunnel_fec.v $(QUAD_ABSTRACT) $
 	  ODB_FILE=$(CURDIR)/$(TOP_RESULTS)/2_floorplan.odb | grep -E '^spare(s| groups)'
 	$(call keep_top_stage,2_floorplan,floorplan)
 
-$(TOP)/global_place.odb: $(call hashed,$(TOP)/floorplan.odb $(TOP_SETTINGS) $(call quad_hooks,post_global_place scan_stitch macro_clock_gates check_flow))
+$(TOP)/global_place.odb: $(call hashed,$(TOP)/floorplan.odb $(TOP_SETTINGS) $(call quad_hooks,post_global_place scan_stitch scan_common macro_clock_gates check_flow))
 	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call keep_top_stage,3_3_place_gp,global_place)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
@@ -206,7 +206,7 @@ $(TOP)/placed.odb: $(call hashed,$(TOP)/global_place.odb $(TOP_SETTINGS) \
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=placed_report \
 	  ODB_FILE=$(CURDIR)/$@ | tee $(TOP)/placed.rpt | grep -E '^(wns|tns|hold|cells|utilization)'
 
-$(TOP)/cts.odb: $(call hashed,$(TOP)/placed.odb $(TOP_SETTINGS) $(call quad_hooks,top_cts top_clock_branch scan_ends view_latency cts_post))
+$(TOP)/cts.odb: $(call hashed,$(TOP)/placed.odb $(TOP_SETTINGS) $(call quad_hooks,top_cts top_clock_branch scan_ends scan_common view_latency cts_post))
 	$(ORFS_TOP) do-cts
 	$(call keep_top_stage,4_cts,cts)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=cts_report \

@@ -2,6 +2,8 @@
 # registers of the scan ports, may sit anywhere in the spread of the built tree. Each chain of the level's own
 # flops takes as its ends the flops among the first and last of its order whose clock arrives nearest the mean
 # of their clock's registers, which moves a few scan links between neighbours and no cell.
+source [file join [file dirname [info script]] scan_common.tcl]
+
 set block [ord::get_db_block]
 set window 64
 
@@ -59,14 +61,6 @@ proc clock_name {inst} {
   get_name [lindex [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks] 0]
 }
 
-proc spare {inst} {
-  string match spare_* [$inst getName]
-}
-
-# no chain ends on a synchronizer's first stage
-proc synchronizer_first_stage {inst} {
-  regexp {(^|[./])stage1(\[|\.|\$|$)} [$inst getName]
-}
 
 # the flop of a list whose arrival lies nearest a time, leaving out the spares and any that a test names
 proc nearest {candidates target skip} {
@@ -92,11 +86,11 @@ proc relink {inst net} {
   $scan_input connect $net
 }
 
-proc output_net {inst} {
+proc flop_output {inst} {
   [$inst findITerm QN] getNet
 }
 
-proc input_net {inst} {
+proc flop_input {inst} {
   [$inst findITerm SI] getNet
 }
 
@@ -132,11 +126,11 @@ foreach port [$block getBTerms] {
   set index [lsearch -exact $order $start]
   if {$index > 0} {
     set head [lindex $order 0]
-    set head_input [input_net $head]
-    set start_input [input_net $start]
+    set head_input [flop_input $head]
+    set start_input [flop_input $start]
     set after [lindex $order [expr {$index + 1}]]
     relink $start $head_input
-    relink $head [output_net $start]
+    relink $head [flop_output $start]
     relink $after $start_input
   }
 
@@ -148,12 +142,12 @@ foreach port [$block getBTerms] {
   if {$index < [llength $order] - 1} {
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set after [lindex $order [expr {$index + 1}]]
-    relink $after [input_net $end]
-    relink $end [output_net $tail]
-    set end_net [output_net $end]
+    relink $after [flop_input $end]
+    relink $end [flop_output $tail]
+    set end_net [flop_output $end]
 
     # the port's own buffer, if it drives the port alone, now takes its input from the new last flop;
-    # otherwise the port gets a buffer of its own, as at stitching
+    # otherwise the port gets one, as at stitching
     set port_net [$out_port getNet]
     set driver ""
     foreach iterm [$port_net getITerms] {
@@ -171,16 +165,8 @@ foreach port [$block getBTerms] {
       $driver setDoNotTouch $kept
     } else {
       $out_port disconnect
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_end_buffer_$chain"]
-      set buffered [odb::dbNet_create $block "scan_out_end_$chain"]
-      [$buffer findITerm A] connect $end_net
-      [$buffer findITerm Y] connect $buffered
-      set port_box [[lindex [$out_port getBPins] 0] getBBox]
-      $buffer setLocation [$port_box xMin] [$port_box yMin]
-      $buffer setPlacementStatus PLACED
-      $buffer setDoNotTouch 1
+      $out_port connect [port_buffer $block $out_port $end_net "scan_out_end_buffer_$chain" "scan_out_end_$chain"]
       global_connect
-      $out_port connect $buffered
     }
   }
 

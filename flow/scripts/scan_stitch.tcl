@@ -51,16 +51,7 @@ proc remove_dangling {net} {
   }
 }
 
-# a synchronizer's first stage may sit inside a chain but never at its end
-proc synchronizer_first_stage {inst} {
-  regexp {(^|[./])stage1(\[|\.|\$|$)} [$inst getName]
-}
-
-# a chain starts and ends on a register of the design rather than on a spare flop, which may stand in a far corner
-# of the die and would then set the skew of the scan ports' registers
-proc spare {inst} {
-  string match spare_* [$inst getName]
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 proc design_ends {order} {
   set count [llength $order]
@@ -154,17 +145,8 @@ dict for {clock flops} $domains {
       }
     }
 
-    # a last flop that also drives logic reaches its port through a buffer of its own, placed at the port
     if {[llength [$previous getITerms]] > 1} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
-      set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $buffered
-      set port_box [[lindex [$scan_output getBPins] 0] getBBox]
-      $buffer setLocation [$port_box xMin] [$port_box yMin]
-      $buffer setPlacementStatus PLACED
-      $buffer setDoNotTouch 1
-      set previous $buffered
+      set previous [port_buffer $block $scan_output $previous "scan_out_buffer_$chain" "scan_out_buffered_$chain"]
       puts "scan chain $chain: buffer at the port"
     }
     $scan_output connect $previous

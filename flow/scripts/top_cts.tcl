@@ -7,11 +7,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# the memories' clock pins stay on the clock net, so that the tree gives each its own leaf, balanced
-# with the registers; hung on the nearest register leaf after the tree, the north row's pins, which
-# lie at the far end of their banks, were clocked 180 ps late
-set ::sram_clock_pins {}
-
 # the partitions' clock pins leave the net too, and get a matched branch of their own after the tree
 set ::partition_clock_pins {}
 foreach inst [$block getInsts] {
