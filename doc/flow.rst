@@ -407,9 +407,9 @@ the bound), and which the checks of clock gating setup see as an earlier capture
 From release 2.0 every SRAM clock pin is driven by a clock gate of its own (see "Memory clock gates" below). The gate's
 clock pin is a sink of the register tree, and the gated net keeps the SRAM pin while the tree is built. The tree
 builder gives each gated net a tree of its own, one ``BUFx12_ASAP7_75t_L`` beside the gate, which drives the pin's
-25 fF without loading a leaf of the register tree. An SRAM clock pin left on the free clock net would still be taken
-off it while the tree is built and hung on a buffer of its own beside the nearest ungated leaf, as in release 1.3. The
-constraints are then read again, so that port delays refer to the mean arrival of the built tree, and setup and hold
+25 fF without loading a leaf of the register tree. Release 1.3 took the free-running SRAM clock pins off the clock net
+while the tree was built and hung each on a buffer of its own beside the nearest ungated leaf; with every pin behind
+its gate that step has gone. The constraints are then read again, so that port delays refer to the mean arrival of the built tree, and setup and hold
 are repaired at both corners with 10 ps of hold margin.
 
 .. list-table::
