@@ -44,7 +44,10 @@ rebuilt both levels in 54 minutes and gave:
 The power figures rest on the kit's SRAM views, whose clock pins draw 1.345 pJ an edge whatever the chip enable
 holds, and are estimates: a real SRAM draws most of its clock energy only on an access, so gating its clock saves
 less on silicon. Release 2.0 is commit dd31da0 in [runs/releases](runs/releases.rst), with the build inputs of
-commit c74ad5d; releases 1.2 and 1.3 stay buildable from their commits. Every figure below comes from runs q19 and t49.
+commit c74ad5d; releases 1.2 and 1.3 stay buildable from their commits. Every figure below comes from runs q19 and t49. Commit
+d4194b9, after the release, has the scan scripts share their procedures and drops a flow step that no longer acts
+(taking free-running SRAM clock pins off the net during the tree); on the working build both levels' final DEFs and
+netlists came out byte for byte those of q19 and t49, and no clean sign-off run was made of it.
 
 | Target (specification) | Release 2.0 (q19, t49) |
 |---|---|
