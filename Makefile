@@ -292,7 +292,7 @@ check-floorplan-metal-bad: $(TOP)/final/gunnel_fec.gds
 	grep -q '^FAIL spare spare_g40_nand2_0 is in use but not named in ' $(BUILD)/metal_bad/check.log
 
 # own checks of what sign-off does not measure, each beside a target that shows it failing on a bad input
-.PHONY: own-checks scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \
+.PHONY: own-checks free-registers-quad free-registers-top free-registers-bad scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \
 	reset-xcheck-top reset-xcheck-bad vt-share-quad vt-share-top vt-share-bad port-skew-quad port-skew-top \
 	port-skew-bad port-skew-top-bad ir-split ir-split-bad mutant-proofs mutant-proofs-bad
 
@@ -308,9 +308,9 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 OWN_CHECKS = check-floorplan check-floorplan-top check-floorplan-final-top scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top \
-	vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs
+	vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs free-registers-quad free-registers-top
 OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad check-floorplan-metal-bad scan-shift-bad scan-shift-top-bad reset-xcheck-bad \
-	vt-share-bad port-skew-bad port-skew-top-bad ir-split-bad mutant-proofs-bad
+	vt-share-bad port-skew-bad port-skew-top-bad ir-split-bad mutant-proofs-bad free-registers-bad
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 	@echo "own-checks: $(words $^) passed, 0 failed"
@@ -370,6 +370,19 @@ reset-xcheck-bad:
 	  --replace rtl/quad/symbol_pacer.sv=$(CHECKS)/reset_bad/symbol_pacer.sv > $(CHECKS)/reset_bad/files.f
 	$(call simulate,$(CHECKS)/reset_bad/files.f,fec_quad_reset_tb,$(CHECKS)/reset_bad/sim.log); \
 	  ! python3 scripts/reset_xcheck.py judge $(CHECKS)/reset_bad/sim.log $$?
+
+# registers on the free clock in the final netlists, against the exceptions that the specification lists by level
+free-registers-quad: $(QUAD)/final/fec_quad.gds
+	python3 scripts/free_registers.py $(QUAD)/final/fec_quad.v --level fec_quad --spec doc/specification.rst
+
+free-registers-top: $(TOP)/final/gunnel_fec.gds
+	python3 scripts/free_registers.py $(TOP)/final/gunnel_fec.v --level gunnel_fec --spec doc/specification.rst
+
+# one register of the partition taken from behind its gate onto the clock port
+free-registers-bad: $(QUAD)/final/fec_quad.gds
+	@mkdir -p $(CHECKS)/free_registers_bad
+	python3 tests/cases/free_registers_bad/ungate.py $(QUAD)/final/fec_quad.v $(CHECKS)/free_registers_bad/fec_quad.v clk
+	! python3 scripts/free_registers.py $(CHECKS)/free_registers_bad/fec_quad.v --level fec_quad --spec doc/specification.rst
 
 # cells by threshold voltage after the clock tree, at most 35% SLVT
 vt-share-quad: $(QUAD)/cts.odb

@@ -7,6 +7,8 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
+from free_registers import clock_source, netlist_cells
+
 GROUPS = [
     ("power_mw", "total"),
     ("internal_power_mw", "internal"),
@@ -26,7 +28,6 @@ BUFFER = re.compile(r"(BUF|INV|HB)")
 CLOCK_TREE = re.compile(r"(clkbuf|clkload|sram_clock|partition_clock|clock_delay)")
 PHYSICAL = re.compile(r"(FILLER|DECAP|TAPCELL)")
 STANDARD = re.compile(r"_ASAP7_75t_(\w+)$")
-OUTPUTS = ("Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L")
 
 
 def fail(text):
@@ -119,21 +120,7 @@ def table(title, header, rows):
 
 
 def free_registers(folder, netlist, rows):
-    # trace each register's clock back through buffers and inverters to a clock gate or a root
-    text = read(netlist)
-    body = text[text.index(");", text.index("module")) + 2:text.rindex("endmodule")]
-    statement = re.compile(r"\s*(\w+)\s+\\?(\S+)\s*\((.*)\)\s*$", re.S)
-    connection = re.compile(r"\.(\w+)\(\s*\\?(\S+?)?\s*\)")
-    cells, driver = {}, {}
-    for part in body.split(";"):
-        match = statement.match(part)
-        if not match or match.group(1) in ("input", "output", "inout", "wire", "assign"):
-            continue
-        pins = dict(connection.findall(match.group(3)))
-        cells[match.group(2)] = (match.group(1), pins)
-        for pin in OUTPUTS:
-            if pins.get(pin):
-                driver[pins[pin]] = match.group(2)
+    cells, driver = netlist_cells(netlist)
 
     # output toggle rates of the workload, in transitions per second
     rates = {}
@@ -149,14 +136,9 @@ def free_registers(folder, netlist, rows):
             continue
         if name not in internal:
             fail(f"{netlist} has {name}, which instances.tsv lacks")
-        net, gated = pins.get("CLK"), False
-        while net in driver and not gated:
-            source, source_pins = cells[driver[net]]
-            gated = source.startswith("ICG")
-            net = source_pins.get("A") if BUFFER.match(source) else None
         line = summary[unit(name)]
         line[0] += 1
-        if gated:
+        if clock_source(cells, driver, pins)[0] == "gate":
             continue
         output = next((f"{name}.{pin}" for pin in ("QN", "Q") if pin in pins), None)
         if output not in rates:
