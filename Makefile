@@ -1020,22 +1020,33 @@ BENCH_METAL = signoff run -j $(SIGNOFF_JOBS) signoff/gunnel_fec_metal.toml --onl
 endif
 endif
 
-# clock of each memory on a routed level at SS and FF, against its registers: level, final folder, log folder
-.PHONY: macro-clocks-quad macro-clocks-top
-macro_clocks_run = LIB_FILES="$(call corner_libs,$(4)) $(QUAD_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) \
+# clock of each memory, and of each register clock gate, on a routed level at SS and FF: level, final folder,
+# log folder, corner, report
+.PHONY: macro-clocks-quad macro-clocks-top clock-gates-quad clock-gates-top
+clock_report_run = LIB_FILES="$(call corner_libs,$(4)) $(QUAD_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) \
 	$(if $(filter gunnel_fec,$(1)),$(TOP_SRAMS:%=$(ASAP7)/lib/NLDM/%.lib) $(QUAD)/abstract/fec_quad_$(call view_name,$(4)).lib)" \
 	LEF_FILES="$(if $(filter gunnel_fec,$(1)),$(TOP_LEFS),$(QUAD_LEFS))" DEF_FILE=$(2)/$(1).def SPEF_FILE=$(2)/$(1).spef \
-	SDC_FILE=constraints/$(1).sdc CORNER=$(4) openroad -exit -no_init -no_splash -threads $(THREADS) scripts/macro_clocks.tcl \
-	> $(3)/macro_clocks_$(1)_$(4).log 2>&1 || { tail -5 $(3)/macro_clocks_$(1)_$(4).log; exit 1; }; \
-	grep '^macro_clocks' $(3)/macro_clocks_$(1)_$(4).log
+	SDC_FILE=constraints/$(1).sdc CORNER=$(4) openroad -exit -no_init -no_splash -threads $(THREADS) scripts/$(5).tcl \
+	> $(3)/$(5)_$(1)_$(4).log 2>&1 || { tail -5 $(3)/$(5)_$(1)_$(4).log; exit 1; }; \
+	grep '^$(5)' $(3)/$(5)_$(1)_$(4).log
 MACRO_CLOCKS_FROM = $(BUILD)
 
 macro-clocks-quad:
 	@mkdir -p $(CHECKS)
-	@$(call macro_clocks_run,fec_quad,$(MACRO_CLOCKS_FROM)/fec_quad/final,$(CHECKS),SS)
-	@$(call macro_clocks_run,fec_quad,$(MACRO_CLOCKS_FROM)/fec_quad/final,$(CHECKS),FF)
+	@$(call clock_report_run,fec_quad,$(MACRO_CLOCKS_FROM)/fec_quad/final,$(CHECKS),SS,macro_clocks)
+	@$(call clock_report_run,fec_quad,$(MACRO_CLOCKS_FROM)/fec_quad/final,$(CHECKS),FF,macro_clocks)
 
 macro-clocks-top:
 	@mkdir -p $(CHECKS)
-	@$(call macro_clocks_run,gunnel_fec,$(MACRO_CLOCKS_FROM)/gunnel_fec/final,$(CHECKS),SS)
-	@$(call macro_clocks_run,gunnel_fec,$(MACRO_CLOCKS_FROM)/gunnel_fec/final,$(CHECKS),FF)
+	@$(call clock_report_run,gunnel_fec,$(MACRO_CLOCKS_FROM)/gunnel_fec/final,$(CHECKS),SS,macro_clocks)
+	@$(call clock_report_run,gunnel_fec,$(MACRO_CLOCKS_FROM)/gunnel_fec/final,$(CHECKS),FF,macro_clocks)
+
+clock-gates-quad:
+	@mkdir -p $(CHECKS)
+	@$(call clock_report_run,fec_quad,$(MACRO_CLOCKS_FROM)/fec_quad/final,$(CHECKS),SS,clock_gates)
+	@$(call clock_report_run,fec_quad,$(MACRO_CLOCKS_FROM)/fec_quad/final,$(CHECKS),FF,clock_gates)
+
+clock-gates-top:
+	@mkdir -p $(CHECKS)
+	@$(call clock_report_run,gunnel_fec,$(MACRO_CLOCKS_FROM)/gunnel_fec/final,$(CHECKS),SS,clock_gates)
+	@$(call clock_report_run,gunnel_fec,$(MACRO_CLOCKS_FROM)/gunnel_fec/final,$(CHECKS),FF,clock_gates)
