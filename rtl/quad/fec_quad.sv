@@ -76,6 +76,7 @@ module fec_quad (
   quad_ingress u_ingress (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .quad_id       (quad_id),
     .in_valid      (in_valid),
     .in_soft_i     (in_soft_i),

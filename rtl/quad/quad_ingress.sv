@@ -3,6 +3,7 @@ module quad_ingress
 (
   input  logic       clk,
   input  logic       reset,
+  input  logic       scan_en,
   input  logic [1:0] quad_id,
   input  logic       in_valid,
   input  logic [9:0] in_soft_i,
@@ -76,25 +77,58 @@ module quad_ingress
   logic [3:0]  fifo_count;
   logic        pop;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_entry[write_pointer[2:0]] <= {pin_channel[1:0], pin_soft_i, pin_soft_q};
+  // each entry clocked only when it is written
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (push & (write_pointer[2:0] == 3'(i))),
+      .reset    (1'b0),
+      .scan_en  (scan_en),
+      .clk_gated(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      fifo_entry[i] <= {pin_channel[1:0], pin_soft_i, pin_soft_q};
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pointers
+  logic write_clock;
+  logic read_clock;
+
+  clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (push),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (reset) begin
       write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 4'd1;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (pop),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (reset) begin
       read_pointer <= '0;
       read_select <= 8'd1;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 4'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
-        read_select <= {read_select[6:0], read_select[7]};
-      end
+      read_pointer <= read_pointer + 4'd1;
+      read_select <= {read_select[6:0], read_select[7]};
     end
   end
 
@@ -152,19 +186,13 @@ module quad_ingress
   assign pop = head_valid & ~restart[head_channel] & (discard | accept);
   assign issue = pop & ~discard;
 
-  // Occupancy and symbol index count from the issue register. The channel is busy while its symbol sits there,
-  // so no decision sees a stale count.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (reset) begin
         position[k] <= '0;
         started[k] <= 1'b0;
-        occupancy[k] <= '0;
-        symbol_index[k] <= '0;
       end else if (restart[k]) begin
         started[k] <= 1'b0;
-        occupancy[k] <= '0;
-        symbol_index[k] <= '0;
         if (!realign[k]) begin
           position[k] <= '0;
         end else if (position[k] == 3'd0) begin
@@ -179,11 +207,48 @@ module quad_ingress
         if (issue && head_channel == 2'(k)) begin
           started[k] <= 1'b1;
         end
-        if (issue_valid && issue_channel == 2'(k)) begin
-          symbol_index[k] <= symbol_index[k] + 7'd1;
-        end
-        occupancy[k] <= occupancy[k] + {7'd0, issue_valid && issue_channel == 2'(k)}
-                        - (release_block[k] ? 8'(BLOCK_SYMBOLS) : 8'd0);
+      end
+    end
+  end
+
+  // Occupancy and symbol index count from the issue register. The channel is busy while its symbol sits there,
+  // so no decision sees a stale count.
+  for (genvar k = 0; k < 4; k++) begin : g_channel
+    logic issued;
+    logic occupancy_clock;
+    logic index_clock;
+
+    assign issued = issue_valid & (issue_channel == 2'(k));
+
+    clock_gate u_occupancy_gate (
+      .clk      (clk),
+      .enable   (restart[k] | issued | release_block[k]),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .clk_gated(occupancy_clock)
+    );
+
+    always_ff @(posedge occupancy_clock) begin
+      if (reset || restart[k]) begin
+        occupancy[k] <= '0;
+      end else begin
+        occupancy[k] <= occupancy[k] + {7'd0, issued} - (release_block[k] ? 8'(BLOCK_SYMBOLS) : 8'd0);
+      end
+    end
+
+    clock_gate u_index_gate (
+      .clk      (clk),
+      .enable   (restart[k] | issued),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .clk_gated(index_clock)
+    );
+
+    always_ff @(posedge index_clock) begin
+      if (reset || restart[k]) begin
+        symbol_index[k] <= '0;
+      end else begin
+        symbol_index[k] <= symbol_index[k] + 7'd1;
       end
     end
   end
