@@ -3,6 +3,7 @@ module depuncture
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [3:0]  restart,
   input  logic        metric_valid,
   input  logic [1:0]  metric_channel,
@@ -53,15 +54,35 @@ module depuncture
   assign symbol_b = {metric_hard_q, metric_confidence_q};
   assign write_step = metric_valid & ~restart[metric_channel] & (metric_position != 3'd3);
 
-  always_ff @(posedge clk) begin
-    if (metric_valid && metric_position == 3'd3) begin
-      first_half[metric_channel] <= {symbol_b, symbol_a};
+  for (genvar k = 0; k < 4; k++) begin : g_channel
+    logic first_clock;
+    logic waiting_clock;
+
+    clock_gate u_first_gate (
+      .clk      (clk),
+      .enable   (metric_valid & (metric_position == 3'd3) & (metric_channel == 2'(k))),
+      .reset    (1'b0),
+      .scan_en  (scan_en),
+      .clk_gated(first_clock)
+    );
+
+    always_ff @(posedge first_clock) begin
+      first_half[k] <= {symbol_b, symbol_a};
     end
-    if (write_step) begin
+
+    clock_gate u_waiting_gate (
+      .clk      (clk),
+      .enable   (write_step & (metric_channel == 2'(k))),
+      .reset    (1'b0),
+      .scan_en  (scan_en),
+      .clk_gated(waiting_clock)
+    );
+
+    always_ff @(posedge waiting_clock) begin
       if (metric_position == 3'd4) begin
-        waiting[metric_channel] <= {first_half[metric_channel][7:4], symbol_b, first_half[metric_channel][3:0], symbol_a};
+        waiting[k] <= {first_half[k][7:4], symbol_b, first_half[k][3:0], symbol_a};
       end else begin
-        waiting[metric_channel] <= {4'd0, symbol_b, 4'd0, symbol_a};
+        waiting[k] <= {4'd0, symbol_b, 4'd0, symbol_a};
       end
     end
   end
@@ -119,7 +140,6 @@ module depuncture
     for (int k = 0; k < 4; k++) begin
       if (reset || restart[k]) begin
         pending[k] <= 1'b0;
-        step_count[k] <= '0;
         warm[k] <= 1'b0;
       end else begin
         if (write_step && metric_channel == 2'(k)) begin
@@ -127,12 +147,30 @@ module depuncture
         end else if (issue_a && chosen_channel == 2'(k)) begin
           pending[k] <= 1'b0;
         end
-        if (issue_a && chosen_channel == 2'(k)) begin
-          step_count[k] <= step_count[k] + 7'd1;
-          if (step_count[k] == 7'(TRIGGER_STEP)) begin
-            warm[k] <= 1'b1;
-          end
+        if (issue_a && chosen_channel == 2'(k) && step_count[k] == 7'(TRIGGER_STEP)) begin
+          warm[k] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // step counts
+  for (genvar k = 0; k < 4; k++) begin : g_count
+    logic count_clock;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (restart[k] | (issue_a & (chosen_channel == 2'(k)))),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .clk_gated(count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      if (reset || restart[k]) begin
+        step_count[k] <= '0;
+      end else begin
+        step_count[k] <= step_count[k] + 7'd1;
       end
     end
   end
@@ -155,13 +193,21 @@ module depuncture
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_a) begin
-      pair_channel <= chosen_channel;
-      pair_index <= step_count[chosen_channel];
-      pair_trigger <= chosen_trigger;
-      pair_rail_b <= rail_b_metrics[chosen_channel];
-    end
+  logic pair_clock;
+
+  clock_gate u_pair_gate (
+    .clk      (clk),
+    .enable   (issue_a),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    pair_channel <= chosen_channel;
+    pair_index <= step_count[chosen_channel];
+    pair_trigger <= chosen_trigger;
+    pair_rail_b <= rail_b_metrics[chosen_channel];
   end
 
   // one-hot copy of the context for the wide path metric read

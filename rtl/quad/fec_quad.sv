@@ -146,6 +146,7 @@ module fec_quad (
   depuncture u_depuncture (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .restart            (restart),
     .metric_valid       (metric_valid),
     .metric_channel     (metric_channel),
