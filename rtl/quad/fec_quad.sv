@@ -76,6 +76,7 @@ module fec_quad (
   quad_ingress u_ingress (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .quad_id       (quad_id),
     .in_valid      (in_valid),
     .in_soft_i     (in_soft_i),
@@ -145,6 +146,7 @@ module fec_quad (
   depuncture u_depuncture (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .restart            (restart),
     .metric_valid       (metric_valid),
     .metric_channel     (metric_channel),
