@@ -3,6 +3,7 @@ module control_filter
 (
   input  logic       clk,
   input  logic       reset,
+  input  logic       scan_en,
   input  logic       clear,
   input  logic       acquired,
   input  logic       checked,
@@ -33,32 +34,69 @@ module control_filter
   end
 
   // a new mode must arrive in three consecutive trailers
+  logic new_word;
+  logic repeated;
+
+  assign new_word = found & supported & (word_mode != mode);
+  assign repeated = (repeats != 2'd0) & (word_mode == candidate);
+
   always_ff @(posedge clk) begin
     if (reset | clear) begin
-      mode <= MODE_128_1;
-      candidate <= MODE_128_1;
       repeats <= 2'd0;
     end else if (acquired) begin
-      if (supported) begin
-        mode <= word_mode;
-      end
       repeats <= 2'd0;
     end else if (checked) begin
-      if (found && supported && word_mode != mode) begin
-        if (repeats != 2'd0 && word_mode == candidate) begin
+      if (new_word) begin
+        if (repeated) begin
           if (repeats == 2'd2) begin
-            mode <= candidate;
             repeats <= 2'd0;
           end else begin
             repeats <= repeats + 2'd1;
           end
         end else begin
-          candidate <= word_mode;
           repeats <= 2'd1;
         end
       end else begin
         repeats <= 2'd0;
       end
+    end
+  end
+
+  // mode and candidate
+  logic mode_clock;
+  logic candidate_clock;
+
+  clock_gate u_mode_gate (
+    .clk      (clk),
+    .enable   (clear | (acquired ? supported : (checked & new_word & repeated & (repeats == 2'd2)))),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(mode_clock)
+  );
+
+  always_ff @(posedge mode_clock) begin
+    if (reset | clear) begin
+      mode <= MODE_128_1;
+    end else if (acquired) begin
+      mode <= word_mode;
+    end else begin
+      mode <= candidate;
+    end
+  end
+
+  clock_gate u_candidate_gate (
+    .clk      (clk),
+    .enable   (clear | (~acquired & checked & new_word & ~repeated)),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(candidate_clock)
+  );
+
+  always_ff @(posedge candidate_clock) begin
+    if (reset | clear) begin
+      candidate <= MODE_128_1;
+    end else begin
+      candidate <= word_mode;
     end
   end
 

@@ -1,6 +1,7 @@
 module derandomizer (
   input  logic       clk,
   input  logic       reset,
+  input  logic       scan_en,
   input  logic       clear,
   input  logic       advance,
   input  logic       frame_start,
@@ -26,12 +27,22 @@ module derandomizer (
   assign newest_now = frame_start ? ALL_ONES : newest;
   assign mask = oldest_now;
 
-  always_ff @(posedge clk) begin
+  logic step_clock;
+
+  clock_gate u_step_gate (
+    .clk      (clk),
+    .enable   (clear | advance),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
     if (reset | clear) begin
       oldest <= ALL_ONES;
       middle <= ALL_ONES;
       newest <= ALL_ONES;
-    end else if (advance) begin
+    end else begin
       oldest <= middle_now;
       middle <= newest_now ^ oldest_now;
       newest <= times_alpha(times_alpha(times_alpha(oldest_now)));

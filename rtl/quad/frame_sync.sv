@@ -1,6 +1,7 @@
 module frame_sync (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [3:0]  channel_clear,
   input  logic [3:0]  channel_qam256,
   input  logic        group_valid,
@@ -65,21 +66,30 @@ module frame_sync (
   always_ff @(posedge clk) begin
     if (reset) begin
       held_valid <= 1'b0;
-      held_channel <= 2'd0;
     end else begin
       held_valid <= group_accept & ~channel_clear[group_channel];
-      if (group_accept) begin
-        held_channel <= group_channel;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (group_accept) begin
-      held_a <= group_a;
-      held_b <= group_b;
-      held_uncoded <= group_uncoded;
+  logic held_clock;
+
+  clock_gate u_held_gate (
+    .clk      (clk),
+    .enable   (group_accept),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    if (reset) begin
+      held_channel <= 2'd0;
+    end else begin
+      held_channel <= group_channel;
     end
+    held_a <= group_a;
+    held_b <= group_b;
+    held_uncoded <= group_uncoded;
   end
 
   group_order u_group_order (
@@ -150,26 +160,34 @@ module frame_sync (
     end
   end
 
+  logic decide_clock;
+
+  clock_gate u_decide_gate (
+    .clk      (clk),
+    .enable   (held_valid),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(decide_clock)
+  );
+
   // trailer candidates: early starts at bit 0 of the previous group, late at bit 14
-  always_ff @(posedge clk) begin
-    if (held_valid) begin
-      decide_qam256 <= held_qam256;
-      decide_locked <= held_locked;
-      decide_missed <= missed[held_channel];
-      decide_searchable <= held_warmup >= (held_qam256 ? SEARCH_FROM_256 : SEARCH_FROM_64);
-      decide_search_end <= held_position == (held_qam256 ? SEARCH_GROUPS_256 : SEARCH_GROUPS_64) - 12'd1;
-      match_early <= held_history[27:0] == SYNC_64;
-      match_late <= {held_history[13:0], stream_64[27:14]} == SYNC_64;
-      match_256 <= held_history == SYNC_256;
-      at_early <= held_position == FRAME_HALVES_64 - 12'd1;
-      at_late <= held_position == FRAME_HALVES_64 - 12'd2;
-      at_end_256 <= held_position == FRAME_GROUPS_256 - 12'd1;
-      in_tail_256 <= held_position >= TAIL_START_256;
-      first_half_data <= held_position < FRAME_HALVES_64 - 12'd3;
-      second_half_data <= (held_position < FRAME_HALVES_64 - 12'd4) | (held_position == FRAME_HALVES_64 - 12'd1);
-      frame_start_here <= (held_position == 12'd0) | (held_position == FRAME_HALVES_64 - 12'd1 & ~held_qam256);
-      decide_advance <= advance_position;
-    end
+  always_ff @(posedge decide_clock) begin
+    decide_qam256 <= held_qam256;
+    decide_locked <= held_locked;
+    decide_missed <= missed[held_channel];
+    decide_searchable <= held_warmup >= (held_qam256 ? SEARCH_FROM_256 : SEARCH_FROM_64);
+    decide_search_end <= held_position == (held_qam256 ? SEARCH_GROUPS_256 : SEARCH_GROUPS_64) - 12'd1;
+    match_early <= held_history[27:0] == SYNC_64;
+    match_late <= {held_history[13:0], stream_64[27:14]} == SYNC_64;
+    match_256 <= held_history == SYNC_256;
+    at_early <= held_position == FRAME_HALVES_64 - 12'd1;
+    at_late <= held_position == FRAME_HALVES_64 - 12'd2;
+    at_end_256 <= held_position == FRAME_GROUPS_256 - 12'd1;
+    in_tail_256 <= held_position >= TAIL_START_256;
+    first_half_data <= held_position < FRAME_HALVES_64 - 12'd3;
+    second_half_data <= (held_position < FRAME_HALVES_64 - 12'd4) | (held_position == FRAME_HALVES_64 - 12'd1);
+    frame_start_here <= (held_position == 12'd0) | (held_position == FRAME_HALVES_64 - 12'd1 & ~held_qam256);
+    decide_advance <= advance_position;
   end
 
   // decide stage
@@ -274,9 +292,6 @@ module frame_sync (
       if (reset | channel_clear[k]) begin
         locked[k] <= 1'b0;
         missed[k] <= 1'b0;
-        position[k] <= 12'd0;
-        history[k] <= 32'd0;
-        warmup[k] <= 6'd0;
       end else if (decide_live && held_channel == 2'(k)) begin
         if (acquire) begin
           locked[k] <= 1'b1;
@@ -288,23 +303,71 @@ module frame_sync (
         end else if (check) begin
           missed[k] <= ~good & ~decide_missed;
         end
-        if (acquire) begin
-          position[k] <= {11'd0, ~decide_qam256 & match_early};
-        end else if (slip | lose) begin
-          position[k] <= 12'd0;
-        end else if (!keep_position) begin
-          position[k] <= decide_advance;
-        end
-        if (decide_qam256) begin
-          history[k] <= {history[k][23:0], trailer_256};
-        end else begin
-          history[k] <= {4'd0, stream_64};
-        end
-        if (slip) begin
-          warmup[k] <= 6'd0;
-        end else if (warmup[k] != SEARCH_FROM_256) begin
-          warmup[k] <= warmup[k] + 6'd1;
-        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_channel
+    logic channel_live;
+    logic history_clock;
+    logic position_clock;
+    logic warmup_clock;
+
+    assign channel_live = decide_live & (held_channel == 2'(k));
+
+    clock_gate u_history_gate (
+      .clk      (clk),
+      .enable   (channel_clear[k] | channel_live),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .clk_gated(history_clock)
+    );
+
+    always_ff @(posedge history_clock) begin
+      if (reset | channel_clear[k]) begin
+        history[k] <= 32'd0;
+      end else if (decide_qam256) begin
+        history[k] <= {history[k][23:0], trailer_256};
+      end else begin
+        history[k] <= {4'd0, stream_64};
+      end
+    end
+
+    clock_gate u_position_gate (
+      .clk      (clk),
+      .enable   (channel_clear[k] | (channel_live & (acquire | slip | lose | ~keep_position))),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .clk_gated(position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
+      if (reset | channel_clear[k]) begin
+        position[k] <= 12'd0;
+      end else if (acquire) begin
+        position[k] <= {11'd0, ~decide_qam256 & match_early};
+      end else if (slip | lose) begin
+        position[k] <= 12'd0;
+      end else begin
+        position[k] <= decide_advance;
+      end
+    end
+
+    clock_gate u_warmup_gate (
+      .clk      (clk),
+      .enable   (channel_clear[k] | (channel_live & (slip | (warmup[k] != SEARCH_FROM_256)))),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .clk_gated(warmup_clock)
+    );
+
+    always_ff @(posedge warmup_clock) begin
+      if (reset | channel_clear[k]) begin
+        warmup[k] <= 6'd0;
+      end else if (slip) begin
+        warmup[k] <= 6'd0;
+      end else begin
+        warmup[k] <= warmup[k] + 6'd1;
       end
     end
   end
@@ -325,21 +388,32 @@ module frame_sync (
   always_ff @(posedge clk) begin
     if (reset) begin
       append_valid <= 1'b0;
-      append_channel <= 2'd0;
     end else if (decide_live & has_data) begin
       append_valid <= 1'b1;
-      append_channel <= held_channel;
     end else if (append_done) begin
       append_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide_live & has_data) begin
-      append_bits <= data_bits;
-      append_count <= data_count;
-      append_frame_start <= data_frame_start;
+  logic append_clock;
+
+  clock_gate u_append_gate (
+    .clk      (clk),
+    .enable   (decide_live & has_data),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(append_clock)
+  );
+
+  always_ff @(posedge append_clock) begin
+    if (reset) begin
+      append_channel <= 2'd0;
+    end else begin
+      append_channel <= held_channel;
     end
+    append_bits <= data_bits;
+    append_count <= data_count;
+    append_frame_start <= data_frame_start;
   end
 
   // one group in flight, so the per-channel state needs no forwarding

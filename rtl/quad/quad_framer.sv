@@ -1,6 +1,7 @@
 module quad_framer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [3:0]  cfg_enable,
   input  logic [3:0]  cfg_qam256,
   input  logic        group_valid,
@@ -52,6 +53,7 @@ module quad_framer (
   frame_sync u_frame_sync (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .channel_clear     (channel_clear),
     .channel_qam256    (config_qam256),
     .group_valid       (group_valid),
@@ -84,6 +86,7 @@ module quad_framer (
     control_filter u_control_filter (
       .clk     (clk),
       .reset   (reset),
+      .scan_en (scan_en),
       .clear   (channel_clear[k]),
       .acquired(trailer_acquired[k]),
       .checked (trailer_checked[k]),
@@ -104,6 +107,7 @@ module quad_framer (
   symbol_packer u_symbol_packer (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .channel_clear     (channel_clear),
     .channel_mode      (channel_mode),
     .append_valid      (append_valid),
@@ -123,6 +127,7 @@ module quad_framer (
     derandomizer u_derandomizer (
       .clk        (clk),
       .reset      (reset),
+      .scan_en    (scan_en),
       .clear      (channel_clear[k]),
       .advance    (emit[k]),
       .frame_start(head_frame_start[k]),

@@ -3,6 +3,7 @@ module symbol_packer
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [3:0]  channel_clear,
   input  logic [15:0] channel_mode,
   input  logic        append_valid,
@@ -43,21 +44,58 @@ module symbol_packer
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (reset | channel_clear[k]) begin
+        start_pending[k] <= 1'b0;
+      end else if (emit[k]) begin
+        start_pending[k] <= 1'b0;
+      end else if (append_take && append_channel == 2'(k)) begin
+        if (append_frame_start) begin
+          start_pending[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_channel
+    logic channel_append;
+    logic buffer_clock;
+    logic mode_clock;
+
+    assign channel_append = append_take & (append_channel == 2'(k));
+
+    clock_gate u_buffer_gate (
+      .clk      (clk),
+      .enable   (channel_clear[k] | emit[k] | channel_append),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .clk_gated(buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock) begin
+      if (reset | channel_clear[k]) begin
         buffer[k] <= '0;
         fill[k] <= 6'd0;
-        start_pending[k] <= 1'b0;
-        frame_mode[k] <= MODE_128_1;
       end else if (emit[k]) begin
         buffer[k] <= buffer[k] << 7;
         fill[k] <= fill[k] - 6'd7;
-        start_pending[k] <= 1'b0;
-      end else if (append_take && append_channel == 2'(k)) begin
+      end else begin
         buffer[k] <= buffer[k] | append_shifted;
         fill[k] <= fill_after[5:0];
-        if (append_frame_start) begin
-          start_pending[k] <= 1'b1;
-          frame_mode[k] <= channel_mode[4 * k +: 4];
-        end
+      end
+    end
+
+    clock_gate u_mode_gate (
+      .clk      (clk),
+      .enable   (channel_clear[k] | (~emit[k] & channel_append & append_frame_start)),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .clk_gated(mode_clock)
+    );
+
+    always_ff @(posedge mode_clock) begin
+      if (reset | channel_clear[k]) begin
+        frame_mode[k] <= MODE_128_1;
+      end else begin
+        frame_mode[k] <= channel_mode[4 * k +: 4];
       end
     end
   end
