@@ -32,9 +32,19 @@ module uncoded_bits
   logic [7:0]  write_address;
   logic [31:0] write_data;
 
-  always_ff @(posedge clk) begin
-    if (metric_valid && !metric_index[0]) begin
-      even_levels[metric_channel] <= metric_levels;
+  for (genvar k = 0; k < 4; k++) begin : g_even
+    logic even_clock;
+
+    clock_gate u_even_gate (
+      .clk      (clk),
+      .enable   (metric_valid && !metric_index[0] && metric_channel == 2'(k)),
+      .reset    (1'b0),
+      .scan_en  (scan_en),
+      .clk_gated(even_clock)
+    );
+
+    always_ff @(posedge even_clock) begin
+      even_levels[k] <= metric_levels;
     end
   end
 
@@ -115,40 +125,68 @@ module uncoded_bits
   end
 
   // returned words are sorted into the five symbol slots by the parity of the group's first symbol
-  always_ff @(posedge clk) begin
-    if (read_pipe[1]) begin
-      case ({group_index[0], words_returned})
-        3'b000: begin
-          symbol[0] <= rdata[15:0];
-          symbol[1] <= rdata[31:16];
-        end
-        3'b001: begin
-          symbol[2] <= rdata[15:0];
-          symbol[3] <= rdata[31:16];
-        end
-        3'b010: begin
-          symbol[4] <= rdata[15:0];
-        end
-        3'b100: begin
-          symbol[0] <= rdata[31:16];
-        end
-        3'b101: begin
-          symbol[1] <= rdata[15:0];
-          symbol[2] <= rdata[31:16];
-        end
-        default: begin
-          symbol[3] <= rdata[15:0];
-          symbol[4] <= rdata[31:16];
-        end
-      endcase
-    end
+  logic [2:0] slot_select;
+  logic [4:0] slot_load;
+  logic [4:0] slot_clock;
+
+  assign slot_select = {group_index[0], words_returned};
+
+  always_comb begin
+    case (slot_select)
+      3'b000:  slot_load = 5'b00011;
+      3'b001:  slot_load = 5'b01100;
+      3'b010:  slot_load = 5'b10000;
+      3'b100:  slot_load = 5'b00001;
+      3'b101:  slot_load = 5'b00110;
+      default: slot_load = 5'b11000;
+    endcase
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+  for (genvar j = 0; j < 5; j++) begin : g_slot
+    clock_gate u_slot_gate (
+      .clk      (clk),
+      .enable   (read_pipe[1] & slot_load[j]),
+      .reset    (1'b0),
+      .scan_en  (scan_en),
+      .clk_gated(slot_clock[j])
+    );
+  end
+
+  always_ff @(posedge slot_clock[0]) begin
+    symbol[0] <= (slot_select == 3'b100) ? rdata[31:16] : rdata[15:0];
+  end
+
+  always_ff @(posedge slot_clock[1]) begin
+    symbol[1] <= (slot_select == 3'b101) ? rdata[15:0] : rdata[31:16];
+  end
+
+  always_ff @(posedge slot_clock[2]) begin
+    symbol[2] <= (slot_select == 3'b101) ? rdata[31:16] : rdata[15:0];
+  end
+
+  always_ff @(posedge slot_clock[3]) begin
+    symbol[3] <= (slot_select == 3'b001) ? rdata[31:16] : rdata[15:0];
+  end
+
+  always_ff @(posedge slot_clock[4]) begin
+    symbol[4] <= (slot_select == 3'b010) ? rdata[15:0] : rdata[31:16];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_base
+    logic base_clock;
+
+    clock_gate u_base_gate (
+      .clk      (clk),
+      .enable   (restart[k] | (group_taken && group_index == 3'(BLOCK_GROUPS - 1) && block_channel == 2'(k))),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .clk_gated(base_clock)
+    );
+
+    always_ff @(posedge base_clock) begin
       if (reset || restart[k]) begin
         block_base[k] <= '0;
-      end else if (group_taken && group_index == 3'(BLOCK_GROUPS - 1) && block_channel == 2'(k)) begin
+      end else begin
         block_base[k] <= block_base[k] + 6'(BLOCK_WORDS);
       end
     end
@@ -245,10 +283,8 @@ module uncoded_bits
   always_ff @(posedge clk) begin
     if (reset) begin
       group_held <= 1'b0;
-      group_channel <= '0;
     end else if (group_taken) begin
       group_held <= 1'b1;
-      group_channel <= block_channel;
     end else if (group_ready || restart[group_channel]) begin
       group_held <= 1'b0;
     end
@@ -256,12 +292,25 @@ module uncoded_bits
 
   assign group_valid = group_held & ~restart[group_channel];
 
-  always_ff @(posedge clk) begin
-    if (group_taken) begin
-      group_a <= rail_a;
-      group_b <= rail_b;
-      group_uncoded <= packed_uncoded;
+  logic group_clock;
+
+  clock_gate u_group_gate (
+    .clk      (clk),
+    .enable   (group_taken),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(group_clock)
+  );
+
+  always_ff @(posedge group_clock) begin
+    if (reset) begin
+      group_channel <= '0;
+    end else begin
+      group_channel <= block_channel;
     end
+    group_a <= rail_a;
+    group_b <= rail_b;
+    group_uncoded <= packed_uncoded;
   end
 
 endmodule
