@@ -53,10 +53,19 @@ module regfile_64x64 (
     read_valid <= read_pending;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_rdata;
-    end
+  // read data capture
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk      (clk),
+    .enable   (read_pending),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_data <= macro_rdata;
   end
 
 endmodule

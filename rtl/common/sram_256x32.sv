@@ -39,10 +39,19 @@ module sram_256x32 (
     rdata_valid <= read_pending;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_rdata;
-    end
+  // read data capture
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk      (clk),
+    .enable   (read_pending),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule
