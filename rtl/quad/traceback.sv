@@ -85,9 +85,19 @@ module traceback
   );
 
   // both rails of a channel reach a trigger step together, rail B one cycle after rail A
-  always_ff @(posedge clk) begin
-    if (best_valid) begin
-      start_state[best_context] <= best_state;
+  for (genvar c = 0; c < 8; c++) begin : g_start
+    logic start_clock;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (best_valid & (best_context == 3'(c))),
+      .reset    (1'b0),
+      .scan_en  (scan_en),
+      .clk_gated(start_clock)
+    );
+
+    always_ff @(posedge start_clock) begin
+      start_state[c] <= best_state;
     end
   end
 
@@ -116,16 +126,31 @@ module traceback
     for (int k = 0; k < 4; k++) begin
       if (reset || restart[k]) begin
         waiting[k] <= 1'b0;
+      end else if (best_valid && best_context == {1'b1, 2'(k)}) begin
+        waiting[k] <= 1'b1;
+      end else if (pick_valid && pick_channel == 2'(k)) begin
+        waiting[k] <= 1'b0;
+      end
+    end
+  end
+
+  // block base of each channel
+  for (genvar k = 0; k < 4; k++) begin : g_block
+    logic block_clock;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (restart[k] | (advance & (step == 7'd0) & (engine_channel == 2'(k)))),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .clk_gated(block_clock)
+    );
+
+    always_ff @(posedge block_clock) begin
+      if (reset || restart[k]) begin
         block_word[k] <= '0;
       end else begin
-        if (best_valid && best_context == {1'b1, 2'(k)}) begin
-          waiting[k] <= 1'b1;
-        end else if (pick_valid && pick_channel == 2'(k)) begin
-          waiting[k] <= 1'b0;
-        end
-        if (advance && step == 7'd0 && engine_channel == 2'(k)) begin
-          block_word[k] <= block_word[k] + 5'(BLOCK_WORDS);
-        end
+        block_word[k] <= block_word[k] + 5'(BLOCK_WORDS);
       end
     end
   end
@@ -181,17 +206,48 @@ module traceback
   always_ff @(posedge clk) begin
     if (pick_valid) begin
       engine_channel <= pick_channel;
+    end
+  end
+
+  // engine step and trellis states
+  logic engine_clock;
+
+  clock_gate u_engine_gate (
+    .clk      (clk),
+    .enable   (pick_valid | advance),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(engine_clock)
+  );
+
+  always_ff @(posedge engine_clock) begin
+    if (pick_valid) begin
       step <= 7'(TOTAL_STEPS - 1);
-      request_word <= 5'(TOTAL_WORDS - 1);
       state_a <= start_state[{1'b0, pick_channel}];
       state_b <= start_state[{1'b1, pick_channel}];
-    end else if (advance) begin
+    end else begin
       step <= step - 7'd1;
       state_a <= {decision_a, state_a[3:1]};
       state_b <= {decision_b, state_b[3:1]};
-      if (step[1:0] == 2'd2) begin
-        request_word <= step[6:2] - 5'd1;
-      end
+    end
+  end
+
+  // next word to request
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk      (clk),
+    .enable   (pick_valid | (advance & (step[1:0] == 2'd2))),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    if (pick_valid) begin
+      request_word <= 5'(TOTAL_WORDS - 1);
+    end else begin
+      request_word <= step[6:2] - 5'd1;
     end
   end
 
@@ -221,14 +277,25 @@ module traceback
     end
   end
 
-  always_ff @(posedge clk) begin
+  // groups left in the decoded block
+  logic groups_clock;
+
+  clock_gate u_groups_gate (
+    .clk      (clk),
+    .enable   ((advance & (step == 7'd0)) | restart[block_channel] | group_taken),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(groups_clock)
+  );
+
+  always_ff @(posedge groups_clock) begin
     if (reset) begin
       groups_left <= '0;
     end else if (advance && step == 7'd0) begin
       groups_left <= 4'(BLOCK_GROUPS);
     end else if (restart[block_channel]) begin
       groups_left <= '0;
-    end else if (group_taken) begin
+    end else begin
       groups_left <= groups_left - 4'd1;
     end
   end
