@@ -266,7 +266,7 @@ module fec_quad (
   );
 
   // frame sync, derandomizer and symbol output
-  quad_framer u_framer (.clk, .reset, .cfg_enable, .cfg_qam256, .group_valid, .group_ready, .group_channel, .group_a,
+  quad_framer u_framer (.clk, .reset, .scan_en, .cfg_enable, .cfg_qam256, .group_valid, .group_ready, .group_channel, .group_a,
     .group_b, .group_uncoded, .slip_request, .sym_valid, .sym_channel, .sym_data, .sym_frame_start, .sym_mode,
     .stat_locked, .stat_slip, .stat_frame);
 
