@@ -1,6 +1,7 @@
 module rs_arbiter (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [15:0] block_ready,
   input  logic        enable,
   output logic        block_read_start,
@@ -14,24 +15,54 @@ module rs_arbiter (
   logic [15:0] ready;
   logic [3:0]  pointer;
   logic        searching;
+  logic        grant;
 
   assign searching = enable & ~block_read_start;
+  assign grant = searching & ready[pointer];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= '0;
-      pointer <= '0;
       block_read_start <= 1'b0;
-      block_read_channel <= '0;
     end else begin
       ready <= block_ready;
-      block_read_start <= searching & ready[pointer];
-      if (searching) begin
-        pointer <= pointer + 4'd1;
-      end
-      if (searching & ready[pointer]) begin
-        block_read_channel <= pointer;
-      end
+      block_read_start <= grant;
+    end
+  end
+
+  // pointer and granted channel
+  logic pointer_clock;
+  logic channel_clock;
+
+  clock_gate u_pointer_gate (
+    .clk      (clk),
+    .enable   (searching),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(pointer_clock)
+  );
+
+  clock_gate u_channel_gate (
+    .clk      (clk),
+    .enable   (grant),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(channel_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
+    if (reset) begin
+      pointer <= '0;
+    end else begin
+      pointer <= pointer + 4'd1;
+    end
+  end
+
+  always_ff @(posedge channel_clock) begin
+    if (reset) begin
+      block_read_channel <= '0;
+    end else begin
+      block_read_channel <= pointer;
     end
   end
 

@@ -36,7 +36,9 @@ module rs_chien_forney (
   logic [7:0]      position;
   logic [1:0]      search_degree;
   logic [1:0]      root_count;
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][6:0] term;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0][6:0] evaluator_term;
   logic            forney;
   logic [2:0]      forney_step;
@@ -59,10 +61,8 @@ module rs_chien_forney (
   assign count_next = root_count + {1'b0, forney};
 
   // constant steps of the search terms
-  logic [3:0][6:0] term_next;
+  logic [3:1][6:0] term_next;
   logic [2:0][6:0] evaluator_term_next;
-
-  assign term_next[0] = term[0];
 
   for (genvar k = 1; k < 4; k++) begin : g_locator_step
     gf128_power_multiply #(
@@ -83,13 +83,79 @@ module rs_chien_forney (
     );
   end
 
-  always_ff @(posedge clk) begin
+  // the constant term is loaded only at the start, the others also at each step
+  logic constant_clock;
+  logic term_clock;
+
+  clock_gate u_constant_gate (
+    .clk      (clk),
+    .enable   (start),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(constant_clock)
+  );
+
+  clock_gate u_term_gate (
+    .clk      (clk),
+    .enable   (start | advance),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(term_clock)
+  );
+
+  always_ff @(posedge constant_clock) begin
+    term[0] <= locator[0];
+  end
+
+  always_ff @(posedge term_clock) begin
     if (start) begin
-      term <= locator;
+      term[3:1] <= locator[3:1];
       evaluator_term <= evaluator;
-    end else if (advance) begin
-      term <= term_next;
+    end else begin
+      term[3:1] <= term_next[3:1];
       evaluator_term <= evaluator_term_next;
+    end
+  end
+
+  // position, stepped with the terms
+  logic position_clock;
+
+  clock_gate u_position_gate (
+    .clk      (clk),
+    .enable   (start | advance),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(position_clock)
+  );
+
+  always_ff @(posedge position_clock) begin
+    if (reset) begin
+      position <= '0;
+    end else if (start) begin
+      position <= 8'd129;
+    end else begin
+      position <= position - 8'd1;
+    end
+  end
+
+  // degree and count, taken at the start
+  logic start_clock;
+
+  clock_gate u_start_gate (
+    .clk      (clk),
+    .enable   (start),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    if (reset) begin
+      result_count <= '0;
+      search_degree <= '0;
+    end else begin
+      result_count <= locator_length[1:0];
+      search_degree <= degree;
     end
   end
 
@@ -99,22 +165,16 @@ module rs_chien_forney (
       busy <= 1'b0;
       result_valid <= 1'b0;
       result_failed <= 1'b0;
-      result_count <= '0;
       forney <= 1'b0;
       forney_step <= '0;
       root_count <= '0;
-      position <= '0;
-      search_degree <= '0;
     end else if (start) begin
       busy <= ~length_failed & (degree != 2'd0);
       result_valid <= length_failed | (degree == 2'd0);
       result_failed <= length_failed;
-      result_count <= locator_length[1:0];
       forney <= 1'b0;
       forney_step <= '0;
       root_count <= '0;
-      position <= 8'd129;
-      search_degree <= degree;
     end else if (busy) begin
       if (forney) begin
         forney_step <= forney_step + 3'd1;
@@ -132,9 +192,6 @@ module rs_chien_forney (
           forney <= 1'b1;
           forney_step <= '0;
         end
-      end
-      if (advance) begin
-        position <= position - 8'd1;
       end
       if (search_end) begin
         busy <= 1'b0;
@@ -175,15 +232,28 @@ module rs_chien_forney (
     .product(product)
   );
 
+  logic numerator_clock;
+
   always_ff @(posedge clk) begin
     if (~forney) begin
       square <= denominator_sum;
       inverse <= 7'd1;
-      numerator <= numerator_sum;
     end else begin
       square <= square_next;
       inverse <= product;
     end
+  end
+
+  clock_gate u_numerator_gate (
+    .clk      (clk),
+    .enable   (~forney),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(numerator_clock)
+  );
+
+  always_ff @(posedge numerator_clock) begin
+    numerator <= numerator_sum;
   end
 
   // error list, clocked only at a search start and at each value

@@ -74,14 +74,10 @@ module rs_decoder (
       syndrome_ready <= 1'b0;
       blocks_held <= '0;
       write_slot <= 1'b0;
-      write_word <= '0;
       output_slot <= 1'b0;
     end else begin
       if (block_read_start) begin
         reading <= 1'b1;
-        write_word <= '0;
-      end else if (word_valid) begin
-        write_word <= write_word + 5'd1;
       end
       if (word_last) begin
         reading <= 1'b0;
@@ -97,22 +93,71 @@ module rs_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_read_start) begin
-      read_channel <= block_read_channel;
+  // buffer write address
+  logic write_word_clock;
+
+  clock_gate u_write_word_gate (
+    .clk      (clk),
+    .enable   (block_read_start | word_valid),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(write_word_clock)
+  );
+
+  always_ff @(posedge write_word_clock) begin
+    if (reset | block_read_start) begin
+      write_word <= '0;
+    end else begin
+      write_word <= write_word + 5'd1;
     end
-    if (solver_start) begin
-      key_channel <= read_channel;
-    end
-    if (search_start) begin
-      search_channel <= key_channel;
-    end
+  end
+
+  // channel of the block in each stage
+  logic read_channel_clock;
+  logic key_channel_clock;
+  logic search_channel_clock;
+
+  clock_gate u_read_channel_gate (
+    .clk      (clk),
+    .enable   (block_read_start),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(read_channel_clock)
+  );
+
+  clock_gate u_key_channel_gate (
+    .clk      (clk),
+    .enable   (solver_start),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(key_channel_clock)
+  );
+
+  clock_gate u_search_channel_gate (
+    .clk      (clk),
+    .enable   (search_start),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(search_channel_clock)
+  );
+
+  always_ff @(posedge read_channel_clock) begin
+    read_channel <= block_read_channel;
+  end
+
+  always_ff @(posedge key_channel_clock) begin
+    key_channel <= read_channel;
+  end
+
+  always_ff @(posedge search_channel_clock) begin
+    search_channel <= key_channel;
   end
 
   // arbitration
   rs_arbiter u_arbiter (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .block_ready       (block_ready),
     .enable            (read_enable),
     .block_read_start  (block_read_start),
@@ -162,6 +207,7 @@ module rs_decoder (
   rs_berlekamp u_berlekamp (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .start         (solver_start),
     .take          (search_start),
     .syndrome      (syndrome),
@@ -201,6 +247,7 @@ module rs_decoder (
   rs_output u_output (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .start          (output_start),
     .slot           (output_slot),
     .channel        (search_channel),
@@ -224,21 +271,35 @@ module rs_decoder (
   );
 
   // block statistics, counted as each block goes to the output
+  logic stat_clock;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stat_corrected_valid <= 1'b0;
-      stat_corrected_channel <= '0;
-      stat_corrected_count <= '0;
       stat_failed_valid <= 1'b0;
-      stat_failed_channel <= '0;
     end else begin
       stat_corrected_valid <= output_start & ~search_failed;
       stat_failed_valid <= output_start & search_failed;
-      if (output_start) begin
-        stat_corrected_channel <= search_channel;
-        stat_corrected_count <= search_failed ? 2'd0 : search_count;
-        stat_failed_channel <= search_channel;
-      end
+    end
+  end
+
+  clock_gate u_stat_gate (
+    .clk      (clk),
+    .enable   (output_start),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(stat_clock)
+  );
+
+  always_ff @(posedge stat_clock) begin
+    if (reset) begin
+      stat_corrected_channel <= '0;
+      stat_corrected_count <= '0;
+      stat_failed_channel <= '0;
+    end else begin
+      stat_corrected_channel <= search_channel;
+      stat_corrected_count <= search_failed ? 2'd0 : search_count;
+      stat_failed_channel <= search_channel;
     end
   end
 

@@ -1,6 +1,7 @@
 module rs_output (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
   input  logic            start,
   input  logic            slot,
   input  logic [3:0]      channel,
@@ -31,7 +32,10 @@ module rs_output (
   logic [2:0] symbol_in_word;
 
   // word queue of two entries, refilled from the buffer ahead of use
+  // each entry is clocked by its own gate
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][34:0] queue;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]       queue_count;
   logic [1:0]       in_flight;
   logic             push;
@@ -50,51 +54,111 @@ module rs_output (
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
-      read_word <= '0;
       in_flight <= '0;
       queue_count <= '0;
-      symbol_index <= '0;
-      symbol_in_word <= '0;
     end else begin
       if (start) begin
         active <= 1'b1;
-        read_word <= '0;
-        symbol_index <= '0;
-        symbol_in_word <= '0;
-      end else if (take) begin
-        symbol_index <= symbol_index + 7'd1;
-        symbol_in_word <= (symbol_in_word == 3'd4) ? 3'd0 : (symbol_in_word + 3'd1);
-        if (last_symbol) begin
-          active <= 1'b0;
-        end
-      end
-      if (read_enable) begin
-        read_word <= read_word + 5'd1;
+      end else if (take & last_symbol) begin
+        active <= 1'b0;
       end
       in_flight <= in_flight + {1'b0, read_enable} - {1'b0, push};
       queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      block_slot <= slot;
-      block_channel <= channel;
-      block_failed <= failed;
+  // buffer read address
+  logic read_word_clock;
+
+  clock_gate u_read_word_gate (
+    .clk      (clk),
+    .enable   (start | read_enable),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(read_word_clock)
+  );
+
+  always_ff @(posedge read_word_clock) begin
+    if (reset | start) begin
+      read_word <= '0;
+    end else begin
+      read_word <= read_word + 5'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // symbol position, stepped by each symbol taken
+  logic symbol_clock;
+
+  clock_gate u_symbol_gate (
+    .clk      (clk),
+    .enable   (start | take),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(symbol_clock)
+  );
+
+  always_ff @(posedge symbol_clock) begin
+    if (reset | start) begin
+      symbol_index <= '0;
+      symbol_in_word <= '0;
+    end else begin
+      symbol_index <= symbol_index + 7'd1;
+      symbol_in_word <= (symbol_in_word == 3'd4) ? 3'd0 : (symbol_in_word + 3'd1);
+    end
+  end
+
+  // block details
+  logic block_clock;
+
+  clock_gate u_block_gate (
+    .clk      (clk),
+    .enable   (start),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
+    block_slot <= slot;
+    block_channel <= channel;
+    block_failed <= failed;
+  end
+
+  // queue entries
+  logic queue_head_load;
+  logic queue_tail_load;
+  logic queue_head_clock;
+  logic queue_tail_clock;
+
+  assign queue_head_load = pop | (push & (queue_count == 2'd0));
+  assign queue_tail_load = (push & (queue_count == 2'd1) & ~pop) | (push & (queue_count == 2'd2));
+
+  clock_gate u_queue_head_gate (
+    .clk      (clk),
+    .enable   (queue_head_load),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(queue_head_clock)
+  );
+
+  clock_gate u_queue_tail_gate (
+    .clk      (clk),
+    .enable   (queue_tail_load),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(queue_tail_clock)
+  );
+
+  always_ff @(posedge queue_head_clock) begin
     if (pop) begin
       queue[0] <= (push & (queue_count == 2'd1)) ? read_data : queue[1];
-    end else if (push & (queue_count == 2'd0)) begin
+    end else begin
       queue[0] <= read_data;
     end
-    if (push & (queue_count == 2'd1) & ~pop) begin
-      queue[1] <= read_data;
-    end else if (push & (queue_count == 2'd2)) begin
-      queue[1] <= read_data;
-    end
+  end
+
+  always_ff @(posedge queue_tail_clock) begin
+    queue[1] <= read_data;
   end
 
   // correction of the current symbol
@@ -123,21 +187,37 @@ module rs_output (
   end
 
   // output register
+  logic output_clock;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       rs_valid <= 1'b0;
+    end else if (take) begin
+      rs_valid <= 1'b1;
+    end else if (rs_ready) begin
+      rs_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk      (clk),
+    .enable   (take),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (reset) begin
       rs_channel <= '0;
       rs_data <= '0;
       rs_block_first <= 1'b0;
       rs_block_failed <= 1'b0;
-    end else if (take) begin
-      rs_valid <= 1'b1;
+    end else begin
       rs_channel <= block_channel;
       rs_data <= symbol ^ correction;
       rs_block_first <= (symbol_index == 7'd0);
       rs_block_failed <= block_failed;
-    end else if (rs_ready) begin
-      rs_valid <= 1'b0;
     end
   end
 
