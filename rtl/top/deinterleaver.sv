@@ -52,13 +52,29 @@ module deinterleaver
   logic        sweeping;
   logic [10:0] sweep_addr;
 
+  logic        sweep_clock;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sweeping <= 1'b1;
-      sweep_addr <= 11'd0;
     end else if (sweeping) begin
-      sweep_addr <= sweep_addr + 11'd1;
       sweeping <= sweep_addr != 11'h7ff;
+    end
+  end
+
+  clock_gate u_sweep_gate (
+    .clk      (clk),
+    .enable   (sweeping),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(sweep_clock)
+  );
+
+  always_ff @(posedge sweep_clock) begin
+    if (reset) begin
+      sweep_addr <= 11'd0;
+    end else begin
+      sweep_addr <= sweep_addr + 11'd1;
     end
   end
 
@@ -69,29 +85,63 @@ module deinterleaver
   logic        read_issue;
   logic [3:0]  read_channel;
   logic [4:0]  read_index;
+  logic        read_begin;
+  logic        read_channel_clock;
+  logic        read_index_clock;
+
+  assign read_begin = block_read_start & ~read_active;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_active <= 1'b0;
       read_bank <= '0;
-      read_channel <= 4'd0;
-      read_index <= 5'd0;
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         read_bank[c] <= read_active & (read_channel == 4'(c)) & bank_slot[c][2] & ~read_slot_busy[c];
       end
       if (read_issue) begin
-        read_index <= read_index + 5'd1;
         read_active <= read_index != 5'd25;
-      end else if (block_read_start & ~read_active) begin
+      end else if (read_begin) begin
         read_active <= 1'b1;
-        read_channel <= block_read_channel;
-        read_index <= 5'd0;
       end
     end
   end
 
   assign read_issue = |read_bank;
+
+  clock_gate u_read_channel_gate (
+    .clk      (clk),
+    .enable   (read_begin & ~read_issue),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(read_channel_clock)
+  );
+
+  clock_gate u_read_index_gate (
+    .clk      (clk),
+    .enable   (read_issue | read_begin),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(read_index_clock)
+  );
+
+  always_ff @(posedge read_channel_clock) begin
+    if (reset) begin
+      read_channel <= 4'd0;
+    end else begin
+      read_channel <= block_read_channel;
+    end
+  end
+
+  always_ff @(posedge read_index_clock) begin
+    if (reset) begin
+      read_index <= 5'd0;
+    end else if (read_issue) begin
+      read_index <= read_index + 5'd1;
+    end else begin
+      read_index <= 5'd0;
+    end
+  end
 
   // ring requests are taken one cycle ahead of their slot, ring reads at most every other cycle
   logic [15:0] ring_write_busy;
@@ -113,19 +163,33 @@ module deinterleaver
   assign ring_request_ready = ring_request_write ? ring_write_open : ring_read_open;
   assign ring_take = ring_request_valid & ring_request_ready;
 
+  logic        ring_request_clock;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ring_write_pending <= 1'b0;
       ring_read_pending <= 1'b0;
-      ring_channel <= 4'd0;
-      ring_addr <= 6'd0;
     end else begin
       ring_write_pending <= ring_take & ring_request_write;
       ring_read_pending <= ring_take & ~ring_request_write;
-      if (ring_take) begin
-        ring_channel <= ring_request_channel;
-        ring_addr <= ring_request_addr;
-      end
+    end
+  end
+
+  clock_gate u_ring_request_gate (
+    .clk      (clk),
+    .enable   (ring_take),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(ring_request_clock)
+  );
+
+  always_ff @(posedge ring_request_clock) begin
+    if (reset) begin
+      ring_channel <= 4'd0;
+      ring_addr <= 6'd0;
+    end else begin
+      ring_channel <= ring_request_channel;
+      ring_addr <= ring_request_addr;
     end
   end
 
@@ -295,6 +359,7 @@ module deinterleaver
   logic [1:0]  ring_valid_pipe;
   logic        read_last;
   logic [15:0] select_next;
+  logic        response_clock;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -303,7 +368,6 @@ module deinterleaver
       ring_select <= 1'b0;
       ring_deferred <= 1'b0;
       ring_late <= 1'b0;
-      response_channel <= 4'd0;
       block_valid_pipe <= 2'd0;
       block_last_pipe <= 2'd0;
       ring_valid_pipe <= 2'd0;
@@ -313,12 +377,25 @@ module deinterleaver
       ring_select <= ring_read_pending & ~read_issue;
       ring_deferred <= ring_read_pending & read_issue;
       ring_late <= ring_deferred;
-      if (ring_read_pending) begin
-        response_channel <= ring_channel;
-      end
       block_valid_pipe <= {block_valid_pipe[0], block_select};
       block_last_pipe <= {block_last_pipe[0], read_last};
       ring_valid_pipe <= {ring_valid_pipe[0], ring_select | ring_late};
+    end
+  end
+
+  clock_gate u_response_gate (
+    .clk      (clk),
+    .enable   (ring_read_pending),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    if (reset) begin
+      response_channel <= 4'd0;
+    end else begin
+      response_channel <= ring_channel;
     end
   end
 
