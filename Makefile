@@ -96,20 +96,23 @@ $(QUAD)/cts.odb: $(call hashed,$(QUAD)/placed.odb $(QUAD_SETTINGS) tools/layout.
 	  ODB_FILE=$(CURDIR)/$@ CLOCK_TREE_BUILT=1 | tee $(QUAD)/cts.rpt | grep -E '^(wns|tns|hold|skew|cells|utilization)'
 
 # global routing with repair, then detailed routing and filler cells; detailed routing starts only
-# from a global route without overflow and within ROUTE_WNS_FLOOR (ps) of setup at SS. The estimate
-# of global routing puts the top's clock tree about 50 ps later than extraction does, so the port
-# paths that bind there gained 22 to 46 ps after detailed routing (runs t17, t40 and t44)
+# from a global route without overflow after its last repair and within ROUTE_WNS_FLOOR (ps) of setup
+# at SS. The estimate of global routing puts the top's clock tree about 50 ps later than extraction
+# does, so the port paths that bind there gained 22 to 46 ps after detailed routing (runs t17, t40 and
+# t44). The router writes a congestion report after a repair only where tracks are still short, so the
+# reports of an earlier run are removed first.
 ROUTE_WNS_FLOOR = -30
 
 route-quad: $(QUAD)/routed.odb
 
 $(QUAD)/global_route.odb: $(call hashed,$(QUAD)/cts.odb $(QUAD_SETTINGS) $(call quad_hooks,report_stage))
+	rm -f $(QUAD_REPORTS)/congestion*.rpt
 	$(ORFS_QUAD) do-5_1_grt
 	$(call keep_stage,5_1_grt,global_route)
 	$(ORFS_QUAD) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=global_route_report \
 	  ODB_FILE=$(CURDIR)/$@ CLOCK_TREE_BUILT=1 STAGE_PARASITICS=global_routing \
 	  | tee $(QUAD)/global_route.rpt | grep -E '^(wns|tns|hold|skew|cells|utilization)'
-	awk '/^Total/ { overflow = $$NF } END { print "overflow", overflow }' $(QUAD_LOGS)/5_1_grt.log \
+	{ $(call global_route_overflow,$(QUAD_LOGS)/5_1_grt.log,$(QUAD_REPORTS)/congestion_post_recover_power.rpt); } \
 	  | tee -a $(QUAD)/global_route.rpt
 
 $(QUAD)/routed.odb: $(call hashed,$(QUAD)/global_route.odb $(QUAD_SETTINGS) $(call quad_hooks,report_stage extract))
