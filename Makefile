@@ -32,7 +32,7 @@ FORCE:
 
 .PHONY: FORCE synth-quad synth-top floorplan-quad global-place-quad place-quad \
 	cts-quad route-quad final-quad abstract-quad prove-quad check-floorplan check-floorplan-bad \
-	check-floorplan-top check-floorplan-spares-bad early bench ci
+	check-floorplan-top check-floorplan-spares-bad check-floorplan-reach-bad early bench ci
 
 # synthesis
 synth-quad: $(QUAD)/synth/fec_quad.v
@@ -75,7 +75,7 @@ $(QUAD)/floorplan.odb: $(call hashed,$(QUAD)/synth/fec_quad.v $(QUAD_SETTINGS) \
 	  ODB_FILE=$(CURDIR)/$(QUAD_RESULTS)/2_floorplan.odb | grep -E '^spare(s| groups)'
 	$(call keep_stage,2_floorplan,floorplan)
 
-$(QUAD)/global_place.odb: $(call hashed,$(QUAD)/floorplan.odb $(QUAD_SETTINGS) $(call quad_hooks,post_global_place scan_stitch scan_common macro_clock_gates check_flow))
+$(QUAD)/global_place.odb: $(call hashed,$(QUAD)/floorplan.odb $(QUAD_SETTINGS) $(call quad_hooks,post_global_place spare_reach scan_stitch scan_common macro_clock_gates check_flow))
 	$(ORFS_QUAD) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call keep_stage,3_3_place_gp,global_place)
 	$(ORFS_QUAD) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
@@ -196,7 +196,7 @@ $(TOP)/floorplan.odb: $(call hashed,$(TOP)/synth/gunnel_fec.v $(QUAD_ABSTRACT) $
 	  ODB_FILE=$(CURDIR)/$(TOP_RESULTS)/2_floorplan.odb | grep -E '^spare(s| groups)'
 	$(call keep_top_stage,2_floorplan,floorplan)
 
-$(TOP)/global_place.odb: $(call hashed,$(TOP)/floorplan.odb $(TOP_SETTINGS) $(call quad_hooks,post_global_place scan_stitch scan_common macro_clock_gates check_flow))
+$(TOP)/global_place.odb: $(call hashed,$(TOP)/floorplan.odb $(TOP_SETTINGS) $(call quad_hooks,post_global_place spare_reach scan_stitch scan_common macro_clock_gates check_flow))
 	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call keep_top_stage,3_3_place_gp,global_place)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
@@ -279,6 +279,13 @@ check-floorplan-spares-bad: $(QUAD)/placed.odb
 	  | tee $(BUILD)/spares_bad/check.log
 	grep -q '^FAIL no spare of kind xnor2 ' $(BUILD)/spares_bad/check.log
 	grep -q '^FAIL cell .* um from the nearest spare inv, over ' $(BUILD)/spares_bad/check.log
+
+# the placed top with its first spare group moved to the point of the die farthest from its logic
+check-floorplan-reach-bad: $(TOP)/placed.odb
+	python3 tests/cases/reach_bad/write_bad_reach.py $(TOP)/placed.def $(BUILD)/reach_bad/gunnel_fec.def
+	! python3 scripts/check_floorplan.py flow/gunnel_fec/config.mk $(BUILD)/reach_bad/gunnel_fec.def $(TOP_LOGS)/*.log \
+	  | tee $(BUILD)/reach_bad/check.log
+	grep -q '^FAIL spare group spare_g[0-9]* has no logic cell within 40 um' $(BUILD)/reach_bad/check.log
 
 # spares on the routed top: the released top takes none, and one with a spare input off its tie net fails
 # against a list that names no spare

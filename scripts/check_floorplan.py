@@ -24,6 +24,8 @@ CHAIN_SPREAD = 0.05
 STRIP_DENSITY_TOLERANCE = 10.0
 REGISTER = re.compile(r"(SDF|DFF|ASYNC_DFF)")
 SPARE = re.compile(r"spare_g\d+_([a-z0-9]+)_\d+$")
+GROUP = re.compile(r"(spare_g\d+)_")
+TIE = re.compile(r"TIE(HI|LO)")
 TIE_NET = re.compile(r"spare_g\d+_(zero|one)_\d+$")
 FLOP_SCAN_PINS = ("CLK", "SE", "SI")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -192,7 +194,34 @@ def nearest(points, places):
     return distances
 
 
-def check_spares(config, components, sizes, clocks):
+def scan_repeaters(components, nets, net_of):
+    """Buffers and inverters whose loads are scan inputs and scan outputs alone, through further such cells."""
+    found = set()
+
+    def scan_only(name, depth=0):
+        net = net_of.get((name, "Y"))
+        if net is None or depth > 16:
+            return False
+        for instance, pin in nets[net]:
+            if instance == name:
+                continue
+            if instance == "PIN" and pin.startswith("scan_out"):
+                continue
+            if instance != "PIN" and pin == "SI":
+                continue
+            if instance != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", components[instance]["master"]) \
+                    and scan_only(instance, depth + 1):
+                continue
+            return False
+        return True
+
+    for name, component in components.items():
+        if re.match(r"(BUF|INV|HB)", component["master"]) and not name.startswith("spare_") and scan_only(name):
+            found.add(name)
+    return found
+
+
+def check_spares(config, components, sizes, clocks, repeaters):
     """Spares of every kind, every standard cell within the plan's gap of a spare of each kind, and every
     register within it of a spare flop on its own clock."""
     missing = [name for name in ("SPARE_CELLS", "SPARE_MAX_GAP", "SPARE_CLOCKS") if name not in config]
@@ -238,6 +267,28 @@ def check_spares(config, components, sizes, clocks):
     print(f"spares {total} in {len(kinds)} kinds, {sum(areas.values()):.1f} um2, {100.0 * total / max(len(names), 1):.2f}% "
           f"of {len(names)} standard cells")
 
+    # every group within the gap of a cell of the level's own logic, and the spares at least their share of it
+    logic = numpy.array([not TIE.match(c["master"]) for _, c in standard], dtype=bool)
+    groups = defaultdict(list)
+    for places in spares.values():
+        for name, x, y in places:
+            groups[GROUP.match(name).group(1)].append((x, y))
+    share = 100.0 * total / max(int(logic.sum()), 1)
+    print(f"spare groups {len(groups)}, spares {total}, {share:.2f}% of {int(logic.sum())} logic cells, "
+          f"gap {limit:g} um")
+    floor = float(config.get("SPARE_MIN_SHARE", 0))
+    if share < floor:
+        fault(f"spares are {share:.2f}% of the logic cells, under {floor:g}%")
+    for group, places in sorted(groups.items()):
+        reach = nearest(numpy.array(places), centres[logic]).min() if logic.any() else numpy.inf
+        if reach > limit:
+            fault(f"spare group {group} has no logic cell within {limit:g} um, the nearest lies {reach:.1f} um away")
+
+    # repair's repeaters on a long scan link carry nothing that a fix could change, so they are held to no gap;
+    # a link across a bare strip of the top gets them where the spares were removed
+    held = numpy.array([name not in repeaters for name in names], dtype=bool)
+    print(f"scan link repeaters {len(repeaters)}, held to no spare gap")
+
     # a spare flop serves a register fix on its own clock, so its gap is measured from the registers of that clock
     register_clocks = numpy.array([clocks.get(name) if REGISTER.match(c["master"]) else "" for name, c in standard])
     unclocked = [name for name, c in standard if REGISTER.match(c["master"]) and clocks.get(name) not in spare_clocks]
@@ -248,10 +299,10 @@ def check_spares(config, components, sizes, clocks):
             fault(f"no spare of kind {kind} ({master})")
             continue
         if not REGISTER.match(master):
-            distances = nearest(centres, numpy.array([place[1:] for place in spares[kind]]))
+            distances = nearest(centres[held], numpy.array([place[1:] for place in spares[kind]]))
             worst = int(distances.argmax()) if len(distances) else None
             gap = float(distances[worst]) if worst is not None else 0.0
-            where = names[worst] if worst is not None else "none"
+            where = names[numpy.flatnonzero(held)[worst]] if worst is not None else "none"
             print(f"spares {kind}: {len(spares[kind])} of {master}, {areas[kind]:.1f} um2, "
                   f"largest gap {gap:.1f} um at {where}")
             if gap > limit:
@@ -364,7 +415,7 @@ def main():
     clocks = {name: clock_port(name, components, nets, net_of, directions)
               for name, component in components.items() if REGISTER.match(component["master"])}
 
-    check_spares(config, components, sizes, clocks)
+    check_spares(config, components, sizes, clocks, scan_repeaters(components, nets, net_of))
     check_spares_in_use(components, nets, net_of, directions, arguments.spares_used)
     check_logs(arguments.logs)
 

@@ -44,10 +44,13 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # spare cells, placed after the power grid: one group in every bin of at most the pitch (um), each
-# cell within the gap (um) of a spare of every kind; a group's cells as kind:cell:count
+# cell within the gap (um) of a spare of every kind; a group's cells as kind:cell:count. After global
+# placement a group with no logic cell within the gap is removed, and the spares left must make at least
+# the share (%) of the level's logic cells
 export SPARE_GROUP_PITCH = 32
 export SPARE_MAX_GAP = 40
 export SPARE_TIE_FANOUT = 8
+export SPARE_MIN_SHARE = 1
 export SPARE_CLOCKS = clk
 export SPARE_CELLS = inv:INVx2_ASAP7_75t_R:4 buf:BUFx4_ASAP7_75t_R:2 nand2:NAND2x2_ASAP7_75t_R:3 \
   nor2:NOR2x2_ASAP7_75t_R:3 aoi21:AOI21x1_ASAP7_75t_R:2 oai21:OAI21x1_ASAP7_75t_R:2 ao22:AO22x2_ASAP7_75t_R:2 \

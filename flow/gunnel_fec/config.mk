@@ -54,6 +54,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export SPARE_GROUP_PITCH = 32
 export SPARE_MAX_GAP = 40
 export SPARE_TIE_FANOUT = 8
+export SPARE_MIN_SHARE = 1
 export SPARE_CLOCKS = clk hclk
 export SPARE_CELLS = inv:INVx2_ASAP7_75t_R:2 buf:BUFx4_ASAP7_75t_R:1 nand2:NAND2x2_ASAP7_75t_R:1 \
   nor2:NOR2x2_ASAP7_75t_R:1 aoi21:AOI21x1_ASAP7_75t_R:1 oai21:OAI21x1_ASAP7_75t_R:1 ao22:AO22x2_ASAP7_75t_R:1 \
