@@ -304,7 +304,8 @@ check-floorplan-metal-bad: $(TOP)/final/gunnel_fec.gds
 # own checks of what sign-off does not measure, each beside a target that shows it failing on a bad input
 .PHONY: own-checks scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \
 	reset-xcheck-top reset-xcheck-bad vt-share-quad vt-share-top vt-share-bad port-skew-quad port-skew-top \
-	port-skew-bad port-skew-top-bad ir-split ir-split-bad mutant-proofs mutant-proofs-bad
+	port-skew-bad port-skew-top-bad ir-split ir-split-bad mutant-proofs mutant-proofs-bad loadless-quad loadless-top \
+	loadless-bad
 
 CHECKS = $(BUILD)/checks
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -318,9 +319,9 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 OWN_CHECKS = check-floorplan check-floorplan-top check-floorplan-final-top scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top \
-	vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs
-OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad check-floorplan-metal-bad scan-shift-bad scan-shift-top-bad reset-xcheck-bad \
-	vt-share-bad port-skew-bad port-skew-top-bad ir-split-bad mutant-proofs-bad
+	vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs loadless-quad loadless-top
+OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad check-floorplan-reach-bad check-floorplan-metal-bad scan-shift-bad \
+	scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad ir-split-bad mutant-proofs-bad loadless-bad
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 	@echo "own-checks: $(words $^) passed, 0 failed"
@@ -380,6 +381,20 @@ reset-xcheck-bad:
 	  --replace rtl/quad/symbol_pacer.sv=$(CHECKS)/reset_bad/symbol_pacer.sv > $(CHECKS)/reset_bad/files.f
 	$(call simulate,$(CHECKS)/reset_bad/files.f,fec_quad_reset_tb,$(CHECKS)/reset_bad/sim.log); \
 	  ! python3 scripts/reset_xcheck.py judge $(CHECKS)/reset_bad/sim.log $$?
+
+# no cell of a final netlist drives nothing, spares, fillers, taps and ties aside
+loadless-quad: $(QUAD)/final/fec_quad.gds
+	python3 scripts/loadless_cells.py $(QUAD)/final/fec_quad.v $(QUAD_LEFS)
+
+loadless-top: $(TOP)/final/gunnel_fec.gds
+	python3 scripts/loadless_cells.py $(TOP)/final/gunnel_fec.v $(TOP_LEFS)
+
+# the partition's netlist with one inverter added whose output is left open
+loadless-bad: $(QUAD)/final/fec_quad.gds
+	python3 tests/cases/loadless_bad/write_bad_netlist.py $(QUAD)/final/fec_quad.v $(CHECKS)/loadless_bad/fec_quad.v
+	! python3 scripts/loadless_cells.py $(CHECKS)/loadless_bad/fec_quad.v $(QUAD_LEFS) | tee $(CHECKS)/loadless_bad/check.log
+	grep -q '^FAIL loadless_probe (INVx2_ASAP7_75t_R) drives nothing: Y=loadless_probe_out$$' $(CHECKS)/loadless_bad/check.log
+	grep -q '^loadless cells 1 of ' $(CHECKS)/loadless_bad/check.log
 
 # cells by threshold voltage after the clock tree, at most 35% SLVT
 vt-share-quad: $(QUAD)/cts.odb

@@ -22,3 +22,31 @@ proc port_buffer {block port net buffer_name net_name} {
   $buffer setDoNotTouch 1
   return $buffered
 }
+
+# drivers left without loads once a scan output leaves a net, and the cells that then drive only them
+proc remove_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dangling $input
+    }
+  }
+}

@@ -158,15 +158,25 @@ foreach port [$block getBTerms] {
     set loads [llength [$port_net getITerms]]
     if {$driver ne "" && $loads == 1 && [string match BUF* [[$driver getMaster] getName]]} {
       set buffer_input [$driver findITerm A]
+      set old_net [$buffer_input getNet]
       set kept [$driver isDoNotTouch]
       $driver setDoNotTouch 0
       $buffer_input disconnect
       $buffer_input connect $end_net
       $driver setDoNotTouch $kept
     } else {
+      set old_net $port_net
       $out_port disconnect
       $out_port connect [port_buffer $block $out_port $end_net "scan_out_end_buffer_$chain" "scan_out_end_$chain"]
       global_connect
+    }
+
+    # repair may have put buffers or inverters on the old way to the port, which now drive nothing
+    set before [llength [$block getInsts]]
+    remove_dangling $old_net
+    set dropped [expr {$before - [llength [$block getInsts]]}]
+    if {$dropped} {
+      puts "scan ends: chain $chain, $dropped cells left without loads removed"
     }
   }
 

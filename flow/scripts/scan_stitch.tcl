@@ -24,33 +24,6 @@ proc output_net {block inst} {
   return [$iterm getNet]
 }
 
-# drivers left without loads once a scan output leaves its tie
-proc remove_dangling {net} {
-  if {[llength [$net getBTerms]] > 0} return
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    } else {
-      return
-    }
-  }
-  odb::dbNet_destroy $net
-  foreach inst $drivers {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-    foreach input $inputs {
-      remove_dangling $input
-    }
-  }
-}
-
 source [file join [file dirname [info script]] scan_common.tcl]
 
 proc design_ends {order} {
