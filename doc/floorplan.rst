@@ -344,7 +344,8 @@ Spare cells
 
 Both levels carry spare cells, so that a later logic fix can be made in metal alone, on the base layers of the
 released layout. The spares are placed in groups on a grid before global placement, fixed in place (FIRM), and
-connected so that a fix only has to cut and reroute signal wires. The partition's spares sit in its one netlist and
+connected so that a fix only has to cut and reroute signal wires. After global placement every group that no cell of
+the level's logic can reach is removed again. The partition's spares sit in its one netlist and
 layout, so they appear in all four instances, and a fix made in the partition is made in all four alike. A fix that
 only one partition instance needs is made at the top, and can act only at that instance's pins.
 
@@ -424,11 +425,33 @@ reset, so an added register stage takes an inverter as well, and a register that
 Count
 ~~~~~
 
-The partition needs at least 1% of its standard cells as spares, 129 of the 12,867 cells after synthesis, and its
-4,055 registers make a register fix as likely as a gate fix, so each group has four flops. The top's count follows
-from its spacing, not from the 1% floor (221 of its 22,081 cells after synthesis): its logic lies in narrow channels
-spread over a large die, so it needs many small groups. The counts that the layout of release 1.2 placed are given in
-the run record of the spares (``runs/spare_cells.rst``).
+Each level must keep at least 1% of its logic cells as spares (``SPARE_MIN_SHARE``), counted after global
+placement, once the groups out of reach are gone. The partition's 4,055 registers make a register fix as likely as a
+gate fix, so each group has four flops. The top's count follows from its spacing, not from the floor: its logic lies
+in narrow channels spread over a large die, so it needs many small groups. The counts that the layout of release 1.2
+placed are given in the run record of the spares (``runs/spare_cells.rst``). The layouts of commit 71e13e8 keep these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count after global placement
+     - Partition
+     - Top
+   * - groups placed, removed, kept
+     - 6, 0, 6
+     - 128, 24, 104
+   * - spares placed, kept
+     - 144, 144
+     - 1,225, 1,009
+   * - spares kept, share of the logic cells
+     - 1.07% of 13,460
+     - 4.05% of 24,908
+
+The partition's core is full of logic, so none of its groups goes, and its largest gap from a cell to a spare gate
+stays at 30.2 um. At the top it is 26.1 um. The top's 24 removed groups stood in the die's
+corners and along its south edge beyond the partitions, 41.8 to 89.6 um from the nearest logic cell. None of them
+held a flop, since they stood in bins without registers. After the clock tree and routing the partition's 144 spares
+are 1.00% of its 14,413 logic cells, because the tree and the repairs add cells after the floor is counted.
 
 Spacing
 ~~~~~~~
@@ -467,6 +490,17 @@ group where the group stands at the bin's centre, which leaves 8 um for a group 
 blockages. Bins without rows, over the partitions and memories at the top, get no group. Groups keep out of the hold
 buffer strips and of every other placement blockage.
 
+A group is only of use where a fix can reach it from the logic. After global placement, ahead of the scan stitching,
+``spare_reach.tcl`` keeps a group only where a placed cell of the level's own logic lies within ``SPARE_MAX_GAP`` of
+one of its gates or flops, measured as the gap above. Spares, tie cells, taps, fillers, macros and at the top the
+partitions do not count as logic. A removed group takes its tie cells and tie nets with it. The step prints the
+groups removed and the counts that are left, and stops the stage when the spares fall under ``SPARE_MIN_SHARE``.
+
+Placement repair can still put a repeater where a group was removed. A scan link that crosses a bare strip of the top
+(from the south channel to the registers north of a partition) is buffered along its way, and in the layouts of commit
+71e13e8 one such buffer stood 50.2 um from the nearest spare. Buffers and inverters whose loads are scan inputs and
+scan outputs alone carry nothing that a fix could change, so the floorplan check holds them to no gap.
+
 The budget holds for one spare gate on the way. A fix of two gates in series (a select from ``inv`` and ``ao22``), or
 one whose second input comes from farther than 40 um (an enable from across the partition), exceeds it by 50 to
 140 ps. Such a fix puts a spare ``buf`` at the far source, and its path needs that much more slack, which the fix's
@@ -504,7 +538,7 @@ At the top the script finds the registers of each clock by a trial global placem
 flow's own placement, so that ``hclk`` flops stand among the register port's registers and ``clk`` flops wherever
 ``clk`` registers lie. A group in a bin with registers takes a flop on each clock that has registers in its bin or in
 a neighbouring one. In release 2.0 the flow's own placement put some ``hclk`` status registers a bin below the trial's,
-59.3 um from the nearest ``hclk`` flop under the rule of release 1.2, which counted the group's own bin alone. Groups in bins without registers, in the die's corners beyond the partitions, hold gates only:
+59.3 um from the nearest ``hclk`` flop under the rule of release 1.2, which counted the group's own bin alone. Groups in bins without registers hold gates only:
 a flop there would draw the clock tree into an empty corner, where in the first layout with spares (run t40) it
 lengthened the tree and, as the last flop of a chain, widened the skew of the scan ports' registers to 32.0 ps.
 
@@ -513,9 +547,9 @@ change its skew, a change that a metal-only fix cannot balance. A flop with its 
 stop the flow check, which admits no unclocked register. The flops are not ``dont_touch``, because a
 ``dont_touch`` flop on a clock net stops the tree builder (ODB-0370); each drives the next scan input, so no step
 removes it as unloaded. Their clock pins toggle every cycle while ``D`` holds 0, so they add clock power but little
-data power. The tree builder balances them with the registers around them. At the top, groups also stand in the
-corners and at the far ends of the channels, where no other register lies, so the tree reaches further and the spread
-of the register arrivals grows. The limit that counts is the one on the registers at ports (30 ps). A fix that needs
+data power. The tree builder balances them with the registers around them. At the top, groups with flops also stand
+at the far ends of the channels, where few other registers lie, so the tree reaches further and the spread of the
+register arrivals grows. The limit that counts is the one on the registers at ports (30 ps). A fix that needs
 a register behind one of the partition's clock gates adds an ``AO22``-based hold-or-load select in place of the
 gate's enable.
 
@@ -547,6 +581,9 @@ and ``spare_g<group>_tiehi_<index>``, and their nets ``spare_g<group>_zero_<inde
    * - ``SPARE_TIE_FANOUT``
      - 8
      - 8
+   * - ``SPARE_MIN_SHARE`` (% of logic cells)
+     - 1
+     - 1
    * - ``SPARE_CELLS``
      - kind:cell:count, as the mix table
      - kind:cell:count, as the mix table
@@ -554,11 +591,14 @@ and ``spare_g<group>_tiehi_<index>``, and their nets ``spare_g<group>_zero_<inde
      - ``clk``
      - ``clk hclk``
 
-``spares.tcl`` runs on the floorplan's database, after the taps and the power grid and before global placement.
-The floorplan check runs on each level's placed DEF (``make check-floorplan``, ``make check-floorplan-top``) and on
-the top's final DEF (``make check-floorplan-final-top``). It counts the spares of each kind, fails on a missing kind
-or one that is not fixed in place, and measures the largest distance from any placed standard cell to its nearest
-spare of each kind. Each flop is counted by the port of ``SPARE_CLOCKS`` that its clock pin reaches back through the
+``spares.tcl`` runs on the floorplan's database, after the taps and the power grid and before global placement,
+and ``spare_reach.tcl`` after global placement. The floorplan check runs on each level's placed DEF (``make
+check-floorplan``, ``make check-floorplan-top``) and on the top's final DEF (``make check-floorplan-final-top``). It
+counts the spares of each kind, fails on a missing kind or one that is not fixed in place, and measures the largest
+distance from any placed standard cell to its nearest spare of each kind. It prints the groups, the spares, their
+share of the logic cells and the gap, and fails on a share under ``SPARE_MIN_SHARE`` and on a group with no logic
+cell within the gap. ``make check-floorplan-reach-bad`` moves the first group of the placed top to the point of the
+die farthest from its logic and shows the check failing on that group. Each flop is counted by the port of ``SPARE_CLOCKS`` that its clock pin reaches back through the
 tree's buffers, inverters and clock gates, and its gap is measured from the registers of that clock alone, so the
 ``hclk`` flops are held to ``SPARE_MAX_GAP`` from the register port's logic as the ``clk`` flops are from the rest.
 
@@ -568,8 +608,9 @@ besides the next scan input. A metal-only fix names the spares that it takes in 
 instance a line), and the check fails on a spare in use that the list does not name and on a listed one that is not
 in use. Without a list every spare in use fails, as it must on a released base. ``make check-floorplan-metal-bad``
 moves one spare input off its tie net in a copy of the top's final DEF and shows the check failing on it. On the
-layouts of release 1.2 (runs q17 and t46, which rebuilt q16 and t45 byte for byte) and release 2.0 (runs q19 and t49)
-the check gives these figures, the same in the top's placed and final DEF:
+layouts of release 1.2 (runs q17 and t46, which rebuilt q16 and t45 byte for byte), release 2.0 (runs q19 and t49)
+and commit 71e13e8 (groups out of reach removed) the check gives these figures, the same in the top's placed and final
+DEF:
 
 .. list-table::
    :header-rows: 1
@@ -579,9 +620,13 @@ the check gives these figures, the same in the top's placed and final DEF:
      - Top, 1.2
      - Partition, 2.0
      - Top, 2.0
+     - Partition, 71e13e8
+     - Top, 71e13e8
    * - flops on ``clk``, for registers
      - 24, for 4,055
      - 43, for 3,855
+     - 24, for 4,055
+     - 55, for 3,855
      - 24, for 4,055
      - 55, for 3,855
    * - flops on ``hclk``, for registers
@@ -589,16 +634,22 @@ the check gives these figures, the same in the top's placed and final DEF:
      - 9, for 1,772
      - none
      - 18, for 1,772
+     - none
+     - 18, for 1,772
    * - largest gap on ``clk``, ``hclk`` (um)
      - 30.5, none
      - 28.0, 29.2
      - 30.1, none
      - 27.0, 28.1
+     - 30.1, none
+     - 27.0, 28.2
    * - spares in use
      - none of 144
      - none of 1,204
      - none of 144
      - none of 1,225
+     - none of 144
+     - none of 1,009
 
 Stages
 ------
@@ -637,7 +688,8 @@ The top runs through the same stages of OpenROAD-flow-scripts as the partition, 
      - spare groups, fixed, with their tie cells
    * - global placement
      - ``post_global_place.tcl``
-     - scan stitching (``scan_stitch.tcl``) and the memory clock gates beside their macro pins (``macro_clock_gates.tcl``)
+     - spare groups out of reach removed (``spare_reach.tcl``), scan stitching (``scan_stitch.tcl``) and the memory
+       clock gates beside their macro pins (``macro_clock_gates.tcl``)
    * - placement
      - ``top_repair.tcl``
      - setup repair of the long nets after slew and load repair

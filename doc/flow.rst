@@ -542,9 +542,10 @@ Routing
 Global routing repairs setup and hold again with parasitics of the global routes, at both corners. Detailed routing
 starts only from a global route without overflow and within 30 ps of setup at SS (``ROUTE_WNS_FLOOR`` in the
 Makefile). The estimate of the global routes puts the top's clock tree about 50 ps later than extraction does, so
-the port paths that bind there gained 22 to 46 ps after detailed routing (runs t17, t40 and t44). The top's overflow
-is read from its last global route: when that route holds no congestion, the router leaves an earlier route's markers
-in its congestion report and says so in its log, which is then taken as no overflow. Filler and decap cells then fill
+the port paths that bind there gained 22 to 46 ps after detailed routing (runs t17, t40 and t44). At both levels
+the overflow is read from the last global route, after the repairs and power recovery, not from the first route's
+figure in the log: when that route holds no congestion, the router leaves an earlier route's markers in its
+congestion report and says so in its log, which is then taken as no overflow. Filler and decap cells then fill
 every row. Stage reports after the clock tree time the design with
 propagated clocks. The report after detailed routing extracts parasitics with the platform's rules and reads them back
 from a SPEF file, because the timer takes extracted parasitics from nowhere else. Its slack and clock arrivals come
@@ -576,8 +577,7 @@ Top layout
 The top is laid out by the same stages, with the targets ``floorplan-top`` to ``final-top``, the settings in
 ``flow/gunnel_fec/config.mk`` and the hooks that :doc:`floorplan` lists. The partition enters as its abstract, and the
 outputs go to ``build/gunnel_fec`` under the names of the partition's. Detailed routing starts under the same two
-conditions as in the partition. The router writes a congestion report after its last repair only where tracks are
-still short, so the overflow is read from that report. The final stage also keeps the SPEF of its extraction beside
+conditions as in the partition. The final stage also keeps the SPEF of its extraction beside
 the netlist, and merges the partition's GDS into the top's for its four instances. The cells that both GDS files hold
 then carry each of their shapes twice, which draws the same layout.
 
@@ -699,7 +699,21 @@ distance from any placed standard cell to its nearest spare of each kind, which 
 (see :doc:`floorplan`). A level with a kind missing, a spare not fixed in place or a gap too wide fails. ``make
 check-floorplan-top`` holds the placed top to the spare targets alone.
 ``tests/cases/spares_bad/write_bad_spares.py`` removes every spare XNOR2 and the first group from the placed
-partition, and ``make check-floorplan-spares-bad`` shows the check failing on the missing kind and on the gap.
+partition, and ``make check-floorplan-spares-bad`` shows the check failing on the missing kind and on the gap. The
+check also fails on a spare group with no logic cell within the gap and on spares under ``SPARE_MIN_SHARE`` of the
+logic cells. ``tests/cases/reach_bad/write_bad_reach.py`` moves the first group of the placed top to the point of the
+die farthest from its logic, and ``make check-floorplan-reach-bad`` shows the check failing on it.
+
+No cell of a final netlist may drive nothing, apart from the spares, fillers, taps and tie cells. ``make
+loadless-quad`` and ``make loadless-top`` count such cells in each level's final netlist with
+``scripts/loadless_cells.py``, which takes the pin directions from the LEF views and fails on any cell whose outputs
+reach no input and no output port. ``make loadless-bad`` adds an inverter with an open output to a copy of the
+partition's netlist and shows the check failing on it. The scan chain ends step at the top can leave such cells:
+where repair has put buffers or inverters between the old last flop and the scan output, moving the port to the new
+last flop leaves them without loads. The step removes them, and the cells that then drive only them (5 cells on four
+chains in the layouts of commit 71e13e8). Before, the repair after the tree happened to remove them as well, so
+the final netlists are the same with and without the step's removal, and neither level's holds a cell that drives
+nothing.
 
 Functional ECO
 --------------
@@ -821,6 +835,10 @@ Running
      - floorplan, scan and spare targets on the placed partition, and the check failing on a bad floorplan
    * - ``make check-floorplan-top``, ``make check-floorplan-spares-bad``
      - spare targets on the placed top, and the check failing on a partition with spares removed
+   * - ``make check-floorplan-reach-bad``
+     - the check failing on a top whose first spare group stands out of reach of its logic
+   * - ``make loadless-quad``, ``make loadless-top``, ``make loadless-bad``
+     - cells that drive nothing in each level's final netlist, and the check failing on one added
    * - ``make early``
      - sign-off's early checks of constraints and taps, on the placed partition and the synthesized top
    * - ``make ci``

@@ -105,7 +105,7 @@ command `signoff`, which is the project's sign-off.
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone constraints by mode of the partition and of the top for chip integration, with a manifest |
 | `make handoff-sdc-check`, `make handoff-sdc-bad` | the hand-off set timed afresh with its own constraints against the project's, and the check failing on a changed budget |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command on the partition and the top, the own checks and the memory clock reports; fails unless every level gives SIGNOFF PASS and the own checks pass |
-| `make own-checks` | floorplan and spare checks, scan shift, four-state reset, Vt share and port-register skew at both levels, the IR split across the levels, and the proofs of the top's surviving mutants |
+| `make own-checks` | floorplan and spare checks, scan shift, four-state reset, Vt share, port-register skew and cells that drive nothing at both levels, the IR split across the levels, and the proofs of the top's surviving mutants |
 | `make macro-clocks-quad`, `make macro-clocks-top` | each SRAM's clock insertion delay against the registers, the slack at its pins and its clock gate's enable setup, at SS and FF |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make cases` | regenerates `tests/cases` from the model |
