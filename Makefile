@@ -32,7 +32,7 @@ FORCE:
 
 .PHONY: FORCE synth-quad synth-top floorplan-quad global-place-quad place-quad \
 	cts-quad route-quad final-quad abstract-quad prove-quad check-floorplan check-floorplan-bad \
-	check-floorplan-top check-floorplan-spares-bad early bench ci
+	check-floorplan-top check-floorplan-spares-bad check-floorplan-reach-bad early bench ci
 
 # synthesis
 synth-quad: $(QUAD)/synth/fec_quad.v
@@ -75,7 +75,7 @@ $(QUAD)/floorplan.odb: $(call hashed,$(QUAD)/synth/fec_quad.v $(QUAD_SETTINGS) \
 	  ODB_FILE=$(CURDIR)/$(QUAD_RESULTS)/2_floorplan.odb | grep -E '^spare(s| groups)'
 	$(call keep_stage,2_floorplan,floorplan)
 
-$(QUAD)/global_place.odb: $(call hashed,$(QUAD)/floorplan.odb $(QUAD_SETTINGS) $(call quad_hooks,post_global_place scan_stitch scan_common macro_clock_gates check_flow))
+$(QUAD)/global_place.odb: $(call hashed,$(QUAD)/floorplan.odb $(QUAD_SETTINGS) $(call quad_hooks,post_global_place spare_reach scan_stitch scan_common macro_clock_gates check_flow))
 	$(ORFS_QUAD) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call keep_stage,3_3_place_gp,global_place)
 	$(ORFS_QUAD) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
@@ -96,20 +96,23 @@ $(QUAD)/cts.odb: $(call hashed,$(QUAD)/placed.odb $(QUAD_SETTINGS) tools/layout.
 	  ODB_FILE=$(CURDIR)/$@ CLOCK_TREE_BUILT=1 | tee $(QUAD)/cts.rpt | grep -E '^(wns|tns|hold|skew|cells|utilization)'
 
 # global routing with repair, then detailed routing and filler cells; detailed routing starts only
-# from a global route without overflow and within ROUTE_WNS_FLOOR (ps) of setup at SS. The estimate
-# of global routing puts the top's clock tree about 50 ps later than extraction does, so the port
-# paths that bind there gained 22 to 46 ps after detailed routing (runs t17, t40 and t44)
+# from a global route without overflow after its last repair and within ROUTE_WNS_FLOOR (ps) of setup
+# at SS. The estimate of global routing puts the top's clock tree about 50 ps later than extraction
+# does, so the port paths that bind there gained 22 to 46 ps after detailed routing (runs t17, t40 and
+# t44). The router writes a congestion report after a repair only where tracks are still short, so the
+# reports of an earlier run are removed first.
 ROUTE_WNS_FLOOR = -30
 
 route-quad: $(QUAD)/routed.odb
 
 $(QUAD)/global_route.odb: $(call hashed,$(QUAD)/cts.odb $(QUAD_SETTINGS) $(call quad_hooks,report_stage))
+	rm -f $(QUAD_REPORTS)/congestion*.rpt
 	$(ORFS_QUAD) do-5_1_grt
 	$(call keep_stage,5_1_grt,global_route)
 	$(ORFS_QUAD) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=global_route_report \
 	  ODB_FILE=$(CURDIR)/$@ CLOCK_TREE_BUILT=1 STAGE_PARASITICS=global_routing \
 	  | tee $(QUAD)/global_route.rpt | grep -E '^(wns|tns|hold|skew|cells|utilization)'
-	awk '/^Total/ { overflow = $$NF } END { print "overflow", overflow }' $(QUAD_LOGS)/5_1_grt.log \
+	{ $(call global_route_overflow,$(QUAD_LOGS)/5_1_grt.log,$(QUAD_REPORTS)/congestion_post_recover_power.rpt); } \
 	  | tee -a $(QUAD)/global_route.rpt
 
 $(QUAD)/routed.odb: $(call hashed,$(QUAD)/global_route.odb $(QUAD_SETTINGS) $(call quad_hooks,report_stage extract))
@@ -193,7 +196,7 @@ $(TOP)/floorplan.odb: $(call hashed,$(TOP)/synth/gunnel_fec.v $(QUAD_ABSTRACT) $
 	  ODB_FILE=$(CURDIR)/$(TOP_RESULTS)/2_floorplan.odb | grep -E '^spare(s| groups)'
 	$(call keep_top_stage,2_floorplan,floorplan)
 
-$(TOP)/global_place.odb: $(call hashed,$(TOP)/floorplan.odb $(TOP_SETTINGS) $(call quad_hooks,post_global_place scan_stitch scan_common macro_clock_gates check_flow))
+$(TOP)/global_place.odb: $(call hashed,$(TOP)/floorplan.odb $(TOP_SETTINGS) $(call quad_hooks,post_global_place spare_reach scan_stitch scan_common macro_clock_gates check_flow))
 	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call keep_top_stage,3_3_place_gp,global_place)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
@@ -277,6 +280,13 @@ check-floorplan-spares-bad: $(QUAD)/placed.odb
 	grep -q '^FAIL no spare of kind xnor2 ' $(BUILD)/spares_bad/check.log
 	grep -q '^FAIL cell .* um from the nearest spare inv, over ' $(BUILD)/spares_bad/check.log
 
+# the placed top with its first spare group moved to the point of the die farthest from its logic
+check-floorplan-reach-bad: $(TOP)/placed.odb
+	python3 tests/cases/reach_bad/write_bad_reach.py $(TOP)/placed.def $(BUILD)/reach_bad/gunnel_fec.def
+	! python3 scripts/check_floorplan.py flow/gunnel_fec/config.mk $(BUILD)/reach_bad/gunnel_fec.def $(TOP_LOGS)/*.log \
+	  | tee $(BUILD)/reach_bad/check.log
+	grep -q '^FAIL spare group spare_g[0-9]* has no logic cell within 40 um' $(BUILD)/reach_bad/check.log
+
 # spares on the routed top: the released top takes none, and one with a spare input off its tie net fails
 # against a list that names no spare
 .PHONY: check-floorplan-final-top check-floorplan-metal-bad
@@ -294,7 +304,8 @@ check-floorplan-metal-bad: $(TOP)/final/gunnel_fec.gds
 # own checks of what sign-off does not measure, each beside a target that shows it failing on a bad input
 .PHONY: own-checks free-registers-quad free-registers-top free-registers-bad scan-shift-quad scan-shift-top scan-shift-bad scan-shift-top-bad reset-xcheck reset-xcheck-quad \
 	reset-xcheck-top reset-xcheck-bad vt-share-quad vt-share-top vt-share-bad port-skew-quad port-skew-top \
-	port-skew-bad port-skew-top-bad ir-split ir-split-bad mutant-proofs mutant-proofs-bad
+	port-skew-bad port-skew-top-bad ir-split ir-split-bad mutant-proofs mutant-proofs-bad loadless-quad loadless-top \
+	loadless-bad
 
 CHECKS = $(BUILD)/checks
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -308,9 +319,11 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 OWN_CHECKS = check-floorplan check-floorplan-top check-floorplan-final-top scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top \
-	vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs free-registers-quad free-registers-top
-OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad check-floorplan-metal-bad scan-shift-bad scan-shift-top-bad reset-xcheck-bad \
-	vt-share-bad port-skew-bad port-skew-top-bad ir-split-bad mutant-proofs-bad free-registers-bad
+	vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs loadless-quad loadless-top \
+	free-registers-quad free-registers-top
+OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad check-floorplan-reach-bad check-floorplan-metal-bad scan-shift-bad \
+	scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad ir-split-bad mutant-proofs-bad loadless-bad \
+	free-registers-bad
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 	@echo "own-checks: $(words $^) passed, 0 failed"
@@ -383,6 +396,20 @@ free-registers-bad: $(QUAD)/final/fec_quad.gds
 	@mkdir -p $(CHECKS)/free_registers_bad
 	python3 tests/cases/free_registers_bad/ungate.py $(QUAD)/final/fec_quad.v $(CHECKS)/free_registers_bad/fec_quad.v clk
 	! python3 scripts/free_registers.py $(CHECKS)/free_registers_bad/fec_quad.v --level fec_quad --spec doc/specification.rst
+
+# no cell of a final netlist drives nothing, spares, fillers, taps and ties aside
+loadless-quad: $(QUAD)/final/fec_quad.gds
+	python3 scripts/loadless_cells.py $(QUAD)/final/fec_quad.v $(QUAD_LEFS)
+
+loadless-top: $(TOP)/final/gunnel_fec.gds
+	python3 scripts/loadless_cells.py $(TOP)/final/gunnel_fec.v $(TOP_LEFS)
+
+# the partition's netlist with one inverter added whose output is left open
+loadless-bad: $(QUAD)/final/fec_quad.gds
+	python3 tests/cases/loadless_bad/write_bad_netlist.py $(QUAD)/final/fec_quad.v $(CHECKS)/loadless_bad/fec_quad.v
+	! python3 scripts/loadless_cells.py $(CHECKS)/loadless_bad/fec_quad.v $(QUAD_LEFS) | tee $(CHECKS)/loadless_bad/check.log
+	grep -q '^FAIL loadless_probe (INVx2_ASAP7_75t_R) drives nothing: Y=loadless_probe_out$$' $(CHECKS)/loadless_bad/check.log
+	grep -q '^loadless cells 1 of ' $(CHECKS)/loadless_bad/check.log
 
 # cells by threshold voltage after the clock tree, at most 35% SLVT
 vt-share-quad: $(QUAD)/cts.odb
