@@ -54,25 +54,68 @@ module egress_fifo (
     assign entry[e] = value;
   end
 
-  always_ff @(posedge clk) begin
+  // pointers and fill level
+  logic write_clock;
+  logic read_clock;
+  logic stored_clock;
+
+  clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (store),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (reset) begin
       write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 4'd1;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (take_stored),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (reset) begin
       read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 4'd1;
+    end
+  end
+
+  clock_gate u_stored_gate (
+    .clk      (clk),
+    .enable   (store | take_stored),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(stored_clock)
+  );
+
+  always_ff @(posedge stored_clock) begin
+    if (reset) begin
       stored <= '0;
+    end else begin
+      stored <= next_stored;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       ts_ready <= 1'b0;
     end else begin
-      if (store) begin
-        write_pointer <= write_pointer + 4'd1;
-      end
-      if (take_stored) begin
-        read_pointer <= read_pointer + 4'd1;
-      end
-      stored <= next_stored;
       ts_ready <= (next_stored != 5'(DEPTH));
     end
   end
 
-  // output register
+  // output registers, on the free clock because they drive the egress port
   always_ff @(posedge clk) begin
     if (reset) begin
       fifo_valid <= 1'b0;
