@@ -64,6 +64,7 @@ module gunnel_fec (
   settings_sync u_settings_sync (
     .hclk           (hclk),
     .ahb_reset      (ahb_reset),
+    .scan_en        (scan_en),
     .master_enable  (master_enable),
     .master_qam256  (master_qam256),
     .master_changed (master_changed),

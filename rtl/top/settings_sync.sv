@@ -1,6 +1,7 @@
 module settings_sync (
   input  logic        hclk,
   input  logic        ahb_reset,
+  input  logic        scan_en,
   input  logic [15:0] master_enable,
   input  logic [15:0] master_qam256,
   input  logic        master_changed,
@@ -36,20 +37,35 @@ module settings_sync (
   // after a core reset the core waits for one load, which is sent even when nothing was written
   assign launch = idle & (changed_unsent | master_changed | (~loaded_sync & ~reload_sent));
 
-  always_ff @(posedge hclk) begin
+  // holding register and request
+  logic hold_clock;
+
+  clock_gate u_hold_gate (
+    .clk      (hclk),
+    .enable   (launch),
+    .reset    (ahb_reset),
+    .scan_en  (scan_en),
+    .clk_gated(hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
     if (ahb_reset) begin
       hold_enable <= '0;
       hold_qam256 <= '1;
       request_toggle <= 1'b0;
+    end else begin
+      hold_enable <= master_enable;
+      hold_qam256 <= master_qam256;
+      request_toggle <= ~request_toggle;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (ahb_reset) begin
       changed_unsent <= 1'b0;
       reload_sent <= 1'b0;
       settings_pending <= 1'b1;
     end else begin
-      if (launch) begin
-        hold_enable <= master_enable;
-        hold_qam256 <= master_qam256;
-        request_toggle <= ~request_toggle;
-      end
       changed_unsent <= (changed_unsent | master_changed) & ~launch;
       if (loaded_sync) begin
         reload_sent <= 1'b0;
@@ -69,13 +85,23 @@ module settings_sync (
     .sync_out(request_sync)
   );
 
-  always_ff @(posedge clk) begin
+  logic load_clock;
+
+  clock_gate u_load_gate (
+    .clk      (clk),
+    .enable   (request_sync != acknowledge_toggle),
+    .reset    (core_reset),
+    .scan_en  (scan_en),
+    .clk_gated(load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
     if (core_reset) begin
       cfg_enable <= '0;
       cfg_qam256 <= '1;
       acknowledge_toggle <= 1'b0;
       settings_loaded <= 1'b0;
-    end else if (request_sync != acknowledge_toggle) begin
+    end else begin
       cfg_enable <= hold_enable;
       cfg_qam256 <= hold_qam256;
       acknowledge_toggle <= request_sync;
