@@ -376,6 +376,7 @@ module gunnel_fec (
   status_counters u_status_counters (
     .clk              (clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .frame_pulse      (stat_frame),
     .slip_pulse       (stat_slip),
     .corrected_valid  (corrected_valid),

@@ -1,6 +1,7 @@
 module status_counters (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              scan_en,
   input  logic [15:0]       frame_pulse,
   input  logic [15:0]       slip_pulse,
   input  logic              corrected_valid,
@@ -68,6 +69,7 @@ module status_counters (
     logic [4:0] corrected_sum;
     logic [1:0] failed_kept;
     logic       failed_in;
+    logic       corrected_clock;
 
     assign taken = take & (take_channel == 4'(c));
     assign corrected_kept = taken ? 4'd0 : corrected;
@@ -76,18 +78,32 @@ module status_counters (
     assign failed_kept = taken ? 2'd0 : failed;
     assign failed_in = failed_add & (failed_add_channel == 4'(c));
 
+    clock_gate u_corrected_gate (
+      .clk      (clk),
+      .enable   (taken | (corrected_add && corrected_add_channel == 4'(c))),
+      .reset    (core_reset),
+      .scan_en  (scan_en),
+      .clk_gated(corrected_clock)
+    );
+
+    always_ff @(posedge corrected_clock) begin
+      if (core_reset) begin
+        corrected <= '0;
+      end else begin
+        corrected <= corrected_sum[4] ? 4'd15 : corrected_sum[3:0];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (core_reset) begin
         frames <= 1'b0;
         slips <= 1'b0;
-        corrected <= '0;
         failed <= '0;
         packets <= 1'b0;
         packet_errors <= 1'b0;
       end else begin
         frames <= (frames & ~taken) | frame_add[c];
         slips <= (slips & ~taken) | slip_add[c];
-        corrected <= corrected_sum[4] ? 4'd15 : corrected_sum[3:0];
         failed <= (failed_kept == 2'd3) ? 2'd3 : failed_kept + 2'(failed_in);
         packets <= (packets & ~taken) | (packet_add & (packet_add_channel == 4'(c)));
         packet_errors <= (packet_errors & ~taken) | (packet_error_add & (packet_add_channel == 4'(c)));

@@ -49,11 +49,21 @@ module status_sync (
 
   assign take = ~core_reset & (request_toggle == acknowledge_sync);
 
-  always_ff @(posedge clk) begin
+  logic take_clk;
+
+  clock_gate u_take_gate (
+    .clk      (clk),
+    .enable   (take),
+    .reset    (core_reset),
+    .scan_en  (scan_en),
+    .clk_gated(take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
     if (core_reset) begin
       request_toggle <= 1'b0;
       take_channel <= '0;
-    end else if (take) begin
+    end else begin
       request_toggle <= ~request_toggle;
       take_channel <= take_channel + 4'd1;
     end
@@ -113,11 +123,19 @@ module status_sync (
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (capture) begin
-      arrived_channel <= hold_channel;
-      arrived_word <= hold_word;
-    end
+  logic arrived_clk;
+
+  clock_gate u_arrived_gate (
+    .clk      (hclk),
+    .enable   (capture),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(arrived_clk)
+  );
+
+  always_ff @(posedge arrived_clk) begin
+    arrived_channel <= hold_channel;
+    arrived_word <= hold_word;
   end
 
   assign {hold_status, add_frames, add_slips, add_corrected, add_failed, add_packets, add_packet_errors} = arrived_word;
