@@ -320,6 +320,7 @@ module gunnel_fec (
   mpeg_sync u_mpeg_sync (
     .clk                 (clk),
     .reset               (core_reset),
+    .scan_en             (scan_en),
     .channel_enable      (cfg_enable),
     .rs_valid            (rs_valid),
     .rs_channel          (rs_channel),

@@ -3,6 +3,7 @@ module mpeg_sync
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [15:0] channel_enable,
   input  logic        rs_valid,
   input  logic [3:0]  rs_channel,
@@ -86,14 +87,21 @@ module mpeg_sync
   logic        restarted;
   logic        stored;
 
-  always_ff @(posedge clk) begin
+  logic flags_clock;
+
+  clock_gate u_flags_gate (
+    .clk      (clk),
+    .enable   ((|(channel_enable & ~enable_previous)) | (stored & ~restarted)),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(flags_clock)
+  );
+
+  always_ff @(posedge flags_clock) begin
     if (reset) begin
-      enable_previous <= '0;
       fresh <= '1;
       locked_flags <= '0;
-      restarted <= 1'b0;
     end else begin
-      enable_previous <= channel_enable;
       for (int c = 0; c < 16; c++) begin
         if (channel_enable[c] && !enable_previous[c]) begin
           fresh[c] <= 1'b1;
@@ -103,6 +111,15 @@ module mpeg_sync
           locked_flags[c] <= work.locked;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable_previous <= '0;
+      restarted <= 1'b0;
+    end else begin
+      enable_previous <= channel_enable;
       if (state == IDLE) begin
         restarted <= 1'b0;
       end else if (channel_enable[channel] && !enable_previous[channel]) begin
@@ -304,23 +321,31 @@ module mpeg_sync
   logic [2:0]  a_verify_index;
   logic [10:0] a_position_next;
 
-  always_ff @(posedge clk) begin
-    if (state == STEP_A) begin
-      a_symbol <= rs_data;
-      a_failed <= rs_block_failed;
-      a_syndrome <= syndrome_next;
-      a_match <= match;
-      a_window_valid <= window_valid;
-      a_boundary_found <= |boundary;
-      a_boundary_index <= 3'(LAST_POSITION - work.position);
-      a_byte_done <= |byte_end;
-      a_first_byte <= |(first_byte & byte_end);
-      a_byte <= completed_byte;
-      a_verify_found <= work.candidate_valid[0] & head_due;
-      a_verify_pass <= work.candidate_valid[0] & head_due & match_padded[head_distance[2:0]] & window_valid;
-      a_verify_index <= head_distance[2:0];
-      a_position_next <= (position_sum >= 12'd1504) ? 11'(position_sum - 12'd1504) : position_sum[10:0];
-    end
+  logic stage_clock;
+
+  clock_gate u_stage_gate (
+    .clk      (clk),
+    .enable   (state == STEP_A),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    a_symbol <= rs_data;
+    a_failed <= rs_block_failed;
+    a_syndrome <= syndrome_next;
+    a_match <= match;
+    a_window_valid <= window_valid;
+    a_boundary_found <= |boundary;
+    a_boundary_index <= 3'(LAST_POSITION - work.position);
+    a_byte_done <= |byte_end;
+    a_first_byte <= |(first_byte & byte_end);
+    a_byte <= completed_byte;
+    a_verify_found <= work.candidate_valid[0] & head_due;
+    a_verify_pass <= work.candidate_valid[0] & head_due & match_padded[head_distance[2:0]] & window_valid;
+    a_verify_index <= head_distance[2:0];
+    a_position_next <= (position_sum >= 12'd1504) ? 11'(position_sum - 12'd1504) : position_sum[10:0];
   end
 
   // stage b, lock decisions, candidates and output
@@ -454,11 +479,89 @@ module mpeg_sync
   assign commit = (state == STEP_B) & (~emit | ~ts_valid | ts_ready) & (~word_complete | ~write_pending);
 
   // control
-  always_ff @(posedge clk) begin
+  logic state_load;
+  logic state_clock;
+
+  always_comb begin
+    case (state)
+      IDLE: state_load = rs_valid & rs_block_first;
+      CONTEXT_READ: state_load = (context_received == 2'd3);
+      SETUP: state_load = 1'b1;
+      PRIME: state_load = (prime_count == 2'd3) & (~restore_needed | restore_done);
+      STEP_A: state_load = rs_valid & symbol_available;
+      STEP_B: state_load = commit;
+      FLUSH: state_load = ~write_pending;
+      STORE: state_load = ~write_pending & (context_written == 2'd2);
+      default: state_load = (outstanding == 3'd0);
+    endcase
+  end
+
+  clock_gate u_state_gate (
+    .clk      (clk),
+    .enable   (state_load),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(state_clock)
+  );
+
+  always_ff @(posedge state_clock) begin
     if (reset) begin
       state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: state <= fresh[rs_channel] ? SETUP : CONTEXT_READ;
+        CONTEXT_READ: state <= SETUP;
+        SETUP: state <= PRIME;
+        PRIME: state <= STEP_A;
+        STEP_A: state <= STEP_B;
+        STEP_B: state <= (block_count == 7'(RS_DATA_SYMBOLS - 1)) ? FLUSH : STEP_A;
+        FLUSH: state <= STORE;
+        STORE: state <= DRAIN;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  logic channel_clock;
+
+  clock_gate u_channel_gate (
+    .clk      (clk),
+    .enable   ((state == IDLE) & rs_valid & rs_block_first),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(channel_clock)
+  );
+
+  always_ff @(posedge channel_clock) begin
+    if (reset) begin
       channel <= '0;
+    end else begin
+      channel <= rs_channel;
+    end
+  end
+
+  logic count_clock;
+
+  clock_gate u_count_gate (
+    .clk      (clk),
+    .enable   ((state == SETUP) | commit),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (reset) begin
       block_count <= '0;
+    end else if (state == SETUP) begin
+      block_count <= '0;
+    end else begin
+      block_count <= block_count + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       prime_count <= '0;
       context_requested <= '0;
       context_received <= '0;
@@ -472,10 +575,6 @@ module mpeg_sync
           context_requested <= '0;
           context_received <= '0;
           context_written <= '0;
-          if (rs_valid && rs_block_first) begin
-            channel <= rs_channel;
-            state <= fresh[rs_channel] ? SETUP : CONTEXT_READ;
-          end
         end
         CONTEXT_READ: begin
           if (read_take) begin
@@ -484,17 +583,12 @@ module mpeg_sync
           if (response_context) begin
             context_received <= context_received + 2'd1;
           end
-          if (context_received == 2'd3) begin
-            state <= SETUP;
-          end
         end
         SETUP: begin
-          block_count <= '0;
           prime_count <= '0;
           restore_needed <= (work.ring_slot != 3'd0);
           restore_issued <= 1'b0;
           restore_done <= 1'b0;
-          state <= PRIME;
         end
         PRIME: begin
           if (consume) begin
@@ -506,127 +600,206 @@ module mpeg_sync
           if (response_restore) begin
             restore_done <= 1'b1;
           end
-          if (prime_count == 2'd3 && (!restore_needed || restore_done)) begin
-            state <= STEP_A;
-          end
-        end
-        STEP_A: begin
-          if (rs_valid && symbol_available) begin
-            state <= STEP_B;
-          end
-        end
-        STEP_B: begin
-          if (commit) begin
-            block_count <= block_count + 7'd1;
-            state <= (block_count == 7'(RS_DATA_SYMBOLS - 1)) ? FLUSH : STEP_A;
-          end
-        end
-        FLUSH: begin
-          if (!write_pending) begin
-            state <= STORE;
-          end
         end
         STORE: begin
           if (!write_pending) begin
             context_written <= context_written + 2'd1;
-            if (context_written == 2'd2) begin
-              state <= DRAIN;
-            end
           end
         end
         default: begin
-          if (outstanding == 3'd0) begin
-            state <= IDLE;
-          end
         end
       endcase
     end
   end
 
   // working context
-  always_ff @(posedge clk) begin
-    if (response_context) begin
-      context_buffer <= {ring_response_data, context_buffer[104:35]};
-    end
+  logic buffer_clock;
+  logic work_clock;
+
+  clock_gate u_buffer_gate (
+    .clk      (clk),
+    .enable   (response_context),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock) begin
+    context_buffer <= {ring_response_data, context_buffer[104:35]};
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_work_gate (
+    .clk      (clk),
+    .enable   ((state == IDLE) | ((state == CONTEXT_READ) & (context_received == 2'd3)) | commit),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(work_clock)
+  );
+
+  always_ff @(posedge work_clock) begin
     if (reset) begin
       work <= CONTEXT_INITIAL;
     end else if (state == IDLE) begin
       work <= CONTEXT_INITIAL;
     end else if (state == CONTEXT_READ && context_received == 2'd3) begin
       work <= context_buffer[CONTEXT_WIDTH-1:0];
-    end else if (commit) begin
+    end else begin
       work <= next_work;
     end
   end
 
   // cursor, fetch pointer and queue
-  always_ff @(posedge clk) begin
+  logic [6:0] word_back;
+  logic       real_back;
+
+  // the oldest delayed symbol is 216 symbols back, which is 9 ahead in a ring of 225
+  always_comb begin
+    word_back = 7'(work.ring_word) + 7'd1 + 7'(work.ring_slot != 3'd0);
+    if (word_back > 7'(DELAY_LAST_WORD)) begin
+      word_back = word_back - 7'(DELAY_LAST_WORD) - 7'd1;
+    end
+    real_back = work.wrapped | (work.ring_word > 6'd43) | ((work.ring_word == 6'd43) & (work.ring_slot != 3'd0));
+  end
+
+  logic cursor_clock;
+
+  clock_gate u_cursor_gate (
+    .clk      (clk),
+    .enable   ((state == SETUP) | word_passed),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(cursor_clock)
+  );
+
+  always_ff @(posedge cursor_clock) begin
     if (reset) begin
       cursor_word <= '0;
+    end else if (state == SETUP) begin
+      cursor_word <= 6'(word_back);
+    end else if (cursor_word == DELAY_LAST_WORD) begin
+      cursor_word <= 6'd0;
+    end else begin
+      cursor_word <= cursor_word + 6'd1;
+    end
+  end
+
+  logic fetch_clock;
+
+  clock_gate u_fetch_gate (
+    .clk      (clk),
+    .enable   ((state == SETUP) | fetch_taken),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    if (reset) begin
+      fetch_word <= '0;
+    end else if (state == SETUP) begin
+      fetch_word <= real_back ? 6'(word_back) : 6'd0;
+    end else begin
+      fetch_word <= (fetch_word == DELAY_LAST_WORD) ? 6'd0 : fetch_word + 6'd1;
+    end
+  end
+
+  logic lead_clock;
+
+  clock_gate u_lead_gate (
+    .clk      (clk),
+    .enable   ((state == SETUP) | fetch_taken | word_passed),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(lead_clock)
+  );
+
+  // words fetched ahead of the cursor, or the distance to word 0 before the delay line is real
+  always_ff @(posedge lead_clock) begin
+    if (reset) begin
+      fetch_lead <= '0;
+    end else if (state == SETUP) begin
+      fetch_lead <= real_back ? 6'd0 : 6'(7'(DELAY_LAST_WORD) + 7'd1 - word_back);
+    end else begin
+      fetch_lead <= fetch_lead + 6'(fetch_taken) - 6'(word_passed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       cursor_slot <= '0;
       cursor_real <= 1'b0;
-      fetch_word <= '0;
-      fetch_lead <= '0;
       queue_count <= '0;
       outstanding <= '0;
     end else begin
       if (state == SETUP) begin
-        // the oldest delayed symbol is 216 symbols back, which is 9 ahead in a ring of 225
-        logic [6:0] word_back;
-        logic       real_back;
-        word_back = 7'(work.ring_word) + 7'd1 + 7'(work.ring_slot != 3'd0);
-        if (word_back > 7'(DELAY_LAST_WORD)) begin
-          word_back = word_back - 7'(DELAY_LAST_WORD) - 7'd1;
-        end
-        real_back = work.wrapped | (work.ring_word > 6'd43) | ((work.ring_word == 6'd43) & (work.ring_slot != 3'd0));
-        cursor_word <= 6'(word_back);
         cursor_slot <= (work.ring_slot == 3'd0) ? 3'd4 : work.ring_slot - 3'd1;
         cursor_real <= real_back;
-        fetch_word <= real_back ? 6'(word_back) : 6'd0;
-        fetch_lead <= real_back ? 6'd0 : 6'(7'(DELAY_LAST_WORD) + 7'd1 - word_back);
         queue_count <= '0;
       end else begin
         if (consume) begin
           if (cursor_slot == 3'd4) begin
             cursor_slot <= 3'd0;
             if (cursor_word == DELAY_LAST_WORD) begin
-              cursor_word <= 6'd0;
               cursor_real <= 1'b1;
-            end else begin
-              cursor_word <= cursor_word + 6'd1;
             end
           end else begin
             cursor_slot <= cursor_slot + 3'd1;
           end
         end
-        if (fetch_taken) begin
-          fetch_word <= (fetch_word == DELAY_LAST_WORD) ? 6'd0 : fetch_word + 6'd1;
-        end
-        // words fetched ahead of the cursor, or the distance to word 0 before the delay line is real
-        fetch_lead <= fetch_lead + 6'(fetch_taken) - 6'(word_passed);
         queue_count <= queue_count + 2'(response_fetch) - 2'(pop);
       end
       outstanding <= outstanding + 3'(read_take) - 3'(ring_response_valid);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      fetch_queue[0] <= fetch_queue[1];
-      fetch_queue[1] <= fetch_queue[2];
-    end
-    if (response_fetch) begin
-      fetch_queue[2'(queue_count) - 2'(pop)] <= ring_response_data;
+  // one gate a queue entry
+  logic [1:0]             fetch_slot;
+  logic [FETCH_WORDS-1:0] queue_load;
+
+  assign fetch_slot = 2'(queue_count) - 2'(pop);
+
+  for (genvar e = 0; e < FETCH_WORDS; e++) begin : g_queue
+    logic queue_clock;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (queue_load[e]),
+      .reset    (1'b0),
+      .scan_en  (scan_en),
+      .clk_gated(queue_clock)
+    );
+
+    if (e < FETCH_WORDS - 1) begin : g_shift
+      assign queue_load[e] = pop | (response_fetch & (fetch_slot == 2'(e)));
+
+      always_ff @(posedge queue_clock) begin
+        if (response_fetch && fetch_slot == 2'(e)) begin
+          fetch_queue[e] <= ring_response_data;
+        end else begin
+          fetch_queue[e] <= fetch_queue[e + 1];
+        end
+      end
+    end else begin : g_last
+      assign queue_load[e] = response_fetch & (fetch_slot == 2'(e));
+
+      always_ff @(posedge queue_clock) begin
+        fetch_queue[e] <= ring_response_data;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      delayed <= {delayed_newest, delayed[2], delayed[1]};
-    end
+  logic delayed_clock;
+
+  clock_gate u_delayed_gate (
+    .clk      (clk),
+    .enable   (consume),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(delayed_clock)
+  );
+
+  always_ff @(posedge delayed_clock) begin
+    delayed <= {delayed_newest, delayed[2], delayed[1]};
   end
 
   // ring write word and the one pending write
@@ -634,16 +807,23 @@ module mpeg_sync
 
   assign context_out = (3 * 35)'(work);
 
-  always_ff @(posedge clk) begin
-    if (response_restore) begin
-      write_word <= ring_response_data;
-    end else if (commit) begin
-      // a fixed slice per slot, since Yosys writes a part-select at a variable base as a shift by a
-      // negative amount, which the simulator reads wrongly
-      for (int k = 0; k < 5; k++) begin
-        if (work.ring_slot == 3'(k)) begin
-          write_word[7 * k +: 7] <= a_symbol;
-        end
+  // one gate a symbol slot of the write word
+  for (genvar k = 0; k < 5; k++) begin : g_slot
+    logic slot_clock;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (response_restore | (commit & (work.ring_slot == 3'(k)))),
+      .reset    (1'b0),
+      .scan_en  (scan_en),
+      .clk_gated(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      if (response_restore) begin
+        write_word[7 * k +: 7] <= ring_response_data[7 * k +: 7];
+      end else begin
+        write_word[7 * k +: 7] <= a_symbol;
       end
     end
   end
@@ -662,7 +842,17 @@ module mpeg_sync
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk      (clk),
+    .enable   ((commit & word_complete) | ((state == FLUSH) & ~write_pending) | ((state == STORE) & ~write_pending)),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .clk_gated(request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     if (commit && word_complete) begin
       write_channel <= channel;
       write_addr <= work.ring_word;
@@ -671,7 +861,7 @@ module mpeg_sync
       write_channel <= channel;
       write_addr <= work.ring_word;
       write_data <= write_word;
-    end else if (state == STORE && !write_pending) begin
+    end else begin
       write_channel <= channel;
       write_addr <= CONTEXT_WORD + 6'(context_written);
       write_data <= (context_written == 2'd0) ? context_out[0]
@@ -680,29 +870,58 @@ module mpeg_sync
   end
 
   // transport stream output
-  always_ff @(posedge clk) begin
+  logic output_clock;
+  logic packet_clock;
+
+  clock_gate u_output_gate (
+    .clk      (clk),
+    .enable   (commit & emit),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
     if (reset) begin
-      ts_valid <= 1'b0;
       ts_channel <= '0;
       ts_data <= '0;
       ts_sop <= 1'b0;
-      packet_valid <= 1'b0;
+    end else begin
+      ts_channel <= channel;
+      ts_data <= emit_data;
+      ts_sop <= emit_sync;
+    end
+  end
+
+  clock_gate u_packet_gate (
+    .clk      (clk),
+    .enable   (commit & emit_sync),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .clk_gated(packet_clock)
+  );
+
+  always_ff @(posedge packet_clock) begin
+    if (reset) begin
       packet_channel <= '0;
       packet_error <= 1'b0;
     end else begin
+      packet_channel <= channel;
+      packet_error <= emit_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ts_valid <= 1'b0;
+      packet_valid <= 1'b0;
+    end else begin
       if (commit && emit) begin
         ts_valid <= 1'b1;
-        ts_channel <= channel;
-        ts_data <= emit_data;
-        ts_sop <= emit_sync;
       end else if (ts_ready) begin
         ts_valid <= 1'b0;
       end
       packet_valid <= commit & emit_sync;
-      if (commit && emit_sync) begin
-        packet_channel <= channel;
-        packet_error <= emit_error;
-      end
     end
   end
 
