@@ -64,6 +64,7 @@ module gunnel_fec (
   settings_sync u_settings_sync (
     .hclk           (hclk),
     .ahb_reset      (ahb_reset),
+    .scan_en        (scan_en),
     .master_enable  (master_enable),
     .master_qam256  (master_qam256),
     .master_changed (master_changed),
@@ -319,6 +320,7 @@ module gunnel_fec (
   mpeg_sync u_mpeg_sync (
     .clk                 (clk),
     .reset               (core_reset),
+    .scan_en             (scan_en),
     .channel_enable      (cfg_enable),
     .rs_valid            (rs_valid),
     .rs_channel          (rs_channel),
@@ -375,6 +377,7 @@ module gunnel_fec (
   status_counters u_status_counters (
     .clk              (clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .frame_pulse      (stat_frame),
     .slip_pulse       (stat_slip),
     .corrected_valid  (corrected_valid),
