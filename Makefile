@@ -502,14 +502,16 @@ mutant-proofs:
 	  --work $(MUTANT_PROOFS)/symbol_pacer rtl/quad/symbol_pacer.sv tests/cases/mutants/symbol_pacer_valid.sv
 	python3 scripts/mutant_proof.py --top settings_sync_enabled --clocks 2 \
 	  --patch tests/cases/mutants/settings_sync_hold.patch --work $(MUTANT_PROOFS)/settings_sync \
-	  rtl/common/sync_2ff.sv rtl/top/settings_sync.sv tests/cases/mutants/settings_sync_enabled.sv
+	  rtl/common/sync_2ff.sv rtl/common/clock_gate.sv tests/checks/icg_model.sv tests/cases/mutants/icg_cell.sv rtl/top/settings_sync.sv \
+	  tests/cases/mutants/settings_sync_enabled.sv
 
 # the same mutants at the bare units, where their outputs do change
 mutant-proofs-bad:
 	python3 scripts/mutant_proof.py --top symbol_pacer --patch tests/cases/mutants/symbol_pacer_mode.patch \
 	  --work $(MUTANT_PROOFS)/symbol_pacer_bad rtl/quad/symbol_pacer.sv; test $$? -eq 1
 	python3 scripts/mutant_proof.py --top settings_sync --clocks 2 --patch tests/cases/mutants/settings_sync_hold.patch \
-	  --work $(MUTANT_PROOFS)/settings_sync_bad rtl/common/sync_2ff.sv rtl/top/settings_sync.sv; test $$? -eq 1
+	  --work $(MUTANT_PROOFS)/settings_sync_bad rtl/common/sync_2ff.sv rtl/common/clock_gate.sv tests/checks/icg_model.sv tests/cases/mutants/icg_cell.sv \
+	  rtl/top/settings_sync.sv; test $$? -eq 1
 
 # timing across both levels from the final netlists and parasitics of each, the partition's in all four
 # places, in each mode and corner in a session of its own; the record that the port budgets are checked against

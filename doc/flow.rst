@@ -536,6 +536,224 @@ mW of clock-pin power in t46, and each partition counts with its own run's power
 clock energy only in enabled cycles, since its precharge and sense circuits fire on an access, so gating its clock
 saves less on silicon than the views show.
 
+Register clock gates
+--------------------
+
+From release 2.1 every register group that holds its value in some cycles runs on a clock gate of its own, under the
+rule of "Clocks, modes and resets" in :doc:`specification`. Each gate is the ``clock_gate`` wrapper, an
+``ICGx1_ASAP7_75t_R`` whose enable is the group's load condition OR the group's local reset, with ``scan_en`` on its
+test enable. In the always block on the gated clock the group loads without a hold branch, so the multiplexer that
+held it disappears.
+
+Width. In release 2.0 (run q19) a scan flop drew 1.18 uW of internal power on the free clock on the workload and
+0.06 uW behind a gate that was mostly closed, and a gate with its output net about 0.4 uW. A group of n registers whose
+enable is high in a share d of the cycles saves about n x 1.12 x (1 - d) uW for the gate's 0.4 uW, so it pays from
+n = 0.36 / (1 - d). Up to d = 0.9, one cycle in ten with the enable low, that is n of at least 3.6, so groups of four
+registers and more are gated. A narrower group with a load condition of its own stays free, and one whose load
+condition equals a gate's joins that gate. A group whose enable is high in more than nine cycles of ten is gated all
+the same, because its load condition is stated in the RTL and its gate costs less than one register.
+
+Registers that stay free. Synchronizer stages, registers that load in every cycle, groups under the width, and the
+port registers, which capture a level's input or drive its output with no register between. Port registers stay on
+the free clock so that each port group keeps the tree's insertion delay, which the port budgets count from (see
+"Clock tree" above). The specification lists them by level, with their counts, and ``make free-registers-quad`` and
+``free-registers-top`` compare that list with the final netlists. Data registers that load every cycle and are read
+only with a valid bit of their own (the add-compare-select candidates, the best-state tree, the branch metrics and the
+ingress issue stage) are not gated, because their RTL states no load condition and a new one would be logic added
+for power alone.
+
+.. list-table:: Clock gates and registers by unit (partition: run q20; top: run t50)
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Gates, memory gates included
+     - Registers behind gates
+     - Registers on the free clock
+   * - partition
+     - u_acs (add-compare-select, path metrics)
+     - 8
+     - 1408
+     - 349
+   * - partition
+     - u_best
+     - 1
+     - 131
+     - 155
+   * - partition
+     - u_traceback
+     - 20
+     - 396
+     - 19
+   * - partition
+     - u_framer
+     - 35
+     - 646
+     - 62
+   * - partition
+     - u_uncoded
+     - 16
+     - 240
+     - 65
+   * - partition
+     - u_ingress
+     - 18
+     - 220
+     - 73
+   * - partition
+     - u_depuncture
+     - 13
+     - 150
+     - 50
+   * - partition
+     - u_metrics, u_restart and the level's own
+     - 0
+     - 0
+     - 91
+   * - partition
+     - all
+     - 111
+     - 3191
+     - 864
+   * - top
+     - u_deinterleaver
+     - 118
+     - 1653
+     - 503
+   * - top
+     - u_status_sync
+     - 19
+     - 1677
+     - 26
+   * - top
+     - u_mpeg_sync
+     - 22
+     - 540
+     - 40
+   * - top
+     - u_rs_decoder
+     - 34
+     - 427
+     - 114
+   * - top
+     - u_egress_fifo
+     - 19
+     - 221
+     - 15
+   * - top
+     - u_settings_sync
+     - 2
+     - 67
+     - 9
+   * - top
+     - u_status_counters
+     - 16
+     - 64
+     - 146
+   * - top
+     - u_ahb_registers, u_reset_control and the level's own
+     - 0
+     - 0
+     - 125
+   * - top
+     - all
+     - 230
+     - 4649
+     - 978
+
+Placement. The gate's output net reaches every register of its group before the tree is built, so global placement
+pulls the gate into its group, and no step places it. The memory gates keep their placement beside the macro pin
+("Memory clock gates").
+
+Clock tree. The tree builder gives each gated net a tree of its own below the gate, one ``BUFx12_ASAP7_75t_L`` or more
+beside the group, and counts the gate's delay when it balances the gate's clock pin against the free registers. With
+most registers behind gates, a skew bound of 30 ps left the gated branches 18 to 32 ps after the free ones in the
+partition, which put the pin registers 16 ps before the mean arrival, and the ingress missed setup by 8 ps. The bound
+is 20 ps from release 2.1, and each gate's registers then arrive 6 ps before to 10 ps after the free ones. The tree
+is about 20 ps deeper for it, because the free branches take one more level to meet the gated ones. The top's tree
+has no bound. Its gated registers arrive 9 ps before to 40 ps after the free ones of ``clk``, the bank groups latest,
+and its port registers stay within 24 ps of the mean arrival at SS (sign-off allows 50), while setup and hold meet. ``make clock-gates-quad`` and
+``clock-gates-top`` print each gate's registers, their arrival against the free registers and the slack of its enable
+at SS and FF, on the routed layout with extracted parasitics.
+
+Enables. The gate's latch holds the enable while the clock is high, so the enable must settle before the rising edge at
+the gate's clock pin, which is reached 30 to 60 ps before its registers (the gate and the buffer below it). Each enable
+is the select of the multiplexer that it replaces and comes from the same registers, so it has that much less time
+than the select had. The tightest are listed below with their start points.
+
+.. list-table:: Worst enable setup by unit at SS (runs q20 and t50)
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Slack (ps)
+     - Gate and start point
+   * - partition
+     - u_framer
+     - +113.7
+     - ``g_control[1].u_control_filter.u_candidate_gate`` from ``u_frame_sync.decide_locked``
+   * - partition
+     - u_uncoded
+     - +173.7
+     - ``g_base[2].u_base_gate`` from ``u_traceback.block_channel[1]``
+   * - partition
+     - u_ingress
+     - +179.5
+     - ``u_read_gate`` from ``read_select[4]``
+   * - partition
+     - u_traceback
+     - +224.8
+     - ``g_block[1].u_gate`` from the level's ``reset``
+   * - partition
+     - u_best
+     - +228.9
+     - ``u_gate`` from ``u_restart.restart[3]``
+   * - partition
+     - u_depuncture
+     - +240.2
+     - ``g_count[1].u_gate`` from the level's ``reset``
+   * - partition
+     - u_acs
+     - +255.0
+     - ``u_path_metrics.g_context[5].u_gate`` from ``u_restart.restart[3]``
+   * - top
+     - u_deinterleaver
+     - +96.9
+     - ``u_ring_data_gate`` from ``u_mpeg_sync.write_pending``
+   * - top
+     - u_egress_fifo
+     - +124.1
+     - ``g_entry[0].u_gate`` from the port ``out_ready``
+   * - top
+     - u_mpeg_sync
+     - +185.8
+     - ``u_work_gate`` from ``a_boundary_index[1]``
+   * - top
+     - u_rs_decoder
+     - +193.9
+     - ``u_arbiter.u_channel_gate`` from ``u_arbiter.pointer[0]``
+   * - top
+     - u_status_counters
+     - +241.3
+     - ``g_channel[12].u_corrected_gate`` from ``u_status_sync.take_channel[2]``
+   * - top
+     - u_settings_sync
+     - +280.6
+     - ``u_load_gate`` from ``u_reset_control.core_reset``
+   * - top
+     - u_status_sync
+     - +471.2
+     - ``u_hold_gate`` from ``u_reset_control.core_reset``
+
+Hold between gated and free leaves is repaired at FF with the flow's 10 ps margin, like every other path, and
+sign-off's hold at FF includes it.
+
+Power. Release 2.0 put the partition's free registers at 2.77 mW and its free clock leaves at 1.07 mW (run q19), and
+the top's at 3.12 mW and 2.08 mW. About 1,460 registers of the partition and 1,640 of the top move behind gates, which
+at 1.1 uW a register was expected to save about 1.6 mW a partition and 1.8 mW at the top, or about 8 mW for the
+block, since each partition counts four times. The partition's sign-off power falls from 8.33 mW to 6.57 mW (run q20).
+The figures by unit and group are in :doc:`../runs/clock_gating`.
+
 Routing
 -------
 

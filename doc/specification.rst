@@ -141,20 +141,212 @@ the latest values are sent after the acknowledge, so no AHB access waits on ``cl
 the core is in reset. An AHB reset alone returns the settings to their defaults (every channel disabled) and pushes them
 to the core. After a core reset, ``in_ready`` stays low until the first settings load has completed. The AHB address
 phase is captured by flops without reset, and ``ahb_hreadyout`` is held low in a data phase that begins before the
-synchronized ``hresetn`` releases, so an access in the first cycle after an AHB reset completes correctly. Each
-clock gate of a register group enables its clock while its local reset is asserted, so gated registers see the
-synchronous reset.
+synchronized ``hresetn`` releases, so an access in the first cycle after an AHB reset completes correctly.
 
 From release 2.0 every SRAM clock pin is gated by the access of its port. Each partition holds three such gates (the two
 traceback memories and the delay memory) and the top 18 (one a bank, and one a port of the block buffer), beside the
 gates of the register groups. Each is enabled in exactly the cycles in which the wrapper's chip enable, or the block
 buffer's read or write enable, is high, with no reset term, and ``scan_en`` holds it open in shift. The macro keeps its
-own chip enable, and its read data register stays on the free clock.
+own chip enable. From release 2.1 the wrapper's read data register has a gate of its own, enabled in the cycle after a
+read.
 
 The ``hclk`` side keeps each channel's counters as one copy register behind a clock gate, updated through one shared
 adder per counter kind when the channel's status transfer arrives. From release 1.1, a write to COUNTER_CLEAR sets a
 pending flag per channel; the channel's next arrival then adds its increments to zero instead of the old counts and
 clears the flag, and the read path returns zero for a flagged channel's counters (:doc:`counter_clear`).
+
+From release 2.1 every group of registers that holds its value in some cycles and is at least four bits wide is clocked
+through a ``clock_gate`` wrapper of its own. The gate's enable is the group's load condition, which covers every cycle
+in which the group's next value can differ from its present one, so each synchronous clear, channel restart, counter
+clear and mode change of the group is part of it. A gate also opens while the local reset of its group is asserted, so
+gated registers see the synchronous reset, and ``scan_en`` holds every gate open in shift. Registers of the same unit
+with exactly the same load condition share one gate. The width of four registers follows from the gate's own cost
+(see "Register clock gates" in :doc:`flow`). The registers that stay on the free clock are listed below by level, with
+their count in the final netlist and the reason. Spare flops are not listed.
+
+.. list-table:: Registers on the free clock
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Count
+     - Reason
+   * - fec_quad
+     - ``u_acs.add_context``, ``u_acs.add_index``, ``u_acs.add_trigger``, ``u_acs.add_valid``, ``u_acs.candidate``, ``u_acs.decision_address``, ``u_acs.decision_rail``, ``u_acs.decision_valid``, ``u_acs.decision_word``
+     - 341
+     - loads every cycle
+   * - fec_quad
+     - ``u_acs.u_path_metrics.fresh``
+     - 8
+     - under the width
+   * - fec_quad
+     - ``u_best.*``
+     - 155
+     - loads every cycle
+   * - fec_quad
+     - ``u_depuncture.chosen_valid``, ``u_depuncture.rail_b_turn``, ``u_depuncture.step_context``, ``u_depuncture.step_index``, ``u_depuncture.step_metrics``, ``u_depuncture.step_select``, ``u_depuncture.step_trigger``, ``u_depuncture.step_valid``
+     - 38
+     - loads every cycle
+   * - fec_quad
+     - ``u_depuncture.chosen_channel``, ``u_depuncture.last_channel``, ``u_depuncture.pending``, ``u_depuncture.warm``
+     - 12
+     - under the width
+   * - fec_quad
+     - ``u_framer.channel_clear``, ``u_framer.config_enable``, ``u_framer.config_qam256``, ``u_framer.u_frame_sync.frame_found``, ``u_framer.u_frame_sync.locked``, ``u_framer.u_frame_sync.slip_request``, ``u_framer.u_symbol_pacer.sym_channel``, ``u_framer.u_symbol_pacer.sym_data``, ``u_framer.u_symbol_pacer.sym_frame_start``, ``u_framer.u_symbol_pacer.sym_mode``, ``u_framer.u_symbol_pacer.sym_valid``
+     - 39
+     - port register
+   * - fec_quad
+     - ``u_framer.u_frame_sync.decide_valid``, ``u_framer.u_frame_sync.group_ready``, ``u_framer.u_frame_sync.held_valid``, ``u_framer.u_symbol_pacer.slot``
+     - 6
+     - loads every cycle
+   * - fec_quad
+     - ``u_framer.g_control.u_control_filter.repeats``, ``u_framer.u_frame_sync.append_valid``, ``u_framer.u_frame_sync.missed``, ``u_framer.u_symbol_packer.start_pending``
+     - 17
+     - under the width
+   * - fec_quad
+     - ``u_ingress.in_ready``, ``u_ingress.in_room``, ``u_ingress.pin_channel``, ``u_ingress.pin_soft_i``, ``u_ingress.pin_soft_q``, ``u_ingress.pin_valid``, ``u_ingress.quad_id_held``
+     - 25
+     - port register
+   * - fec_quad
+     - ``u_ingress.issue_channel``, ``u_ingress.issue_index``, ``u_ingress.issue_position``, ``u_ingress.issue_qam256``, ``u_ingress.issue_soft_i``, ``u_ingress.issue_soft_q``, ``u_ingress.issue_valid``, ``u_ingress.pin_ready``, ``u_ingress.ready_copy``
+     - 32
+     - loads every cycle
+   * - fec_quad
+     - ``u_ingress.position``, ``u_ingress.started``
+     - 16
+     - under the width
+   * - fec_quad
+     - ``u_metrics.*``
+     - 66
+     - loads every cycle
+   * - fec_quad
+     - ``u_restart.*``
+     - 16
+     - loads every cycle
+   * - fec_quad
+     - ``u_traceback.read_pipe``, ``u_traceback.u_decisions_a.rdata_valid``, ``u_traceback.u_decisions_a.read_pending``, ``u_traceback.u_decisions_b.rdata_valid``, ``u_traceback.u_decisions_b.read_pending``
+     - 6
+     - loads every cycle
+   * - fec_quad
+     - ``u_traceback.block_channel``, ``u_traceback.engine_channel``, ``u_traceback.last_channel``, ``u_traceback.request_pending``, ``u_traceback.running``, ``u_traceback.waiting``, ``u_traceback.word_ready``
+     - 13
+     - under the width
+   * - fec_quad
+     - ``u_uncoded.read_pipe``, ``u_uncoded.release_block``, ``u_uncoded.u_delay.rdata_valid``, ``u_uncoded.u_delay.read_pending``, ``u_uncoded.write_address``, ``u_uncoded.write_data``, ``u_uncoded.write_valid``
+     - 49
+     - loads every cycle
+   * - fec_quad
+     - ``u_uncoded.group_held``, ``u_uncoded.group_index``, ``u_uncoded.previous_x``, ``u_uncoded.previous_y``, ``u_uncoded.reads_issued``, ``u_uncoded.words_returned``
+     - 16
+     - under the width
+   * - fec_quad
+     - ``channel_enable``, ``channel_qam256``
+     - 8
+     - port register
+   * - fec_quad
+     - ``reset``
+     - 1
+     - loads every cycle
+   * - gunnel_fec
+     - ``u_ahb_registers.master_enable``, ``u_ahb_registers.master_qam256``, ``u_ahb_registers.phase_addr``, ``u_ahb_registers.phase_error``, ``u_ahb_registers.phase_valid``, ``u_ahb_registers.phase_write``
+     - 47
+     - port register
+   * - gunnel_fec
+     - ``u_ahb_registers.error_second``, ``u_ahb_registers.master_changed``, ``u_ahb_registers.reset_delay``
+     - 3
+     - loads every cycle
+   * - gunnel_fec
+     - ``u_ahb_registers.recent_request``
+     - 3
+     - under the width
+   * - gunnel_fec
+     - ``u_deinterleaver.block_last_pipe``, ``u_deinterleaver.block_select``, ``u_deinterleaver.block_valid_pipe``, ``u_deinterleaver.g_channel.u_bank.final_position``, ``u_deinterleaver.g_channel.u_bank.u_sram.read_pending``, ``u_deinterleaver.g_quad.u_planner.accept``, ``u_deinterleaver.g_quad.u_planner.halt``, ``u_deinterleaver.g_quad.u_planner.next_branch``, ``u_deinterleaver.g_quad.u_planner.next_group``, ``u_deinterleaver.g_quad.u_planner.next_group_lane``, ``u_deinterleaver.g_quad.u_planner.next_mode``, ``u_deinterleaver.g_quad.u_planner.next_pass``, ``u_deinterleaver.g_quad.u_planner.next_running``, ``u_deinterleaver.g_quad.u_planner.start``, ``u_deinterleaver.g_quad.u_planner.stored_pointer``, ``u_deinterleaver.g_quad.u_planner.stored_quotient``, ``u_deinterleaver.g_quad.u_planner.stored_remainder``, ``u_deinterleaver.g_quad.u_planner.write_symbol``, ``u_deinterleaver.hold_request``, ``u_deinterleaver.read_bank``, ``u_deinterleaver.read_last``, ``u_deinterleaver.ring_deferred``, ``u_deinterleaver.ring_late``, ``u_deinterleaver.ring_read_pending``, ``u_deinterleaver.ring_select``, ``u_deinterleaver.ring_valid_pipe``, ``u_deinterleaver.ring_write_pending``, ``u_deinterleaver.slot``, ``u_deinterleaver.u_read_mux.root_data``, ``u_deinterleaver.u_read_mux.select``
+     - 277
+     - loads every cycle
+   * - gunnel_fec
+     - ``u_deinterleaver.g_channel.u_bank.block_counted``, ``u_deinterleaver.g_channel.u_bank.read_slot``, ``u_deinterleaver.g_channel.u_bank.reading``, ``u_deinterleaver.g_channel.u_bank.step``, ``u_deinterleaver.g_channel.u_bank.symbol_pending``, ``u_deinterleaver.g_channel.u_bank.unread``, ``u_deinterleaver.g_channel.u_bank.word_stale``, ``u_deinterleaver.g_channel.u_bank.write_slot``, ``u_deinterleaver.read_active``, ``u_deinterleaver.sweeping``
+     - 226
+     - under the width
+   * - gunnel_fec
+     - ``u_egress_fifo.fifo_channel``, ``u_egress_fifo.fifo_data``, ``u_egress_fifo.fifo_sop``, ``u_egress_fifo.fifo_valid``
+     - 14
+     - port register
+   * - gunnel_fec
+     - ``u_egress_fifo.ts_ready``
+     - 1
+     - loads every cycle
+   * - gunnel_fec
+     - ``u_mpeg_sync.enable_previous``, ``u_mpeg_sync.packet_valid``
+     - 17
+     - loads every cycle
+   * - gunnel_fec
+     - ``u_mpeg_sync.context_received``, ``u_mpeg_sync.context_requested``, ``u_mpeg_sync.context_written``, ``u_mpeg_sync.cursor_real``, ``u_mpeg_sync.cursor_slot``, ``u_mpeg_sync.outstanding``, ``u_mpeg_sync.prime_count``, ``u_mpeg_sync.queue_count``, ``u_mpeg_sync.restarted``, ``u_mpeg_sync.restore_done``, ``u_mpeg_sync.restore_issued``, ``u_mpeg_sync.restore_needed``, ``u_mpeg_sync.ts_valid``, ``u_mpeg_sync.write_pending``
+     - 23
+     - under the width
+   * - gunnel_fec
+     - ``u_reset_control.u_ahb_sync.stage1``, ``u_reset_control.u_ahb_sync.stage2``, ``u_reset_control.u_core_sync.stage1``, ``u_reset_control.u_core_sync.stage2``
+     - 4
+     - synchronizer
+   * - gunnel_fec
+     - ``u_reset_control.port_open``
+     - 1
+     - port register
+   * - gunnel_fec
+     - ``u_reset_control.ahb_reset``, ``u_reset_control.core_reset``, ``u_reset_control.in_hold``, ``u_reset_control.quad_rst_n``
+     - 4
+     - loads every cycle
+   * - gunnel_fec
+     - ``u_reset_control.open_count``
+     - 3
+     - under the width
+   * - gunnel_fec
+     - ``u_rs_decoder.stat_corrected_valid``, ``u_rs_decoder.stat_failed_valid``, ``u_rs_decoder.u_arbiter.block_read_start``, ``u_rs_decoder.u_arbiter.ready``, ``u_rs_decoder.u_berlekamp.operand_a``, ``u_rs_decoder.u_berlekamp.operand_b``, ``u_rs_decoder.u_block_buffer.u_regfile.read_pending``, ``u_rs_decoder.u_block_buffer.u_regfile.read_valid``, ``u_rs_decoder.u_chien_forney.inverse``, ``u_rs_decoder.u_chien_forney.square``, ``u_rs_decoder.word``, ``u_rs_decoder.word_last``, ``u_rs_decoder.word_valid``
+     - 86
+     - loads every cycle
+   * - gunnel_fec
+     - ``u_rs_decoder.blocks_held``, ``u_rs_decoder.output_slot``, ``u_rs_decoder.reading``, ``u_rs_decoder.syndrome_ready``, ``u_rs_decoder.u_berlekamp.busy``, ``u_rs_decoder.u_berlekamp.evaluating``, ``u_rs_decoder.u_berlekamp.iteration``, ``u_rs_decoder.u_berlekamp.result_valid``, ``u_rs_decoder.u_berlekamp.swap``, ``u_rs_decoder.u_chien_forney.busy``, ``u_rs_decoder.u_chien_forney.forney``, ``u_rs_decoder.u_chien_forney.forney_step``, ``u_rs_decoder.u_chien_forney.result_failed``, ``u_rs_decoder.u_chien_forney.result_valid``, ``u_rs_decoder.u_chien_forney.root_count``, ``u_rs_decoder.u_output.active``, ``u_rs_decoder.u_output.in_flight``, ``u_rs_decoder.u_output.queue_count``, ``u_rs_decoder.u_output.rs_valid``, ``u_rs_decoder.write_slot``
+     - 28
+     - under the width
+   * - gunnel_fec
+     - ``u_settings_sync.u_to_clk.stage1``, ``u_settings_sync.u_to_clk.stage2``, ``u_settings_sync.u_to_hclk.stage1``, ``u_settings_sync.u_to_hclk.stage2``
+     - 6
+     - synchronizer
+   * - gunnel_fec
+     - ``u_settings_sync.changed_unsent``, ``u_settings_sync.settings_pending``
+     - 2
+     - loads every cycle
+   * - gunnel_fec
+     - ``u_settings_sync.reload_sent``
+     - 1
+     - under the width
+   * - gunnel_fec
+     - ``u_status_counters.corrected_add``, ``u_status_counters.corrected_add_amount``, ``u_status_counters.corrected_add_channel``, ``u_status_counters.failed_add``, ``u_status_counters.failed_add_channel``, ``u_status_counters.frame_add``, ``u_status_counters.packet_add``, ``u_status_counters.packet_add_channel``, ``u_status_counters.packet_error_add``, ``u_status_counters.slip_add``
+     - 50
+     - loads every cycle
+   * - gunnel_fec
+     - ``u_status_counters.g_channel.failed``, ``u_status_counters.g_channel.frames``, ``u_status_counters.g_channel.packet_errors``, ``u_status_counters.g_channel.packets``, ``u_status_counters.g_channel.slips``
+     - 96
+     - under the width
+   * - gunnel_fec
+     - ``u_status_sync.u_to_clk.stage1``, ``u_status_sync.u_to_clk.stage2``, ``u_status_sync.u_to_hclk.stage1``, ``u_status_sync.u_to_hclk.stage2``
+     - 6
+     - synchronizer
+   * - gunnel_fec
+     - ``u_status_sync.clear_pending``
+     - 16
+     - port register
+   * - gunnel_fec
+     - ``u_status_sync.acknowledge_toggle``, ``u_status_sync.arrived``
+     - 2
+     - loads every cycle
+   * - gunnel_fec
+     - ``u_status_sync.first_seen``, ``u_status_sync.status_valid``
+     - 2
+     - under the width
+   * - gunnel_fec
+     - ``arrival_channel``, ``arrival_data``, ``arrival_frame_start``, ``arrival_mode``, ``arrival_valid``
+     - 60
+     - loads every cycle
 
 Ingress handshake
 -----------------

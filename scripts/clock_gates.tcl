@@ -44,34 +44,45 @@ proc gate_of {pin} {
   }
 }
 
-# registers by their gate; macros have their own report
+# registers by their gate and free registers by their clock; macros have their own report
 set free {}
 set gated {}
+set gate_clock {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
-  if {[llength [get_property $pin clocks]] == 0} continue
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {![llength $clocks]} continue
   set arrival [get_property $pin arrival_max_rise]
   set gate [gate_of $pin]
   if {$gate eq "none"} {
-    lappend free $arrival
+    dict lappend free [lindex $clocks 0] $arrival
   } else {
     dict lappend gated $gate $arrival
+    dict set gate_clock $gate [lindex $clocks 0]
   }
 }
-if {![llength $free] || ![dict size $gated]} {
-  error "clock_gates: [llength $free] free and [dict size $gated] gated register groups found"
+if {![dict size $free] || ![dict size $gated]} {
+  error "clock_gates: [dict size $free] clocks with free registers and [dict size $gated] gates found"
 }
-set free_mean [mean $free]
-puts "clock_gates $corner: [llength $free] free registers, mean arrival [ps $free_mean] ps"
+set free_mean {}
+dict for {clock arrivals} $free {
+  dict set free_mean $clock [mean $arrivals]
+  puts "clock_gates $corner: clock $clock [llength $arrivals] free registers, mean arrival [ps [mean $arrivals]] ps"
+}
 
 # each gate, and the worst of each unit
 set unit_gates {}
 set unit_registers {}
 set unit_worst {}
+set unit_offsets {}
 foreach gate [lsort [dict keys $gated]] {
   set arrivals [dict get $gated $gate]
-  set offset [expr {[mean $arrivals] - $free_mean}]
+  set clock [dict get $gate_clock $gate]
+  if {![dict exists $free_mean $clock]} {
+    error "clock_gates: $gate is on $clock, which has no free register"
+  }
+  set offset [expr {[mean $arrivals] - [dict get $free_mean $clock]}]
   set paths [find_timing_paths -to [get_pins $gate/ENA] -path_delay $kind]
   if {![llength $paths]} {
     error "clock_gates: $gate/ENA is not timed"
@@ -79,18 +90,25 @@ foreach gate [lsort [dict keys $gated]] {
   set path [lindex $paths 0]
   set slack [get_property $path slack]
   set start [get_full_name [get_property $path startpoint]]
-  puts [format "clock_gates %s: %s registers %d, %+.1f ps from the free registers, enable slack %s from %s" \
-    $corner $gate [llength $arrivals] $offset [ps $slack] $start]
+  puts [format "clock_gates %s: %s on %s, registers %d, %+.1f ps from its free registers, enable slack %s from %s" \
+    $corner $gate $clock [llength $arrivals] $offset [ps $slack] $start]
 
   set unit [lindex [split $gate .] 0]
   dict incr unit_gates $unit
   dict incr unit_registers $unit [llength $arrivals]
+  if {![dict exists $unit_offsets $unit]} {
+    dict set unit_offsets $unit [list $offset $offset]
+  }
+  lassign [dict get $unit_offsets $unit] low high
+  dict set unit_offsets $unit [list [expr {min($low, $offset)}] [expr {max($high, $offset)}]]
   if {![dict exists $unit_worst $unit] || $slack < [lindex [dict get $unit_worst $unit] 0]} {
     dict set unit_worst $unit [list $slack $gate $start]
   }
 }
 foreach unit [lsort [dict keys $unit_gates]] {
   lassign [dict get $unit_worst $unit] slack gate start
-  puts [format "clock_gates %s unit %s: %d gates, %d registers, worst enable slack %s at %s from %s" $corner \
-    $unit [dict get $unit_gates $unit] [dict get $unit_registers $unit] [ps $slack] $gate $start]
+  lassign [dict get $unit_offsets $unit] low high
+  puts [format "clock_gates %s unit %s: %d gates, %d registers, %+.1f to %+.1f ps from the free registers,\
+    worst enable slack %s at %s from %s" $corner $unit [dict get $unit_gates $unit] [dict get $unit_registers $unit] \
+    $low $high [ps $slack] $gate $start]
 }
