@@ -44,8 +44,8 @@ module depuncture
   endfunction
 
   // symbol metrics to steps
-  logic [7:0]  first_half [4];
-  logic [15:0] waiting [4];
+  logic [3:0][7:0]  first_half;
+  logic [3:0][15:0] waiting;
   logic [3:0]  symbol_a;
   logic [3:0]  symbol_b;
   logic        write_step;
@@ -89,7 +89,7 @@ module depuncture
 
   // pair scheduler: a channel is chosen, its rail A step issues in the next cycle and its rail B step in the
   // cycle after, while the next channel is chosen
-  logic [6:0]  step_count [4];
+  logic [3:0][6:0]  step_count;
   logic [3:0]  warm;
   logic [3:0]  candidates;
   logic [1:0]  last_channel;

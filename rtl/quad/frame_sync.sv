@@ -44,9 +44,9 @@ module frame_sync (
 
   // per-channel state
   logic [3:0]  missed;
-  logic [11:0] position [4];
-  logic [31:0] history [4];
-  logic [5:0]  warmup [4];
+  logic [3:0][11:0] position;
+  logic [3:0][31:0] history;
+  logic [3:0][5:0]  warmup;
 
   // group held until its bits are appended
   logic        group_accept;

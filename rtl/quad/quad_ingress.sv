@@ -70,7 +70,7 @@ module quad_ingress
   assign push = pin_valid & pin_ready & (pin_channel[3:2] == quad_id_held) & channel_enable[pin_channel[1:0]];
 
   // symbol fifo
-  logic [21:0] fifo_entry [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][21:0] fifo_entry;
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [7:0]  read_select;
@@ -150,8 +150,8 @@ module quad_ingress
   // per channel issue state
   logic [2:0] position [4];
   logic [3:0] started;
-  logic [7:0] occupancy [4];
-  logic [6:0] symbol_index [4];
+  logic [3:0][7:0] occupancy;
+  logic [3:0][6:0] symbol_index;
 
   logic [21:0] head;
   logic        head_valid;

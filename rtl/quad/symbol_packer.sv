@@ -22,10 +22,10 @@ module symbol_packer
   // one group of 38 bits on top of an unfinished symbol
   localparam int CAPACITY = 44;
 
-  logic [CAPACITY-1:0] buffer [4];
-  logic [5:0]          fill [4];
+  logic [3:0][CAPACITY-1:0] buffer;
+  logic [3:0][5:0]          fill;
   logic [3:0]          start_pending;
-  logic [3:0]          frame_mode [4];
+  logic [3:0][3:0]          frame_mode;
 
   // room for the group, and a frame start waits for an empty buffer so that it is the next symbol out
   logic [5:0]          append_fill;

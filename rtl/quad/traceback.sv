@@ -24,9 +24,9 @@ module traceback
   localparam int BLOCK_GROUPS = DECODE_BLOCK / 4;
 
   // start states and blocks waiting for a traceback
-  logic [3:0] start_state [8];
+  logic [7:0][3:0] start_state;
   logic [3:0] waiting;
-  logic [4:0] block_word [4];
+  logic [3:0][4:0] block_word;
 
   // engine
   logic       running;

@@ -27,7 +27,7 @@ module uncoded_bits
   localparam int BLOCK_WORDS = DECODE_BLOCK * 5 / 8;
 
   // delay memory writes, two symbols a word, even symbol in the low half
-  logic [15:0] even_levels [4];
+  logic [3:0][15:0] even_levels;
   logic        write_valid;
   logic [7:0]  write_address;
   logic [31:0] write_data;
@@ -67,8 +67,8 @@ module uncoded_bits
   logic [1:0]  reads_issued;
   logic [1:0]  words_returned;
   logic [1:0]  read_pipe;
-  logic [15:0] symbol [5];   // {q coset 1, q coset 0, i coset 1, i coset 0}
-  logic [5:0]  block_base [4];
+  logic [4:0][15:0] symbol;   // {q coset 1, q coset 0, i coset 1, i coset 0}
+  logic [3:0][5:0]  block_base;
   logic [5:0]  first_word;
   logic        read_request;
   logic        read_grant;
