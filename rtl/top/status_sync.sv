@@ -69,11 +69,12 @@ module status_sync (
     end
   end
 
-  // the holding register stays still until the next take, while hclk reads it
+  // the holding register stays still until the next take, while hclk reads it. It has no reset, and its gate takes
+  // none, so that a core reset cannot move it under a read in flight
   clock_gate u_hold_gate (
     .clk      (clk),
     .enable   (take),
-    .reset    (core_reset),
+    .reset    (1'b0),
     .scan_en  (scan_en),
     .clk_gated(hold_clk)
   );
