@@ -25,11 +25,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers; each group keeps half of the slack that
-# flat timing measured across both levels (run t33), the room flags a quarter at each end
+# flat timing measured across both levels (run t33, the ingress again from run t50), the room flags a quarter at each end
 set outside [at_mean_arrival clk]
 
 # ingress, captured by registers at the pins; the earliest arrival is the top port's own
-set_input_delay {*}$outside -max 865 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
+set_input_delay {*}$outside -max 855 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
 set_input_delay {*}$outside -min 50 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
 
 # ready loop

@@ -21,7 +21,7 @@ sdc = ["constraints/fec_quad_shift.sdc"]
 [[timing.port]]
 name = ["in_valid", "in_soft_i*", "in_soft_q*", "in_channel*"]
 modes = ["func"]
-input_ns = [0.05, 0.865]
+input_ns = [0.05, 0.855]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
