@@ -1070,6 +1070,11 @@ macro-clocks-top:
 	@$(call clock_report_run,gunnel_fec,$(MACRO_CLOCKS_FROM)/gunnel_fec/final,$(CHECKS),SS,macro_clocks)
 	@$(call clock_report_run,gunnel_fec,$(MACRO_CLOCKS_FROM)/gunnel_fec/final,$(CHECKS),FF,macro_clocks)
 
+# register groups on the named critical paths whose launch or capture the gates moved
+clock-gates-quad: export WATCH_REGISTERS = u_acs.candidate* u_acs.u_path_metrics.g_context*.bank_metrics* u_best.level1_metric*
+clock-gates-top: export WATCH_REGISTERS = u_deinterleaver.u_read_mux.root_data* u_deinterleaver.g_quad*.u_planner.stored_quotient* \
+	u_rs_decoder.u_output.queue*
+
 clock-gates-quad:
 	@mkdir -p $(CHECKS)
 	@$(call clock_report_run,fec_quad,$(MACRO_CLOCKS_FROM)/fec_quad/final,$(CHECKS),SS,clock_gates)

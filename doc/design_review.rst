@@ -416,3 +416,91 @@ power grid's load and the specification's wording.
      - The specification says that only the latency is unchanged and where the enable is timed.
      - ``make macro-clocks-top`` (enable setup at every gate)
 
+Register clock gates (release 2.1)
+----------------------------------
+
+The plan in "Register clock gates" of :doc:`flow` was reviewed from the requirements, the specification's sections on
+clocks, resets, test and power, the plan and the memory plan before it, and the RTL. The reviewer worked late enables
+at SS (add-compare-select, best state, bank planner, RS arbiter and output queue), a channel restart, a counter clear
+and the clearing sweep behind closed gates, the first cycle after each reset and each reset alone in mid-traffic, a
+mode change and a sync loss, scan shift and capture, hold at FF and the port registers' skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A core reset alone, between a status take and its ``hclk`` capture: the status holding register's gate took the core reset as a reset term, so the register, which has no reset, loaded on every edge of the reset while ``hclk`` read it without a synchronizer.
+     - serious
+     - The gate of a group without a reset takes no reset term (``u_hold_gate`` in ``status_sync``); the specification says so.
+     - By the RTL: ``take`` is low while ``core_reset`` is high, so the register holds. The bench's ``core_reset`` run passes, but no run was shown to reach that window.
+   * - H2
+     - ``out_ready`` reaches gated registers with no register between: the egress FIFO's fill count takes it as data and its pointers' and entries' gates as enable; the status copy words reach ``ahb_hrdata`` through the read multiplexer. The plan said port registers stay free.
+     - major
+     - The plan defines the port registers that stay free and names the two gated groups on port paths, whose registers the port-skew check includes in the egress and AHB groups.
+     - ``make port-skew-top``; ``make clock-gates-top`` (enable slack from ``out_ready``)
+   * - H3
+     - The free pin registers sit before the mean arrival, which the gated registers set; the partition's figure and the ingress slack were missing, and the top's unbounded tree had no reason.
+     - major
+     - The plan gives the pin registers' offset and the ingress slack of the final runs, the rebudget of the ingress from flat timing, and why the top keeps the builder's default.
+     - sign-off ``clocks`` and ``slack`` of both levels; ``make flat-timing``
+   * - H4
+     - The memory plan still said the read-capture register stays on the free clock; the read multiplexer, the bank planner and the add-compare-select loop had no slack after gating.
+     - minor
+     - Memory plan corrected; the clock gate report prints the worst slack into those register groups.
+     - ``make clock-gates-quad``, ``clock-gates-top`` (watch lines)
+   * - H5
+     - The MPEG sync's fetch gates take the ring's ready from the spine and back; the table gave a different gate.
+     - minor
+     - The table gives each unit's worst gate from the report, which times every gate.
+     - ``make clock-gates-top``
+   * - H6
+     - The specification said every restart and counter clear is in the enable; the path-metric banks and the status copies are masked by a flag instead.
+     - minor
+     - The specification names the two masked groups.
+     - runs ``phases``, ``sync_loss``, ``registers`` (counter clear)
+   * - H7
+     - The specification's table of free registers was a placeholder.
+     - minor
+     - Table filled from the final netlists.
+     - ``make free-registers-quad``, ``free-registers-top`` and the bad input
+   * - H8
+     - Shift-mode hold between gated and free leaves, chain order and the memory gates held open in shift were not described.
+     - minor
+     - The plan gives the shift hold at FF; the specification says why random SRAM accesses in shift are harmless.
+     - sign-off ``slack`` (shift, FF); ``make scan-shift-quad``, ``scan-shift-top``
+   * - H9
+     - No hold figures between gated and free leaves at FF.
+     - minor
+     - The plan gives the worst hold at FF in both modes and the hold buffers before and after.
+     - sign-off ``slack`` (FF)
+   * - H10
+     - The width rule's sentence on groups enabled in more than nine cycles of ten contradicted its own derivation.
+     - wording
+     - Sentence replaced: such groups may lose up to 0.4 uW on their gate, and were not singled out.
+     - none
+   * - H11
+     - The expected saving did not reconcile with the table's counts.
+     - wording
+     - Counts of registers moved and gated given separately.
+     - none
+   * - H12
+     - Three pairs of gates with the same enable stand apart.
+     - wording
+     - The specification says that gates with different reset terms stay apart.
+     - none
+   * - H13
+     - Figures without run or corner.
+     - wording
+     - Each figure names its run and corner.
+     - none
+   * - H14
+     - The unit table's ingress counts differ from the RTL's bits.
+     - wording
+     - The table counts the final netlists, where synthesis has removed constant bits.
+     - ``make free-registers-quad``

@@ -281,6 +281,70 @@ settings, which the partition's unused time covered; the rebudget makes that exp
 partition, whose output registers no longer need to stand at the pins. The slack of every group before and after, per
 place, mode and corner, is in :doc:`../runs/rebudget`.
 
+Release 2.1 moved the ingress alone. With most registers behind clock gates the partition's tree is deeper and its
+pin registers arrive before the mean (see "Register clock gates"), and the first layout of release 2.1 missed its
+ingress budget at sign-off by 0.3 ps. Flat timing of that layout (run t50 on q20) gave the figures below, and
+``scripts/rebudget.py`` the moves. Only the ingress misses, so only its budget moved, by the rule above from 865 ps to
+855 ps. Every other group keeps its budget, since the partition meets it and flat timing leaves no group short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flat slack
+     - Partition slack
+     - Top's part
+     - Move by the rule
+     - Max delay, before and after
+   * - ingress
+     - +17.1
+     - -4.7
+     - +21.8
+     - +10
+     - input 865, 855
+   * - ready
+     - +141.9
+     - +65.2
+     - +76.7
+     - +5
+     - output 790, 790
+   * - room
+     - +248.7
+     - +76.2
+     - +172.5
+     - -10
+     - output 775, 775
+   * - peer room and hold
+     - +248.7
+     - +29.5
+     - +219.2
+     - +30
+     - input 720, 720
+   * - symbols
+     - +627.2
+     - +245.2
+     - +382.0
+     - +65
+     - output 525, 525
+   * - settings
+     - +217.3
+     - +109.6
+     - +107.7
+     - +0
+     - input 610, 610
+   * - status
+     - +260.0
+     - +188.3
+     - +71.7
+     - -55
+     - output 565, 565
+   * - reset
+     - +291.3
+     - +153.6
+     - +137.7
+     - -5
+     - input 705, 705
+
 Partition floorplan
 -------------------
 

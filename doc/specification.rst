@@ -136,7 +136,7 @@ inside its setup window. A transfer completed in the two cycles between the fall
 
 The ``hclk`` domain holds the register file and the master copy of every setting. The core holds shadow copies, which
 are loaded through a holding register and a toggle handshake after each write, and once after each core reset ends.
-The holding register changes only while no handshake is outstanding. A write made during a transfer is remembered and
+The holding register changes only while no handshake is outstanding, or at an AHB reset, whose defaults the next load then carries. A write made during a transfer is remembered and
 the latest values are sent after the acknowledge, so no AHB access waits on ``clk`` and the register port works while
 the core is in reset. An AHB reset alone returns the settings to their defaults (every channel disabled) and pushes them
 to the core. After a core reset, ``in_ready`` stays low until the first settings load has completed. The AHB address
@@ -148,7 +148,9 @@ traceback memories and the delay memory) and the top 18 (one a bank, and one a p
 gates of the register groups. Each is enabled in exactly the cycles in which the wrapper's chip enable, or the block
 buffer's read or write enable, is high, with no reset term, and ``scan_en`` holds it open in shift. The macro keeps its
 own chip enable. From release 2.1 the wrapper's read data register has a gate of its own, enabled in the cycle after a
-read.
+read. In shift the memory gates are held open while the chip enables take shifted values, so the macros see random
+accesses. This is harmless, because every test starts with a reset and the design reads no word that it has not
+written since reset.
 
 The ``hclk`` side keeps each channel's counters as one copy register behind a clock gate, updated through one shared
 adder per counter kind when the channel's status transfer arrives. From release 1.1, a write to COUNTER_CLEAR sets a
@@ -158,9 +160,13 @@ clears the flag, and the read path returns zero for a flagged channel's counters
 From release 2.1 every group of registers that holds its value in some cycles and is at least four bits wide is clocked
 through a ``clock_gate`` wrapper of its own. The gate's enable is the group's load condition, which covers every cycle
 in which the group's next value can differ from its present one, so each synchronous clear, channel restart, counter
-clear and mode change of the group is part of it. A gate also opens while the local reset of its group is asserted, so
-gated registers see the synchronous reset, and ``scan_en`` holds every gate open in shift. Registers of the same unit
-with exactly the same load condition share one gate. The width of four registers follows from the gate's own cost
+clear and mode change that writes the group is part of it. Two groups are never cleared and need no such term: the
+path-metric banks, whose restarted context reads as zero through its ``fresh`` flag, and the ``hclk`` copies of the
+status counters, whose counter clear is held in ``clear_pending`` and masked at the read. A gate whose group has a
+synchronous reset also opens while that reset is asserted, so the group sees it. A group without a reset takes no
+reset term, so a reset never moves it (the status holding register, which ``hclk`` reads across the crossing, is one).
+``scan_en`` holds every gate open in shift. Registers of the same unit with exactly the same load condition and reset
+share one gate. The width of four registers follows from the gate's own cost
 (see "Register clock gates" in :doc:`flow`). The registers that stay on the free clock are listed below by level, with
 their count in the final netlist and the reason. Spare flops are not listed.
 

@@ -112,3 +112,16 @@ foreach unit [lsort [dict keys $unit_gates]] {
     worst enable slack %s at %s from %s" $corner $unit [dict get $unit_gates $unit] [dict get $unit_registers $unit] \
     $low $high [ps $slack] $gate $start]
 }
+
+# the named paths that the gates may have moved: worst slack into each register group
+if {[info exists ::env(WATCH_REGISTERS)]} {
+  foreach pattern $::env(WATCH_REGISTERS) {
+    set pins [get_pins -quiet $pattern/D]
+    if {![llength $pins]} {
+      error "clock_gates: no register matches $pattern"
+    }
+    set path [lindex [find_timing_paths -to $pins -path_delay $kind] 0]
+    puts [format "clock_gates %s watch %s: slack %s from %s to %s" $corner $pattern [ps [get_property $path slack]] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
