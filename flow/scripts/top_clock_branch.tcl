@@ -3,8 +3,9 @@
 # root in the middle of the spine, one arm for each pair, placed as mirror images, and a leaf beside
 # each partition's pin. Delay stages ahead of the tree builder's root, or of the partition root, then
 # bring the partitions' registers, at their pins' arrival plus the insertion delay of their view, to
-# CLOCK_PARTITION_LAG after the mean arrival of the top's own registers, which the port budgets count
-# from. The lag gives the ingress, which crosses the die into the east pair, some of the cycle.
+# CLOCK_PARTITION_LAG after the mean arrival of the top's registers on the free clock, which hold its port
+# registers; the registers behind clock gates, which the tree brings up to 40 ps later, are left out of that
+# mean. The lag gives the ingress, which crosses the die into the east pair, some of the cycle.
 source [file join [file dirname [info script]] view_latency.tcl]
 
 set block [ord::get_db_block]
@@ -118,10 +119,27 @@ proc partition_arrival {} {
   return $totals
 }
 
+# the top's registers on the free clock, which hold its port registers; those behind clock gates come later
+proc gated {pin} {
+  set net [get_nets -of_objects $pin]
+  while {[llength [set driver [get_pins -quiet -of_objects $net -filter "direction == output"]]]} {
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell is_clock_gate]} {
+      return 1
+    }
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+      return 0
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return 0
+}
+
 proc top_arrival {clock} {
   set arrivals {}
   foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    if {[get_property [get_cells -of_objects $pin] is_macro] || [gated $pin]} continue
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   mean $arrivals
