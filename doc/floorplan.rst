@@ -536,9 +536,11 @@ cells and the tie nets are ``dont_touch``, so that neither repair nor the remova
 
 At the top the script finds the registers of each clock by a trial global placement, which it undoes before the
 flow's own placement, so that ``hclk`` flops stand among the register port's registers and ``clk`` flops wherever
-``clk`` registers lie. A group in a bin with registers takes a flop on each clock that has registers in its bin or in
-a neighbouring one. In release 2.0 the flow's own placement put some ``hclk`` status registers a bin below the trial's,
-59.3 um from the nearest ``hclk`` flop under the rule of release 1.2, which counted the group's own bin alone. Groups in bins without registers hold gates only:
+``clk`` registers lie. A group in a bin with registers takes a flop on each clock that has registers within two bins
+of it. In release 2.0 the flow's own placement put some ``hclk`` status registers a bin below the trial's, 59.3 um
+from the nearest ``hclk`` flop under the rule of release 1.2, which counted the group's own bin alone, and release 2.0
+took in the neighbouring bins. In release 2.1 the gated design moved the register port's ``phase_write`` register to
+48.9 um from the nearest ``hclk`` flop under that rule (run t51), so the reach is now two bins. Groups in bins without registers hold gates only:
 a flop there would draw the clock tree into an empty corner, where in the first layout with spares (run t40) it
 lengthened the tree and, as the last flop of a chain, widened the skew of the scan ports' registers to 32.0 ps.
 

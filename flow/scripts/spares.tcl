@@ -222,9 +222,9 @@ if {[dict size $clock_nets] > 1} {
 }
 
 # with one clock every group has flops on it; with several, a group in a bin with registers has flops on each
-# clock that has registers in its bin or a neighbouring one, since the flow's own placement can move a clock's
-# registers a bin away from the trial's, and a group in a bin without registers has none, where a flop would only
-# stretch the clock tree
+# clock that has registers within two bins of it, since the flow's own placement can move a clock's registers
+# that far from the trial's (in t51 an hclk register came 48.9 um from the nearest hclk spare flop with one bin),
+# and a group in a bin without registers has none, where a flop would only stretch the clock tree
 proc bin_clocks {bin} {
   upvar clock_nets clock_nets votes votes
   if {[dict size $clock_nets] == 1} {
@@ -243,8 +243,8 @@ proc bin_clocks {bin} {
   set found {}
   foreach net [dict keys $clock_nets] {
     set near 0
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
+    foreach dx {-2 -1 0 1 2} {
+      foreach dy {-2 -1 0 1 2} {
         if {[dict exists $votes "[expr {$column + $dx}],[expr {$line + $dy}] $net"]} {
           set near 1
         }
