@@ -203,7 +203,7 @@ $(TOP)/global_place.odb: $(call hashed,$(TOP)/floorplan.odb $(TOP_SETTINGS) $(ca
 	  ODB_FILE=$(CURDIR)/$@
 
 $(TOP)/placed.odb: $(call hashed,$(TOP)/global_place.odb $(TOP_SETTINGS) \
-	$(call quad_hooks,top_repair top_region_members report_stage))
+	$(call quad_hooks,top_repair spare_reach top_region_members spares_fix report_stage))
 	$(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call keep_top_stage,3_place,placed)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=placed_report \

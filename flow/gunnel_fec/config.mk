@@ -66,6 +66,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_region_members.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_fix.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 16

@@ -62,11 +62,12 @@ proc clock_name {inst} {
 }
 
 
-# the flop of a list whose arrival lies nearest a time, leaving out the spares and any that a test names
+# the flop of a list whose arrival lies nearest a time, leaving out the spares, the registers behind clock gates,
+# which are no port registers (gated from top_clock_branch.tcl), and any that a test names
 proc nearest {candidates target skip} {
   set best ""
   foreach inst $candidates {
-    if {[spare $inst] || [{*}$skip $inst]} continue
+    if {[spare $inst] || [gated [sta::db_to_sta_pin [$inst findITerm CLK]]] || [{*}$skip $inst]} continue
     set distance [expr {abs([arrival $inst] - $target)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $inst
@@ -94,13 +95,13 @@ proc flop_input {inst} {
   [$inst findITerm SI] getNet
 }
 
-# mean arrival of the registers of each clock
+# mean arrival of the registers of each clock on the free clock, where the port registers are
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sums {}
 set counts {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  if {[get_property [get_cells -of_objects $pin] is_macro] || [gated $pin]} continue
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} continue
   set name [get_name $clocks]
@@ -116,13 +117,26 @@ foreach port [$block getBTerms] {
   set in_net [$port getNet]
   set order [chain_order $in_net]
   if {[llength $order] < 2 * $window + 2} continue
+  # on the partitions' clock the ends aim at the partitions' own arrival, since their scan pins share the top's scan
+  # port groups (partition_arrival from top_clock_branch.tcl); elsewhere at the mean of the free registers
   set clock [clock_name [lindex $order 0]]
-  set target [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+  if {$clock eq $::env(CLOCK_PORT)} {
+    set target [mean [partition_arrival]]
+  } else {
+    set target [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+  }
   set first_before [arrival [lindex $order 0]]
   set last_before [arrival [lindex $order end]]
 
-  # first flop: the chosen one moves to the head, and its neighbours close up behind it
-  set start [nearest [lrange $order 0 [expr {$window - 1}]] $target no_flop]
+  # first flop: the chosen one moves to the head, and its neighbours close up behind it. Where the window holds
+  # registers behind clock gates alone, it widens until it holds a free one.
+  set span $window
+  while {[set start [nearest [lrange $order 0 [expr {$span - 1}]] $target no_flop]] eq ""} {
+    if {2 * $span > [llength $order] / 2} {
+      error "scan ends: chain $chain has no free register in its first half"
+    }
+    set span [expr {2 * $span}]
+  }
   set index [lsearch -exact $order $start]
   if {$index > 0} {
     set head [lindex $order 0]
@@ -136,7 +150,13 @@ foreach port [$block getBTerms] {
 
   # last flop: the chosen one moves to the tail, and the path to the port now starts at it
   set order [chain_order $in_net]
-  set end [nearest [lrange $order end-[expr {$window - 1}] end] $target synchronizer_first_stage]
+  set span $window
+  while {[set end [nearest [lrange $order end-[expr {$span - 1}] end] $target synchronizer_first_stage]] eq ""} {
+    if {2 * $span > [llength $order] / 2} {
+      error "scan ends: chain $chain has no free register in its second half"
+    }
+    set span [expr {2 * $span}]
+  }
   set index [lsearch -exact $order $end]
   set tail [lindex $order end]
   if {$index < [llength $order] - 1} {
