@@ -496,8 +496,6 @@ ir-split-bad:
 MUTANT_PROOFS = $(BUILD)/mutant_proofs
 
 mutant-proofs:
-	python3 scripts/mutant_proof.py --top depuncture --patch tests/cases/mutants/depuncture_warm.patch \
-	  --work $(MUTANT_PROOFS)/depuncture rtl/common/gunnel_pkg.sv rtl/quad/depuncture.sv
 	python3 scripts/mutant_proof.py --top symbol_pacer_valid --patch tests/cases/mutants/symbol_pacer_mode.patch \
 	  --work $(MUTANT_PROOFS)/symbol_pacer rtl/quad/symbol_pacer.sv tests/cases/mutants/symbol_pacer_valid.sv
 	python3 scripts/mutant_proof.py --top settings_sync_enabled --clocks 2 \

@@ -628,7 +628,52 @@ gave no answer on the depuncture pair, finding no relation between its registers
        test that follows the specification cannot tell the two apart.
    * - ``gunnel_fec`` (control)
      - ``depuncture.sv:130``, ``warm`` set before the trigger step issues
-     - Proved. At that step count the trigger takes the count itself, and afterwards ``warm`` is set either way.
+     - Proved on the RTL of release 2.0. At that step count the trigger takes the count itself, and afterwards
+       ``warm`` is set either way. The patch does not apply to the gated RTL of release 2.1, so the proof is no
+       longer run.
+
+Release 2.1 puts most register groups behind clock gates, and its partition draw (run q20_full) catches 25 of 30
+mutants. The five survivors are listed below with their class. The patches of the mutants lie in
+``tests/cases/mutants`` and the testbench patches in ``tests/bench_patches``; neither is applied to the locked
+testbench. The partition's draw holds its mutant in one instance, whereas a patch changes every instance of the
+unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Mutant
+     - Class
+     - Proof or test
+   * - ``acs_unit.sv:100``, ``decision_valid`` set during reset (``acs_unit_decision_valid.patch``)
+     - not proved
+     - The word written during reset is written again before a traceback reads it, as in release 2.0. No proof
+       was run, since a miter of the ACS unit and the traceback holds both decision memories.
+   * - ``clock_gate.sv:12``, candidate gate of local channel 0 held open (``control_filter_candidate_gate.patch``)
+     - caught by a port test
+     - The candidate then takes the control word of every cycle, so the compare at the next trailer sees the word
+       of the cycle before it. The ``mode_change_local`` run (``mode_change_local.patch``) offers the change of
+       ``mode_change`` on channel 8. Channel 8 then ends in mode 4 instead of 3 and fails the status check, while the
+       unmutated RTL passes, in 21 CPU seconds each.
+   * - ``quad_framer.sv:30``, ``config_qam256`` not reset (``quad_framer_config_qam256.patch``)
+     - not proved
+     - The register differs only in the cycle after a reset cycle, while ``channel_clear`` is set for all four
+       channels. The framer reads it only into decide registers loaded with a held group, and no group is held
+       in that cycle. The proof of the framer with ``scan_en`` low gave no answer in 600 s, and the bare framer
+       differs after 13 steps.
+   * - ``sram_128x64.sv:28``, chip enable of decision memory A tied high (``sram_128x64_macro_ce.patch``)
+     - not proved
+     - The macro's clock runs only in cycles with ``ce`` high, so the pin changes nothing while ``scan_en`` is
+       low. With ``scan_en`` high the macro reads in every cycle and the capture register follows it, and the bare
+       unit differs after 5 steps. The proof with ``scan_en`` low (``sram_128x64_functional.sv``, 33,304
+       registers with both memories) gave no answer in 300 s.
+   * - ``uncoded_bits.sv:97``, group taken without a valid block and during an abort
+       (``uncoded_bits_group_taken.patch``)
+     - catchable, no test
+     - A restart in the cycle in which the last group of a block is taken releases the channel's delay region
+       again after the restart cleared its occupancy, and the occupancy wraps below zero, so by the RTL the
+       ingress accepts no more symbols of the channel. A test must restart a busy channel in that one cycle of a
+       block, and none was written.
 
 Known limits
 ------------
