@@ -440,10 +440,11 @@ port_skew = $(call port_skew_run,LIB_FILES="$(call corner_libs,$(2)) $(QUAD_SRAM
 	LEF_FILES="$(QUAD_LEFS)" DEF_FILE=$(1) SDC_FILE=constraints/fec_quad.sdc RC_FILE=flow/scripts/set_rc.tcl \
 	PORT_GROUPS="$(QUAD_PORT_GROUPS)",$(2),$(3))
 
+# the final layouts are timed with their extracted parasitics, the bad inputs with estimates from placement
 port-skew-quad: $(QUAD)/final/fec_quad.gds
 	@mkdir -p $(CHECKS)
-	$(call port_skew,$(QUAD)/final/fec_quad.def,SS,$(CHECKS)/port_skew_ss.log)
-	$(call port_skew,$(QUAD)/final/fec_quad.def,FF,$(CHECKS)/port_skew_ff.log)
+	SPEF_FILE=$(QUAD)/final/fec_quad.spef $(call port_skew,$(QUAD)/final/fec_quad.def,SS,$(CHECKS)/port_skew_ss.log)
+	SPEF_FILE=$(QUAD)/final/fec_quad.spef $(call port_skew,$(QUAD)/final/fec_quad.def,FF,$(CHECKS)/port_skew_ff.log)
 
 port-skew-bad: $(QUAD)/final/fec_quad.gds
 	@mkdir -p $(CHECKS)/port_skew_bad
@@ -466,6 +467,7 @@ top_port_skew_corners = $(call top_port_skew,$(1),SS,$(2)_ss.log); status=$$?; \
 
 port-skew-top: $(TOP)/final/gunnel_fec.gds
 	@mkdir -p $(CHECKS)
+	export SPEF_FILE=$(TOP)/final/gunnel_fec.spef; \
 	$(call top_port_skew_corners,$(TOP)/final/gunnel_fec.def,$(CHECKS)/port_skew_top)
 
 # a register and a partition on one clock net and one input, the partition's pins late by the whole

@@ -13,7 +13,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)]} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
 source [file join [file dirname [info script]] ../flow/scripts/view_latency.tcl]
 
 # insertion delay inside a hardened block, from the max_clock_tree_path table of its timing view at the
