@@ -669,11 +669,17 @@ unit.
        registers with both memories) gave no answer in 300 s.
    * - ``uncoded_bits.sv:97``, group taken without a valid block and during an abort
        (``uncoded_bits_group_taken.patch``)
-     - catchable, no test
+     - caught by a port test
      - A restart in the cycle in which the last group of a block is taken releases the channel's delay region
-       again after the restart cleared its occupancy, and the occupancy wraps below zero, so by the RTL the
-       ingress accepts no more symbols of the channel. A test must restart a busy channel in that one cycle of a
-       block, and none was written.
+       again after the restart cleared its occupancy. The occupancy wraps below zero and the ingress accepts no
+       more symbols of the channel. The ``last_group_restart`` run (``last_group_restart.patch``) runs channels 0
+       and 1 of ``workload`` and stops ``clk`` at the first read of a block's last group on channel 0. It writes
+       the other constellation while the clock is stopped, so the restart arrives five edges after the clock
+       runs again, in the cycle in which the group's third word has returned. The first attempt lands, 132
+       symbols in. The run then needs 80 further symbols of channel 0, each within 1,500 cycles, and a checked
+       packet and clean status on channel 1. The mutant fails the occupancy assertion of the ingress two cycles
+       after the restart and, with assertions off, the symbol check at the first symbol. The unmutated RTL
+       passes in 3 CPU seconds.
 
 Known limits
 ------------
