@@ -502,8 +502,9 @@ The kit's SRAM views charge 1.345 pJ on each edge of a clock pin whatever ``ce_i
 freely draws 2.69 mW a pin at 1 GHz, while the workload accesses each macro in a few percent of the cycles. From
 release 2.0 each SRAM wrapper drives every clock pin of its macro through the ``clock_gate`` wrapper, enabled by the
 access of that cycle on that port and held open by ``scan_en``. The gate's reset input is tied low, because the macro
-holds no state that a reset must reach. The read-capture register beside the macro stays on the free clock with its
-own enable, so read data is taken one cycle after the read whether the gate is open then or not.
+holds no state that a reset must reach. In release 2.0 the read-capture register beside the macro stayed on the free
+clock with its own enable. From release 2.1 it has a gate of its own, enabled in the cycle after a read (see "Register
+clock gates" below).
 
 .. list-table::
    :header-rows: 1
@@ -614,13 +615,18 @@ Width. In release 2.0 (run q19) a scan flop drew 1.18 uW of internal power on th
 enable is high in a share d of the cycles saves about n x 1.12 x (1 - d) uW for the gate's 0.4 uW, so it pays from
 n = 0.36 / (1 - d). Up to d = 0.9, one cycle in ten with the enable low, that is n of at least 3.6, so groups of four
 registers and more are gated. A narrower group with a load condition of its own stays free, and one whose load
-condition equals a gate's joins that gate. A group whose enable is high in more than nine cycles of ten is gated all
-the same, because its load condition is stated in the RTL and its gate costs less than one register.
+condition and reset equal a gate's join that gate. The enables' duty on the workload was not measured gate by gate, so
+a group whose enable is high in more than nine cycles of ten may lose up to 0.4 uW on its gate, and such groups were
+not singled out.
 
 Registers that stay free. Synchronizer stages, registers that load in every cycle, groups under the width, and the
 port registers, which capture a level's input or drive its output with no register between. Port registers stay on
-the free clock so that each port group keeps the tree's insertion delay, which the port budgets count from (see
-"Clock tree" above). The specification lists them by level, with their counts, and ``make free-registers-quad`` and
+the free clock so that each port group keeps the free registers' insertion delay, which the tree balances against the
+partitions and the port budgets count from. Two gated groups lie on port paths all the same: the egress FIFO's
+pointers, fill count and entries, which ``out_ready`` reaches through their gates' enables and the fill count's data,
+and the status copy words, which reach ``ahb_hrdata`` through the read multiplexer and have been gated since release
+1.1. Their gates' enables are timed from the port like any register input, and the port-skew check counts their
+registers in the egress and AHB groups. The specification lists them by level, with their counts, and ``make free-registers-quad`` and
 ``free-registers-top`` compare that list with the final netlists. Data registers that load every cycle and are read
 only with a valid bit of their own (the add-compare-select candidates, the best-state tree, the branch metrics and the
 ingress issue stage) are not gated, because their RTL states no load condition and a new one would be logic added
@@ -725,6 +731,11 @@ for power alone.
      - 4649
      - 978
 
+Arrays. A group kept in an array with one gate per entry (FIFO entries, per-channel counters, the per-context
+start states) is declared as a packed array. Written by one always block per entry on its own gated clock, an
+unpacked array is taken for a memory with one write port per clock, which the sign-off's RTL equivalence cannot map
+to registers (run q20, 17 arrays of the partition).
+
 Placement. The gate's output net reaches every register of its group before the tree is built, so global placement
 pulls the gate into its group, and no step places it. The memory gates keep their placement beside the macro pin
 ("Memory clock gates").
@@ -812,10 +823,11 @@ than the select had. The tightest are listed below with their start points.
 Hold between gated and free leaves is repaired at FF with the flow's 10 ps margin, like every other path, and
 sign-off's hold at FF includes it.
 
-Power. Release 2.0 put the partition's free registers at 2.77 mW and its free clock leaves at 1.07 mW (run q19), and
-the top's at 3.12 mW and 2.08 mW. About 1,460 registers of the partition and 1,640 of the top move behind gates, which
-at 1.1 uW a register was expected to save about 1.6 mW a partition and 1.8 mW at the top, or about 8 mW for the
-block, since each partition counts four times. The partition's sign-off power falls from 8.33 mW to 6.57 mW (run q20).
+Power. Release 2.0 put the partition's 2,348 free registers at 2.77 mW and its free clock leaves at 1.07 mW (run
+q19), and the top's 2,673 free registers at 3.12 mW and 2.08 mW. In release 2.1, 1,460 of the partition's registers
+and 1,643 of the top's move behind gates (the partition's gated registers rise from 1,731 to 3,191, the top's from
+3,006 to 4,649), which at 1.1 uW a register was expected to save about 1.6 mW a partition and 1.8 mW at the top, or
+about 8 mW for the block, since each partition counts four times. The partition's sign-off power falls from 8.33 mW to 6.57 mW (run q20).
 The figures by unit and group are in :doc:`../runs/clock_gating`.
 
 Routing

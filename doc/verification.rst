@@ -632,8 +632,12 @@ gave no answer on the depuncture pair, finding no relation between its registers
        ``warm`` is set either way. The patch does not apply to the gated RTL of release 2.1, so the proof is no
        longer run.
 
-Release 2.1 puts most register groups behind clock gates, and its partition draw (run q20_full) catches 25 of 30
-mutants. The five survivors are listed below with their class. The patches of the mutants lie in
+Release 2.1 puts most register groups behind clock gates. The partition's draw from the first gated RTL (run
+q20_full) caught 25 of 30 mutants and left the five survivors below. The RTL that followed declares the gated
+per-entry arrays packed (see "Register clock gates" in :doc:`flow`), and on it (run q21) the command set aside
+``quad_framer.sv:30`` and ``sram_128x64.sv:28`` by its own rule (only scan mode or a RAM's idle pins change) and
+drew two others in their place, both caught, so the partition keeps 27 of 30 and its mutants check passes with the
+other three as survivors. The patches of the mutants lie in
 ``tests/cases/mutants`` and the testbench patches in ``tests/bench_patches``; neither is applied to the locked
 testbench. The partition's draw holds its mutant in one instance, whereas a patch changes every instance of the
 unit.
