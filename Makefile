@@ -633,8 +633,9 @@ signoff: final-quad abstract-quad final-top flat-timing
 	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$$level.toml | tee $(BUILD)/logs/signoff_$$level.log; \
 	  grep -q 'SIGNOFF PASS' $(BUILD)/logs/signoff_$$level.log || failed="$$failed $$level"; \
 	done; \
-	$(SUBMAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(SUBMAKE) --no-print-directory macro-clocks-quad macro-clocks-top || failed="$$failed macro-clocks"; \
+	$(SUBMAKE) -k --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(SUBMAKE) --no-print-directory macro-clocks-quad macro-clocks-top clock-gates-quad clock-gates-top \
+	  || failed="$$failed clock-reports"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: every level gives SIGNOFF PASS and the own checks pass"
 
