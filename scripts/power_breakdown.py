@@ -152,6 +152,55 @@ def free_registers(folder, netlist, rows):
     return summary
 
 
+def by_unit(rows):
+    units = defaultdict(lambda: defaultdict(float))
+    for name, cell, _, _, _, total in rows:
+        units[unit(name)][kind(name, cell)] += total
+    return units
+
+
+def compare_units(label, before, after):
+    names = sorted(set(before) | set(after), key=lambda name: -sum(before.get(name, {}).values()))
+    lines = []
+    sums = [0.0, 0.0]
+    for name in names:
+        values = [sum(before.get(name, {}).values()), sum(after.get(name, {}).values())]
+        sums = [total + value for total, value in zip(sums, values)]
+        lines.append([name, f"{values[0]:.3f}", f"{values[1]:.3f}", f"{values[1] - values[0]:+.3f}"])
+    lines.append(["all", f"{sums[0]:.3f}", f"{sums[1]:.3f}", f"{sums[1] - sums[0]:+.3f}"])
+    table(f"Power by unit, before and {label}", ["Unit (mW)", "before", label, "change"], lines)
+
+
+def clock_network(netlist, rows):
+    # clock gates, the tree's buffers and the registers by the source of their clock, with the power of each
+    cells, driver = netlist_cells(netlist)
+    power = {name: total for name, _, _, _, _, total in rows}
+    counts = defaultdict(lambda: [0, 0.0])
+    for name, (cell, pins) in cells.items():
+        if name not in power:
+            fail(f"{netlist} has {name}, which instances.tsv lacks")
+        if cell.startswith("ICG"):
+            part = "clock gates"
+        elif BUFFER.match(cell) and CLOCK_TREE.match(name):
+            part = "clock tree buffers"
+        elif REGISTER.match(cell):
+            source = clock_source(cells, driver, pins)[0]
+            part = "registers behind gates" if source == "gate" else "registers on the free clock"
+        else:
+            continue
+        counts[part][0] += 1
+        counts[part][1] += power[name]
+    return counts
+
+
+def compare_clocks(label, before, after):
+    parts = ["clock gates", "clock tree buffers", "registers on the free clock", "registers behind gates"]
+    table(f"Clock network, before and {label}",
+          ["Part", "count before", f"count {label}", "power before (mW)", f"power {label} (mW)"],
+          [[part, text(before[part][0]), text(after[part][0]), f"{before[part][1]:.3f}", f"{after[part][1]:.3f}"]
+           for part in parts])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
@@ -160,6 +209,10 @@ def main():
     parser.add_argument("--before")
     parser.add_argument("--label")
     parser.add_argument("--netlist")
+    parser.add_argument("--before-block", action="append", default=[],
+                        help="NAME=REPORT: a hardened block of the --before report, counted at the power of its own run")
+    parser.add_argument("--before-netlist",
+                        help="the netlist of the --before report, for the clock network and free registers before")
     parser.add_argument("--block", action="append", default=[],
                         help="NAME=REPORT: a hardened block counted at the power of its own run")
     arguments = parser.parse_args()
@@ -172,7 +225,20 @@ def main():
 
     # level groups
     if arguments.before:
-        before = figures(arguments.before)
+        before = dict(figures(arguments.before))
+        # a run that left the blocks out counts them as sign-off does, in the total and the macro group
+        counts_before = defaultdict(int)
+        for _, cell, *_ in instances(arguments.before):
+            counts_before[cell] += 1
+        for block in arguments.before_block:
+            name, _, folder = block.partition("=")
+            if not folder:
+                fail(f"--before-block {block} is not NAME=REPORT")
+            if not counts_before[name]:
+                fail(f"the --before report has no instance of {name}")
+            added = counts_before[name] * figures(folder)["power_mw"]
+            before["power_mw"] += added
+            before["macro_power_mw"] += added
         table(f"Power groups of {label}", ["Group (mW)", "before", label],
               [[name, f"{before[key]:.3f}", f"{after[key]:.3f}"] for key, name in GROUPS])
     else:
@@ -204,9 +270,7 @@ def main():
     table(f"Instances and fixed figures of {label}", ["Part", "mW"], lines)
 
     # units by kind of cell
-    units = defaultdict(lambda: defaultdict(float))
-    for name, cell, _, _, _, total in rows:
-        units[unit(name)][kind(name, cell)] += total
+    units = by_unit(rows)
     order = sorted(units, key=lambda name: -sum(units[name].values()))
     totals = [sum(units[name].get(column, 0.0) for name in order) for column in KINDS]
     # a unit without cells of a kind shows none rather than a zero
@@ -241,7 +305,33 @@ def main():
     table(f"Leakage of {label} by threshold voltage", ["Cells", "count", "leakage (mW)"],
           [[flavor] + [text(value) for value in values] for flavor, values in sorted(flavors.items())])
 
-    if arguments.netlist:
+    if arguments.before:
+        compare_units(label, by_unit(instances(arguments.before)), units)
+
+    if arguments.before_netlist and not (arguments.before and arguments.netlist):
+        fail("--before-netlist needs --before and --netlist")
+    if arguments.before_netlist:
+        before_rows = instances(arguments.before)
+        compare_clocks(label, clock_network(arguments.before_netlist, before_rows),
+                       clock_network(arguments.netlist, rows))
+        before_summary = free_registers(arguments.before, arguments.before_netlist, before_rows)
+        after_summary = free_registers(arguments.report, arguments.netlist, rows)
+        names = sorted(set(before_summary) | set(after_summary),
+                       key=lambda name: -before_summary.get(name, [0, 0, 0.0])[2])
+        lines = []
+        sums = [0, 0, 0, 0, 0.0, 0.0]
+        for name in names:
+            old_line = before_summary.get(name, [0, 0, 0.0, 0, 0.0])
+            new_line = after_summary.get(name, [0, 0, 0.0, 0, 0.0])
+            values = [old_line[0], new_line[0], old_line[1], new_line[1], old_line[2], new_line[2]]
+            sums = [total + value for total, value in zip(sums, values)]
+            lines.append([name] + [text(value) for value in values])
+        table(f"Registers on the free clock, before and {label}",
+              ["Unit", "registers before", "registers after", "free before", "free after",
+               "their internal before (mW)", "their internal after (mW)"],
+              lines + [["all"] + [text(value) for value in sums]])
+
+    if arguments.netlist and not arguments.before_netlist:
         summary = free_registers(arguments.report, arguments.netlist, rows)
         order = sorted(summary, key=lambda name: -summary[name][2])
         totals = [sum(summary[name][index] for name in order) for index in range(5)]
