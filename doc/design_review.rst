@@ -504,3 +504,15 @@ mode change and a sync loss, scan shift and capture, hold at FF and the port reg
      - wording
      - The table counts the final netlists, where synthesis has removed constant bits.
      - ``make free-registers-quad``
+   * - H15
+     - Found by the top's reset X-check, not by the reviewer. Both resets released at their minimum lengths: the core
+       leaves reset about 7 ns after power-up, before the AHB side's own reset has reached its registers (three
+       ``hclk`` cycles through its synchronizer), so the settings request seen by the core is still unknown. The core's
+       settings copies, now behind their gate, load unknown values in the four-state simulation, and an unknown
+       restart then makes the ingress's occupancy assertion fail. In hardware the gate loads whatever the multiplexer
+       would have loaded, so release 2.0 had the same window, hidden by the simulator's reading of an unknown select.
+     - major
+     - None in release 2.1: the core would need to ignore a request until the AHB side has been reset since its own
+       reset ended, a change to the settings handshake that this release does not make. Listed as a miss.
+     - ``make reset-xcheck-top`` fails (listed in ``signoff/pending`` and the README)
+

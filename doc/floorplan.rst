@@ -429,7 +429,8 @@ Each level must keep at least 1% of its logic cells as spares (``SPARE_MIN_SHARE
 placement, once the groups out of reach are gone. The partition's 4,055 registers make a register fix as likely as a
 gate fix, so each group has four flops. The top's count follows from its spacing, not from the floor: its logic lies
 in narrow channels spread over a large die, so it needs many small groups. The counts that the layout of release 1.2
-placed are given in the run record of the spares (``runs/spare_cells.rst``). The layouts of commit 71e13e8 keep these:
+placed are given in the run record of the spares (``runs/spare_cells.rst``). The layouts of release 2.1 (runs q23
+and t56) keep these:
 
 .. list-table::
    :header-rows: 1
@@ -437,21 +438,23 @@ placed are given in the run record of the spares (``runs/spare_cells.rst``). The
    * - Count after global placement
      - Partition
      - Top
-   * - groups placed, removed, kept
-     - 6, 0, 6
-     - 128, 24, 104
+   * - groups placed, removed after global placement, removed after the placement repair, kept
+     - 6, 0, 0, 6
+     - 128, 18, 4, 106
    * - spares placed, kept
      - 144, 144
-     - 1,225, 1,009
+     - 1,240, 1,043 (one ``hclk`` flop added)
    * - spares kept, share of the logic cells
-     - 1.07% of 13,460
-     - 4.05% of 24,908
+     - 1.22% of 11,765
+     - 4.28% of 24,390
 
-The partition's core is full of logic, so none of its groups goes, and its largest gap from a cell to a spare gate
-stays at 30.2 um. At the top it is 26.1 um. The top's 24 removed groups stood in the die's
-corners and along its south edge beyond the partitions, 41.8 to 89.6 um from the nearest logic cell. None of them
-held a flop, since they stood in bins without registers. After the clock tree and routing the partition's 144 spares
-are 1.00% of its 14,413 logic cells, because the tree and the repairs add cells after the floor is counted.
+The partition's core is full of logic, so none of its groups goes, and its largest gap from a cell to a spare flop
+is 30.2 um. The top's removed groups stood in the die's corners and along its south edge beyond the partitions. The
+18 that global placement left without logic in reach held no flop, since they stood in bins without registers; the
+four that the repair after placement left so (``spare_g03`` and ``spare_g06`` to ``spare_g08``) held gates alone and
+go before detailed placement (``spare_reach.tcl``, its late pass). In release 2.0, with the rule of commit 71e13e8,
+24 groups went. After the clock tree and routing the top's 1,043 spares are 3.69% of its 28,293 logic cells, because
+the tree and the repairs add cells after the floor is counted.
 
 Spacing
 ~~~~~~~
@@ -498,7 +501,7 @@ groups removed and the counts that are left, and stops the stage when the spares
 
 Placement repair can still put a repeater where a group was removed. A scan link that crosses a bare strip of the top
 (from the south channel to the registers north of a partition) is buffered along its way, and in the layouts of commit
-71e13e8 one such buffer stood 50.2 um from the nearest spare. Buffers and inverters whose loads are scan inputs and
+71e13e8, on the RTL of release 2.0, one such buffer stood 50.2 um from the nearest spare. Buffers and inverters whose loads are scan inputs and
 scan outputs alone carry nothing that a fix could change, so the floorplan check holds them to no gap.
 
 The budget holds for one spare gate on the way. A fix of two gates in series (a select from ``inv`` and ``ao22``), or
@@ -611,8 +614,8 @@ instance a line), and the check fails on a spare in use that the list does not n
 in use. Without a list every spare in use fails, as it must on a released base. ``make check-floorplan-metal-bad``
 moves one spare input off its tie net in a copy of the top's final DEF and shows the check failing on it. On the
 layouts of release 1.2 (runs q17 and t46, which rebuilt q16 and t45 byte for byte), release 2.0 (runs q19 and t49)
-and commit 71e13e8 (groups out of reach removed) the check gives these figures, the same in the top's placed and final
-DEF:
+and release 2.1 (runs q23 and t56, groups out of reach removed) the check gives these figures, the same in the top's
+placed and final DEF but for the largest ``clk`` gap, 24.0 um placed and 24.2 um final:
 
 .. list-table::
    :header-rows: 1
@@ -622,36 +625,36 @@ DEF:
      - Top, 1.2
      - Partition, 2.0
      - Top, 2.0
-     - Partition, 71e13e8
-     - Top, 71e13e8
+     - Partition, 2.1
+     - Top, 2.1
    * - flops on ``clk``, for registers
      - 24, for 4,055
      - 43, for 3,855
      - 24, for 4,055
      - 55, for 3,855
      - 24, for 4,055
-     - 55, for 3,855
+     - 59, for 3,855
    * - flops on ``hclk``, for registers
      - none
      - 9, for 1,772
      - none
      - 18, for 1,772
      - none
-     - 18, for 1,772
+     - 30, for 1,772
    * - largest gap on ``clk``, ``hclk`` (um)
      - 30.5, none
      - 28.0, 29.2
      - 30.1, none
      - 27.0, 28.1
-     - 30.1, none
-     - 27.0, 28.2
+     - 30.2, none
+     - 24.0, 33.8
    * - spares in use
      - none of 144
      - none of 1,204
      - none of 144
      - none of 1,225
      - none of 144
-     - none of 1,009
+     - none of 1,043
 
 Stages
 ------

@@ -632,7 +632,7 @@ only with a valid bit of their own (the add-compare-select candidates, the best-
 ingress issue stage) are not gated, because their RTL states no load condition and a new one would be logic added
 for power alone.
 
-.. list-table:: Clock gates and registers by unit (partition: run q20; top: run t50)
+.. list-table:: Clock gates and registers by unit (runs q23 and t56, the same counts as runs q20 and t50)
    :header-rows: 1
 
    * - Level
@@ -741,22 +741,60 @@ pulls the gate into its group, and no step places it. The memory gates keep thei
 ("Memory clock gates").
 
 Clock tree. The tree builder gives each gated net a tree of its own below the gate, one ``BUFx12_ASAP7_75t_L`` or more
-beside the group, and counts the gate's delay when it balances the gate's clock pin against the free registers. With
-most registers behind gates, a skew bound of 30 ps left the gated branches 18 to 32 ps after the free ones in the
-partition, which put the pin registers 16 ps before the mean arrival, and the ingress missed setup by 8 ps. The bound
-is 20 ps from release 2.1, and each gate's registers then arrive 6 ps before to 10 ps after the free ones. The tree
-is about 20 ps deeper for it, because the free branches take one more level to meet the gated ones. The top's tree
-has no bound. Its gated registers arrive 9 ps before to 40 ps after the free ones of ``clk``, the bank groups latest,
-and its port registers stay within 24 ps of the mean arrival at SS (sign-off allows 50), while setup and hold meet. ``make clock-gates-quad`` and
-``clock-gates-top`` print each gate's registers, their arrival against the free registers and the slack of its enable
-at SS and FF, on the routed layout with extracted parasitics.
+beside the group, and counts the gate's delay when it balances the gate's clock pin against the free registers. In the
+partition, with most registers behind gates, a skew bound of 30 ps left the gated branches 18 to 32 ps after the free
+ones (run q20 at SS), which put the pin registers 16 ps before the mean arrival, and the ingress missed setup by
+8 ps. The bound is 20 ps from release 2.1. The tree is then about 20 ps deeper, because the free branches take one
+more level to meet the gated ones, and the ingress budget moved by 10 ps from flat timing (see "Rebudget from flat
+timing"). The figures of the release run are in the table below.
+
+The top's tree keeps the builder's default, since its port budgets are met with room and sign-off allows its port
+registers 50 ps from the mean arrival. Its gated registers arrive up to 40 ps after the free ones of ``clk`` (run
+t51), the bank groups latest. Two steps of the top's clock branch therefore count the free registers alone, where
+the port registers are: the partitions land ``CLOCK_PARTITION_LAG`` after the mean of the top's free registers (with
+the mean of all registers they came 45.3 ps after ``port_open``, run t51), and the scan chain ends are free registers
+chosen nearest the partitions' arrival, since the partitions' scan pins share the top's scan port groups. The
+port-skew check times both levels' final layouts with their extracted parasitics, as sign-off does. With placement
+estimates the top's scan group spread 31.7 ps at FF (run t54), the estimate pricing the spine's long clock branches
+differently from the layout tool, where extraction gives 11.1 ps.
+
+.. list-table:: Clock trees of release 2.1 (runs q23 and t56, routed, extracted, SS)
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - the tree builder's bound on skew (ps)
+     - 20
+     - none
+   * - clock tree buffers (release 2.0)
+     - 233 (132)
+     - 603 (436)
+   * - free registers of ``clk``, mean arrival (ps)
+     - 180.3, 888 registers
+     - 459.6, 950 registers
+   * - gated registers against the free ones (ps)
+     - +0.3 to +24.5
+     - -10.1 to +27.8
+   * - widest port group, own check (ps)
+     - 3.1
+     - 22.0 (``hclk``), 20.6 (``clk``)
+   * - SRAM clock pins against the registers (ps)
+     - -0.8 to +2.8
+     - +62.7 to +83.5
+
+The figures before and after by unit are in :doc:`../runs/clock_gating`.
+
+``make clock-gates-quad`` and ``clock-gates-top`` print each gate's registers, their arrival against the free
+registers of its clock and the slack of its enable at SS and FF, and the worst slack into the named critical paths
+that the gates moved, on the routed layout with extracted parasitics.
 
 Enables. The gate's latch holds the enable while the clock is high, so the enable must settle before the rising edge at
 the gate's clock pin, which is reached 30 to 60 ps before its registers (the gate and the buffer below it). Each enable
 is the select of the multiplexer that it replaces and comes from the same registers, so it has that much less time
 than the select had. The tightest are listed below with their start points.
 
-.. list-table:: Worst enable setup by unit at SS (runs q20 and t50)
+.. list-table:: Worst enable setup by unit at SS (runs q23 and t56)
    :header-rows: 1
 
    * - Level
@@ -765,60 +803,60 @@ than the select had. The tightest are listed below with their start points.
      - Gate and start point
    * - partition
      - u_framer
-     - +113.7
-     - ``g_control[1].u_control_filter.u_candidate_gate`` from ``u_frame_sync.decide_locked``
+     - +115.9
+     - ``g_control[1].u_control_filter.u_mode_gate`` from ``u_frame_sync.decide_locked``
    * - partition
      - u_uncoded
-     - +173.7
-     - ``g_base[2].u_base_gate`` from ``u_traceback.block_channel[1]``
+     - +168.4
+     - ``g_base[3].u_base_gate`` from ``u_traceback.block_channel[1]``
    * - partition
      - u_ingress
-     - +179.5
-     - ``u_read_gate`` from ``read_select[4]``
+     - +205.8
+     - ``u_read_gate`` from ``read_select[7]``
    * - partition
      - u_traceback
-     - +224.8
-     - ``g_block[1].u_gate`` from the level's ``reset``
+     - +218.6
+     - ``u_gate`` from ``block_channel[1]``
    * - partition
      - u_best
-     - +228.9
+     - +228.2
      - ``u_gate`` from ``u_restart.restart[3]``
    * - partition
-     - u_depuncture
-     - +240.2
-     - ``g_count[1].u_gate`` from the level's ``reset``
-   * - partition
      - u_acs
-     - +255.0
-     - ``u_path_metrics.g_context[5].u_gate`` from ``u_restart.restart[3]``
-   * - top
-     - u_deinterleaver
-     - +96.9
-     - ``u_ring_data_gate`` from ``u_mpeg_sync.write_pending``
+     - +257.1
+     - ``u_path_metrics.g_context[1].u_gate`` from ``u_restart.restart[3]``
+   * - partition
+     - u_depuncture
+     - +299.7
+     - ``g_count[0].u_gate`` from the level's ``reset``
    * - top
      - u_egress_fifo
-     - +124.1
-     - ``g_entry[0].u_gate`` from the port ``out_ready``
+     - +67.6
+     - ``g_entry[8].u_gate`` from the port ``out_ready``
+   * - top
+     - u_deinterleaver
+     - +96.2
+     - ``u_ring_data_gate`` from ``u_mpeg_sync.channel[0]``
    * - top
      - u_mpeg_sync
-     - +185.8
-     - ``u_work_gate`` from ``a_boundary_index[1]``
+     - +109.8
+     - ``u_request_gate`` from ``work[55]``
    * - top
      - u_rs_decoder
-     - +193.9
+     - +231.8
      - ``u_arbiter.u_channel_gate`` from ``u_arbiter.pointer[0]``
    * - top
      - u_status_counters
-     - +241.3
-     - ``g_channel[12].u_corrected_gate`` from ``u_status_sync.take_channel[2]``
-   * - top
-     - u_settings_sync
-     - +280.6
-     - ``u_load_gate`` from ``u_reset_control.core_reset``
+     - +317.1
+     - ``g_channel[9].u_corrected_gate`` from ``u_status_sync.take_channel[3]``
    * - top
      - u_status_sync
-     - +471.2
-     - ``u_hold_gate`` from ``u_reset_control.core_reset``
+     - +401.8
+     - ``u_take_gate`` from ``u_reset_control.core_reset``
+   * - top
+     - u_settings_sync
+     - +421.5
+     - ``u_load_gate`` from ``u_reset_control.core_reset``
 
 Hold between gated and free leaves is repaired at FF with the flow's 10 ps margin, like every other path, and
 sign-off's hold at FF includes it.
@@ -827,7 +865,9 @@ Power. Release 2.0 put the partition's 2,348 free registers at 2.77 mW and its f
 q19), and the top's 2,673 free registers at 3.12 mW and 2.08 mW. In release 2.1, 1,460 of the partition's registers
 and 1,643 of the top's move behind gates (the partition's gated registers rise from 1,731 to 3,191, the top's from
 3,006 to 4,649), which at 1.1 uW a register was expected to save about 1.6 mW a partition and 1.8 mW at the top, or
-about 8 mW for the block, since each partition counts four times. The partition's sign-off power falls from 8.33 mW to 6.57 mW (run q20).
+about 8 mW for the block, since each partition counts four times. The partition's sign-off power fell from 8.33 mW to 6.57 mW in the first layout (run q20) and is 6.53 mW in
+the release (run q23), 1.80 mW less than in release 2.0; the block's falls from 99.6 mW to 90.7 mW (run t56), 7.2 mW of
+it in the four partitions and 1.7 mW at the top.
 The figures by unit and group are in :doc:`../runs/clock_gating`.
 
 Routing

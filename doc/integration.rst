@@ -4,11 +4,12 @@ Integration notes
 A gateway chip carries two instances of ``gunnel_fec``, each serving 16 SC-QAM channels, for 32 channels in all. The
 block is a hard macro built in ASAP7 for a 1.0 GHz core clock. Inside it the partition ``fec_quad`` is placed four
 times beside a spine of 16 deinterleaver banks (see :doc:`floorplan`). Ports, registers and their behaviour are given
-in :doc:`interface`. This manual gives what the chip needs around the block for release 2.0. Its function, ports and
-registers are those of release 1.3, whose read-only error is now part of the RTL (see "Registers"), and it gates the
-clock of every SRAM by its accesses, which lowers the block's power on the workload (see "Power"). Both levels are
-laid out afresh from the RTL on the floorplans, pins, outlines and spare-cell plans of release 1.2. The figures come
-from one clean sign-off run of commit c74ad5d in a fresh clone with an empty build folder (runs q19 and t49).
+in :doc:`interface`. This manual gives what the chip needs around the block for release 2.1. Its function, ports and
+registers are those of release 2.0 (see "Registers"). Every register group that holds its value in some cycles runs
+on a clock gate of its own, as every SRAM clock has since release 2.0, which lowers the block's power on the workload
+(see "Power"). Both levels are laid out afresh from the RTL on the floorplans, pins, outlines and power grids of
+release 2.0. The figures come from one clean sign-off run of commit 5fbdb8a in a fresh clone with an empty build
+folder (runs q23 and t56).
 
 Hand-off set
 ------------
@@ -315,17 +316,18 @@ Clocks
      - west edge
      - 1000 ps
      - 10 ns
-     - 420.6
-     - 241.6
+     - 436.0
+     - 249.5
    * - ``hclk``
      - north edge
      - 2500 ps (400 MHz at most)
      - 10 ns
-     - 237.0
-     - 137.3
+     - 248.2
+     - 142.6
 
 The two clocks have no phase relation. The insertion delay is the mean arrival of the clock at the top's own registers
-after its pin, from flat timing of both levels (run t49). The partitions' registers lie 5.1 to 13.6 ps after those of the top at SS and 8.2 to 15.2 ps at FF.
+after its pin, from flat timing of both levels (run t56). The partitions' registers lie 5.6 to 11.9 ps before those
+of the top at SS and from 1.1 ps before to 3.9 ps after at FF.
 The chip's tree balances the block's clock pins against it.
 Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late, and the
 SRAMs by 10%.
@@ -447,7 +449,11 @@ A symbol offered in the first cycle after ``rst_n`` rises is held by the source 
 taken once. A register access whose address phase comes in the first ``hclk`` cycle after ``hresetn`` rises is taken.
 Its data phase waits with ``ahb_hreadyout`` low until the synchronized reset has ended, at most three ``hclk`` cycles.
 The testbench starts with both resets low for 16 ``clk`` cycles, releases ``hresetn`` first and ``rst_n`` four ``clk``
-cycles later, which the chip may follow at power-up. What a reset of one domain alone does is given in
+cycles later, which the chip may follow at power-up. At power-up the registers of the AHB side hold no defined value
+until the synchronized ``hresetn`` has reached them, three ``hclk`` cycles after it falls. A core that leaves reset
+before then can take a settings transfer from them, and the project's four-state reset check, which releases both
+resets at their minimum lengths, fails on that window (finding H15 of :doc:`design_review`). Holding ``rst_n`` low
+until ``hresetn`` has been low for four ``hclk`` cycles, as the testbench does, keeps the core out of it. What a reset of one domain alone does is given in
 :doc:`interface`.
 
 Registers
@@ -548,7 +554,8 @@ of the two levels add. The top's drop analysis loads each partition's supply pin
 on the workload, as the partition's own sign-off run of the same build gives it in the table below, each bank with
 3 mW and the block buffer with 1 mW. Inside the partition each SRAM counts 1 mW, which that power includes. From
 release 2.0 every SRAM clock is gated by its accesses, which brought the partition from 15.9 mW to 8.3 mW and the
-block from 172.4 mW to 99.6 mW. The SRAM figures rest on the kit's views and are estimates (see "SRAMs" below).
+block from 172.4 mW to 99.6 mW, and from release 2.1 every register group that holds its value, which brought them to
+6.5 mW and 90.7 mW. The SRAM figures rest on the kit's views and are estimates (see "SRAMs" below).
 
 .. list-table::
    :header-rows: 1
@@ -558,16 +565,16 @@ block from 172.4 mW to 99.6 mW. The SRAM figures rest on the kit's views and are
      - Power (mW)
      - Static IR drop (%)
    * - ``fec_quad``, one instance
-     - 8.3
-     - 0.23
+     - 6.5
+     - 0.18
    * - ``gunnel_fec`` with its four partitions
-     - 99.6
-     - 0.49
+     - 90.7
+     - 0.59
    * - both levels
      -
-     - 0.72
+     - 0.77
    * - a chip with two instances
-     - 199.3
+     - 181.4
      -
 
 The supply mesh of the block is on M8 and M9, and its M9 shapes are the supply pins.
@@ -627,7 +634,10 @@ empty cells, and the chip's memories must be put in before tape-out.
 Open items
 ----------
 
-The block is not signed off. The top's mutants are open, on the project's pending list with their figure. No test
+The block is not signed off: the top's four-state reset check fails on the power-up window given under "Resets",
+which stands on the project's pending list. Both levels pass the sign-off command's own checks; one surviving mutant
+of the top (a first-half clock gate of the depuncture held open in every cycle of its channel) is neither proved
+harmless nor caught by a test. No test
 patterns have been generated, and the change of ``scan_en`` is not timed at the core period. The memories have no
 layout and no timing views at SS and FF. The hand-off check holds the hand-off constraints to the project's own on
 the project's netlists and parasitics, and does not repeat the sign-off's own extraction.

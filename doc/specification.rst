@@ -518,7 +518,7 @@ counts 1 mW, which that power includes, on top of the SRAM views' own figure.
 Releases
 --------
 
-This specification describes release 2.0. Release 1.1 added the COUNTER_CLEAR register and its pending flags in the
+This specification describes release 2.1. Release 1.1 added the COUNTER_CLEAR register and its pending flags in the
 register port and the ``hclk`` side of the status transfer, as a functional ECO on the routed top of release 1.0
 (:doc:`counter_clear`), which made its ``hclk`` scan chain 16 flops longer (1,772). The partitions, the ports, the
 core clock's logic and every other register stayed those of release 1.0.
@@ -537,3 +537,9 @@ placement are those of release 1.2.
 Release 2.0 has the function, ports and registers of release 1.3, with the read-only error in the RTL. It gates the
 clock of every SRAM by its accesses, to cut the block's power on the workload, and both levels are laid out afresh
 from the RTL on the floorplans, pins and outlines of release 1.2.
+
+Release 2.1 has the function, ports, registers and budgets of release 2.0, except the partition's ingress budget
+(see "Rebudget from flat timing" in :doc:`flow`). Every register group that holds its value in some cycles runs on a
+clock gate of its own, under the rule of "Clocks, modes and resets", to cut the power of the registers and of the clock
+tree's leaves, and both levels are laid out afresh from the RTL on the floorplans, pins, outlines and power grids of
+release 2.0, with spare groups only within reach of logic.

@@ -757,3 +757,124 @@ Each run has a short record in this folder.
      - 29,955
      - 62.4%
      - :doc:`power_recovery`, :doc:`releases`
+   * - q20
+     - fec_quad
+     - working tree, the first RTL of release 2.1 with the register groups behind clock gates: 6.57 mW; sign-off fails the RTL check (17 per-entry arrays taken for memories with one write port per clock) and the ingress budget by 0.3 ps; mutants 25 of 30
+     - -0.3 (sign-off)
+     - not kept
+     - not kept
+     - none
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`clock_gating`
+   * - t50
+     - gunnel_fec
+     - working tree, the top of release 2.1 on q20: flat timing leaves the partition's ingress +17.1 ps where the partition alone misses it by 0.3 ps, so the ingress budget moves from 865 to 855 ps
+     - not kept
+     - not kept
+     - not kept
+     - none
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`clock_gating`
+   * - q21
+     - fec_quad
+     - working tree, gated arrays packed and the ingress budget at 855 ps: every sign-off check passes but the record (run without --record), 6.53 mW, mutants 27 of 30
+     - +4.2 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - none
+     - 0 beyond stock rules
+     - 13,174
+     - 58.1%
+     - :doc:`clock_gating`
+   * - t51
+     - gunnel_fec
+     - working tree, the top on q21: the floorplan check fails on an ``hclk`` register 48.9 um from the nearest ``hclk`` spare flop, the partitions land 45.3 ps after ``port_open`` in the ingress group, and the four-state reset check fails (finding H15)
+     - not kept
+     - not kept
+     - not kept
+     - none
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`clock_gating`
+   * - t52
+     - gunnel_fec
+     - working tree, spare flops within two bins and the partitions placed against the top's free registers: the floorplan check still fails, a spare group out of reach after the placement repair and an ``hclk`` gap of 47.1 um
+     - not kept
+     - not kept
+     - not kept
+     - none
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`clock_gating`
+   * - t53
+     - gunnel_fec
+     - working tree, groups removed after the repair and ``hclk`` registers beyond the gap given a spare flop: the port-register skew check fails, the top's scan port group spreading 36.1 ps at FF
+     - not kept
+     - not kept
+     - not kept
+     - none
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`clock_gating`
+   * - t54
+     - gunnel_fec
+     - working tree, scan chain ends among the free registers: the port-register skew check with placement estimates gives 31.7 ps at FF, and 11.1 ps with extracted parasitics, which the check now uses
+     - +8.9 (routed, extracted)
+     - 0
+     - +10.4 (routed)
+     - none
+     - 0 (router)
+     - not kept
+     - not kept
+     - :doc:`clock_gating`
+   * - q22
+     - fec_quad
+     - working tree, the build inputs of release 2.1 rebuilt after a restart of the machine: every sign-off check passes but the record (run without --record), 6.53 mW, mutants 27 of 30 and 19 of 20; final DEF and netlist equal to q23's
+     - +4.2 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - none
+     - 0 beyond stock rules, 36 of 70 windows
+     - 13,174
+     - 58.6%
+     - :doc:`clock_gating`
+   * - t55
+     - gunnel_fec
+     - the same working tree: every sign-off check passes but the record and the levels check (the partition's report lacked its record), 90.7 mW; the top's mutants pass with version 1.6d of the command (26 of 30, 19 of 20), so the mutants' 'tool:' row is removed; own checks all pass but the four-state reset check (finding H15)
+     - +6.2 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 29,881
+     - 62.8%
+     - :doc:`clock_gating`
+   * - q23
+     - fec_quad
+     - clean make signoff of 5fbdb8a (with --record): SIGNOFF PASS (28 checks), 6.53 mW; release run SIGNOFF PASS (29); layout as q22
+     - +4.2 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - none
+     - 0 beyond stock rules, 36 of 70 windows
+     - 13,174
+     - 58.6%
+     - :doc:`clock_gating`, :doc:`releases`
+   * - t56
+     - gunnel_fec
+     - the same run: SIGNOFF PASS (30 checks), mutants 26 of 30 and 19 of 20, 90.7 mW; flat func SS +17.6, FF hold +8.9; own checks 17 of 18 pass, the four-state reset check failing (finding H15); every bad input fails
+     - +6.2 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 29,881
+     - 62.8%
+     - :doc:`clock_gating`, :doc:`releases`

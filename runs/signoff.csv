@@ -1,33 +1,33 @@
 name,figure,value
 fec_quad,bench_cycles,134319
 fec_quad,bench_sustained_msym_per_s,387.7
-fec_quad,cell_area_um2,2521.57
+fec_quad,cell_area_um2,2410
 fec_quad,core_area_um2,5992.69
 fec_quad,die_area_um2,6126.94
 fec_quad,excepted_endpoints,0
 fec_quad,exceptions,1
-fec_quad,hold_slack_ns,0.009329
+fec_quad,hold_slack_ns,0.00634
 fec_quad,period_ns,1
-fec_quad,power_mw,8.33351
-fec_quad,setup_slack_ns,0.009292
-fec_quad,synth_cells,12869
-fec_quad,timed_endpoints,20820
-fec_quad,wire_length_um,64427.8
+fec_quad,power_mw,6.53268
+fec_quad,setup_slack_ns,0.004197
+fec_quad,synth_cells,11258
+fec_quad,timed_endpoints,21102
+fec_quad,wire_length_um,58789.9
 gunnel_fec,bench_cycles,134319
 gunnel_fec,bench_sustained_msym_per_s,387.7
-gunnel_fec,cell_area_um2,4515.83
+gunnel_fec,cell_area_um2,4512.98
 gunnel_fec,core_area_um2,133645
 gunnel_fec,die_area_um2,135229
-gunnel_fec,excepted_endpoints,11916
+gunnel_fec,excepted_endpoints,12140
 gunnel_fec,exceptions,15
-gunnel_fec,hold_slack_ns,0.009695
+gunnel_fec,hold_slack_ns,0.010373
 gunnel_fec,max_delays_ns,13.5
 gunnel_fec,period_ns,1
-gunnel_fec,power_mw,99.6251
-gunnel_fec,setup_slack_ns,0.029713
-gunnel_fec,synth_cells,21906
-gunnel_fec,timed_endpoints,30824
-gunnel_fec,wire_length_um,439818
+gunnel_fec,power_mw,90.6807
+gunnel_fec,setup_slack_ns,0.006237
+gunnel_fec,synth_cells,21262
+gunnel_fec,timed_endpoints,31160
+gunnel_fec,wire_length_um,441873
 gunnel_fec_eco,bench_cycles,134319
 gunnel_fec_eco,bench_sustained_msym_per_s,387.7
 gunnel_fec_eco,cell_area_um2,4290.31
