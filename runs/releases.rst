@@ -54,4 +54,13 @@ constraints, flow settings and scripts), from which its layouts and figures come
        (q19), and ``signoff run --release`` on the same build SIGNOFF PASS (29 checks); ``gunnel_fec`` SIGNOFF OPEN on the mutants,
        25 of 30 caught against 26, at 99.6 mW against 110.0 (t49), in a 'tool:' row of ``signoff/pending``. Not
        signed off. Record: :doc:`power_recovery`.
-
+   * - 2.1
+     - 9bc0bf4
+     - 5fbdb8a
+     - both levels laid out again from the RTL with every register group that holds its value behind a clock gate of
+       its own (111 gates in each partition and 230 at the top, the memory gates among them), on the floorplans,
+       pins, outlines and power grids of release 2.0, with spare groups only within reach of logic. ``fec_quad``
+       SIGNOFF PASS at 6.5 mW against 7.5 (q23), and ``signoff run --release`` on the same build SIGNOFF PASS (29
+       checks); ``gunnel_fec`` SIGNOFF PASS at 90.7 mW against 95.0 (t56), its mutants 26 of 30 with 26 needed. The
+       own checks pass but the top's four-state reset check (finding H15), which stands in ``signoff/pending``, so
+       the release is not signed off. Record: :doc:`clock_gating`.
