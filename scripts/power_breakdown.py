@@ -152,6 +152,17 @@ def free_registers(folder, netlist, rows):
     return summary
 
 
+def block_power(blocks, option):
+    # NAME=REPORT entries: each hardened block at the power of its own run
+    found = {}
+    for block in blocks:
+        name, _, folder = block.partition("=")
+        if not folder:
+            fail(f"{option} {block} is not NAME=REPORT")
+        found[name] = figures(folder)["power_mw"]
+    return found
+
+
 def by_unit(rows):
     units = defaultdict(lambda: defaultdict(float))
     for name, cell, _, _, _, total in rows:
@@ -218,27 +229,26 @@ def main():
     arguments = parser.parse_args()
     if bool(arguments.limits) != bool(arguments.config):
         fail("--limits and --config go together")
+    if arguments.before_netlist and not (arguments.before and arguments.netlist):
+        fail("--before-netlist needs --before and --netlist")
 
     after = figures(arguments.report)
     rows = instances(arguments.report)
     label = arguments.label or Path(arguments.report).name
 
     # level groups
+    before_rows = instances(arguments.before) if arguments.before else []
     if arguments.before:
         before = dict(figures(arguments.before))
         # a run that left the blocks out counts them as sign-off does, in the total and the macro group
         counts_before = defaultdict(int)
-        for _, cell, *_ in instances(arguments.before):
+        for _, cell, *_ in before_rows:
             counts_before[cell] += 1
-        for block in arguments.before_block:
-            name, _, folder = block.partition("=")
-            if not folder:
-                fail(f"--before-block {block} is not NAME=REPORT")
+        for name, power in block_power(arguments.before_block, "--before-block").items():
             if not counts_before[name]:
                 fail(f"the --before report has no instance of {name}")
-            added = counts_before[name] * figures(folder)["power_mw"]
-            before["power_mw"] += added
-            before["macro_power_mw"] += added
+            before["power_mw"] += counts_before[name] * power
+            before["macro_power_mw"] += counts_before[name] * power
         table(f"Power groups of {label}", ["Group (mW)", "before", label],
               [[name, f"{before[key]:.3f}", f"{after[key]:.3f}"] for key, name in GROUPS])
     else:
@@ -252,11 +262,7 @@ def main():
     summed = sum(row[5] for row in rows)
     lines = [["instances.tsv", f"{summed:.3f}"]]
     fixed = additions([arguments.limits, arguments.config]) if arguments.limits else {}
-    for block in arguments.block:
-        name, _, folder = block.partition("=")
-        if not folder:
-            fail(f"--block {block} is not NAME=REPORT")
-        fixed[name] = figures(folder)["power_mw"]
+    fixed.update(block_power(arguments.block, "--block"))
     for cell in sorted(fixed):
         if counts[cell]:
             lines.append([f"{counts[cell]} x {fixed[cell]:.4g} ({cell})", f"{counts[cell] * fixed[cell]:.3f}"])
@@ -306,12 +312,9 @@ def main():
           [[flavor] + [text(value) for value in values] for flavor, values in sorted(flavors.items())])
 
     if arguments.before:
-        compare_units(label, by_unit(instances(arguments.before)), units)
+        compare_units(label, by_unit(before_rows), units)
 
-    if arguments.before_netlist and not (arguments.before and arguments.netlist):
-        fail("--before-netlist needs --before and --netlist")
     if arguments.before_netlist:
-        before_rows = instances(arguments.before)
         compare_clocks(label, clock_network(arguments.before_netlist, before_rows),
                        clock_network(arguments.netlist, rows))
         before_summary = free_registers(arguments.before, arguments.before_netlist, before_rows)
