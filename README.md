@@ -45,7 +45,9 @@ an empty build folder, rebuilt both levels in 108 minutes and gave:
 
 The power figures rest on the kit's SRAM views and are estimates (see the record). Release 2.1 is commit 9bc0bf4 (its records)
 in [Releases](runs/releases.rst), with the build inputs of commit 5fbdb8a; the commits between them add a testbench
-patch and its mutant, and the commit after it this README and the release list; release 2.0 stays buildable from its
+patch and its mutant, and later commits change this README, the release list, the wording of the pending list's
+reasons and the power breakdown script's structure (it prints the record's tables unchanged), none of them a build
+input; release 2.0 stays buildable from its
 commits (its build inputs, c74ad5d, were built again for the record's figures before, with the same power to the
 last digit). Every figure below comes from runs q23 and t56. The tools that run each step, with their versions, are named in
 [Tools](tools/README.rst).
