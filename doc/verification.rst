@@ -121,10 +121,11 @@ to the end of its list, and ``+verbose`` prints every packet with its sequence n
        give exactly one break and show in MODE only after the third trailer with the new word
      - S2
    * - ``mode_change``
-     - ``modes``
+     - ``modes``, ``constellation``
      - the change of mode of channel 6, offered as channel 13 alone up to 1,000 symbols past its third trailer with
        the new word, with random gaps in 88% of the cycles. MODE must not read (16,8) before that trailer and must
-       read it after, polled every 2 us and read again with status and counters at the end. The run has one form and
+       read it after, polled every 2 us and read again with status and counters at the end. Then a change of
+       constellation on channels 1 and 10 with the channels left enabled (see below). The run has one form and
        takes ``+seed=2``.
      - S2
    * - ``rs_errors``
@@ -205,6 +206,53 @@ The stream of channel 6 in ``modes`` is offered again as channel 13, in the last
 ``sync_loss`` is. The ``mode_change`` run offers it with random gaps at about 0.12 symbols a cycle, below the one
 symbol in eight cycles that a partition decodes, so the partition goes idle at times and its timing follows the
 arrivals. With a steady stream the trailer checks of a channel stayed on one cycle parity in every run tried.
+
+A change of constellation restarts an enabled channel as enabling it does ("Ingress" in :doc:`interface`), so its
+bank must fill again and discard its first I - 1 blocks. The bank restarts by itself at a frame start that carries
+another mode or finds the commutator off branch 0, so the run stops the old stream where neither holds. After the
+change of mode, the ``mode_change`` run loads the case ``constellation``, which holds on channels 1 and 10 a 256-QAM
+(8,16) stream and behind it a 64-QAM (8,16) stream from group position 0. Both 256-QAM streams start at group
+2,012, four groups short of a multiple of eight, so the trellis decoder's blocks of eight groups, counted from the
+channel's first group, start with frame 1 at group 2,076. Block b is decoded once symbol 40b + 119 has been issued
+(:doc:`trellis_decoder`), and each stream stops 20 symbols later, halfway to the next block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Groups of frame 1 decoded
+     - Symbols offered
+     - RS symbols sent
+     - Bank at the change
+   * - 1
+     - 448
+     - 2,660
+     - 2,432
+     - branch 0, on the boundary of block 19
+   * - 10
+     - 504
+     - 2,940
+     - 2,736
+     - branch 0, 48 symbols into block 21
+
+The symbols are offered without gaps. Each channel must deliver a packet of its old stream, and once the egress has
+been quiet for 3,000 cycles its CONTROL is written with ENABLE 1 and QAM256 0. 300 cycles after the settings have
+loaded, CHANNEL_STATUS must show neither frame nor MPEG lock, and COUNTER_CLEAR then clears both channels. The 64-QAM
+streams follow, and each must give three checked packets, the first of them one of the first six listed for the new
+stream. The packet that was leaving the egress at the change may end early, but no unlisted packet is accepted after
+it, so a packet with the transport_error_indicator set fails the run. At the end PACKETS and PACKET_ERRORS must equal
+the packets seen since the clear, and CORRECTED and FAILED_BLOCKS must read zero. The case is written by
+``tests/cases/constellation/write_case.py`` with the model, which also decodes both streams of each channel and
+checks every listed packet. Lines 4 + n and 20 + n of its ``meta.hex`` give the symbols and the listed packets of
+channel n before its change.
+
+The change adds 90,585 cycles to ``mode_change``, which now ends after 491,599 cycles where it ended after 401,014,
+and passes in Verilator and in the four-state simulator on the RTL that restarts the bank at the change. Run alone
+on a loaded machine it took 72 s of wall time against 59 s before. On the RTL of release 2.1 the run fails at the
+status read, 41,157 cycles after the case is loaded, since channel 1 still shows MPEG lock (status ``00000042``).
+With that read left out, channel 10 delivers the last packet of its old stream and then a flagged packet that
+matches no listed one. With flagged packets also accepted, channel 1 gives seven flagged packets before it aligns on
+the new stream, and channel 10 gives only flagged packets until its symbols run out.
 
 The ``rs_errors`` and ``phases`` runs offer weak soft values. Every value is moved, on its own side of the midpoint
 between the two levels around it, to the nearest point where the branch metric stage of :doc:`trellis_decoder` gives
