@@ -319,10 +319,10 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 OWN_CHECKS = check-floorplan check-floorplan-top check-floorplan-final-top scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top \
-	vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs loadless-quad loadless-top \
+	crossing-settings crossing-status vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs loadless-quad loadless-top \
 	free-registers-quad free-registers-top
 OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad check-floorplan-reach-bad check-floorplan-metal-bad scan-shift-bad \
-	scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad ir-split-bad mutant-proofs-bad loadless-bad \
+	scan-shift-top-bad reset-xcheck-bad crossing-settings-bad crossing-status-bad vt-share-bad port-skew-bad port-skew-top-bad ir-split-bad mutant-proofs-bad loadless-bad \
 	free-registers-bad
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
@@ -383,6 +383,37 @@ reset-xcheck-bad:
 	  --replace rtl/quad/symbol_pacer.sv=$(CHECKS)/reset_bad/symbol_pacer.sv > $(CHECKS)/reset_bad/files.f
 	$(call simulate,$(CHECKS)/reset_bad/files.f,fec_quad_reset_tb,$(CHECKS)/reset_bad/sim.log); \
 	  ! python3 scripts/reset_xcheck.py judge $(CHECKS)/reset_bad/sim.log $$?
+
+# the settings and status transfers alone through core resets, with a synchronizer model whose bits arrive two or
+# three edges after each change: unit, its RTL, work folder
+define crossing_check
+	@mkdir -p $(3)
+	printf '%s\n' tb/crossing_tb.sv rtl/common/clock_gate.sv tests/checks/icg_model.sv tests/cases/mutants/icg_cell.sv \
+	  $(2) > $(3)/files.f
+	$(call simulate,$(3)/files.f,$(1)_tb,$(3)/sim.log); echo "exit $$?" >> $(3)/sim.log
+	grep '^$(1)_tb: [A-Z]' $(3)/sim.log
+endef
+
+crossing-settings:
+	$(call crossing_check,settings_sync,rtl/top/settings_sync.sv,$(CHECKS)/crossing_settings)
+	grep -q '^settings_sync_tb: PASS' $(CHECKS)/crossing_settings/sim.log
+	grep -qx 'exit 0' $(CHECKS)/crossing_settings/sim.log
+
+crossing-status:
+	$(call crossing_check,status_sync,rtl/top/status_sync.sv,$(CHECKS)/crossing_status)
+	grep -q '^status_sync_tb: PASS' $(CHECKS)/crossing_status/sim.log
+	grep -qx 'exit 0' $(CHECKS)/crossing_status/sim.log
+
+# the transfers of release 2.1
+crossing-settings-bad:
+	$(call crossing_check,settings_sync,tests/cases/crossing_bad/settings_sync.sv,$(CHECKS)/crossing_settings_bad)
+	grep -q '^settings_sync_tb: FAIL ' $(CHECKS)/crossing_settings_bad/sim.log
+	! grep -qx 'exit 0' $(CHECKS)/crossing_settings_bad/sim.log
+
+crossing-status-bad:
+	$(call crossing_check,status_sync,tests/cases/crossing_bad/status_sync.sv,$(CHECKS)/crossing_status_bad)
+	grep -q '^status_sync_tb: FAIL ' $(CHECKS)/crossing_status_bad/sim.log
+	! grep -qx 'exit 0' $(CHECKS)/crossing_status_bad/sim.log
 
 # registers on the free clock in the final netlists, against the exceptions that the specification lists by level
 free-registers-quad: $(QUAD)/final/fec_quad.gds
