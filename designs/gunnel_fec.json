@@ -29,6 +29,7 @@
     "rtl/quad/quad_framer.sv",
     "rtl/quad/fec_quad.sv",
     "rtl/top/reset_control.sv",
+    "rtl/top/constellation_restart.sv",
     "rtl/top/settings_sync.sv",
     "rtl/top/status_sync.sv",
     "rtl/top/status_counters.sv",

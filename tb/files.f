@@ -41,6 +41,7 @@ rtl/top/gf128_power_multiply.sv
 rtl/top/gunnel_fec.sv
 rtl/top/mpeg_sync.sv
 rtl/top/reset_control.sv
+rtl/top/constellation_restart.sv
 rtl/top/rs_arbiter.sv
 rtl/top/rs_berlekamp.sv
 rtl/top/rs_block_buffer.sv

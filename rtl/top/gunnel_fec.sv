@@ -76,6 +76,17 @@ module gunnel_fec (
     .settings_loaded(settings_loaded)
   );
 
+  logic [15:0] channel_run;
+
+  constellation_restart u_constellation_restart (
+    .clk        (clk),
+    .reset      (core_reset),
+    .scan_en    (scan_en),
+    .cfg_enable (cfg_enable),
+    .cfg_qam256 (cfg_qam256),
+    .channel_run(channel_run)
+  );
+
   // partitions
   logic [3:0]       quad_ready;
   logic [3:0]       quad_room;
@@ -250,7 +261,7 @@ module gunnel_fec (
     .sym_data            (arrival_data),
     .sym_frame_start     (arrival_frame_start),
     .sym_mode            (arrival_mode),
-    .channel_enable      (cfg_enable),
+    .channel_enable      (channel_run),
     .block_ready         (block_ready),
     .block_read_start    (block_read_start),
     .block_read_channel  (block_read_channel),
@@ -321,7 +332,7 @@ module gunnel_fec (
     .clk                 (clk),
     .reset               (core_reset),
     .scan_en             (scan_en),
-    .channel_enable      (cfg_enable),
+    .channel_enable      (channel_run),
     .rs_valid            (rs_valid),
     .rs_channel          (rs_channel),
     .rs_data             (rs_data),
