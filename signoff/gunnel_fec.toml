@@ -75,8 +75,8 @@ reason = "asynchronous ahb reset into the first stage of its two-flop synchroniz
 # settings and status between clk and hclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_settings_sync.acknowledge_toggle", "u_settings_sync.request_toggle", "u_settings_sync.settings_loaded", "u_status_sync.acknowledge_toggle", "u_status_sync.request_toggle"]
-reason = "toggle handshakes of the settings and status transfers, and the settings-loaded flag, each through a two-flop synchronizer"
+from = ["u_settings_sync.acknowledge_toggle", "u_settings_sync.request_toggle", "u_settings_sync.settings_loaded", "u_settings_sync.load_wanted", "u_status_sync.acknowledge_toggle", "u_status_sync.request_toggle"]
+reason = "toggle handshakes of the settings and status transfers, and the settings-loaded and settings-wanted flags, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -85,8 +85,8 @@ reason = "the core reset is shown in the hclk status register through a two-flop
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_settings_sync.hold_enable", "u_settings_sync.hold_qam256"]
-to = ["u_settings_sync.cfg_enable", "u_settings_sync.cfg_qam256"]
+from = ["u_settings_sync.hold_enable", "u_settings_sync.hold_qam256", "u_settings_sync.hold_reload"]
+to = ["u_settings_sync.cfg_enable", "u_settings_sync.cfg_qam256", "u_settings_sync.settings_loaded", "u_settings_sync.load_wanted"]
 reason = "the holding register changes only while no transfer is outstanding, and the core loads it when the synchronized request toggle changes"
 
 [[crossing]]

@@ -15,27 +15,35 @@ module settings_sync (
 
   logic        request_toggle;
   logic        acknowledge_toggle;
+  logic        load_wanted;
 
   // hclk side
   logic [15:0] hold_enable;
   logic [15:0] hold_qam256;
+  logic        hold_reload;
   logic        acknowledge_sync;
+  logic        wanted_sync;
   logic        loaded_sync;
   logic        changed_unsent;
-  logic        reload_sent;
   logic        idle;
+  logic        idle_previous;
+  logic        reload;
   logic        launch;
 
-  sync_2ff #(.WIDTH(2)) u_to_hclk (
+  sync_2ff #(.WIDTH(3)) u_to_hclk (
     .clk     (hclk),
-    .async_in({acknowledge_toggle, settings_loaded}),
-    .sync_out({acknowledge_sync, loaded_sync})
+    .async_in({acknowledge_toggle, load_wanted, settings_loaded}),
+    .sync_out({acknowledge_sync, wanted_sync, loaded_sync})
   );
 
   // the holding register changes only while no handshake is outstanding
   assign idle = (request_toggle == acknowledge_sync);
-  // after a core reset the core waits for one load, which is sent even when nothing was written
-  assign launch = idle & (changed_unsent | master_changed | (~loaded_sync & ~reload_sent));
+
+  // the core asks for its settings once its reset has ended. Its request falls with the
+  // acknowledge of the reload, and the two bits can reach hclk a cycle apart, so a reload is
+  // sent only after the acknowledge has been seen for a cycle
+  assign reload = wanted_sync & idle & idle_previous;
+  assign launch = (idle & (changed_unsent | master_changed)) | reload;
 
   // holding register and request
   logic hold_clock;
@@ -52,10 +60,12 @@ module settings_sync (
     if (ahb_reset) begin
       hold_enable <= '0;
       hold_qam256 <= '1;
+      hold_reload <= 1'b0;
       request_toggle <= 1'b0;
     end else begin
       hold_enable <= master_enable;
       hold_qam256 <= master_qam256;
+      hold_reload <= wanted_sync;
       request_toggle <= ~request_toggle;
     end
   end
@@ -63,21 +73,18 @@ module settings_sync (
   always_ff @(posedge hclk) begin
     if (ahb_reset) begin
       changed_unsent <= 1'b0;
-      reload_sent <= 1'b0;
+      idle_previous <= 1'b0;
       settings_pending <= 1'b1;
     end else begin
       changed_unsent <= (changed_unsent | master_changed) & ~launch;
-      if (loaded_sync) begin
-        reload_sent <= 1'b0;
-      end else if (launch) begin
-        reload_sent <= 1'b1;
-      end
+      idle_previous <= idle;
       settings_pending <= ~idle | changed_unsent | master_changed | ~loaded_sync;
     end
   end
 
   // clk side
   logic request_sync;
+  logic load_now;
 
   sync_2ff u_to_clk (
     .clk     (clk),
@@ -85,11 +92,15 @@ module settings_sync (
     .sync_out(request_sync)
   );
 
+  assign load_now = request_sync != acknowledge_toggle;
+
+  // in reset each request is acknowledged without a load, so that the core starts from the
+  // values sent after its reset ends. Only a load sent as the reload marks the settings loaded
   logic load_clock;
 
   clock_gate u_load_gate (
     .clk      (clk),
-    .enable   (request_sync != acknowledge_toggle),
+    .enable   (load_now),
     .reset    (core_reset),
     .scan_en  (scan_en),
     .clk_gated(load_clock)
@@ -99,13 +110,21 @@ module settings_sync (
     if (core_reset) begin
       cfg_enable <= '0;
       cfg_qam256 <= '1;
-      acknowledge_toggle <= 1'b0;
+      acknowledge_toggle <= request_sync;
       settings_loaded <= 1'b0;
     end else begin
       cfg_enable <= hold_enable;
       cfg_qam256 <= hold_qam256;
       acknowledge_toggle <= request_sync;
-      settings_loaded <= 1'b1;
+      settings_loaded <= settings_loaded | hold_reload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      load_wanted <= 1'b0;
+    end else begin
+      load_wanted <= ~settings_loaded & ~(load_now & hold_reload);
     end
   end
 

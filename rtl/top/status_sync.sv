@@ -108,8 +108,23 @@ module status_sync (
     acknowledge_toggle <= request_sync;
   end
 
-  assign capture = ~ahb_reset & (request_sync != acknowledge_toggle);
+  // the core reset clears the request toggle, and that edge can reach hclk a cycle after the core reset
+  // itself. The clk side starts again with a rising edge, so after a core reset only an edge to the
+  // expected level is taken as a transfer
+  logic request_expected;
+
+  assign capture = ~ahb_reset & (request_sync != acknowledge_toggle) & (request_sync == request_expected);
   assign clear = ahb_reset | status_core_reset;
+
+  always_ff @(posedge hclk) begin
+    if (status_core_reset) begin
+      request_expected <= 1'b1;
+    end else if (ahb_reset) begin
+      request_expected <= ~request_sync;
+    end else if (capture) begin
+      request_expected <= ~request_expected;
+    end
+  end
 
   // the transfer is first copied as it is, so that no logic of either domain lies on the crossing
   logic                  arrived;
