@@ -492,8 +492,15 @@ module gunnel_fec (
 
   arm_checks u_arm_checks (.clk, .reset(core_reset), .armed(checks_armed));
 
+  // a symbol that left its partition up to six cycles before a core reset is cleared with the bank
+  bit [7:1] reset_history;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:1], core_reset !== 1'b0};
+  end
+
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_write_bound
-    assert property (@(posedge clk) disable iff (!checks_armed || core_reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (!checks_armed || core_reset !== 1'b0 || reset_history != '0)
       $past(symbol_left[c], 6) |-> (bank_write_symbol[c] || $past(bank_write_symbol[c], 1)
         || $past(bank_write_symbol[c], 2) || $past(bank_write_symbol[c], 3) || $past(bank_write_symbol[c], 4)
         || $past(bank_write_symbol[c], 5)))
