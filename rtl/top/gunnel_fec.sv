@@ -492,6 +492,41 @@ module gunnel_fec (
 
   arm_checks u_arm_checks (.clk, .reset(core_reset), .armed(checks_armed));
 
+  // the restart after a constellation change holds the bank for 16 cycles and assumes that the
+  // partition sends the old stream's last symbol within the first eight, so any later symbol of the
+  // channel belongs to the new stream, which begins with a frame start
+  logic [15:0] symbol_first;
+  int          restart_age [NUM_CHANNELS];
+  bit   [15:0] awaiting_frame;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      symbol_first[c] = symbol_left[c] && quad_sym_frame_start[c / 4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (core_reset !== 1'b0 || !cfg_enable[c]) begin
+        awaiting_frame[c] <= 1'b0;
+      end else if (!channel_run[c] && !awaiting_frame[c]) begin
+        awaiting_frame[c] <= 1'b1;
+        restart_age[c] <= 0;
+      end else if (awaiting_frame[c]) begin
+        restart_age[c] <= restart_age[c] + 1;
+        if (symbol_left[c] && restart_age[c] >= 8) begin
+          awaiting_frame[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_restart_bound
+    assert property (@(posedge clk) disable iff (!checks_armed || core_reset !== 1'b0)
+      awaiting_frame[c] && restart_age[c] >= 8 && symbol_left[c] |-> symbol_first[c])
+      else $error("channel %0d: old stream's symbol %0d cycles after its constellation changed", c, restart_age[c]);
+  end
+
   // a symbol that left its partition up to six cycles before a core reset is cleared with the bank
   bit [7:1] reset_history;
 
