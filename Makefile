@@ -174,7 +174,7 @@ TOP_REPORTS = $(TOP)/orfs/reports/asap7/gunnel_fec/base
 TOP_SETTINGS = flow/gunnel_fec/config.mk constraints/gunnel_fec.sdc flow/scripts/set_rc.tcl flow/scripts/top_set_rc.tcl
 QUAD_ABSTRACT = $(addprefix $(QUAD)/abstract/,fec_quad.lef fec_quad_slow.lib fec_quad_fast.lib)
 ORFS_TOP = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
-	TOP_BUILD=$(CURDIR)/$(TOP) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+	TOP_BUILD=$(CURDIR)/$(TOP) NUM_CORES=$(THREADS) $(FLOW_TOOLS) $(TOP_FLOW_TOOLS)
 
 define keep_top_stage
 	cp $(TOP_RESULTS)/$(1).odb $(TOP)/$(2).odb
@@ -209,7 +209,7 @@ $(TOP)/placed.odb: $(call hashed,$(TOP)/global_place.odb $(TOP_SETTINGS) \
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=placed_report \
 	  ODB_FILE=$(CURDIR)/$@ | tee $(TOP)/placed.rpt | grep -E '^(wns|tns|hold|cells|utilization)'
 
-$(TOP)/cts.odb: $(call hashed,$(TOP)/placed.odb $(TOP_SETTINGS) $(call quad_hooks,top_cts top_clock_branch scan_ends scan_common view_latency cts_post))
+$(TOP)/cts.odb: $(call hashed,$(TOP)/placed.odb $(TOP_SETTINGS) tools/layout.mk $(call quad_hooks,top_cts top_clock_branch scan_ends scan_common view_latency cts_post))
 	$(ORFS_TOP) do-cts
 	$(call keep_top_stage,4_cts,cts)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=cts_report \
