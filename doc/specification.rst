@@ -315,14 +315,14 @@ their count in the final netlist and the reason. Spare flops are not listed.
      - under the width
    * - gunnel_fec
      - ``u_settings_sync.u_to_clk.stage1``, ``u_settings_sync.u_to_clk.stage2``, ``u_settings_sync.u_to_hclk.stage1``, ``u_settings_sync.u_to_hclk.stage2``
-     - 6
+     - 8
      - synchronizer
    * - gunnel_fec
-     - ``u_settings_sync.changed_unsent``, ``u_settings_sync.settings_pending``
-     - 2
+     - ``u_settings_sync.changed_unsent``, ``u_settings_sync.idle_previous``, ``u_settings_sync.settings_pending``
+     - 3
      - loads every cycle
    * - gunnel_fec
-     - ``u_settings_sync.reload_sent``
+     - ``u_settings_sync.load_wanted``
      - 1
      - under the width
    * - gunnel_fec
@@ -346,8 +346,8 @@ their count in the final netlist and the reason. Spare flops are not listed.
      - 2
      - loads every cycle
    * - gunnel_fec
-     - ``u_status_sync.first_seen``, ``u_status_sync.status_valid``
-     - 2
+     - ``u_status_sync.first_seen``, ``u_status_sync.request_expected``, ``u_status_sync.status_valid``
+     - 3
      - under the width
    * - gunnel_fec
      - ``arrival_channel``, ``arrival_data``, ``arrival_frame_start``, ``arrival_mode``, ``arrival_valid``
