@@ -384,6 +384,42 @@ reset-xcheck-bad:
 	$(call simulate,$(CHECKS)/reset_bad/files.f,fec_quad_reset_tb,$(CHECKS)/reset_bad/sim.log); \
 	  ! python3 scripts/reset_xcheck.py judge $(CHECKS)/reset_bad/sim.log $$?
 
+# Sustained ingress of partition 0 at the ports from streams of the cases, all in mode (8,16), with a symbol on
+# offer in every cycle and the egress never stalled: one and four channels at each constellation, the rate over
+# 30,000 cycles after 10,000 of warm-up. The paced run offers a symbol every 60 cycles, so that the latency of a
+# block is taken with the pipeline idle. The bad input is a stream that needs a slip and so has no frame lock when
+# the window opens.
+.PHONY: throughput throughput-bad
+THROUGHPUT = $(CHECKS)/throughput
+THROUGHPUT_RUNS = qam256_one qam256_four qam64_one qam64_four qam256_paced
+throughput_qam256_one = +streams=workload:1
+throughput_qam256_four = +streams=workload:1,workload:3,workload:5,workload:7
+throughput_qam64_one = +streams=qam64_mixed:0
+throughput_qam64_four = +streams=qam64_mixed:0,qam64_mixed:8,phases:0,rs_errors:10
+throughput_qam256_paced = +streams=workload:1 +pace=60 +warmup=40000
+throughput_bad = +streams=phases:1
+
+# run name
+define throughput_run
+	@mkdir -p $(THROUGHPUT)/$(1)
+	python3 scripts/reset_xcheck.py files designs/gunnel_fec.json tests/checks/throughput_tb.sv > $(THROUGHPUT)/$(1)/files.f
+	printf '%s\n' $(throughput_$(1)) >> $(THROUGHPUT)/$(1)/files.f
+endef
+
+throughput: $(THROUGHPUT_RUNS:%=throughput-%)
+
+throughput-%:
+	$(call throughput_run,$*)
+	$(call simulate,$(THROUGHPUT)/$*/files.f,throughput_tb,$(THROUGHPUT)/$*/sim.log); status=$$?; \
+	  grep -E '^(throughput|timing):' $(THROUGHPUT)/$*/sim.log; \
+	  test $$status -eq 0 && grep -q '^throughput: PASS$$' $(THROUGHPUT)/$*/sim.log
+
+throughput-bad:
+	$(call throughput_run,bad)
+	$(call simulate,$(THROUGHPUT)/bad/files.f,throughput_tb,$(THROUGHPUT)/bad/sim.log); status=$$?; \
+	  grep -E '^throughput:' $(THROUGHPUT)/bad/sim.log; test $$status -ne 0
+	grep -q '^throughput: FAIL channel 0 (phases:1) is not frame locked at the start of the window$$' $(THROUGHPUT)/bad/sim.log
+
 # registers on the free clock in the final netlists, against the exceptions that the specification lists by level
 free-registers-quad: $(QUAD)/final/fec_quad.gds
 	python3 scripts/free_registers.py $(QUAD)/final/fec_quad.v --level fec_quad --spec doc/specification.rst
