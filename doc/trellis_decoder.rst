@@ -331,19 +331,31 @@ Latency and throughput
    * - Quantity
      - Value
    * - offer of the symbol that completes a block's window to the first group of the block
-     - 125 cycles with the pipeline idle, of which the traceback takes about 85
+     - 145 cycles with the pipeline idle, of which the traceback takes 122
    * - first to last group of a block
      - 42 cycles without backpressure
    * - wait of a group for later symbols
-     - 95 symbols for group 0 of a block down to 60 for group 7
-   * - sustained ingress, four channels interleaved
-     - one symbol every 3.5 cycles
-   * - sustained ingress, one channel
-     - one symbol every 5.5 cycles
+     - 115 symbols for group 0 of a block down to 80 for group 7
+   * - sustained ingress, one channel, 256-QAM
+     - one symbol every 13.45 cycles
+   * - sustained ingress, four channels, 256-QAM
+     - one symbol every 9.72 cycles
+   * - sustained ingress, one channel, 64-QAM
+     - one symbol every 11.67 cycles
+   * - sustained ingress, four channels, 64-QAM
+     - one symbol every 7.21 cycles
 
-The full load is one symbol every 46 cycles, so each stage has more than twice the rate it needs. The shared
-traceback engine and group assembly set the four-channel figure, and the delay-region stall sets the single-channel
-figure.
+The sustained figures are those of one partition at its ports, with the channels in mode (8, 16) offered in turn, a
+symbol on offer in every cycle and the egress never stalled (:doc:`../runs/throughput`). The full load is one symbol
+every 46 cycles a partition, so the slowest figure leaves more than three times the rate needed.
+
+A single channel is set by its delay region. It stalls once a window is complete, and each block then takes the
+refill of 32 symbols (187 cycles), the traceback (122 cycles) and the block's groups, which leave at the framer's pace
+of one RS symbol every eight cycles for the channel (about 228 cycles at 256-QAM and 155 at 64-QAM). Four channels
+are set by the framer, which holds one group at a time, so the blocks leave one after another, each at the pace of
+its own channel (about 290 cycles for a 256-QAM block and 190 for a 64-QAM block). Every region is then full, and the
+FIFO head waits on its own channel's region while the symbols of the other channels queue behind it. The next window
+therefore completes late, and the framer waits for the next block about 85 cycles at 256-QAM and 95 at 64-QAM.
 
 Clock gates and reset
 ---------------------
