@@ -422,11 +422,21 @@ these paths are bounded by 1000 ps in the functional mode and 10 ns in the shift
 Resets
 ------
 
-Both reset inputs are asynchronous and active low, and each passes a two-flop synchronizer in its own domain. A reset
-pulse must last at least four cycles of its domain's clock, which is the shortest reset of the four-state reset check.
-The internal reset of a domain rises at the third rising edge of its clock after the input falls and falls at the
-third edge after the input rises. The two resets are independent, but the core needs ``hclk`` running to load its
-settings after a core reset.
+Both reset inputs are asynchronous and active low, and each passes a two-flop synchronizer in its own domain. A pulse
+of ``hresetn`` must last at least four ``hclk`` cycles. A pulse of ``rst_n`` must last at least four ``clk`` cycles
+and at least two ``hclk`` cycles, because the register port learns of a core reset by sampling the synchronized core
+reset in ``hclk``. A shorter core reset can fall between two ``hclk`` edges, so that STATUS.CORE_RESET never reads
+high, STATUS_VALID stays high and the counters are not cleared. Four cycles of each domain's clock are the shortest
+resets of the four-state reset check, which releases them from power-up with both low. The internal reset of a domain
+rises at the third rising edge of its clock after the input falls and falls at the third edge after the input rises.
+The two resets are independent.
+
+While the core is in reset, every settings request from ``hclk`` is acknowledged without a load. Once its reset has
+ended, the core asks ``hclk`` for its settings, and only the load that ``hclk`` sends in answer, with the master copy
+of that moment, marks the settings loaded and lets ``in_ready`` rise. Settings written while the core is in reset are
+therefore in that load. A load sent before the reset ended can still reach the core after it and be applied, but
+``in_ready`` waits for the answer. With ``hclk`` stopped, ``in_ready`` stays low after a core reset until ``hclk`` runs
+again.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +453,7 @@ settings after a core reset.
    * - ``port_open`` rises, the egress can offer a byte
      - 7
    * - ``in_ready`` can rise (settings loaded, ``hclk`` at 400 MHz)
-     - 9 to 16
+     - 14 to 16
 
 A symbol offered in the first cycle after ``rst_n`` rises is held by the source until ``in_ready`` is high and is then
 taken once. A register access whose address phase comes in the first ``hclk`` cycle after ``hresetn`` rises is taken.

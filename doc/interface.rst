@@ -114,9 +114,19 @@ Clocks and resets
 
 Each reset input may change at any time. It passes a two-flop synchronizer and one register in its own domain, so the
 internal reset of a domain rises at the third rising edge of the domain's clock after the input falls and falls at the
-third edge after the input rises. A pulse must last at least four cycles of the domain's clock. Every register resets
-synchronously, except the address phase registers of the register port. The two resets are independent. The register port works while the core is in reset or ``clk`` is
-stopped, but the core needs ``hclk`` to load its settings after a core reset.
+third edge after the input rises. A pulse of ``hresetn`` must last at least four ``hclk`` cycles. A pulse of ``rst_n``
+must last at least four ``clk`` cycles and at least two ``hclk`` cycles, because the register port learns of a core
+reset by sampling the synchronized core reset in ``hclk``. A shorter pulse can fall between two ``hclk`` edges, and
+STATUS.CORE_RESET then never reads high, STATUS_VALID stays high and the counters are not cleared. Every register
+resets synchronously, except the address phase registers of the register port. The two resets are independent. The
+register port works while the core is in reset or ``clk`` is stopped.
+
+While the core is in reset, every settings request from ``hclk`` is acknowledged without a load. Once its reset has
+ended, the core asks ``hclk`` for its settings, and only the load that ``hclk`` sends in answer, with the master copy
+of that moment, marks the settings loaded and lets ``in_ready`` rise. Settings written while the core is in reset are
+therefore in that load. A load sent before the reset ended can still reach the core after it and be applied, but
+``in_ready`` waits for the answer. With ``hclk`` stopped, ``in_ready`` stays low after a core reset until ``hclk`` runs
+again.
 
 A reset of one domain alone has these outcomes.
 
@@ -161,7 +171,7 @@ at the first rising ``clk`` edge after the internal core reset rises and rises a
    * - ``port_open`` rises
      - 7
    * - ``in_ready`` can rise (settings loaded, ``hclk`` at 400 MHz)
-     - 9 to 16
+     - 14 to 16
 
 A symbol offered in the first cycle after ``rst_n`` rises is held by the source until ``in_ready`` is high and is then
 taken once. A register access whose address phase comes in the first cycle after ``hresetn`` rises is taken. Its data
@@ -175,9 +185,9 @@ Ingress
 
 A symbol is transferred at a rising ``clk`` edge where ``in_valid`` and ``in_ready`` are both high. A symbol held while
 ``in_ready`` is low is taken exactly once, at the first edge where ``in_ready`` is high. ``in_ready`` does not depend on
-``in_valid`` or ``in_channel``. It is low while the ports are closed, until the first settings load after a core reset
-has completed, while any channel has more than two of its four deinterleaver output blocks unread, and while any
-partition's input FIFO lacks room for the symbols still in flight (see :doc:`specification`).
+``in_valid`` or ``in_channel``. It is low while the ports are closed, after a core reset until the settings load that
+answers the core's request has completed, while any channel has more than two of its four deinterleaver output blocks
+unread, and while any partition's input FIFO lacks room for the symbols still in flight (see :doc:`specification`).
 
 The soft values are 10-bit two's complement numbers. A constellation level L (an odd integer) is ideally L x 32 for
 256-QAM and L x 64 for 64-QAM, and values saturate at -512 and 511. Symbols of a channel must be offered in the order in

@@ -118,7 +118,7 @@ Clocks, modes and resets
    * - ``shift``
      - scan shift mode, ``clk`` and ``hclk`` at 100 MHz, ``scan_en`` high
    * - ``rst_n``
-     - core reset input, asynchronous, active low, at least four ``clk`` cycles long
+     - core reset input, asynchronous, active low, at least four ``clk`` cycles and at least two ``hclk`` cycles long
    * - ``hresetn``
      - AHB reset input, asynchronous, active low, at least four ``hclk`` cycles long
 
@@ -139,9 +139,10 @@ are loaded through a holding register and a toggle handshake after each write, a
 The holding register changes only while no handshake is outstanding, or at an AHB reset, whose defaults the next load then carries. A write made during a transfer is remembered and
 the latest values are sent after the acknowledge, so no AHB access waits on ``clk`` and the register port works while
 the core is in reset. An AHB reset alone returns the settings to their defaults (every channel disabled) and pushes them
-to the core. After a core reset, ``in_ready`` stays low until the first settings load has completed. The AHB address
-phase is captured by flops without reset, and ``ahb_hreadyout`` is held low in a data phase that begins before the
-synchronized ``hresetn`` releases, so an access in the first cycle after an AHB reset completes correctly.
+to the core. After a core reset, ``in_ready`` stays low until the settings load that answers the core's request has
+completed. The AHB address phase is captured by flops without reset, and ``ahb_hreadyout`` is held low in a data phase
+that begins before the synchronized ``hresetn`` releases, so an access in the first cycle after an AHB reset completes
+correctly.
 
 From release 2.0 every SRAM clock pin is gated by the access of its port. Each partition holds three such gates (the two
 traceback memories and the delay memory) and the top 18 (one a bank, and one a port of the block buffer), beside the
@@ -375,9 +376,9 @@ partition, and a block leaves in about 350 cycles at 256-QAM (43 RS symbols, one
 holds ``in_ready`` low for at most 1,500 cycles while the egress takes every byte.
 
 The top raises ``in_hold`` while any channel has more than two of its four deinterleaver output blocks unread, while
-the first settings load after a core reset is pending, and while ``port_open`` is low. The two free blocks cover the
-symbols already past the ingress when ``in_hold`` rises, about 100 RS symbols a channel, so no output block is
-overwritten before the RS decoder reads it.
+the settings load that answers the core's request after a core reset is pending, and while ``port_open`` is low. The
+two free blocks cover the symbols already past the ingress when ``in_hold`` rises, about 100 RS symbols a channel, so
+no output block is overwritten before the RS decoder reads it.
 
 Memories
 --------
@@ -518,7 +519,7 @@ counts 1 mW, which that power includes, on top of the SRAM views' own figure.
 Releases
 --------
 
-This specification describes release 2.1. Release 1.1 added the COUNTER_CLEAR register and its pending flags in the
+This specification describes release 2.2. Release 1.1 added the COUNTER_CLEAR register and its pending flags in the
 register port and the ``hclk`` side of the status transfer, as a functional ECO on the routed top of release 1.0
 (:doc:`counter_clear`), which made its ``hclk`` scan chain 16 flops longer (1,772). The partitions, the ports, the
 core clock's logic and every other register stayed those of release 1.0.
@@ -543,3 +544,11 @@ Release 2.1 has the function, ports, registers and budgets of release 2.0, excep
 clock gate of its own, under the rule of "Clocks, modes and resets", to cut the power of the registers and of the clock
 tree's leaves, and both levels are laid out afresh from the RTL on the floorplans, pins, outlines and power grids of
 release 2.0, with spare groups only within reach of logic.
+
+Release 2.2 has the ports and registers of release 2.1 and changes three details of the function.
+A change of constellation restarts an enabled channel's deinterleaver bank and MPEG sync as enabling the channel does,
+where a change that left the bank's commutator at branch 0 in the same mode kept the old stream's delay lines and
+block count. The core acknowledges without a load every settings request that arrives during its reset, then asks
+for its settings, and only the load that answers opens ``in_ready``, so writes made during the reset are in it. After
+a core reset the status transfer takes only the request edges that the core makes after the reset, so no stale
+transfer is added to the cleared counters.
