@@ -350,6 +350,10 @@ The restart decision of a channel is made for each of its symbol slots.
    * - ``channel_enable`` low
      - the channel stops at its next symbol slot, at most 5 cycles later, drops its symbols and unread blocks, and
        waits for a frame start once it is enabled again
+   * - constellation change of an enabled channel
+     - the top holds the channel's ``channel_enable`` low for 16 cycles after the change, or longer when another
+       channel's constellation changes within them, so the channel stops as above, restarts at the first frame start
+       after those cycles and discards its first I - 1 blocks
    * - frame start with the current mode, commutator at branch 0
      - normal operation
    * - frame start with another supported mode, or with the commutator not at branch 0

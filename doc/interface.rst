@@ -231,8 +231,9 @@ inside, possibly begun on the output, until further symbols of the channel arriv
      - Rule
    * - hunting
      - A bit position where the checksum equals 0x67 becomes a candidate, one per RS symbol and up to four at a time
-       per channel. Further matches are ignored. A candidate is checked again 1,504 bits later and dropped if the
-       checksum does not match there. No bytes are output.
+       per channel. Of the matches in one RS symbol the first in time becomes the candidate, and an RS symbol in
+       which a candidate passes its check starts none. Further matches are ignored. A candidate is checked again
+       1,504 bits later and dropped if the checksum does not match there. No bytes are output.
    * - locked
      - Entered where a candidate has matched at three consecutive packet boundaries. The packet that ends there is the
        first one output, and from then on every packet is output.
@@ -249,7 +250,10 @@ RS blocks, their failures are explained and do not count toward the loss, so man
 the testbench run ``sync_loss``). The channel then acquires again.
 Once a channel has 1,504 bits of history, acquisition takes about three packet periods on average and at most about
 seven in simulation of random packets. When a channel is enabled, its MPEG sync starts afresh, and the status bit
-MPEG_LOCKED is low while a channel is disabled.
+MPEG_LOCKED is low while a channel is disabled. A change of constellation restarts an enabled channel's MPEG sync and
+deinterleaver bank exactly as enabling the channel does, since both see the channel's enable low for 16 cycles after
+the change, or longer when another channel's constellation changes within them. The MPEG sync then starts afresh, and
+the bank restarts at the first frame start after those cycles (see "Restart" in :doc:`deinterleaver`).
 
 The MPEG sync serves one RS block at a time and takes one symbol every two cycles. Between blocks it reads and writes
 the channel's state, which it keeps in the last three words (45 to 47) of the channel's 48-word ring, while words 0 to
@@ -406,7 +410,7 @@ Addresses are byte offsets. The channel registers of channel n start at 0x200 + 
      - PACKETS
      - RO
      - 0
-     - bits 15:0, packets output
+     - bits 15:0, packets output, each counted when the MPEG sync emits its first byte, ahead of the egress FIFO
    * - 0x21C + 0x20 n
      - PACKET_ERRORS
      - RO
@@ -415,7 +419,8 @@ Addresses are byte offsets. The channel registers of channel n start at 0x200 + 
 
 CHANNEL_ENABLE and CHANNEL_QAM256 hold the same bits as the CONTROL registers, so a write to either view changes what
 the other reads. MODE is the interleave mode code of the channel's deinterleaver (0 for (128, 1), 1 for (64, 2), 2 for
-(32, 4), 3 for (16, 8) and 4 for (8, 16), see :doc:`deinterleaver`).
+(32, 4), 3 for (16, 8) and 4 for (8, 16), see :doc:`deinterleaver`). A channel that has run and is then disabled, also
+by an AHB reset, keeps its last MODE, and a core reset sets MODE to 0.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +432,9 @@ the other reads. MODE is the interleave mode code of the channel's deinterleaver
      - High from a write that changes a setting until the core has loaded the new values, from an AHB reset until the
        defaults are loaded, and from a core reset until the core has loaded the settings again.
    * - CORE_RESET
-     - The core reset as seen through a two-flop synchronizer in ``hclk``.
+     - The core reset as seen through a two-flop synchronizer in ``hclk``. STATUS_VALID falls and SETTINGS_PENDING
+       rises up to two ``hclk`` cycles after CORE_RESET rises, so a read can show CORE_RESET high with STATUS_VALID
+       still high and SETTINGS_PENDING still low.
    * - STATUS_VALID
      - Low from a reset of either domain until every channel's status and counters have been copied to ``hclk`` once.
        While it is low, FRAME_LOCKED, MPEG_LOCKED, CHANNEL_STATUS and the counters read zero.
@@ -451,14 +458,19 @@ Status and counters
 The core sends the status of one channel at a time through a holding register and a toggle handshake, in channel
 order and without pause. Each transfer carries the channel's frame lock, MPEG lock and mode, and the number of each
 kind of counted event since the channel's previous transfer. The register port adds these to its 16-bit counters, so
-each channel is brought up to date every 160 ns at 1.0 GHz and 400 MHz, and within 0.25 us at most. A read returns
-values of one transfer and never a mix of two.
+each channel is brought up to date every 160 ns at 1.0 GHz and 400 MHz, and within 0.25 us at most at these clocks. A
+read returns values of one transfer and never a mix of two.
 
 The counters wrap at 65,536. Reads do not clear them. A reset of either domain clears them, and after an AHB reset
 alone they count from the end of the reset, give or take the events of the last 0.25 us before it. Between two
 transfers of a channel the core holds at most one frame, one slip, one packet with its error flag, three failed blocks
-and 15 corrected symbols. The partitions, the RS decoder and the MPEG sync stay below these figures at every rate of
-the design.
+and 15 corrected symbols, and further events of the channel are not counted. Packets come closest. The starts of two
+packets of a channel are 1,504 bits apart, and the MPEG sync takes at least two cycles for each RS symbol, so they are
+at least 428 cycles apart. A transfer takes at most three ``hclk`` cycles and three ``clk`` cycles, and each channel
+has its turn every 16 transfers, so the counters are exact with ``hclk`` at 133 MHz or faster (a period of 7.5 ns or
+less). The other events stay further apart. A slower ``hclk`` can lose counted events, for example packets that the
+egress releases back to back after a stall. While ``hclk`` is stopped, the core keeps at most one transfer's events for
+each channel, and later events are not counted.
 
 A transfer arrives in the ``hclk`` cycle at whose end its values are written into the channel's copy. A read returns
 the values held during its data phase, so a read in the cycle of an arrival returns the old values.
