@@ -63,9 +63,20 @@ foreach place $places {
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
+
+# a figure that is not a number is written as the timer gave it, so that the verdict can name it
+proc is_time {value} {
+  if {[catch {expr {abs(double($value)) < 1e6}} finite]} {
+    return 0
+  }
+  return $finite
+}
 proc ps {value} {
-  if {![regexp {^-?[0-9.]+$} $value]} {
-    return ""
+  if {$value eq ""} {
+    return none
+  }
+  if {![is_time $value]} {
+    return [string map {"," ";" " " ""} $value]
   }
   format %.1f $value
 }
@@ -86,7 +97,7 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {[ps $early] eq "" || [ps $late] eq ""} continue
+    if {![is_time $early] || ![is_time $late]} continue
     set scope [expr {[regexp {^(u_quad[0-3])/} [get_full_name $pin] -> place] ? $place : "top"}]
     dict lappend arrivals $scope [expr {($early + $late) / 2}]
   }
