@@ -320,10 +320,10 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_$(1)_nldm_2111
 
 OWN_CHECKS = check-floorplan check-floorplan-top check-floorplan-final-top scan-shift-quad scan-shift-top reset-xcheck-quad reset-xcheck-top \
 	vt-share-quad vt-share-top port-skew-quad port-skew-top ir-split mutant-proofs loadless-quad loadless-top \
-	free-registers-quad free-registers-top
+	free-registers-quad free-registers-top flat-timing
 OWN_CHECKS_BAD = check-floorplan-bad check-floorplan-spares-bad check-floorplan-reach-bad check-floorplan-metal-bad scan-shift-bad \
 	scan-shift-top-bad reset-xcheck-bad vt-share-bad port-skew-bad port-skew-top-bad ir-split-bad mutant-proofs-bad loadless-bad \
-	free-registers-bad
+	free-registers-bad flat-timing-bad flat-timing-clock-bad
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 	@echo "own-checks: $(words $^) passed, 0 failed"
@@ -532,35 +532,95 @@ $(FLAT)/liberty/%.lib: $(ASAP7)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
 
-.PHONY: flat-timing cases signoff pictures abstract-top abstract-eco abstract-metal handoff
-flat-timing: $(FLAT)/flat_timing.rpt
+.PHONY: flat-timing flat-timing-bad flat-timing-clock-bad cases signoff pictures abstract-top abstract-eco abstract-metal \
+	handoff
 
 FLAT_INPUTS = $(QUAD)/abstract/fec_quad.lef $(FLAT_SEQ_LIBS) $(call hashed,scripts/flat_timing.tcl $(QUAD_GROUPS) \
 	constraints/gunnel_fec.sdc constraints/gunnel_fec_func.sdc constraints/gunnel_fec_shift.sdc)
 
-# folder of the top's final views, run
+# folder of the top's final views, run, folder of the constraints if not constraints/. A session that fails leaves
+# no table, so that the table of an earlier run is never judged as this one's.
 define flat_run
 	@mkdir -p $(@D)
+	rm -f $@
 	LIB_FILES="$(call flat_libs,$(call flat_corner,$(2)))" GROUPS_FILE=$(QUAD_GROUPS) \
 	  TOP_NETLIST=$(1)/gunnel_fec.v TOP_SPEF=$(1)/gunnel_fec.spef \
 	  QUAD_NETLIST=$(QUAD)/final/fec_quad.v QUAD_SPEF=$(QUAD)/final/fec_quad.spef \
-	  SDC_FILE=constraints/gunnel_fec_$(call flat_mode,$(2)).sdc MODE=$(call flat_mode,$(2)) CORNER=$(call flat_corner,$(2)) \
-	  REPORT_FILE=$(@D)/$(2).rpt CSV_FILE=$@ \
+	  SDC_FILE=$(or $(3),constraints)/gunnel_fec_$(call flat_mode,$(2)).sdc MODE=$(call flat_mode,$(2)) \
+	  CORNER=$(call flat_corner,$(2)) REPORT_FILE=$(@D)/$(2).rpt CSV_FILE=$@ \
 	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(@D)/$(2).log 2>&1 \
-	  || { tail -20 $(@D)/$(2).log; exit 1; }
+	  || { rm -f $@; tail -20 $(@D)/$(2).log; exit 1; }
 endef
 
+# the report collects the runs whatever their slack, so that make signoff runs its levels before the verdict
 define flat_report
 	cat $(FLAT_RUNS:%=$(@D)/%.rpt) > $@
 	(echo "mode,corner,scope,group,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps"; cat $^) > $(@D)/flat_timing.csv
 	grep -E '^summary' $@
 endef
 
+# every run, place and port group with its figures, and no negative setup or hold slack: runs, tables. Only u_quad0's
+# in_ready drives the top's port, so the ready group of the other places has no path and no figure.
+FLAT_PLACES = u_quad0 u_quad1 u_quad2 u_quad3
+FLAT_NO_PATH = u_quad1/ready u_quad2/ready u_quad3/ready
+flat_verdict = python3 scripts/flat_verdict.py --runs '$(1)' --groups $(QUAD_GROUPS) --places '$(FLAT_PLACES)' \
+	--no-path '$(FLAT_NO_PATH)' $(2)
+
+flat-timing: $(FLAT)/flat_timing.rpt
+	$(call flat_verdict,$(FLAT_RUNS),$(FLAT)/flat_timing.csv)
+
 $(FLAT)/%.csv: $(TOP)/final/gunnel_fec.gds $(FLAT_INPUTS)
 	$(call flat_run,$(TOP)/final,$*)
 
 $(FLAT)/flat_timing.rpt: $(FLAT_RUNS:%=$(FLAT)/%.csv)
 	$(flat_report)
+
+# written tables of two places and three groups: one that passes, then negative slack, figures missing or not
+# numbers, rows missing or cut short, and a run missing
+FLAT_CASES = tests/cases/flat_timing_bad
+flat_verdict_case = python3 scripts/flat_verdict.py --runs '$(FLAT_RUNS)' --groups $(FLAT_CASES)/port_groups.txt \
+	--places 'u_quad0 u_quad1' --no-path u_quad1/ready $(FLAT_CASES)/$(1).csv | tee $(FLAT)/bad/$(1).log
+
+flat-timing-bad:
+	@mkdir -p $(FLAT)/bad
+	$(call flat_verdict_case,good)
+	! $(call flat_verdict_case,negative)
+	grep -q '^flat_timing: FAIL func SS design setup wns -12.5 ps, tns -40.0 ps$$' $(FLAT)/bad/negative.log
+	grep -q '^flat_timing: FAIL func SS u_quad1 ingress setup wns -12.5 ps$$' $(FLAT)/bad/negative.log
+	grep -q '^flat_timing: FAIL shift FF design hold wns -0.0 ps, tns -0.0 ps$$' $(FLAT)/bad/negative.log
+	grep -q '^flat_timing: FAIL 4 faults in 4 runs$$' $(FLAT)/bad/negative.log
+	! $(call flat_verdict_case,missing_figure)
+	grep -q '^flat_timing: FAIL func FF design hold wns: no figure (empty)$$' $(FLAT)/bad/missing_figure.log
+	grep -q "^flat_timing: FAIL shift SS u_quad1 scan setup wns: no figure ('1e+30')$$" $(FLAT)/bad/missing_figure.log
+	grep -q '^flat_timing: FAIL func SS u_quad0 ready setup wns: no figure (empty)$$' $(FLAT)/bad/missing_figure.log
+	grep -q "^flat_timing: FAIL shift FF design setup tns: no figure ('none')$$" $(FLAT)/bad/missing_figure.log
+	grep -q '^flat_timing: FAIL 4 faults in 4 runs$$' $(FLAT)/bad/missing_figure.log
+	! $(call flat_verdict_case,missing_row)
+	grep -q '^flat_timing: FAIL func SS u_quad0 scan: no row$$' $(FLAT)/bad/missing_row.log
+	grep -q '^flat_timing: FAIL .*missing_row.csv line 28: unparsed: shift,FF,u_quad1,sc$$' $(FLAT)/bad/missing_row.log
+	grep -q '^flat_timing: FAIL 3 faults in 4 runs$$' $(FLAT)/bad/missing_row.log
+	! $(call flat_verdict_case,missing_run)
+	grep -q '^flat_timing: FAIL shift FF: no run$$' $(FLAT)/bad/missing_run.log
+	grep -q '^flat_timing: FAIL 1 fault in 4 runs$$' $(FLAT)/bad/missing_run.log
+	@echo "flat-timing-bad: 1 table passed and 4 failed, as they must"
+
+# one real run, func at SS on the final layouts, with the core clock at 900 ps in a copy of the constraints, which
+# misses setup by about the 100 ps taken off
+FLAT_CLOCK_BAD = $(FLAT)/clock_bad
+
+$(FLAT_CLOCK_BAD)/gunnel_fec_func.sdc: constraints/gunnel_fec.sdc constraints/gunnel_fec_func.sdc
+	@mkdir -p $(@D)
+	sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 900 /' constraints/gunnel_fec.sdc \
+	  > $(@D)/gunnel_fec.sdc
+	test "$$(diff constraints/gunnel_fec.sdc $(@D)/gunnel_fec.sdc | grep -c '^>')" = 1
+	cp constraints/gunnel_fec_func.sdc $@
+
+$(FLAT_CLOCK_BAD)/func_SS.csv: $(FLAT_CLOCK_BAD)/gunnel_fec_func.sdc $(TOP)/final/gunnel_fec.gds $(FLAT_INPUTS)
+	$(call flat_run,$(TOP)/final,func_SS,$(FLAT_CLOCK_BAD))
+
+flat-timing-clock-bad: $(FLAT_CLOCK_BAD)/func_SS.csv
+	! $(call flat_verdict,func_SS,$<) | tee $(FLAT_CLOCK_BAD)/verdict.log
+	grep -q '^flat_timing: FAIL func SS design setup wns -[0-9.]* ps, tns -[0-9.]* ps$$' $(FLAT_CLOCK_BAD)/verdict.log
 
 # the partition alone, through each port group, from its routed netlist and parasitics, with the port delays
 # that its session holds for each group: its side of the port budgets, which the rebudget from flat timing reads
@@ -626,7 +686,7 @@ SIGNOFF_ARGS =
 SIGNOFF_LEVELS = fec_quad gunnel_fec
 SUBMAKE := $(MAKE)
 
-signoff: final-quad abstract-quad final-top flat-timing
+signoff: final-quad abstract-quad final-top $(FLAT)/flat_timing.rpt
 	@mkdir -p $(BUILD)/logs
 	failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -907,6 +967,7 @@ eco-patch-bad:
 ECO_FLAT = $(ECO)/flat
 
 eco-flat-timing: $(ECO_FLAT)/flat_timing.rpt
+	$(call flat_verdict,$(FLAT_RUNS),$(ECO_FLAT)/flat_timing.csv)
 
 $(ECO_FLAT)/%.csv: $(ECO)/final/gunnel_fec.gds $(FLAT_INPUTS)
 	$(call flat_run,$(ECO)/final,$*)
@@ -986,13 +1047,14 @@ SIGNOFF_LEVELS += gunnel_fec_metal
 signoff: $(METAL)/final/gunnel_fec.gds eco-rtl $(ECO)/synth/gunnel_fec.v \
 	$(METAL)/flat/flat_timing.rpt
 own-checks: check-floorplan-metal metal-connections metal-connections-bad scan-shift-metal reset-xcheck-eco \
-	vt-share-metal port-skew-metal ir-split-metal
+	vt-share-metal port-skew-metal ir-split-metal metal-flat-timing
 
 .PHONY: metal-flat-timing check-floorplan-metal metal-connections metal-connections-bad scan-shift-metal \
 	reset-xcheck-eco vt-share-metal port-skew-metal ir-split-metal
 
 # the fixed top timed flat with the partitions, as the released top is
 metal-flat-timing: $(METAL)/flat/flat_timing.rpt
+	$(call flat_verdict,$(FLAT_RUNS),$(METAL)/flat/flat_timing.csv)
 
 $(METAL)/flat/%.csv: $(METAL)/final/gunnel_fec.gds $(FLAT_INPUTS)
 	$(call flat_run,$(METAL)/final,$*)
