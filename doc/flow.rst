@@ -1017,6 +1017,22 @@ The layouts after the rebudget (run t35 on partition q10) give, in ps, the worst
 Setup in shift keeps more than 6 ns in hand everywhere. The clock arrivals at the registers of both levels are
 given in :doc:`floorplan`.
 
+``make flat-timing`` then judges ``flat_timing.csv`` with ``scripts/flat_verdict.py``. The verdict fails on a
+negative worst setup or hold slack in any of the four runs, for the whole design or through any port group in any
+place. A slack printed as -0.0 fails as well. It also fails on any figure that it cannot read: a run or a row that is
+missing, a line that does not parse, or a field that is empty or not a number. The timer's figure for a check without
+a constrained path (about 1e30) counts as missing. Only ``u_quad0`` drives ``in_ready`` at the top, so the ready group
+has no path in the other three places, and only those rows may leave their figures empty. A timing session that fails
+leaves no table for its run, and the report is then not written.
+
+``make signoff`` builds the report as a prerequisite whatever its slack, so that the sign-off levels always run, and
+the verdict is one of the own checks. Two checks show it failing. ``make flat-timing-bad`` runs it on written tables in
+``tests/cases/flat_timing_bad``: one table that passes, then one with negative setup and hold slack, one with empty and
+unreadable figures, one with a row missing and a row cut short, and one without the shift run at FF. Each must fail
+with the messages that the target names. ``make flat-timing-clock-bad`` makes one real run, the function mode at SS
+on the final layouts, from a copy of the constraints with ``clk`` at 900 ps, and the verdict must fail on its setup
+slack.
+
 Checks
 ------
 
@@ -1096,12 +1112,12 @@ wires of those nets, routes them incrementally, fills the rows and connects the 
 ``build/eco/final``. The ECO's sign-off configuration freezes the released routed DEF and lists the new flops and the
 removed cells as the only exceptions.
 
-The ECO's database is checked as the released top is. ``make eco-flat-timing`` times it flat with the partition in
-all four places, in the same four runs as the released top, into ``build/eco/flat``. ``make own-checks`` shifts through every
-scan chain of its final netlist, measures the Vt share and the port-register skew, runs the four-state reset check on
-the patched RTL and holds the IR drop of the ECO's own sign-off report to the top's share. The ECO has no clock tree
-stage, so the Vt share and the port skew are measured on its final DEF, which also holds the cells that routing added
-to the released top.
+The ECO's database is checked as the released top is. ``make eco-flat-timing`` times it flat with the partition in all
+four places, in the same four runs as the released top, into ``build/eco/flat``, and gives the same verdict. ``make
+own-checks`` shifts through every scan chain of its final netlist, measures the Vt share and the port-register skew,
+runs the four-state reset check on the patched RTL and holds the IR drop of the ECO's own sign-off report to the top's
+share. The ECO has no clock tree stage, so the Vt share and the port skew are measured on its final DEF, which also
+holds the cells that routing added to the released top.
 
 Metal-only ECO
 --------------
@@ -1141,7 +1157,8 @@ the change. ``make own-checks`` adds the fix's own checks: the floorplan check o
 held to ``eco/spares_used.txt``, the wire and delay of each stage of the fix at SS and FF (``make
 metal-connections``, and ``make metal-connections-bad`` at half the budget), the scan shift through its final
 netlist, the four-state reset check on the patched RTL, the Vt share and port skew on its final DEF, and its share of
-the IR drop. ``make metal-flat-timing`` times it flat with the partition in all four places.
+the IR drop. ``make metal-flat-timing`` times it flat with the partition in all four places and gives the same
+verdict as for the released top. ``make signoff`` builds its report and ``make own-checks`` takes its verdict.
 
 Running
 -------
@@ -1162,7 +1179,9 @@ Running
    * - ``make cts-top``, ``make route-top``, ``make final-top``
      - the top through the clock tree, routed, and its GDS, DEF, netlist and SPEF
    * - ``make flat-timing``
-     - both levels timed as one design in both modes at SS and FF, in ``build/flat``
+     - both levels timed as one design in both modes at SS and FF, in ``build/flat``, and the verdict on their slack
+   * - ``make flat-timing-bad``, ``make flat-timing-clock-bad``
+     - the flat verdict failing on written tables and on a real run with the core clock at 900 ps
    * - ``make prove-quad``
      - equivalence of the placed netlist with the RTL
    * - ``make check-floorplan``, ``make check-floorplan-bad``
@@ -1184,7 +1203,7 @@ Running
        ``build/eco/final``
    * - ``make eco-flat-timing``
      - while ``eco/`` holds a functional ECO: the ECO's top and the partition timed as one design, in
-       ``build/eco/flat``
+       ``build/eco/flat``, and the verdict on their slack
    * - ``make eco-patch-bad``
      - while ``eco/`` holds a functional ECO: the patch engine on a pair of registers, passing one change and stopping on
        three faults
