@@ -341,8 +341,8 @@ module settings_sync_tb;
       phase_ps = hclk_phase(trial);
       core_reset_trial();
     end
-    $display("settings_sync_tb: PASS, %0d core resets, %0d with writes during the reset, load at most %0d cycles after each, %0d split arrivals",
-             TRIALS, resets_with_writes, slowest_load, split_arrivals);
+    $display("settings_sync_tb: PASS, %0d core resets, %0d with writes during the reset, %s", TRIALS,
+             resets_with_writes, $sformatf("load at most %0d cycles after each, %0d split arrivals", slowest_load, split_arrivals));
     $finish;
   end
 
