@@ -27,7 +27,8 @@ Structure
    * - ingress driver
      - offers one symbol at a time and holds it unchanged until a rising ``clk`` edge sees ``in_valid`` and
        ``in_ready`` high. The next channel is taken in turn, drawn at random, or taken from a burst mask, and random
-       gaps can be left.
+       gaps can be left. A start can be staggered, each channel held back until a given edge after ``in_ready``
+       first rises.
    * - egress monitor
      - takes a byte in every cycle with ``out_valid`` and ``out_ready`` high, and drives ``out_ready`` low at random
        or for long stalls
@@ -111,7 +112,8 @@ to the end of its list, and ``+verbose`` prints every packet with its sequence n
    * - ``qam64_mixed``
      - ``qam64_mixed``
      - 64-QAM and 256-QAM channels in one partition, both modes of the case, ``out_ready`` low in 40% of the cycles
-       (short: channels 0, 3, 9 and 10)
+       (short: channels 0, 3, 9 and 10); the settings written between the releases of ``hresetn`` and ``rst_n`` at
+       power-up (see "Core resets and settings")
      -
    * - ``modes``
      - ``modes``
@@ -161,7 +163,8 @@ to the end of its list, and ``+verbose`` prints every packet with its sequence n
        none on the egress before the eighth edge after it rises and none on the ingress before the tenth, and
        ``in_ready`` high within 40 edges. ID, STATUS (CORE_RESET and SETTINGS_PENDING high) and the settings read
        during the reset. A symbol offered across the release is taken once, packets are right after the restart and
-       the counters start from zero. STATUS_VALID timing after the release.
+       the counters start from zero. STATUS_VALID timing after the release. Then settings written while the core
+       is in reset, and three short core resets (see "Core resets and settings").
      - R5, S3
    * - ``ahb_reset``
      - ``rs_errors``
@@ -175,7 +178,8 @@ to the end of its list, and ``+verbose`` prints every packet with its sequence n
      - R4
    * - ``registers``
      - ``rs_errors``
-     - reset values and STATUS_VALID timing; read and write of both views of the settings; a read right behind a
+     - reset values after both resets at their shortest pulses, and STATUS_VALID timing; read and write of both
+       views of the settings; a read right behind a
        write; SETTINGS_PENDING right after a change; word writes of read-only registers get ERROR and change
        nothing (see "Read-only registers"); unmapped, unaligned and narrow accesses get ERROR and change nothing;
        back-to-back writes and writes during the shadow loads after a core reset, where the last value must reach
@@ -355,6 +359,148 @@ These are not checked:
   FRAME_LOCKED are written there, and every register in the sweep of ``registers``.
 - That a refused write sets no pending flag of the counter clear, except on the counters that hold a non-zero value
   when the sweep runs with ``clk`` held low (6 of the 96 in ``registers``), since a flag only shows as a zero read.
+
+Core resets and settings
+------------------------
+
+After each core reset the core loads the latest master copy of the settings, and ``in_ready`` stays low until it
+holds them. This covers settings written while the core is in reset, and a core reset pulse may be as short as four
+``clk`` cycles and two ``hclk`` cycles (interface manual, "Clocks and resets", "Settings" and "Requests that meet").
+Three runs check these rules at the ports, and two unit checks test the two transfers between the clock domains.
+
+The runs start their streams staggered. Every stream starts with its first symbol, at position 0 of a trellis group,
+and the run's j-th channel (j from 0) is held back until it can be taken j edges after the first edge with
+``in_ready`` high, so the first channel's symbol is on offer across the release. A core that raises ``in_ready``
+before it holds the written settings takes the first symbols of a channel while the channel is still disabled and
+drops them. The stream then starts off its group, and the channel misses its first trailer. The bench polls
+FRAME_LOCKED every 250 cycles and fails a channel that is still unlocked after 1,300 symbols of its stream (the first
+trailer after 300, and a margin of 1,000).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Added checks
+   * - ``core_reset``
+     - After the existing checks every channel is disabled and CHANNEL_QAM256 is set to zero. ``rst_n`` falls, and 20
+       ``clk`` cycles later CHANNEL_QAM256 (0xFFFF) and CHANNEL_ENABLE (0x8218, channels 3, 4, 9 and 15 of the
+       ``workload`` case, one in each partition) are written, each answered OKAY in one cycle. ``rst_n`` rises 20
+       cycles after the second write, the streams start staggered by 0 to 3 edges, and every channel must lock at
+       its first trailer. Three core resets of 5 to 8 cycles follow, each at a random moment up to 1,500 cycles after
+       the channels have locked, when symbols flow into the banks. Each restarts the streams, which must lock at
+       their first trailer again. Two packets of each channel and the status and counters of a clean case close the
+       run.
+   * - ``qam64_mixed``
+     - At power-up ``hresetn`` rises after 16 cycles, CHANNEL_QAM256 (0xFCFC) and CHANNEL_ENABLE (0x0609) are the
+       first accesses, and ``rst_n`` rises four cycles after the second has completed. The streams start staggered
+       and must lock at their first trailer. Channels 0 and 9 run at 64-QAM, so the load must carry both masks.
+   * - ``registers``
+     - Power-up with both resets at their shortest pulses, released between edges: ``hresetn`` low for four
+       ``hclk`` edges and ``rst_n`` for five ``clk`` edges, which span two ``hclk`` edges. The reset values and the
+       rest of the run follow as before.
+
+The short core resets last 5 to 8 cycles and not 4, since 4 ns is less than two ``hclk`` cycles. The top's
+assertion on the six-cycle bound from a partition's symbol to its bank write (R8) stands in these runs as in every
+other, so a reset that clears a symbol on its way to its bank must not fire it.
+
+A simulation at the ports passes every synchronizer in two edges, so bits that change at the same edge always arrive
+together. The unit benches in ``tb/crossing_tb.sv`` replace ``sync_2ff`` by a model in which each bit reaches the
+output two or three edges after each change of its input, drawn per change from the seed (``+seed``, 1 when not
+given). Only the changes nearest an edge can leave the first flop undecided, so a change takes the third edge only
+if no other bit of the same synchronizer changed later before that edge. A change on its way also holds back the next
+change of the same bit. Bits that change at the same edge can thus arrive a cycle apart. The benches drive ``clk`` at
+1 GHz and ``hclk`` at 400 MHz, move the rising ``hclk`` edges for each trial through 25 phases from 50 to 2,450 ps
+in steps of 100 ps, and use the clock-gate model of ``tests/checks/icg_model.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bench
+     - Trials and checks
+   * - ``settings_sync_tb``
+     - 200 trials. Each makes 0 to 3 writes of both masks, so that the request toggle is left at either level, the
+       last of them left in flight in one trial of three. A core reset of 5 to 24 cycles follows, with 0 to 2
+       writes during it, and lasts longer while a write is still under way. The first load after the reset must come
+       within 40 ``clk`` cycles and carry the master copy, the shadow copies must then stay unchanged for 60 cycles,
+       and the pending flag must fall within 40 ``hclk`` cycles. During the reset the shadow copies must hold their
+       defaults, with ``settings_loaded`` low. The master copy and ``master_changed`` are modelled as the register
+       port keeps them.
+   * - ``status_sync_tb``
+     - 100 trials. The bench keeps each channel's events since its last transfer as the core does, emptied by the
+       channel's take and never filled beyond one transfer's limits, and makes events at random for 50 to 450 cycles.
+       A core reset of 5 to 24 cycles follows, in half the trials in the cycle after a take, and then events for up
+       to 400 cycles. Once every channel has been transferred three times after the events stopped, each of the 96
+       counters must equal the events made since the reset ended, and the status bits must match the core's. The
+       counters must read zero from the cycle after STATUS.CORE_RESET rises to the cycle after it falls. With
+       ``+keep_going`` every wrong count is reported and the bench fails at the end.
+
+``make crossing-settings`` and ``make crossing-status`` run the benches on the RTL in the four-state simulator, in
+about a second each. ``make crossing-settings-bad`` and ``make crossing-status-bad`` run them on release 2.1's
+``settings_sync.sv`` and ``status_sync.sv`` (``tests/cases/crossing_bad``) and must fail.
+
+Results on release 2.1 and on release 2.2, which mends the settings handshake and the bank-write assertion, with the
+runs built as sign-off builds them (Verilator at ``-O1``) and the unit checks at seed 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Check
+     - Release 2.1
+     - Release 2.2
+   * - ``core_reset``
+     - fails at 79,906 ns with "channel 3: not frame locked 1308 symbols into its stream after settings written during
+       the core reset"
+     - passes in 132,206 cycles (68,484 before the added checks)
+   * - ``qam64_mixed``
+     - fails at 14,996 ns with "channel 0: not frame locked 1305 symbols into its stream after settings written before
+       rst_n rose"
+     - passes in 88,461 cycles (88,546 before)
+   * - ``registers``
+     - passes in 73,291 cycles
+     - passes in 73,291 cycles (73,313 before)
+   * - ``crossing-settings``
+     - fails in trial 0 with "first load after the core reset carries 0000 ffff, the master copy holds f10d 9f1c"
+     - passes 200 core resets, 134 of them with writes, with the first load at most 27 cycles after the reset and
+       bits of one synchronizer split at 179 edges
+   * - ``crossing-status``
+     - fails in trial 99 (core reset of 5 cycles) with "channel 1 counter 1 reads 3, 4 events were made since the core
+       reset"
+     - fails in the same way (listed)
+
+Release 2.1 with only the settings handshake mended passes the settings part of ``core_reset`` and stops at the
+bank-write assertion ("channel 3: symbol not written to its bank within six cycles") at 79,126 ns, 9 cycles after
+``rst_n`` fell for its second short reset, of 5 cycles. With only the assertion mended it fails the lock check as
+release 2.1 does. Release 2.1's settings transfer also hangs in the unit bench once the check of the first load's
+values is taken out (a copy of the bench), with no load 40 cycles after the reset in trials 7 to 41 of seeds 1 to
+6. With every bit on two edges it loads the old values but never hangs. The other nine runs pass on release 2.2
+with the changed testbench.
+
+In the four-state simulator ``core_reset`` and ``qam64_mixed`` pass on release 2.2 (132,201 and 88,461 cycles), and
+``registers`` passes on release 2.1 but fails on release 2.2 at 21.5 ns with "in_ready or out_valid unknown after
+reset". With both resets at their shortest pulses the core reset ends first. Release 2.2's core then makes its
+acknowledge follow the synchronized request while in reset, and that request is unknown until the AHB reset has
+reached it (finding H15 of :doc:`design_review`), so ``in_ready`` is unknown after the reset. The top's four-state
+reset check shows the same on release 2.2 (2,500 unknown outputs in 500 cycles, none on release 2.1).
+
+The status transfer fails its unit check on both releases, because a take in the cycle before a core reset leaves a
+stale acknowledge. The take toggles the request, the reset clears it a cycle later, and ``hclk`` can sample the short
+pulse and acknowledge it. That acknowledge can reach ``clk`` after the reset has ended, where the core takes it for
+the acknowledge of its first transfer and loads the holding register with the next channel before ``hclk`` has read
+it. One transfer is then lost or counted for the wrong channel. In seeds 1 to 6 with ``+keep_going`` this happened
+after 1 to 3 of the 100 core resets, all of them 5 to 7 cycles long. Release 2.2 ignores the reset's clearing edge
+of the request but not this acknowledge.
+
+These are not checked:
+
+- ``+full`` forms of the changed runs. The settings part of ``core_reset`` then enables all 16 channels of the
+  ``workload`` case.
+- Gate-level runs, mutants and coverage of the changed testbench.
+- Which channels of the staggered start fail on release 2.1. The run stops at the first.
+- Core resets shorter than two ``hclk`` cycles, which the interface manual does not allow, and AHB resets in the
+  unit benches.
 
 Throughput
 ----------
