@@ -114,9 +114,19 @@ Clocks and resets
 
 Each reset input may change at any time. It passes a two-flop synchronizer and one register in its own domain, so the
 internal reset of a domain rises at the third rising edge of the domain's clock after the input falls and falls at the
-third edge after the input rises. A pulse must last at least four cycles of the domain's clock. Every register resets
-synchronously, except the address phase registers of the register port. The two resets are independent. The register port works while the core is in reset or ``clk`` is
-stopped, but the core needs ``hclk`` to load its settings after a core reset.
+third edge after the input rises. A pulse of ``hresetn`` must last at least four ``hclk`` cycles. A pulse of ``rst_n``
+must last at least four ``clk`` cycles and at least two ``hclk`` cycles, because the register port learns of a core
+reset by sampling the synchronized core reset in ``hclk``. A shorter pulse can fall between two ``hclk`` edges, and
+STATUS.CORE_RESET then never reads high, STATUS_VALID stays high and the counters are not cleared. Every register
+resets synchronously, except the address phase registers of the register port. The two resets are independent. The
+register port works while the core is in reset or ``clk`` is stopped.
+
+While the core is in reset, every settings request from ``hclk`` is acknowledged without a load. Once its reset has
+ended, the core asks ``hclk`` for its settings, and only the load that ``hclk`` sends in answer, with the master copy
+of that moment, marks the settings loaded and lets ``in_ready`` rise. Settings written while the core is in reset are
+therefore in that load. A load sent before the reset ended can still reach the core after it and be applied, but
+``in_ready`` waits for the answer. With ``hclk`` stopped, ``in_ready`` stays low after a core reset until ``hclk`` runs
+again.
 
 A reset of one domain alone has these outcomes.
 
@@ -161,7 +171,7 @@ at the first rising ``clk`` edge after the internal core reset rises and rises a
    * - ``port_open`` rises
      - 7
    * - ``in_ready`` can rise (settings loaded, ``hclk`` at 400 MHz)
-     - 9 to 16
+     - 14 to 16
 
 A symbol offered in the first cycle after ``rst_n`` rises is held by the source until ``in_ready`` is high and is then
 taken once. A register access whose address phase comes in the first cycle after ``hresetn`` rises is taken. Its data
@@ -175,9 +185,9 @@ Ingress
 
 A symbol is transferred at a rising ``clk`` edge where ``in_valid`` and ``in_ready`` are both high. A symbol held while
 ``in_ready`` is low is taken exactly once, at the first edge where ``in_ready`` is high. ``in_ready`` does not depend on
-``in_valid`` or ``in_channel``. It is low while the ports are closed, until the first settings load after a core reset
-has completed, while any channel has more than two of its four deinterleaver output blocks unread, and while any
-partition's input FIFO lacks room for the symbols still in flight (see :doc:`specification`).
+``in_valid`` or ``in_channel``. It is low while the ports are closed, after a core reset until the settings load that
+answers the core's request has completed, while any channel has more than two of its four deinterleaver output blocks
+unread, and while any partition's input FIFO lacks room for the symbols still in flight (see :doc:`specification`).
 
 The soft values are 10-bit two's complement numbers. A constellation level L (an odd integer) is ideally L x 32 for
 256-QAM and L x 64 for 64-QAM, and values saturate at -512 and 511. Symbols of a channel must be offered in the order in
@@ -221,8 +231,9 @@ inside, possibly begun on the output, until further symbols of the channel arriv
      - Rule
    * - hunting
      - A bit position where the checksum equals 0x67 becomes a candidate, one per RS symbol and up to four at a time
-       per channel. Further matches are ignored. A candidate is checked again 1,504 bits later and dropped if the
-       checksum does not match there. No bytes are output.
+       per channel. Of the matches in one RS symbol the first in time becomes the candidate, and an RS symbol in
+       which a candidate passes its check starts none. Further matches are ignored. A candidate is checked again
+       1,504 bits later and dropped if the checksum does not match there. No bytes are output.
    * - locked
      - Entered where a candidate has matched at three consecutive packet boundaries. The packet that ends there is the
        first one output, and from then on every packet is output.
@@ -239,7 +250,10 @@ RS blocks, their failures are explained and do not count toward the loss, so man
 the testbench run ``sync_loss``). The channel then acquires again.
 Once a channel has 1,504 bits of history, acquisition takes about three packet periods on average and at most about
 seven in simulation of random packets. When a channel is enabled, its MPEG sync starts afresh, and the status bit
-MPEG_LOCKED is low while a channel is disabled.
+MPEG_LOCKED is low while a channel is disabled. A change of constellation restarts an enabled channel's MPEG sync and
+deinterleaver bank exactly as enabling the channel does, since both see the channel's enable low for 16 cycles after
+the change, or longer when another channel's constellation changes within them. The MPEG sync then starts afresh, and
+the bank restarts at the first frame start after those cycles (see "Restart" in :doc:`deinterleaver`).
 
 The MPEG sync serves one RS block at a time and takes one symbol every two cycles. Between blocks it reads and writes
 the channel's state, which it keeps in the last three words (45 to 47) of the channel's 48-word ring, while words 0 to
@@ -396,7 +410,7 @@ Addresses are byte offsets. The channel registers of channel n start at 0x200 + 
      - PACKETS
      - RO
      - 0
-     - bits 15:0, packets output
+     - bits 15:0, packets output, each counted when the MPEG sync emits its first byte, ahead of the egress FIFO
    * - 0x21C + 0x20 n
      - PACKET_ERRORS
      - RO
@@ -405,7 +419,8 @@ Addresses are byte offsets. The channel registers of channel n start at 0x200 + 
 
 CHANNEL_ENABLE and CHANNEL_QAM256 hold the same bits as the CONTROL registers, so a write to either view changes what
 the other reads. MODE is the interleave mode code of the channel's deinterleaver (0 for (128, 1), 1 for (64, 2), 2 for
-(32, 4), 3 for (16, 8) and 4 for (8, 16), see :doc:`deinterleaver`).
+(32, 4), 3 for (16, 8) and 4 for (8, 16), see :doc:`deinterleaver`). A channel that has run and is then disabled, also
+by an AHB reset, keeps its last MODE, and a core reset sets MODE to 0.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +432,9 @@ the other reads. MODE is the interleave mode code of the channel's deinterleaver
      - High from a write that changes a setting until the core has loaded the new values, from an AHB reset until the
        defaults are loaded, and from a core reset until the core has loaded the settings again.
    * - CORE_RESET
-     - The core reset as seen through a two-flop synchronizer in ``hclk``.
+     - The core reset as seen through a two-flop synchronizer in ``hclk``. STATUS_VALID falls and SETTINGS_PENDING
+       rises up to two ``hclk`` cycles after CORE_RESET rises, so a read can show CORE_RESET high with STATUS_VALID
+       still high and SETTINGS_PENDING still low.
    * - STATUS_VALID
      - Low from a reset of either domain until every channel's status and counters have been copied to ``hclk`` once.
        While it is low, FRAME_LOCKED, MPEG_LOCKED, CHANNEL_STATUS and the counters read zero.
@@ -441,14 +458,19 @@ Status and counters
 The core sends the status of one channel at a time through a holding register and a toggle handshake, in channel
 order and without pause. Each transfer carries the channel's frame lock, MPEG lock and mode, and the number of each
 kind of counted event since the channel's previous transfer. The register port adds these to its 16-bit counters, so
-each channel is brought up to date every 160 ns at 1.0 GHz and 400 MHz, and within 0.25 us at most. A read returns
-values of one transfer and never a mix of two.
+each channel is brought up to date every 160 ns at 1.0 GHz and 400 MHz, and within 0.25 us at most at these clocks. A
+read returns values of one transfer and never a mix of two.
 
 The counters wrap at 65,536. Reads do not clear them. A reset of either domain clears them, and after an AHB reset
 alone they count from the end of the reset, give or take the events of the last 0.25 us before it. Between two
 transfers of a channel the core holds at most one frame, one slip, one packet with its error flag, three failed blocks
-and 15 corrected symbols. The partitions, the RS decoder and the MPEG sync stay below these figures at every rate of
-the design.
+and 15 corrected symbols, and further events of the channel are not counted. Packets come closest. The starts of two
+packets of a channel are 1,504 bits apart, and the MPEG sync takes at least two cycles for each RS symbol, so they are
+at least 428 cycles apart. A transfer takes at most three ``hclk`` cycles and three ``clk`` cycles, and each channel
+has its turn every 16 transfers, so the counters are exact with ``hclk`` at 133 MHz or faster (a period of 7.5 ns or
+less). The other events stay further apart. A slower ``hclk`` can lose counted events, for example packets that the
+egress releases back to back after a stall. While ``hclk`` is stopped, the core keeps at most one transfer's events for
+each channel, and later events are not counted.
 
 A transfer arrives in the ``hclk`` cycle at whose end its values are written into the channel's copy. A read returns
 the values held during its data phase, so a read in the cycle of an arrival returns the old values.
