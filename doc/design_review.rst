@@ -512,7 +512,77 @@ mode change and a sync loss, scan shift and capture, hold at FF and the port reg
        restart then makes the ingress's occupancy assertion fail. In hardware the gate loads whatever the multiplexer
        would have loaded, so release 2.0 had the same window, hidden by the simulator's reading of an unknown select.
      - major
-     - None in release 2.1: the core would need to ignore a request until the AHB side has been reset since its own
-       reset ended, a change to the settings handshake that this release does not make. Listed as a miss.
+     - None: the core would need to ignore a request until the AHB side has been reset since its own reset ended.
+       Since release 2.2 the core copies the request into its acknowledge while in reset, so the unknown request
+       reaches ``in_ready`` and the partitions' control pins in the four-state simulation. The integration notes give
+       the reset order that avoids the window. A copy of the check run once by hand, with ``rst_n`` released four
+       ``hclk`` and four ``clk`` cycles after both resets went low, showed no unknown output (no make target). Listed
+       as a miss.
      - ``make reset-xcheck-top`` fails (listed in ``signoff/pending`` and the README)
 
+
+Handshakes after a core reset (release 2.2)
+-------------------------------------------
+
+The first four rows are faults of release 2.1, each worked through its RTL and the first, third and fourth also seen
+at the ports in simulation. The mends of release 2.2 were then reviewed from the requirements and the plan alone (the
+specification's "Clocks, modes and resets" and the interface manual's "Clocks and resets"). The reviewer worked resets
+of either domain and of both in several orders and lengths, clock ratios from 400 MHz down to 100 MHz, writes before,
+during and after a core reset, a core reset during the wait for the settings, and synchronizer bits of one edge that
+reach ``hclk`` a cycle apart, in unit simulations of the three handshake modules with synchronizer models that resolve
+a bit a cycle late or at random near the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A constellation change with the channel left enabled, the bank's commutator at branch 0 in the same mode: the bank restarts only on a frame start with another mode or off branch 0, so it keeps the old stream's delay lines and block count. Between 5 blocks and every block of the new stream are uncorrectable.
+     - critical
+     - The bank and the MPEG sync see the channel's enable low for 16 cycles after its 256-QAM bit changes (``constellation_restart``), so both restart as at an enable. A simulation assertion checks that no symbol of the old stream reaches the top after the eighth of those cycles.
+     - The ``mode_change`` run ends with a constellation change on channels 1 and 10, stopped at branch 0 on a block boundary and 48 symbols into a block; release 2.1 fails it at the status read, and without that read on a flagged packet. The assertion ran in every bench run.
+   * - J2
+     - A core reset after an odd number of loads, with the acknowledge and the settings-loaded bits reaching ``hclk`` a cycle apart: ``hclk`` toggles its request back to the value that the reset cleared, the core never sees a request, and ``in_ready`` stays low for good.
+     - critical
+     - The core acknowledges every request unloaded while in reset and asks for its settings through one flag afterwards; ``hclk`` answers once the acknowledge has been seen for a cycle, and only that answer opens ``in_ready``.
+     - ``make crossing-settings``: a unit simulation in which each synchronizer bit takes two or three edges; it passes, and fails on release 2.1's copy (``crossing-settings-bad``).
+   * - J3
+     - Settings written while the core is in reset: the core loads the values of the moment its reset began, ``in_ready`` rises, and the written values follow nine cycles later, so a stream offered at once starts off its group phase.
+     - major
+     - As J2: the answer to the core's request carries the master copy of the moment after the reset.
+     - The ``core_reset`` run (writes 20 cycles into a core reset, streams started 0 to 3 edges after ``in_ready`` rises) and ``qam64_mixed`` (writes between the releases of ``hresetn`` and ``rst_n``); both fail on release 2.1.
+   * - J4
+     - A legal core reset of four to eight cycles in traffic: the bank-write check looks six cycles back but is disabled only during the reset, so it fires on a symbol that the reset cleared.
+     - major
+     - The check is not judged for a symbol with a core reset in the six cycles after it.
+     - The ``core_reset`` run's three core resets of 5 to 8 cycles in traffic; release 2.1 with only the settings mend stops at the check.
+   * - J5
+     - A core reset alone of two to four ``hclk`` cycles during status traffic: a transfer launched at the reset's first edge toggles the request for one cycle; its acknowledge can reach the core after the reset has ended and is taken as the answer to the first new transfer, so the holding register changes while ``hclk`` captures it and transfers are counted twice or lost.
+     - major
+     - None in release 2.2. A reset of at least six ``hclk`` cycles drains every edge in flight, and the integration notes ask for it where exact counters matter; the interface keeps two ``hclk`` cycles as the shortest reset that the register port sees. Listed as a miss.
+     - ``make crossing-status`` fails on it with a core reset of 5 cycles (listed in ``signoff/pending``).
+   * - J6
+     - A second core reset of two to three ``hclk`` cycles while ``hclk`` still sees the settings flag of the first: a write made in the second reset is sent as the answer before the flag falls, reaches the core after the reset and opens ``in_ready`` with values that the next write changes seven cycles later.
+     - major
+     - None in release 2.2, for the reason of J5: reset pulses of six ``hclk`` cycles avoid it. Listed as an open finding.
+     - Unit simulation of the review only; no bench run.
+   * - J7
+     - An AHB reset alone while a settings request is outstanding rewrites the holding register 38 ps before the ``clk`` edge that loads it, so the core can load a mix until the push after the reset.
+     - minor
+     - None in release 2.2: it changes the AHB reset's push, which the mends of this release do not touch. Listed as an open finding.
+     - Unit simulation of the review only.
+   * - J8
+     - STATUS read at a core reset shows CORE_RESET high with SETTINGS_PENDING still low for one or two ``hclk`` cycles.
+     - minor
+     - The interface manual's STATUS table states the lag.
+     - The STATUS table; no bench check.
+   * - J9
+     - The specification said that the partitions' reset registers follow ``core_reset`` by one cycle and that transfers in two cycles before it are taken; there are two registers and four edges.
+     - minor
+     - The sentences say two registers and four edges.
+     - The reset table of the interface manual.

@@ -429,7 +429,11 @@ reset in ``hclk``. A shorter core reset can fall between two ``hclk`` edges, so 
 high, STATUS_VALID stays high and the counters are not cleared. Four cycles of each domain's clock are the shortest
 resets of the four-state reset check, which releases them from power-up with both low. The internal reset of a domain
 rises at the third rising edge of its clock after the input falls and falls at the third edge after the input rises.
-The two resets are independent.
+The two resets are independent. Hold ``rst_n`` low for at least six ``hclk`` cycles where the status counters must
+be exact across a core reset. A shorter pulse leaves a status transfer of the last cycles before the reset in flight,
+and its acknowledge can answer the first transfer after the reset, so that the counters of a channel gain or lose
+events (design review, finding J5). A second settings write close to a second short reset can reach the core after
+``in_ready`` has risen (finding J6).
 
 While the core is in reset, every settings request from ``hclk`` is acknowledged without a load. Once its reset has
 ended, the core asks ``hclk`` for its settings, and only the load that ``hclk`` sends in answer, with the master copy

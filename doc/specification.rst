@@ -128,11 +128,12 @@ reaches each partition's ``rst_n`` pin from a register and is registered again i
 by a local tree.
 
 The ingress and egress ports are gated by ``port_open``, a register that falls in the cycle after ``core_reset``
-rises and rises four cycles after ``core_reset`` falls. The partitions' own reset registers follow ``core_reset`` by
-the same one cycle, so no transfer is accepted while the logic behind a port is in reset. Gating with a register
+rises and rises four cycles after ``core_reset`` falls. The partitions' own resets follow ``core_reset`` through two
+registers, so they rise a cycle after ``port_open`` falls and no transfer is accepted while the logic behind a port is
+in reset. Gating with a register
 instead of the raw ``rst_n`` keeps the handshake outputs synchronous to ``clk``, so a neighbour never sees them change
-inside its setup window. A transfer completed in the two cycles between the fall of ``rst_n`` and the rise of
-``core_reset`` is accepted and then discarded by the reset, like every other symbol in flight.
+inside its setup window. A transfer completed at the first four edges after the fall of ``rst_n``, before ``port_open``
+falls, is accepted and then discarded by the reset, like every other symbol in flight.
 
 The ``hclk`` domain holds the register file and the master copy of every setting. The core holds shadow copies, which
 are loaded through a holding register and a toggle handshake after each write, and once after each core reset ends.
