@@ -8,4 +8,8 @@ QUAD_FLOW_TOOLS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list
 # the top's tree, left free, put its gated registers 16 to 40 ps after its free ones, while the partitions' branch
 # is balanced against the free ones and the ingress budget counts from the mean of all; the same bound as the
 # partition's brings them together
-TOP_FLOW_TOOLS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list $$(CTS_BUF_LIST) -max_skew 20'
+TOP_FLOW_TOOLS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list $$(CTS_BUF_LIST) -max_skew 20' \
+	ROUTE_HOOKS=$(CURDIR)/$(ROUTE_HOOKS)
+
+# the top's routing layers for its long nets and its repair on extracted parasitics
+ROUTE_HOOKS = tools/routed.tcl
