@@ -203,7 +203,7 @@ $(TOP)/global_place.odb: $(call hashed,$(TOP)/floorplan.odb $(TOP_SETTINGS) $(ca
 	  ODB_FILE=$(CURDIR)/$@
 
 $(TOP)/placed.odb: $(call hashed,$(TOP)/global_place.odb $(TOP_SETTINGS) \
-	$(call quad_hooks,top_repair spare_reach top_region_members spares_fix report_stage))
+	$(ROUTE_HOOKS) $(call quad_hooks,top_repair ingress_layers spare_reach top_region_members spares_fix report_stage))
 	$(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call keep_top_stage,3_place,placed)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=placed_report \
@@ -221,7 +221,7 @@ route-top: $(TOP)/routed.odb
 
 # the router writes a congestion report after its last repair only where tracks are still short, so
 # the reports of an earlier run are removed first
-$(TOP)/global_route.odb: $(call hashed,$(TOP)/cts.odb $(TOP_SETTINGS) $(call quad_hooks,top_global_route report_stage))
+$(TOP)/global_route.odb: $(call hashed,$(TOP)/cts.odb $(TOP_SETTINGS) $(ROUTE_HOOKS) $(call quad_hooks,top_global_route ingress_layers report_stage))
 	rm -f $(TOP_REPORTS)/congestion*.rpt
 	$(ORFS_TOP) do-5_1_grt
 	$(call keep_top_stage,5_1_grt,global_route)
@@ -231,11 +231,24 @@ $(TOP)/global_route.odb: $(call hashed,$(TOP)/cts.odb $(TOP_SETTINGS) $(call qua
 	{ $(call global_route_overflow,$(TOP_LOGS)/5_1_grt.log,$(TOP_REPORTS)/congestion_post_recover_power.rpt); } \
 	  | tee -a $(TOP)/global_route.rpt
 
-$(TOP)/routed.odb: $(call hashed,$(TOP)/global_route.odb $(TOP_SETTINGS) $(call quad_hooks,report_stage extract fill_blockages))
+# the top's last misses are mended on its routed database, on extracted parasitics, before the fillers go in.
+# Its ingress into the east partitions read 23 to 31 ps better after detailed routing than at global route
+# (runs t56 and t59), which that repair then takes further, so the top routes from a global route within 45 ps
+ROUTED_SETUP_MARGIN = 8
+ROUTED_HOLD_MARGIN = 5
+TOP_ROUTE_WNS_FLOOR = -45
+
+$(TOP)/routed.odb: $(call hashed,$(TOP)/global_route.odb $(TOP_SETTINGS) $(ROUTE_HOOKS) \
+	$(call quad_hooks,report_stage extract fill_blockages routed_repair))
 	awk '/^overflow/ && $$2 != 0 { print "global route overflows by " $$2 " tracks"; exit 1 } \
-	  /^wns/ && $$2 < $(ROUTE_WNS_FLOOR) { print "global route misses setup by " -$$2 " ps"; exit 1 }' \
+	  /^wns/ && $$2 < $(TOP_ROUTE_WNS_FLOOR) { print "global route misses setup by " -$$2 " ps"; exit 1 }' \
 	  $(TOP)/global_route.rpt
-	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TOP) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP)/routed_before_repair.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_2_routed_repair \
+	  ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
+	  ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) | grep '^routed repair' | tee $(TOP)/routed_repair.rpt
+	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call keep_top_stage,5_route,routed)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=routed_report \
 	  ODB_FILE=$(CURDIR)/$@ CLOCK_TREE_BUILT=1 STAGE_PARASITICS=extraction \
