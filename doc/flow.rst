@@ -748,12 +748,13 @@ ones (run q20 at SS), which put the pin registers 16 ps before the mean arrival,
 more level to meet the gated ones, and the ingress budget moved by 10 ps from flat timing (see "Rebudget from flat
 timing"). The figures of the release run are in the table below.
 
-The top's tree keeps the builder's default, since its port budgets are met with room and sign-off allows its port
-registers 50 ps from the mean arrival. Its gated registers arrive up to 40 ps after the free ones of ``clk`` (run
+The top's tree has the same bound of 20 ps (see "Top layout"). Its gated registers arrive up to 40 ps after the free ones of ``clk`` (run
 t51), the bank groups latest. Two steps of the top's clock branch therefore count the free registers alone, where
 the port registers are: the partitions land ``CLOCK_PARTITION_LAG`` after the mean of the top's free registers (with
 the mean of all registers they came 45.3 ps after ``port_open``, run t51), and the scan chain ends are free registers
-chosen nearest the partitions' arrival, since the partitions' scan pins share the top's scan port groups. The
+chosen nearest the partitions' arrival, since the partitions' scan pins share the top's scan port groups. The free
+registers inside the SRAM wrappers are not taken as ends, because the placement estimate put their clock up to 25 ps
+late against extraction (run t59), and an end chosen among them landed 18 ps before the partitions (run t62). The
 port-skew check times both levels' final layouts with their extracted parasitics, as sign-off does. With placement
 estimates the top's scan group spread 31.7 ps at FF (run t54), the estimate pricing the spine's long clock branches
 differently from the layout tool, where extraction gives 11.1 ps.
@@ -910,8 +911,19 @@ Top layout
 
 The top is laid out by the same stages, with the targets ``floorplan-top`` to ``final-top``, the settings in
 ``flow/gunnel_fec/config.mk`` and the hooks that :doc:`floorplan` lists. The partition enters as its abstract, and the
-outputs go to ``build/gunnel_fec`` under the names of the partition's. Detailed routing starts under the same two
-conditions as in the partition. The final stage also keeps the SPEF of its extraction beside
+outputs go to ``build/gunnel_fec`` under the names of the partition's. Detailed routing starts from a global route
+without overflow and within 45 ps of setup at SS (``TOP_ROUTE_WNS_FLOOR``), because the top's ingress into the east
+partitions reads 23 to 31 ps better after detailed routing than at global route (runs t56 and t59).
+
+Three steps serve the ingress, which crosses the die from the west edge into all four partitions in one cycle. Its
+nets and the repeaters on them keep to M6 and M7, the least resistive signal layers, from the placement repair on
+(``INGRESS_PORTS`` and ``INGRESS_LAYERS``; at global route the worst ingress path went from -38.2 to -22.2 ps, runs
+t59 and t62). The top's tree builder has the partition's skew bound of 20 ps, since without it the gated registers
+came 16 to 40 ps after the free ones, while the partitions' branch is balanced against the free ones and the port
+budgets count from the mean of all (at global route the ingress went from -61.7 to -38.2 ps, runs t57 and t59). After
+detailed routing the layout tool's own repair on extracted parasitics mends the last setup and hold misses, routing
+and extracting again after each round, ahead of the fillers (``ROUTED_SETUP_MARGIN`` and ``ROUTED_HOLD_MARGIN``,
+hooks in ``tools/routed.tcl``). The final stage also keeps the SPEF of its extraction beside
 the netlist, and merges the partition's GDS into the top's for its four instances. The cells that both GDS files hold
 then carry each of their shapes twice, which draws the same layout.
 

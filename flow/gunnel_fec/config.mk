@@ -83,11 +83,16 @@ export CLOCK_SEGMENT = 90
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_PARTITION_LAG = 15
 export CLOCK_BALANCE_TOLERANCE = 8
+# the free registers in the SRAM wrappers lie on the macros' clock branches, which the placement estimate put up
+# to 25 ps late (run t59), so the scan chain ends are not taken among them
+export SCAN_END_EXCLUDE = *.u_sram.*
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
+export INGRESS_PORTS = in_valid in_soft_i* in_soft_q* in_channel*
+export INGRESS_LAYERS = M6-M7
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/fill_blockages.tcl
 
 # final stage: the partition's layout goes into the GDS for its four instances; the memories have none

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] scan_common.tcl]
 
 set block [ord::get_db_block]
 set window 64
+set ::scan_end_exclude [expr {[info exists ::env(SCAN_END_EXCLUDE)] ? $::env(SCAN_END_EXCLUDE) : {}}]
 
 proc scan_flop {inst} {
   string match SDFH* [[$inst getMaster] getName]
@@ -63,11 +64,19 @@ proc clock_name {inst} {
 
 
 # the flop of a list whose arrival lies nearest a time, leaving out the spares, the registers behind clock gates,
-# which are no port registers (gated from top_clock_branch.tcl), and any that a test names
+# which are no port registers (gated from top_clock_branch.tcl), those that SCAN_END_EXCLUDE names and any that a
+# test names
 proc nearest {candidates target skip} {
   set best ""
   foreach inst $candidates {
     if {[spare $inst] || [gated [sta::db_to_sta_pin [$inst findITerm CLK]]] || [{*}$skip $inst]} continue
+    set excluded 0
+    foreach pattern $::scan_end_exclude {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} continue
     set distance [expr {abs([arrival $inst] - $target)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $inst

@@ -9,3 +9,5 @@ set_global_routing_layer_adjustment M6 0
 # buffer from four tracks to one on the placement of run t34
 set_global_routing_layer_adjustment M2-M5 0.2
 
+
+source [file join [file dirname [info script]] ingress_layers.tcl]

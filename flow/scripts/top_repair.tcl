@@ -43,6 +43,7 @@ foreach port [[ord::get_db_block] getBTerms] {
 
 # the nets from the ports and between the partitions run up to 400 um, so their repeaters are placed for
 # timing here, ahead of the clock tree, where repair_design alone buffers them for slew
+source [file join [file dirname [info script]] ingress_layers.tcl]
 repair_timing_helper -setup
 
 # spare groups that the placement repair left without logic in reach, before detailed placement
