@@ -927,38 +927,33 @@ hooks in ``tools/routed.tcl``). The final stage also keeps the SPEF of its extra
 the netlist, and merges the partition's GDS into the top's for its four instances. The cells that both GDS files hold
 then carry each of their shapes twice, which draws the same layout.
 
-.. list-table::
+.. list-table:: Stages of the top (run t65)
    :header-rows: 1
 
-   * - Stage of the current top
+   * - Stage
      - Setup WNS at SS (ps)
      - Hold WNS at FF (ps)
      - Cells
-     - Standard cell area (um2)
    * - detailed placement
-     - +3.1
+     - +46.7
      - (ideal clocks)
-     - 25,072
-     - 4,000
+     - 26,121
    * - clock tree, placement estimate
-     - -23.8
-     - +10.1
-     - 26,387
-     - 4,156
+     - +1.2
+     - +9.9
+     - 28,303
    * - global routing, route estimate
-     - -6.5
-     - +11.3
-     - 27,484
-     - 4,261
-   * - detailed routing, extracted
-     - +32.3
-     - +9.0
-     - 27,484
-     - 4,261
+     - -13.3
+     - +11.0
+     - 30,649
+   * - detailed routing and its repair, extracted
+     - +7.3
+     - +10.9
+     - 30,651
 
 These figures come from the top's own reports, which see the partitions through their timing views. Every worst
-setup path before detailed routing runs from the ingress ports to the east pair. The estimates of the clock tree's
-wires put the registers about 50 ps later at SS than extraction does, and the port delays with them.
+setup path after the clock tree runs from the ingress ports to the east pair. The estimates of the clock tree's
+wires put the registers later at SS than extraction does, and the port delays with them.
 
 Flat timing
 -----------

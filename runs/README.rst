@@ -878,3 +878,113 @@ Each run has a short record in this folder.
      - 29,881
      - 62.8%
      - :doc:`clock_gating`, :doc:`releases`
+   * - q24
+     - fec_quad
+     - working tree of release 2.2 (RTL of the top only changed): final DEF and netlist equal to q23's, byte for byte
+     - +4.2 (q23, sign-off)
+     - 0
+     - +6.3 (q23, sign-off)
+     - none
+     - not run
+     - 13,174
+     - 58.6%
+     - :doc:`restarts_and_resets`
+   * - t57
+     - gunnel_fec
+     - working tree, the RTL of release 2.2 on the flow of 2.1: stopped at the global-route floor, the ingress into the east partitions 61.7 ps short, the registers' mean arrival 38 ps later than in t56
+     - -61.7 (global route)
+     - not kept
+     - +10.4 (global route)
+     - none
+     - not run
+     - not kept
+     - not kept
+     - :doc:`restarts_and_resets`
+   * - t58
+     - gunnel_fec
+     - the partitions' branch balanced on a trial global route: no gain, taken back
+     - -56.4 (global route)
+     - not kept
+     - +10.2 (global route)
+     - none
+     - not run
+     - not kept
+     - not kept
+     - :doc:`restarts_and_resets`
+   * - t59
+     - gunnel_fec
+     - the top's tree bounded to 20 ps of skew; routed with the floor lifted: sign-off setup -7.0 ps at three ingress endpoints, hold +7.9; the own port-skew check fails on the scan group (34.0 ps)
+     - -7.0 (routed, extracted)
+     - not kept
+     - +8.7 (routed)
+     - none
+     - 0 (router)
+     - not kept
+     - not kept
+     - :doc:`restarts_and_resets`
+   * - t60
+     - gunnel_fec
+     - the partitions 25 ps later by a lag and a drive trim: the repairs sized the ingress repeaters down, taken back
+     - -33.0 (global route)
+     - not kept
+     - +10.8 (global route)
+     - none
+     - not run
+     - not kept
+     - not kept
+     - :doc:`restarts_and_resets`
+   * - t61
+     - gunnel_fec
+     - t59 with the repair on the routed database
+     - -3.9 (routed, extracted)
+     - not kept
+     - +8.7 (routed)
+     - none
+     - 0 (router)
+     - not kept
+     - not kept
+     - :doc:`restarts_and_resets`
+   * - t62
+     - gunnel_fec
+     - ingress nets on M6 and M7: sign-off setup +9.4 ps; the own port-skew check fails on the ingress group (30.9 ps) and the scan group (37.3 ps)
+     - +15.2 (routed, extracted)
+     - 0
+     - +11.5 (routed)
+     - none
+     - 0 (router)
+     - not kept
+     - not kept
+     - :doc:`restarts_and_resets`
+   * - t63
+     - gunnel_fec
+     - a lag of 8 ps and no scan end in the SRAM wrappers: one more delay stage, stopped at the global-route floor, taken back
+     - -50.8 (global route)
+     - not kept
+     - +11.1 (global route)
+     - none
+     - not run
+     - not kept
+     - not kept
+     - :doc:`restarts_and_resets`
+   * - t64
+     - gunnel_fec
+     - a lag of 10 ps with a trim by drive strength: the tree stage stopped, 7.3 ps off the target, taken back
+     - not kept
+     - not kept
+     - not kept
+     - n/a
+     - not run
+     - not kept
+     - not kept
+     - :doc:`restarts_and_resets`
+   * - t65
+     - gunnel_fec
+     - t62 with no scan end in the SRAM wrappers: sign-off setup +9.2 ps, hold +10.4; the own port-skew check fails on the scan group alone (35.0 ps); final DEF and netlist equal to the clean run's
+     - +7.3 (routed, extracted)
+     - 0
+     - +10.9 (routed)
+     - none
+     - 0 (router)
+     - 30,651
+     - 62.5%
+     - :doc:`restarts_and_resets`

@@ -104,13 +104,14 @@ command `signoff`, which is the project's sign-off.
 | `make synth-quad`, `make synth-top` | netlists under `build/` |
 | `make place-quad`, `make route-quad`, `make final-quad`, `make abstract-quad` | partition stages, GDS and abstract |
 | `make place-top`, `make route-top`, `make final-top` | top stages from the partition's abstract |
-| `make flat-timing` | both levels timed flat with their parasitics |
+| `make flat-timing` | both levels timed flat with their parasitics, failing on negative slack or a missing figure in any mode and corner |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan, grid-log and spare-cell checks of each placed level |
-| `make eco-final`, `make metal-final` | a functional or a metal-only ECO on the routed top, while `eco/` holds its patches (none in release 2.1; see the flow manual) |
+| `make eco-final`, `make metal-final` | a functional or a metal-only ECO on the routed top, while `eco/` holds its patches; they run at the build inputs of releases 1.1 (commit ba65184) and 1.3 (commit 3778ea6), and `eco/` is empty since release 2.0, so neither builds now (see the flow manual) |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone constraints by mode of the partition and of the top for chip integration, with a manifest |
 | `make handoff-sdc-check`, `make handoff-sdc-bad` | the hand-off set timed afresh with its own constraints against the project's, and the check failing on a changed budget |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command on the partition and the top, the own checks and the memory and register clock reports; fails unless every level gives SIGNOFF PASS and the own checks pass |
-| `make own-checks` | floorplan and spare checks, scan shift, four-state reset, Vt share, port-register skew, cells that drive nothing and the registers on the free clock at both levels, the IR split across the levels, and the proofs of the top's surviving mutants |
+| `make own-checks` | floorplan and spare checks, scan shift, four-state reset, Vt share, port-register skew, cells that drive nothing and the registers on the free clock at both levels, the IR split across the levels, the proofs of the top's surviving mutants, the verdict of flat timing and the unit checks of the settings and status crossings, each with its bad input |
+| `make throughput` | the partition's sustained ingress at the ports, one and four channels at each constellation |
 | `make macro-clocks-quad`, `make macro-clocks-top` | each SRAM's clock insertion delay against the registers, the slack at its pins and its clock gate's enable setup, at SS and FF |
 | `make clock-gates-quad`, `make clock-gates-top` | each register clock gate's registers, their arrival against the free registers and the slack of its enable, at SS and FF |
 | `make pictures` | the layout pictures in `doc/images` |
