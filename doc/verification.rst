@@ -179,7 +179,7 @@ to the end of its list, and ``+verbose`` prints every packet with its sequence n
      - R4
    * - ``registers``
      - ``rs_errors``
-     - reset values after both resets at their shortest pulses, and STATUS_VALID timing; read and write of both
+     - reset values after the shortest resets at power-up, and STATUS_VALID timing; read and write of both
        views of the settings; a read right behind a
        write; SETTINGS_PENDING right after a change; word writes of read-only registers get ERROR and change
        nothing (see "Read-only registers"); unmapped, unaligned and narrow accesses get ERROR and change nothing;
@@ -444,9 +444,9 @@ trailer after 300, and a margin of 1,000).
        first accesses, and ``rst_n`` rises four cycles after the second has completed. The streams start staggered
        and must lock at their first trailer. Channels 0 and 9 run at 64-QAM, so the load must carry both masks.
    * - ``registers``
-     - Power-up with both resets at their shortest pulses, released between edges: ``hresetn`` low for four
-       ``hclk`` edges and ``rst_n`` for five ``clk`` edges, which span two ``hclk`` edges. The reset values and the
-       rest of the run follow as before.
+     - Power-up with the shortest resets in the order of the integration notes, released between edges:
+       ``hresetn`` low for four ``hclk`` edges and ``rst_n`` until one ``clk`` edge after ``hresetn`` rises. The
+       reset values and the rest of the run follow as before.
 
 The short core resets last 5 to 8 cycles and not 4, since 4 ns is less than two ``hclk`` cycles. The top's
 assertion on the six-cycle bound from a partition's symbol to its bank write (R8) stands in these runs as in every
@@ -526,12 +526,15 @@ values is taken out (a copy of the bench), with no load 40 cycles after the rese
 6. With every bit on two edges it loads the old values but never hangs. The other nine runs pass on release 2.2
 with the changed testbench.
 
-In the four-state simulator ``core_reset`` and ``qam64_mixed`` pass on release 2.2 (132,201 and 88,461 cycles), and
-``registers`` passes on release 2.1 but fails on release 2.2 at 21.5 ns with "in_ready or out_valid unknown after
-reset". With both resets at their shortest pulses the core reset ends first. Release 2.2's core then makes its
-acknowledge follow the synchronized request while in reset, and that request is unknown until the AHB reset has
-reached it (finding H15 of :doc:`design_review`), so ``in_ready`` is unknown after the reset. The top's four-state
-reset check shows the same on release 2.2 (2,500 unknown outputs in 500 cycles, none on release 2.1).
+In the four-state simulator ``core_reset``, ``qam64_mixed`` and ``registers`` pass on release 2.2 (132,201, 88,461
+and 73,298 cycles). ``registers`` holds ``rst_n`` at power-up until ``hresetn`` has been low four ``hclk`` cycles, the
+order that the integration notes ask for. With both resets released at their shortest pulses the core reset ends
+first (finding H15 of :doc:`design_review`). In that order release 2.2's core makes its acknowledge follow the
+synchronized request while in reset, and that request is unknown until the AHB reset has reached it, so ``in_ready``
+was unknown after the reset in the four-state simulator, and from random starts STATUS_VALID was still low 300 cycles
+after the reset on the RTL of both releases, which failed the partition's gate-level runs. The top's four-state reset
+check, which releases both resets at their shortest pulses, shows this on release 2.2 (2,500 unknown outputs in 500
+cycles, none on release 2.1).
 
 The status transfer fails its unit check on both releases, because a take in the cycle before a core reset leaves a
 stale acknowledge. The take toggles the request, the reset clears it a cycle later, and ``hclk`` can sample the short
