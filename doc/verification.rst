@@ -882,12 +882,10 @@ unit.
        after the restart and, with assertions off, the symbol check at the first symbol. The unmutated RTL
        passes in 3 CPU seconds.
 
-The top's draw from the RTL of release 2.1 (clean run t56, with version 1.6d of the sign-off command) catches 26 of
-30 with 26 needed, and 19 of 20 in control logic, so the top's mutants check passes. The command set aside one drawn
-mutant by its own rule (only scan mode or a RAM's idle pins change) and drew another in its place. Three of the five
-survivors are those of earlier releases; the 256-QAM mask mutant of the settings transfer moved from line 40 to line
-52 with the holding register's gate, and ``make mutant-proofs`` proves it with the same patch. The other two are new,
-and both lie in units that release 2.1 changed.
+The top's draw from the RTL of release 2.2 (clean run t66, version 1.6d of the sign-off command) catches 25 of 30
+with 26 needed, and 19 of 20 in control logic, so the top's mutants check fails and stands in ``signoff/pending``. Four
+of the six survivors are those of release 2.1, the 256-QAM mask mutant of the settings transfer now at line 60, and
+two are new, in lines that release 2.2 changed or added.
 
 .. list-table::
    :header-rows: 1
@@ -898,28 +896,28 @@ and both lie in units that release 2.1 changed.
      - Proof or test
    * - ``control_filter.sv:40``, ``found & supported`` stuck at 0 in the filter of channel 11
        (``control_filter_new_word.patch``)
-     - caught by a port test
-     - The filter never takes a new control word, so channel 11 keeps its first interleave mode. The locked
-       ``mode_change`` run changes the mode on channel 13 alone. The ``mode_change_local`` run of
-       ``mode_change_local.patch`` takes the channel from ``+mode_change_channel`` (8 when it is not given), and with
-       ``+mode_change_channel=11`` the mutant fails the status check at the end (status ``00000043``, mode 4 where 3
-       is expected), while the unmutated RTL passes, in 33 CPU seconds each.
+     - caught by a port test on release 2.1
+     - The filter never takes a new control word, so channel 11 keeps its first interleave mode. The ``mode_change``
+       run changes the mode on channel 13 alone. The ``mode_change_local`` run of ``mode_change_local.patch`` with
+       ``+mode_change_channel=11`` caught it on release 2.1 (status ``00000043``); the patch was not run on release 2.2.
    * - ``bank_slice.sv:331``, the clearing sweep of bank 10
      - no test can catch it
      - As in release 2.0 (finding F1 of :doc:`design_review`).
-   * - ``settings_sync.sv:52``, bit 11 of the holding register's 256-QAM mask resets to 0
+   * - ``settings_sync.sv:60``, bit 11 of the holding register's 256-QAM mask resets to 0
      - proved where read
-     - ``make mutant-proofs`` (``settings_sync_hold.patch``), as in release 2.0.
+     - ``make mutant-proofs`` (``settings_sync_hold.patch``, against the text of release 2.2).
    * - ``symbol_pacer.sv:48``, bit 0 of ``sym_mode`` toggles between symbols
      - proved where read
      - ``make mutant-proofs`` (``symbol_pacer_mode.patch``), as in release 2.0.
-   * - ``depuncture.sv:63`` (control), the first-half gate of local channel 1 in ``u_quad2`` enabled whenever the
-       metric's channel is 1
+   * - ``symbol_packer.sv:46``, a channel's pending frame start not cleared by a reset or a channel restart
      - open
-     - With the mutant the first-half register also loads in cycles in which the metric register holds channel 1
-       without a valid metric, so the word read at position 4 can be a later one than that of position 3. The
-       twelve runs pass with it. Whether such a cycle can fall between the two positions of one group was not
-       worked out: no proof was run and no port test was written. It is listed in ``signoff/pending``.
+     - It shows only if a channel restarts between the append of a frame-start group and its emission, which no
+       run makes. No proof was run and no test written; listed in ``signoff/pending``.
+   * - ``constellation_restart.sv:59`` (control), bit 1 of the restart count stuck at 1 in its increment
+     - open
+     - The channel's enable is held low for 8 cycles instead of 16 after a constellation change. Eight cycles still
+       cover the planner's read slot and the old stream's last symbol in every run, and no test measures the hold.
+       Listed in ``signoff/pending``.
 
 Known limits
 ------------

@@ -988,3 +988,25 @@ Each run has a short record in this folder.
      - 30,651
      - 62.5%
      - :doc:`restarts_and_resets`
+   * - q25
+     - fec_quad
+     - clean make signoff of 1b53877 (with --record): SIGNOFF PASS (28 checks), 6.53 mW, mutants 27 of 30 and 19 of 20; final DEF and netlist equal to q23's
+     - +4.2 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - none
+     - 0 beyond stock rules, 36 of 70 windows
+     - 13,174
+     - 58.6%
+     - :doc:`restarts_and_resets`, :doc:`releases`
+   * - t66
+     - gunnel_fec
+     - the same run: SIGNOFF FAIL on the mutants alone (29 checks pass), 25 of 30 and 19 of 20, 90.87 mW; flat func SS setup -0.8, FF hold +8.9; final DEF and netlist equal to t65's
+     - +9.2 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 30,651
+     - 62.5%
+     - :doc:`restarts_and_resets`, :doc:`releases`

@@ -64,3 +64,14 @@ constraints, flow settings and scripts), from which its layouts and figures come
        checks); ``gunnel_fec`` SIGNOFF PASS at 90.7 mW against 95.0 (t56), its mutants 26 of 30 with 26 needed. The
        own checks pass but the top's four-state reset check (finding H15), which stands in ``signoff/pending``, so
        the release is not signed off. Record: :doc:`clock_gating`.
+   * - 2.2
+     - RECORDS_COMMIT
+     - 1b53877
+     - the top's RTL mended: a constellation change restarts the channel's bank and MPEG sync, the settings handshake
+       after a core reset rests on one flag from the core and opens ``in_ready`` only with the answer, the status
+       transfer takes no edge of the reset, and the bank-write check spares symbols that a reset cleared; flat timing
+       has a verdict. The partition is release 2.1's layout (q25); the top laid out again with its ingress on M6 and
+       M7, a skew bound on its tree and a repair on the routed database. ``fec_quad`` SIGNOFF PASS at 6.5 mW (q25);
+       ``gunnel_fec`` SIGNOFF FAIL on the mutants alone, 25 of 30 with 26 needed, at 90.9 mW (t66), listed in
+       ``signoff/pending`` after the run. Flat timing misses by 0.8 ps at func SS, and the own port-skew, status
+       crossing and four-state reset checks fail, all listed. Not signed off. Record: :doc:`restarts_and_resets`.

@@ -15,19 +15,19 @@ fec_quad,timed_endpoints,21102
 fec_quad,wire_length_um,58789.9
 gunnel_fec,bench_cycles,134319
 gunnel_fec,bench_sustained_msym_per_s,387.7
-gunnel_fec,cell_area_um2,4512.98
+gunnel_fec,cell_area_um2,4611.32
 gunnel_fec,core_area_um2,133645
 gunnel_fec,die_area_um2,135229
-gunnel_fec,excepted_endpoints,12140
+gunnel_fec,excepted_endpoints,12232
 gunnel_fec,exceptions,15
-gunnel_fec,hold_slack_ns,0.010373
+gunnel_fec,hold_slack_ns,0.010433
 gunnel_fec,max_delays_ns,13.5
 gunnel_fec,period_ns,1
-gunnel_fec,power_mw,90.6807
-gunnel_fec,setup_slack_ns,0.006237
-gunnel_fec,synth_cells,21262
-gunnel_fec,timed_endpoints,31160
-gunnel_fec,wire_length_um,441873
+gunnel_fec,power_mw,90.8733
+gunnel_fec,setup_slack_ns,0.009245
+gunnel_fec,synth_cells,21330
+gunnel_fec,timed_endpoints,31362
+gunnel_fec,wire_length_um,455504
 gunnel_fec_eco,bench_cycles,134319
 gunnel_fec_eco,bench_sustained_msym_per_s,387.7
 gunnel_fec_eco,cell_area_um2,4290.31

@@ -9,70 +9,64 @@ deinterleaver banks, the shared RS decoder, MPEG sync and egress).
 
 ![Routed top: four partitions (red) beside the bank spine of 16 SRAMs (green), logic in the central strip and the bank channels](doc/images/gunnel_fec_routed.png)
 
-The picture shows the routed top of release 2.1 (run t56 in [runs](runs/README.rst)) by unit, with the spare-cell
+The picture shows the routed top of release 2.2 (run t66 in [runs](runs/README.rst)) by unit, with the spare-cell
 groups as white squares; `make pictures` draws it and the top's metal (`doc/images/gunnel_fec_metal.png`) again
 from the final DEF and GDS.
 
 ## Status
 
-The design is **not signed off**: both levels give SIGNOFF PASS, but one of the project's own checks fails (the
-top's four-state reset check, below). Release 2.1 has the function, ports, registers and budgets of release 2.0, but
-for the partition's ingress budget, and puts every register group that holds its value in some cycles behind a clock
-gate of its own, enabled by its load condition (rule: the specification, "Clocks, modes and resets"; plan: the implementation flow manual,
-"Register clock gates"; record: [Clock gating](runs/clock_gating.rst)). Both levels are laid
-out afresh from the RTL on the floorplans, pins, outlines and power grids of release 2.0, with spare groups only
-within reach of logic. One `make signoff SIGNOFF_ARGS=--record THREADS=4` from a fresh clone of commit 5fbdb8a, with
-an empty build folder, rebuilt both levels in 108 minutes and gave:
+The design is **not signed off**. Release 2.2 has the ports, registers and budgets of release 2.1 and mends four
+faults of its function and checks (record: [Restarts and resets](runs/restarts_and_resets.rst)): a constellation change
+of an enabled channel now restarts its deinterleaver bank and MPEG sync; after a core reset the core asks for its
+settings and only the answer opens `in_ready`, so no reset ends in a hang and settings written during a reset are in
+the first load; the bank-write check no longer fires after a legal short core reset; and flat timing fails on negative
+slack or a missing figure and is one of the own checks. Only the top's RTL changed, so the partition is release 2.1's
+layout, rebuilt byte for byte; the top was laid out again, with its ingress nets on M6 and M7, the partition's skew
+bound on its tree and a repair on the routed database. One `make signoff SIGNOFF_ARGS=--record THREADS=4` from a
+fresh clone of commit 1b53877, with an empty build folder, rebuilt both levels in 136 minutes and gave:
 
-- `fec_quad`: **SIGNOFF PASS** (28 checks) at 6.5 mW against the goal of 7.5 mW, and `signoff run --release` on
-  the same build also gives SIGNOFF PASS (29 checks);
-- `gunnel_fec`: **SIGNOFF PASS** (30 checks) at 90.7 mW against the goal of 95.0 mW, with each partition counted
-  at its own run's power; 26 of 30 mutants caught with 26 needed (control logic 19 of 20), the first time the top
-  meets the bar, so the mutants' 'tool:' row of earlier releases is gone;
-- the own checks: all pass but the top's four-state reset check (`make reset-xcheck-top`), which fails on a power-up
-  window that release 2.0 had as well: with both resets released at their minimum lengths the core leaves reset
-  before the AHB side's reset reaches its registers, and the settings copies, now behind their gate, load unknown
-  values (design review, finding H15). It stands in `signoff/pending`; the integration notes give the
-  reset order that avoids the window;
-- surviving mutants: the partition's `clock_gate.sv:12` and `uncoded_bits.sv:97` and the top's `control_filter.sv:40`
-  are caught by runs of testbench patches in `tests/bench_patches` (the testbench itself is locked); the top's control
-  mutant `depuncture.sv:63`, a first-half clock gate enabled in every cycle of its channel, is neither proved harmless
-  nor caught. All four stand in `signoff/pending`;
+- `fec_quad`: **SIGNOFF PASS** (28 checks) at 6.5 mW against 7.5 mW, as in release 2.1 (run q25);
+- `gunnel_fec`: **SIGNOFF FAIL on the mutants alone** (29 checks pass): 25 of 30 mutants caught with 26 needed (control logic 19 of 20), at 90.9 mW against 95.0 mW, setup +9.2 ps and hold +10.4 ps; the miss was listed in `signoff/pending` after the run (commit d7946c9), under which CI's run of that commit reads the mutants as open; the levels were not signed off again;
+- flat timing, now with a verdict: hold +8.9 ps at FF in both modes and shift setup +4,325.4 ps, but function setup at SS misses by 0.8 ps, from the ingress into `u_quad3` (listed), so flat timing does not meet in every mode;
+- the own checks: 35 of 39 pass, every bad input among them failing as it should; the four that fail are listed below;
+- misses listed in `signoff/pending`: the top's mutants (25 of 30 with 26 needed; the two new survivors,
+  `symbol_packer.sv:46` and the control mutant `constellation_restart.sv:59`, have no test yet); the top's
+  port-register skew on the scan group (35.0 ps against 30, since the partitions land about 10 ps later at
+  extraction than the placement estimate had them, and moving them earlier costs the ingress its setup); the status
+  transfer's unit check, on a core reset of two `hclk` cycles that leaves an acknowledge in flight (design review,
+  finding J5; the integration notes ask for six `hclk` cycles where exact counters matter); and the top's four-state
+  reset check, on the power-up window of finding H15, which the integration notes' reset order avoids;
 - DRC: the deck of the sign-off command checks a sample of windows and found nothing in them: 36 of the partition's
-  70 windows and 274 of the top's 1,369. The other windows were not checked. Markers of the rules that stock blocks
+  70 windows and 274 of 1,369 of the top's. The other windows were not checked. Markers of the rules that stock blocks
   also break are not judged, and the SRAMs are black boxes;
-- `make handoff` in the same clone wrote the hand-off views of both levels, and its constraint check passed 4 of 4 at 0.00 ps, while its bad input (a budget moved by 20 ps) failed.
+- `make handoff` in the working build of the same build inputs, whose final DEFs and netlists equal the clean run's byte for byte, wrote the hand-off views of both levels, and its constraint check passed 4 of 4 at 0.00 ps, while its bad input (a budget moved by 20 ps) failed.
 
-The power figures rest on the kit's SRAM views and are estimates (see the record). Release 2.1 is commit 9bc0bf4 (its records)
-in [Releases](runs/releases.rst), with the build inputs of commit 5fbdb8a; the commits between them add a testbench
-patch and its mutant, and later commits change this README, the release list, the wording of the pending list's
-reasons and the power breakdown script's structure (it prints the record's tables unchanged), none of them a build
-input; release 2.0 stays buildable from its
-commits (its build inputs, c74ad5d, were built again for the record's figures before, with the same power to the
-last digit). Every figure below comes from runs q23 and t56. The tools that run each step, with their versions, are named in
-[Tools](tools/README.rst).
+The power figures rest on the kit's SRAM views and are estimates. Release 2.2 is commit RECORDS_COMMIT (its records) in
+[Releases](runs/releases.rst), with the build inputs of commit 1b53877; the partition's `signoff run --release`
+was not run for release 2.2 (its layout is release 2.1's, whose release run passed). Local CI from a fresh clone of commit d7946c9 with an empty HOME passed (7 steps, 39 minutes). Every figure below comes from
+runs q25 and t66. The tools that run each step, with their versions, are named in [Tools](tools/README.rst).
 
-| Target (specification) | Release 2.1 (q23, t56) |
+| Target (specification) | Release 2.2 (q25, t66) |
 |---|---|
 | 1.0 GHz, partition, sign-off | setup +4.2 ps, hold +6.3 ps (both modes, every corner) |
-| 1.0 GHz, top, sign-off | setup +6.2 ps, hold +10.4 ps (both modes, every corner) |
-| 1.0 GHz, both levels flat, one partition constraint set in four places | setup +17.6 ps (func, SS), hold +8.9 ps (both modes, FF) |
-| scan enable at the shift period | flat setup +4,300.4 ps (SS); into each partition through its views, at the top's sign-off |
+| 1.0 GHz, top, sign-off | setup +9.2 ps, hold +10.4 ps (both modes, every corner) |
+| 1.0 GHz, both levels flat, one partition constraint set in four places | setup -0.8 ps (func, SS, ingress into `u_quad3`; a miss), hold +8.9 ps (both modes, FF) |
+| scan enable at the shift period | flat setup +4,325.4 ps (SS); into each partition through its views, at the top's sign-off |
 | sustained ingress, 16 channels at 256-QAM, at least 85.77 Msym/s | 387.7 Msym/s (bench, workload run) |
-| power on the full-load workload, partition at most 7.5 mW | 6.5 mW (8.3 in release 2.0) |
-| power on the full-load workload, block with its partitions at most 95.0 mW | 90.7 mW (99.6 in release 2.0) |
+| power on the full-load workload, partition at most 7.5 mW | 6.5 mW (as release 2.1) |
+| power on the full-load workload, block with its partitions at most 95.0 mW | 90.9 mW (90.7 in release 2.1) |
 | static IR drop, partition at most 1%, top at most 2%, both at most 3% | 0.18%, 0.59%, 0.77% (own IR split) |
-| SLVT at most 35% of cells | 0% partition (12,822 cells), 0% top (27,940 cells, clock tree stage) |
-| skew at the port registers, at most 30 ps | groups within 3.1 ps in the partition; across the partitions 22.0 ps (`hclk` register port) and 20.6 ps (`clk` scan) at SS, 12.2 ps at FF (own check) |
-| register groups behind clock gates | 3,191 of 4,055 registers in the partition (111 gates), 4,649 of 5,627 at the top (230 gates); the free ones are the specification's listed exceptions (864 and 978) |
-| spare cells, at least 1% of each level's cells, each kind within 40 um | partition 144 (1.22%), largest gap 30.2 um; top 1,043 in 106 groups (4.28%), spare flops `clk` 59 and `hclk` 30, gaps 24.0 and 33.8 um |
+| SLVT at most 35% of cells | 0% partition (12,822 cells), 0% top (28,303 cells, clock tree stage) |
+| skew at the port registers, at most 30 ps | groups within 3.1 ps in the partition; across the partitions the `clk` scan group 35.0 ps at SS (a miss) and the ingress 28.3 ps; every group within 30 ps at FF (own check) |
+| register groups behind clock gates | 3,191 of 4,055 registers in the partition (111 gates); at the top 232 gates and 5,668 registers after synthesis, 982 of them free in the final netlist; the free ones are the specification's listed exceptions (864 and 982) |
+| spare cells, at least 1% of each level's cells, each kind within 40 um | partition 144 (1.22%), largest gap 30.2 um; top 1,058 in 108 groups (4.29%), spare flops `clk` 60 and `hclk` 26, gaps 23.7 and 32.2 um |
 | cells that drive nothing (spares, fillers, taps and ties aside) | none at either level |
 | partition outline 1.5:1, 52% starting utilization, frozen at 6,127 um2 | 63.821 x 96.002 um, 58.6% after routing |
 | top outline, frozen at 135,230 um2 | 369.63 x 365.85 um |
 | partition size (plan 22,000 cells) | 11,258 after synthesis, 13,174 placed |
-| top own logic (plan 16,000 cells) | 21,262 after synthesis, 29,881 placed |
-| testbench | every run passes on the RTL and on both levels' netlists; coverage passes at every level; the top's 8 planted faults fail runs |
-| mutants (26 of 30, control 14 of 20) | partition 27 and 19; top 26 and 19 |
+| top own logic (plan 16,000 cells) | 21,330 after synthesis, 30,651 placed |
+| testbench | every run passes on the RTL and on both levels' netlists; coverage passes at every level; the top's 8 planted faults fail runs; the new runs fail on release 2.1 |
+| mutants (26 of 30, control 14 of 20) | partition 27 and 19; top 25 (a miss) and 19 |
 | scan shift through every chain | 20 chains, no mismatch |
 
 ## Layout of the repository
