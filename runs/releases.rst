@@ -65,7 +65,7 @@ constraints, flow settings and scripts), from which its layouts and figures come
        own checks pass but the top's four-state reset check (finding H15), which stands in ``signoff/pending``, so
        the release is not signed off. Record: :doc:`clock_gating`.
    * - 2.2
-     - RECORDS_COMMIT
+     - 204fe59
      - 1b53877
      - the top's RTL mended: a constellation change restarts the channel's bank and MPEG sync, the settings handshake
        after a core reset rests on one flag from the core and opens ``in_ready`` only with the answer, the status
