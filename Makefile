@@ -398,35 +398,30 @@ reset-xcheck-bad:
 	  ! python3 scripts/reset_xcheck.py judge $(CHECKS)/reset_bad/sim.log $$?
 
 # the settings and status transfers alone through core resets, with a synchronizer model whose bits arrive two or
-# three edges after each change: unit, its RTL, work folder
+# three edges after each change: unit, its RTL, work folder, the verdict that the run must print (PASS, or FAIL for
+# a bad input, which must also end with a failing status)
 define crossing_check
 	@mkdir -p $(3)
 	printf '%s\n' tb/crossing_tb.sv rtl/common/clock_gate.sv tests/checks/icg_model.sv tests/cases/mutants/icg_cell.sv \
 	  $(2) > $(3)/files.f
 	$(call simulate,$(3)/files.f,$(1)_tb,$(3)/sim.log); echo "exit $$?" >> $(3)/sim.log
 	grep '^$(1)_tb: [A-Z]' $(3)/sim.log
+	grep -q '^$(1)_tb: $(4)' $(3)/sim.log
+	$(if $(filter PASS,$(4)),,!) grep -qx 'exit 0' $(3)/sim.log
 endef
 
 crossing-settings:
-	$(call crossing_check,settings_sync,rtl/top/settings_sync.sv,$(CHECKS)/crossing_settings)
-	grep -q '^settings_sync_tb: PASS' $(CHECKS)/crossing_settings/sim.log
-	grep -qx 'exit 0' $(CHECKS)/crossing_settings/sim.log
+	$(call crossing_check,settings_sync,rtl/top/settings_sync.sv,$(CHECKS)/crossing_settings,PASS)
 
 crossing-status:
-	$(call crossing_check,status_sync,rtl/top/status_sync.sv,$(CHECKS)/crossing_status)
-	grep -q '^status_sync_tb: PASS' $(CHECKS)/crossing_status/sim.log
-	grep -qx 'exit 0' $(CHECKS)/crossing_status/sim.log
+	$(call crossing_check,status_sync,rtl/top/status_sync.sv,$(CHECKS)/crossing_status,PASS)
 
 # the transfers of release 2.1
 crossing-settings-bad:
-	$(call crossing_check,settings_sync,tests/cases/crossing_bad/settings_sync.sv,$(CHECKS)/crossing_settings_bad)
-	grep -q '^settings_sync_tb: FAIL ' $(CHECKS)/crossing_settings_bad/sim.log
-	! grep -qx 'exit 0' $(CHECKS)/crossing_settings_bad/sim.log
+	$(call crossing_check,settings_sync,tests/cases/crossing_bad/settings_sync.sv,$(CHECKS)/crossing_settings_bad,FAIL )
 
 crossing-status-bad:
-	$(call crossing_check,status_sync,tests/cases/crossing_bad/status_sync.sv,$(CHECKS)/crossing_status_bad)
-	grep -q '^status_sync_tb: FAIL ' $(CHECKS)/crossing_status_bad/sim.log
-	! grep -qx 'exit 0' $(CHECKS)/crossing_status_bad/sim.log
+	$(call crossing_check,status_sync,tests/cases/crossing_bad/status_sync.sv,$(CHECKS)/crossing_status_bad,FAIL )
 
 # Sustained ingress of partition 0 at the ports from streams of the cases, all in mode (8,16), with a symbol on
 # offer in every cycle and the egress never stalled: one and four channels at each constellation, the rate over
