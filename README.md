@@ -41,7 +41,7 @@ fresh clone of commit 1b53877, with an empty build folder, rebuilt both levels i
   also break are not judged, and the SRAMs are black boxes;
 - `make handoff` in the working build of the same build inputs, whose final DEFs and netlists equal the clean run's byte for byte, wrote the hand-off views of both levels, and its constraint check passed 4 of 4 at 0.00 ps, while its bad input (a budget moved by 20 ps) failed.
 
-The power figures rest on the kit's SRAM views and are estimates. Release 2.2 is commit 204fe59 (its records; the later commits change only this README, the release list and the tools' README) in
+The power figures rest on the kit's SRAM views and are estimates. Release 2.2 is commit 204fe59 (its records; the later commits change only this README, the release list, the tools' README and the make macro of the crossing checks, whose targets run the same commands with the same results on the working build) in
 [Releases](runs/releases.rst), with the build inputs of commit 1b53877; the partition's `signoff run --release`
 was not run for release 2.2 (its layout is release 2.1's, whose release run passed). Local CI from a fresh clone of commit d7946c9 with an empty HOME passed (7 steps, 39 minutes). Every figure below comes from
 runs q25 and t66. The tools that run each step, with their versions, are named in [Tools](tools/README.rst).
