@@ -210,7 +210,8 @@ Each packet is 188 bytes. Its first byte is 0x47 with ``out_sop`` high, followed
 the packet. The bytes of one channel come out in order and without gaps while the channel's MPEG sync is locked. Bytes
 of different channels interleave, so the consumer separates them by ``out_channel``. The sync restores 0x47 and sets the
 transport_error_indicator (bit 7 of the second byte) as given in `MPEG sync`_. Every other bit is passed as decoded.
-A packet can end early in two cases only: when its channel is disabled, and at a core reset.
+A packet can end early in three cases only: when its channel is disabled or its constellation changes, and at a core
+reset.
 
 
 MPEG sync
@@ -221,7 +222,9 @@ stream with bit 6 of each symbol first. It keeps the sliding checksum of the las
 framing" in :doc:`annexb`) and needs for it the bits 1,497 to 1,504 positions back, which it keeps in the channel's ring
 in its deinterleaver bank. A packet's bytes are read back from the same delay line, so a packet leaves one packet
 period (1,504 bits of its channel) after its first bit arrived. The last packet of a channel whose symbols stop stays
-inside, possibly begun on the output, until further symbols of the channel arrive.
+inside, possibly begun on the output, until further symbols of the channel arrive. When the channel is restarted
+instead, by a disable or a change of its constellation, the packet still inside is dropped, and its bytes not yet out
+never come.
 
 .. list-table::
    :header-rows: 1
