@@ -119,16 +119,16 @@ to the end of its list, and ``+verbose`` prints every packet with its sequence n
      - ``modes``
      - the five interleave modes with the mode status of each channel, (128,1) on channel 4, whose bank starts in
        that mode after reset; channel 12 passes its corrupted control word
-       with no packet lost; with ``+full`` also channel 6 and its copy on channel 13, whose change of mode must
-       give exactly one break and show in MODE only after the third trailer with the new word
+       with no packet lost; with ``+full`` also channel 6 and its copies on channels 11 and 13, whose change of mode
+       must give exactly one break and show in MODE only after the third trailer with the new word
      - S2
    * - ``mode_change``
      - ``modes``, ``constellation``
-     - the change of mode of channel 6, offered as channel 13 alone up to 1,000 symbols past its third trailer with
-       the new word, with random gaps in 88% of the cycles. MODE must not read (16,8) before that trailer and must
-       read it after, polled every 2 us and read again with status and counters at the end. Then a change of
-       constellation on channels 1 and 10 with the channels left enabled (see below). The run has one form and
-       takes ``+seed=2``.
+     - the change of mode of channel 6, offered as channels 11 and 13 alone up to 1,000 symbols past its third
+       trailer with the new word, with random gaps in 80% of the cycles. MODE must not read (16,8) before that
+       trailer and must read it after, polled every 2 us and read again with status and counters at the end. Then a
+       change of constellation on channels 1 and 10 with the channels left enabled (see below). The run has one
+       form and takes ``+seed=2``.
      - S2
    * - ``rs_errors``
      - ``rs_errors``
@@ -896,10 +896,13 @@ two are new, in lines that release 2.2 changed or added.
      - Proof or test
    * - ``control_filter.sv:40``, ``found & supported`` stuck at 0 in the filter of channel 11
        (``control_filter_new_word.patch``)
-     - caught by a port test on release 2.1
+     - caught by a port test
      - The filter never takes a new control word, so channel 11 keeps its first interleave mode. The ``mode_change``
-       run changes the mode on channel 13 alone. The ``mode_change_local`` run of ``mode_change_local.patch`` with
-       ``+mode_change_channel=11`` caught it on release 2.1 (status ``00000043``); the patch was not run on release 2.2.
+       run now offers the stream of the change on channel 11 as well as on channel 13, in two partitions at once,
+       with random gaps in 80% of the cycles instead of 88% so that each copy arrives at about the old rate. With the
+       mutant in the filter of channel 11 the run ends with channel 11 in mode 4 and fails the status check (status
+       ``00000043``), while the unmutated RTL passes. The run with seed 2 still catches the candidate whose bit 3
+       flips on channel 13. It takes 523,369 cycles where it took 491,599, and 69 CPU seconds where it took 61.
    * - ``bank_slice.sv:331``, the clearing sweep of bank 10
      - no test can catch it
      - As in release 2.0 (finding F1 of :doc:`design_review`).
