@@ -913,14 +913,26 @@ two are new, in lines that release 2.2 changed or added.
      - proved where read
      - ``make mutant-proofs`` (``symbol_pacer_mode.patch``), as in release 2.0.
    * - ``symbol_packer.sv:46``, a channel's pending frame start not cleared by a reset or a channel restart
-     - open
-     - It shows only if a channel restarts between the append of a frame-start group and its emission, which no
-       run makes. No proof was run and no test written; listed in ``signoff/pending``.
+     - no test can catch it
+     - After a reset or a restart the channel's bit buffer is empty and its frame sync unlocked, and the first group
+       that the frame sync appends after it locks is a frame start, in 64-QAM also when it locks on the early
+       candidate. That append sets the pending flag again before the channel's first symbol leaves, and the symbol's
+       emission clears it. Until then the flag is read nowhere, since the pacer takes it only with a ready symbol
+       and the derandomizer steps only at an emission or a clear. A restart between the append of a frame start and
+       its emission therefore changes no output. With the mutant in all sixteen channels the runs ``rs_errors``,
+       ``core_reset``, ``registers`` and ``mode_change`` pass. No proof was run.
    * - ``constellation_restart.sv:59`` (control), bit 1 of the restart count stuck at 1 in its increment
-     - open
-     - The channel's enable is held low for 8 cycles instead of 16 after a constellation change. Eight cycles still
-       cover the planner's read slot and the old stream's last symbol in every run, and no test measures the hold.
-       Listed in ``signoff/pending``.
+     - no test can catch it
+     - The channel's enable is held low for 8 cycles instead of 16 after a constellation change. The bank stops at
+       its next symbol slot either way, and the partition sends the old stream's last symbol within the first eight
+       cycles, as the top's bound assertion checks in every run, so the bank restarts at the same frame start. The
+       MPEG sync starts afresh at the enable's rise and finishes a block that it began before the rise with the old
+       context, so the mutant changes only an RS block of the old stream that the sync begins 8 to 15 cycles after
+       the change. That block is then read as the start of the new stream and gives no bytes, so the old stream's
+       output ends one block earlier, and in either case it ends at a block boundary. The ports show neither the
+       cycle in which the change reaches the core nor the start of a block, so no test that follows the
+       specification can tell the two apart. The ``mode_change`` and ``registers`` runs, which both change a
+       channel's constellation, pass with the mutant.
 
 Known limits
 ------------
