@@ -12,8 +12,13 @@ module reset_control (
   output logic in_hold
 );
 
-  // core reset
+  // core reset. It lasts 13 cycles longer than the synchronized input, at least 16 cycles for the shortest pulse
+  // of rst_n, six hclk cycles at 400 MHz, so that every edge that the settings and status handshakes have in flight
+  // when it begins reaches its side while it lasts
+  localparam logic [3:0] STRETCH = 4'd13;
+
   logic       rst_n_sync;
+  logic [3:0] stretch_count;
   logic [2:0] open_count;
 
   sync_2ff u_core_sync (
@@ -23,7 +28,12 @@ module reset_control (
   );
 
   always_ff @(posedge clk) begin
-    core_reset <= ~rst_n_sync;
+    if (!rst_n_sync) begin
+      stretch_count <= STRETCH;
+    end else if (stretch_count != 4'd0) begin
+      stretch_count <= stretch_count - 4'd1;
+    end
+    core_reset <= ~rst_n_sync | (stretch_count != 4'd0);
     quad_rst_n <= ~core_reset;
   end
 
