@@ -209,7 +209,7 @@ $(TOP)/placed.odb: $(call hashed,$(TOP)/global_place.odb $(TOP_SETTINGS) \
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=placed_report \
 	  ODB_FILE=$(CURDIR)/$@ | tee $(TOP)/placed.rpt | grep -E '^(wns|tns|hold|cells|utilization)'
 
-$(TOP)/cts.odb: $(call hashed,$(TOP)/placed.odb $(TOP_SETTINGS) tools/layout.mk $(call quad_hooks,top_cts top_clock_branch scan_ends scan_common view_latency cts_post))
+$(TOP)/cts.odb: $(call hashed,$(TOP)/placed.odb $(TOP_SETTINGS) tools/layout.mk $(call quad_hooks,top_cts top_clock_branch scan_ends scan_end_delay scan_common view_latency cts_post))
 	$(ORFS_TOP) do-cts
 	$(call keep_top_stage,4_cts,cts)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=cts_report \

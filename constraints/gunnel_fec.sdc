@@ -33,8 +33,13 @@ set_load 10 [all_outputs]
 set core [at_mean_arrival clk]
 set ahb [at_mean_arrival hclk]
 
-# ingress, captured inside the partitions with no register at the top
-set_input_delay {*}$core -max 650 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
+# ingress, captured inside the partitions with no register at the top. The layout's repairs may set
+# ingress_margin to ask for more than the budget
+set ingress_delay 650
+if {[info exists ingress_margin]} {
+  set ingress_delay [expr {$ingress_delay + $ingress_margin}]
+}
+set_input_delay {*}$core -max $ingress_delay [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
 set_input_delay {*}$core -min 50 [get_ports {in_valid in_soft_i[*] in_soft_q[*] in_channel[*]}]
 set_output_delay {*}$core -max 650 [get_ports in_ready]
 set_output_delay {*}$core -min 0 [get_ports in_ready]

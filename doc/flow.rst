@@ -754,7 +754,11 @@ the port registers are: the partitions land ``CLOCK_PARTITION_LAG`` after the me
 the mean of all registers they came 45.3 ps after ``port_open``, run t51), and the scan chain ends are free registers
 chosen nearest the partitions' arrival, since the partitions' scan pins share the top's scan port groups. The free
 registers inside the SRAM wrappers are not taken as ends, because the placement estimate put their clock up to 25 ps
-late against extraction (run t59), and an end chosen among them landed 18 ps before the partitions (run t62). The
+late against extraction (run t59), and an end chosen among them landed 18 ps before the partitions (run t62). Even the
+nearest candidates came 15 to 35 ps before the partitions at SS (run t65, scan group 35.0 ps), so an end of ``clk`` that
+arrives more than ``SCAN_END_TOLERANCE`` (5 ps) before the partitions' estimate gets a ``CLOCK_DELAY_CELL`` of its own
+ahead of its clock pin, about 23 ps at SS (``flow/scripts/scan_end_delay.tcl``). All six ends of run t69 took one, and
+the scan group spread 13.7 ps at SS. The
 port-skew check times both levels' final layouts with their extracted parasitics, as sign-off does. With placement
 estimates the top's scan group spread 31.7 ps at FF (run t54), the estimate pricing the spine's long clock branches
 differently from the layout tool, where extraction gives 11.1 ps.
@@ -923,7 +927,16 @@ came 16 to 40 ps after the free ones, while the partitions' branch is balanced a
 budgets count from the mean of all (at global route the ingress went from -61.7 to -38.2 ps, runs t57 and t59). After
 detailed routing the layout tool's own repair on extracted parasitics mends the last setup and hold misses, routing
 and extracting again after each round, ahead of the fillers (``ROUTED_SETUP_MARGIN`` and ``ROUTED_HOLD_MARGIN``,
-hooks in ``tools/routed.tcl``). The final stage also keeps the SPEF of its extraction beside
+hooks in ``tools/routed.tcl``).
+
+Flat timing counts the ingress from the mean arrival over every register, most of them the partitions', where the
+top's constraints count from the top's own registers. In release 2.2 the top met with +9.2 ps and flat timing missed
+by 0.8 ps. From the tree on, the repairs therefore ask the ingress for ``INGRESS_MARGIN`` (6 ps) more than its budget.
+The clock branch step sets ``ingress_margin``, which the top's constraints add to the ingress input delay, before it
+reads them again, the stage constraints carry it into the repair at global route, and the repair on the routed
+database sets it for its rounds and drops it before its last extraction. Reports, views and sign-off read the
+constraints without it. On the same RTL the top met with +5.6 ps and flat timing with +6.8 ps at SS (run t69), where
+the flow without the margin gave -6.1 and +3.5 ps (run t67). The final stage also keeps the SPEF of its extraction beside
 the netlist, and merges the partition's GDS into the top's for its four instances. The cells that both GDS files hold
 then carry each of their shapes twice, which draws the same layout.
 

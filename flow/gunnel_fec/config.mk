@@ -86,6 +86,9 @@ export CLOCK_BALANCE_TOLERANCE = 8
 # the free registers in the SRAM wrappers lie on the macros' clock branches, which the placement estimate put up
 # to 25 ps late (run t59), so the scan chain ends are not taken among them
 export SCAN_END_EXCLUDE = *.u_sram.*
+# the chain ends of clk, chosen nearest the partitions' estimate, still arrived 15 to 35 ps before the partitions at
+# SS (run t65); one that is more than 5 ps early takes a delay stage
+export SCAN_END_TOLERANCE = 5
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
@@ -93,6 +96,9 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export INGRESS_PORTS = in_valid in_soft_i* in_soft_q* in_channel*
 export INGRESS_LAYERS = M6-M7
+# flat timing counts the ingress from the mean arrival over every register, most of them the partitions', and came
+# 10 ps short of the top's own count in release 2.2's clean run, so the repairs from the tree on ask 6 ps more
+export INGRESS_MARGIN = 6
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/fill_blockages.tcl
 
 # final stage: the partition's layout goes into the GDS for its four instances; the memories have none

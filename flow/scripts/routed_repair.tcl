@@ -16,7 +16,13 @@ proc routed_slack {when} {
 }
 
 routed_slack before
+
+# the repair asks the ingress for INGRESS_MARGIN more than its budget, as the earlier repairs did
+set ::ingress_margin $::env(INGRESS_MARGIN)
+read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(ROUTE_HOOKS)
 routed_timing_repair $::env(RCX_RULES) $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
+set ::ingress_margin 0
+read_sdc $::env(CONSTRAINTS_SDC)
 routed_slack after
 write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -184,4 +184,8 @@ for {set step 0} {$step <= $step_limit} {incr step} {
 }
 
 source [file join [file dirname [info script]] scan_ends.tcl]
+source [file join [file dirname [info script]] scan_end_delay.tcl]
+
+# the repairs from here on ask the ingress for INGRESS_MARGIN more than its budget
+set ::ingress_margin $::env(INGRESS_MARGIN)
 source [file join [file dirname [info script]] cts_post.tcl]
