@@ -5,6 +5,9 @@ package crossing_tb_pkg;
   // edges at which bits of one synchronizer that changed together were given different delays
   int split_arrivals = 0;
 
+  // the shortest core reset that the top makes
+  localparam int SHORTEST_CORE_RESET = 16;
+
   class crossing_random;
     logic [31:0] state;
 
@@ -276,7 +279,7 @@ module settings_sync_tb;
     core_reset <= 1'b1;
     started = $realtime;
     fork
-      repeat (5 + random.below(20)) @(posedge clk);
+      repeat (SHORTEST_CORE_RESET + random.below(20)) @(posedge clk);
       begin
         repeat (random.below(12)) @(posedge clk);
         for (int k = 0; k < writes; k++) begin
@@ -333,7 +336,7 @@ module settings_sync_tb;
     core_reset = 1'b1;
     repeat (6) @(posedge hclk);
     ahb_reset <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (SHORTEST_CORE_RESET) @(posedge clk);
     core_reset <= 1'b0;
     wait_settled("after power-up");
 
@@ -590,7 +593,7 @@ module status_sync_tb;
         @(posedge clk);
       end while (take !== 1'b1);
     end
-    reset_cycles = 5 + random.below(20);
+    reset_cycles = SHORTEST_CORE_RESET + random.below(20);
     core_reset <= 1'b1;
     repeat (reset_cycles) @(posedge clk);
     core_reset <= 1'b0;
@@ -633,7 +636,7 @@ module status_sync_tb;
     core_reset = 1'b1;
     repeat (6) @(posedge hclk);
     ahb_reset <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (SHORTEST_CORE_RESET) @(posedge clk);
     core_reset <= 1'b0;
     settle("after power-up");
 
@@ -646,8 +649,8 @@ module status_sync_tb;
       fail($sformatf("after %0d of %0d core resets events were lost, after %0d events were added", lost_trials, TRIALS,
                      added_trials));
     end
-    $display("status_sync_tb: PASS, %0d core resets of 5 to 24 cycles, counters exact after each, %0d split arrivals",
-             TRIALS, split_arrivals);
+    $display("status_sync_tb: PASS, %0d core resets of %0d to %0d cycles, counters exact after each, %0d split arrivals",
+             TRIALS, SHORTEST_CORE_RESET, SHORTEST_CORE_RESET + 19, split_arrivals);
     $finish;
   end
 
