@@ -160,12 +160,12 @@ to the end of its list, and ``+verbose`` prints every packet with its sequence n
      - R1, R6
    * - ``core_reset``
      - ``rs_errors``
-     - ``rst_n`` alone in mid-traffic. No transfer on either port from the fifth ``clk`` edge after ``rst_n`` falls,
-       none on the egress before the eighth edge after it rises and none on the ingress before the tenth, and
-       ``in_ready`` high within 40 edges. ID, STATUS (CORE_RESET and SETTINGS_PENDING high) and the settings read
+     - ``rst_n`` alone in mid-traffic. No transfer on either port from the fifth ``clk`` edge after ``rst_n`` falls
+       and none on the egress before the 21st edge after it rises. ``in_ready`` must rise at the 27th to 29th edge,
+       after this and every other core reset of the bench, and the ingress takes nothing before. ID, STATUS (CORE_RESET and SETTINGS_PENDING high) and the settings read
        during the reset. A symbol offered across the release is taken once, packets are right after the restart and
        the counters start from zero. STATUS_VALID timing after the release. Then settings written while the core
-       is in reset, and three short core resets (see "Core resets and settings").
+       is in reset, three short core resets and four pairs of core resets (see "Core resets and settings").
      - R5, S3
    * - ``ahb_reset``
      - ``rs_errors``
@@ -282,7 +282,7 @@ partitions, and the busy channel of each partition must lose no group, block or 
 STATUS_VALID needs every channel's status copied to ``hclk`` once, and each copy is a toggle handshake through two
 synchronizers each way, at least two ``hclk`` and two ``clk`` periods. Sixteen copies take at least 112 ns, so the
 ``registers``, ``core_reset`` and ``ahb_reset`` runs fail if STATUS_VALID reads high within 100 ns of the reset's
-release. In the design it rises about 170 ns after a core reset and 260 ns after an AHB reset.
+release. After a rise of ``rst_n`` the bound is 113 ns, since the core reset ends 13 cycles later. In the design it rises about 170 ns after a core reset and 260 ns after an AHB reset.
 
 Counter clear
 -------------
@@ -437,8 +437,13 @@ trailer after 300, and a margin of 1,000).
        cycles after the second write, the streams start staggered by 0 to 3 edges, and every channel must lock at
        its first trailer. Three core resets of 5 to 8 cycles follow, each at a random moment up to 1,500 cycles after
        the channels have locked, when symbols flow into the banks. Each restarts the streams, which must lock at
-       their first trailer again. Two packets of each channel and the status and counters of a clean case close the
-       run.
+       their first trailer again. Then four times every channel is disabled again, ``rst_n`` falls for 5 to 7
+       cycles, rises, and falls again 1 to 4 edges later for 5 to 7 cycles, and CHANNEL_QAM256 and CHANNEL_ENABLE
+       are written back to back so that the first write ends 1.1 ns after the second pulse or 0.4 to 1.4 ns before
+       its end. The streams start staggered from the rise of ``in_ready`` and must lock at their first trailer.
+       Release 2.2 fails the first pair, since a load sent after the first release reaches the core after the
+       second one and ``in_ready`` rises at the 9th edge, before the written settings arrive. Two packets of each
+       channel and the status and counters of a clean case close the run.
    * - ``qam64_mixed``
      - At power-up ``hresetn`` rises after 16 cycles, CHANNEL_QAM256 (0xFCFC) and CHANNEL_ENABLE (0x0609) are the
        first accesses, and ``rst_n`` rises four cycles after the second has completed. The streams start staggered
@@ -448,7 +453,8 @@ trailer after 300, and a margin of 1,000).
        ``hresetn`` low for four ``hclk`` edges and ``rst_n`` until one ``clk`` edge after ``hresetn`` rises. The
        reset values and the rest of the run follow as before.
 
-The short core resets last 5 to 8 cycles and not 4, since 4 ns is less than two ``hclk`` cycles. The top's
+The short pulses of ``rst_n`` last 5 to 8 cycles and not 4, since 4 ns is less than two ``hclk`` cycles. The core
+reset that each gives lasts 13 cycles longer, 18 to 21 cycles. The top's
 assertion on the six-cycle bound from a partition's symbol to its bank write (R8) stands in these runs as in every
 other, so a reset that clears a symbol on its way to its bank must not fire it.
 
@@ -469,7 +475,7 @@ in steps of 100 ps, and use the clock-gate model of ``tests/checks/icg_model.sv`
      - Trials and checks
    * - ``settings_sync_tb``
      - 200 trials. Each makes 0 to 3 writes of both masks, so that the request toggle is left at either level, the
-       last of them left in flight in one trial of three. A core reset of 5 to 24 cycles follows, with 0 to 2
+       last of them left in flight in one trial of three. A core reset of 16 to 35 cycles follows, with 0 to 2
        writes during it, and lasts longer while a write is still under way. The first load after the reset must come
        within 40 ``clk`` cycles and carry the master copy, the shadow copies must then stay unchanged for 60 cycles,
        and the pending flag must fall within 40 ``hclk`` cycles. During the reset the shadow copies must hold their
@@ -478,7 +484,7 @@ in steps of 100 ps, and use the clock-gate model of ``tests/checks/icg_model.sv`
    * - ``status_sync_tb``
      - 100 trials. The bench keeps each channel's events since its last transfer as the core does, emptied by the
        channel's take and never filled beyond one transfer's limits, and makes events at random for 50 to 450 cycles.
-       A core reset of 5 to 24 cycles follows, in half the trials in the cycle after a take, and then events for up
+       A core reset of 16 to 35 cycles follows, in half the trials in the cycle after a take, and then events for up
        to 400 cycles. Once every channel has been transferred three times after the events stopped, each of the 96
        counters must equal the events made since the reset ended, and the status bits must match the core's. The
        counters must read zero from the cycle after STATUS.CORE_RESET rises to the cycle after it falls. With
@@ -486,7 +492,9 @@ in steps of 100 ps, and use the clock-gate model of ``tests/checks/icg_model.sv`
 
 ``make crossing-settings`` and ``make crossing-status`` run the benches on the RTL in the four-state simulator, in
 about a second each. ``make crossing-settings-bad`` and ``make crossing-status-bad`` run them on release 2.1's
-``settings_sync.sv`` and ``status_sync.sv`` (``tests/cases/crossing_bad``) and must fail.
+``settings_sync.sv`` and ``status_sync.sv`` (``tests/cases/crossing_bad``) and must fail. With core resets of at
+least 16 cycles release 2.1's status transfer passes its bench, because the edges of its handshake that the reset
+leaves in flight now arrive while the reset lasts.
 
 Results on release 2.1 and on release 2.2, which mends the settings handshake and the bank-write assertion, with the
 runs built as sign-off builds them (Verilator at ``-O1``) and the unit checks at seed 1:
