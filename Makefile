@@ -399,10 +399,10 @@ reset-xcheck-bad:
 
 # the settings and status transfers alone through core resets, with a synchronizer model whose bits arrive two or
 # three edges after each change: unit, its RTL, work folder, the verdict that the run must print (PASS, or FAIL for
-# a bad input, which must also end with a failing status)
+# a bad input, which must also end with a failing status), files read ahead of the bench
 define crossing_check
 	@mkdir -p $(3)
-	printf '%s\n' tb/crossing_tb.sv rtl/common/clock_gate.sv tests/checks/icg_model.sv tests/cases/mutants/icg_cell.sv \
+	printf '%s\n' $(5) tb/crossing_tb.sv rtl/common/clock_gate.sv tests/checks/icg_model.sv tests/cases/mutants/icg_cell.sv \
 	  $(2) > $(3)/files.f
 	$(call simulate,$(3)/files.f,$(1)_tb,$(3)/sim.log); echo "exit $$?" >> $(3)/sim.log
 	grep '^$(1)_tb: [A-Z]' $(3)/sim.log
@@ -420,8 +420,10 @@ crossing-status:
 crossing-settings-bad:
 	$(call crossing_check,settings_sync,tests/cases/crossing_bad/settings_sync.sv,$(CHECKS)/crossing_settings_bad,FAIL )
 
+# release 2.1's status transfer passes with core resets of 16 cycles, so the status check's bad input is the
+# transfer of today through core resets of 5 cycles, which the core made before its reset was lengthened
 crossing-status-bad:
-	$(call crossing_check,status_sync,tests/cases/crossing_bad/status_sync.sv,$(CHECKS)/crossing_status_bad,FAIL )
+	$(call crossing_check,status_sync,rtl/top/status_sync.sv,$(CHECKS)/crossing_status_bad,FAIL ,tests/cases/crossing_bad/short_resets.svh)
 
 # Sustained ingress of partition 0 at the ports from streams of the cases, all in mode (8,16), with a symbol on
 # offer in every cycle and the egress never stalled: one and four channels at each constellation, the rate over

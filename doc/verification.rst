@@ -491,10 +491,12 @@ in steps of 100 ps, and use the clock-gate model of ``tests/checks/icg_model.sv`
        ``+keep_going`` every wrong count is reported and the bench fails at the end.
 
 ``make crossing-settings`` and ``make crossing-status`` run the benches on the RTL in the four-state simulator, in
-about a second each. ``make crossing-settings-bad`` and ``make crossing-status-bad`` run them on release 2.1's
-``settings_sync.sv`` and ``status_sync.sv`` (``tests/cases/crossing_bad``) and must fail. With core resets of at
-least 16 cycles release 2.1's status transfer passes its bench, because the edges of its handshake that the reset
-leaves in flight now arrive while the reset lasts.
+about a second each. Both must fail on a bad input. ``make crossing-settings-bad`` runs the settings bench on
+release 2.1's ``settings_sync.sv`` (``tests/cases/crossing_bad``). Release 2.1's status transfer passes its bench with
+core resets of 16 cycles or more, because the edges of its handshake that a reset leaves in flight then arrive while
+the reset lasts, so ``make crossing-status-bad`` runs the status bench on the RTL with core resets of 5 to 24 cycles
+(``short_resets.svh`` sets the shortest), as the core made them before its reset was lengthened. It fails in trial 5
+(channel 1's counter reads 3 where 4 events were made).
 
 Results on release 2.1 and on release 2.2, which mends the settings handshake and the bank-write assertion, with the
 runs built as sign-off builds them (Verilator at ``-O1``) and the unit checks at seed 1:

@@ -1,3 +1,7 @@
+`ifndef CROSSING_SHORTEST_RESET
+`define CROSSING_SHORTEST_RESET 16
+`endif
+
 `timescale 1ns/1ps
 
 package crossing_tb_pkg;
@@ -6,7 +10,7 @@ package crossing_tb_pkg;
   int split_arrivals = 0;
 
   // the shortest core reset that the top makes
-  localparam int SHORTEST_CORE_RESET = 16;
+  localparam int SHORTEST_CORE_RESET = `CROSSING_SHORTEST_RESET;
 
   class crossing_random;
     logic [31:0] state;
