@@ -112,6 +112,10 @@ patch = "tests/faults/late_bank_write.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/arbiter_grant_unready.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/ahb_reset_holds_ingress.patch"
 fails = "bench"
 

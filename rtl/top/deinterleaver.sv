@@ -436,12 +436,33 @@ module deinterleaver
 
   arm_checks u_arm_checks (.clk, .reset, .armed(checks_armed));
 
+  // the arbiter grants from block_ready as it was two cycles earlier, so a channel that restarts or stops in
+  // between can be granted with its flag already low, and the read then takes its oldest block as a read in
+  // progress at a restart does
+  logic [NUM_CHANNELS-1:0] cleared_now;
+  logic [NUM_CHANNELS-1:0] ready_history [2];
+  logic [NUM_CHANNELS-1:0] cleared_history [2];
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_cleared
+    assign cleared_now[c] = g_channel[c].u_bank.bank_clear;
+  end
+
+  always_ff @(posedge clk) begin
+    ready_history[0] <= block_ready;
+    ready_history[1] <= ready_history[0];
+    cleared_history[0] <= cleared_now;
+    cleared_history[1] <= cleared_history[0];
+  end
+
   always_ff @(posedge clk) begin
     if (checks_armed && !reset) begin
       assert (!(block_read_start && read_active))
         else $error("block read started while a block is being read");
-      assert (!(block_read_start && !block_ready[block_read_channel]))
+      assert (!(block_read_start && !ready_history[1][block_read_channel]))
         else $error("block read started on a channel without a ready block");
+      assert (!(block_read_start && !block_ready[block_read_channel]
+                && !cleared_history[0][block_read_channel] && !cleared_history[1][block_read_channel]))
+        else $error("block read started on a channel whose ready block went without a restart");
       assert (!(block_select && (ring_select || ring_late)))
         else $error("block word and ring word taken in one cycle");
     end
