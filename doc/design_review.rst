@@ -512,13 +512,11 @@ mode change and a sync loss, scan shift and capture, hold at FF and the port reg
        restart then makes the ingress's occupancy assertion fail. In hardware the gate loads whatever the multiplexer
        would have loaded, so release 2.0 had the same window, hidden by the simulator's reading of an unknown select.
      - major
-     - None: the core would need to ignore a request until the AHB side has been reset since its own reset ended.
-       Since release 2.2 the core copies the request into its acknowledge while in reset, so the unknown request
-       reaches ``in_ready`` and the partitions' control pins in the four-state simulation. The integration notes give
-       the reset order that avoids the window. A copy of the check run once by hand, with ``rst_n`` released four
-       ``hclk`` and four ``clk`` cycles after both resets went low, showed no unknown output (no make target). Listed
-       as a miss.
-     - ``make reset-xcheck-top`` fails (listed in ``signoff/pending`` and the README)
+     - Since release 2.3 the internal core reset lasts at least 16 ``clk`` cycles (see J5), so with both resets at
+       their minimum lengths the AHB side's reset reaches its registers while the core is still in reset, and the
+       request that the core copies is known. The integration notes still give the reset order that keeps the core
+       in reset until then for any ``hclk`` frequency.
+     - ``make reset-xcheck-top`` passes (0 unknown outputs in 500 cycles); it failed on release 2.2 with 2,500
 
 
 Handshakes after a core reset (release 2.2)
@@ -564,13 +562,13 @@ a bit a cycle late or at random near the edge.
    * - J5
      - A core reset alone of two to four ``hclk`` cycles during status traffic: a transfer launched at the reset's first edge toggles the request for one cycle; its acknowledge can reach the core after the reset has ended and is taken as the answer to the first new transfer, so the holding register changes while ``hclk`` captures it and transfers are counted twice or lost.
      - major
-     - None in release 2.2. A reset of at least six ``hclk`` cycles drains every edge in flight, and the integration notes ask for it where exact counters matter; the interface keeps two ``hclk`` cycles as the shortest reset that the register port sees. Listed as a miss.
-     - ``make crossing-status`` fails on it with a core reset of 5 cycles (listed in ``signoff/pending``).
+     - The internal core reset stays high 13 cycles after the synchronized ``rst_n`` rises, so the shortest lasts 16 ``clk`` cycles, six ``hclk`` cycles at 400 MHz, which drains every edge in flight.
+     - ``make crossing-status``, whose core resets last at least 16 cycles, the shortest internal core reset. The status transfer itself is unchanged and still fails with the 5-cycle resets of release 2.2's check.
    * - J6
      - A second core reset of two to three ``hclk`` cycles while ``hclk`` still sees the settings flag of the first: a write made in the second reset is sent as the answer before the flag falls, reaches the core after the reset and opens ``in_ready`` with values that the next write changes seven cycles later.
      - major
-     - None in release 2.2, for the reason of J5: reset pulses of six ``hclk`` cycles avoid it. Listed as an open finding.
-     - Unit simulation of the review only; no bench run.
+     - As J5. A second pulse that begins while the first internal reset is still high extends it, and a later one gives a reset of its own of at least 16 cycles, during which the stale request is acknowledged without a load.
+     - The ``core_reset`` run's second short resets (two to three ``hclk`` cycles, one to four edges after the first ``rst_n`` rises, with the settings written around them); release 2.2 fails it.
    * - J7
      - An AHB reset alone while a settings request is outstanding rewrites the holding register 38 ps before the ``clk`` edge that loads it, so the core can load a mix until the push after the reset.
      - minor

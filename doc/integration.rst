@@ -422,18 +422,16 @@ these paths are bounded by 1000 ps in the functional mode and 10 ns in the shift
 Resets
 ------
 
-Both reset inputs are asynchronous and active low, and each passes a two-flop synchronizer in its own domain. A pulse
-of ``hresetn`` must last at least four ``hclk`` cycles. A pulse of ``rst_n`` must last at least four ``clk`` cycles
-and at least two ``hclk`` cycles, because the register port learns of a core reset by sampling the synchronized core
-reset in ``hclk``. A shorter core reset can fall between two ``hclk`` edges, so that STATUS.CORE_RESET never reads
-high, STATUS_VALID stays high and the counters are not cleared. Four cycles of each domain's clock are the shortest
-resets of the four-state reset check, which releases them from power-up with both low. The internal reset of a domain
-rises at the third rising edge of its clock after the input falls and falls at the third edge after the input rises.
-The two resets are independent. Hold ``rst_n`` low for at least six ``hclk`` cycles where the status counters must
-be exact across a core reset. A shorter pulse leaves a status transfer of the last cycles before the reset in flight,
-and its acknowledge can answer the first transfer after the reset, so that the counters of a channel gain or lose
-events (design review, finding J5). A second settings write close to a second short reset can reach the core after
-``in_ready`` has risen (finding J6).
+Both reset inputs are asynchronous and active low, and each passes a two-flop synchronizer in its own domain. The
+internal reset of a domain rises at the third rising edge of its clock after the input falls. The internal AHB reset
+falls at the third ``hclk`` edge after ``hresetn`` rises, and the internal core reset at the 16th ``clk`` edge after
+``rst_n`` rises, since it outlasts the synchronized input by 13 cycles. The core reset therefore lasts at least 16
+``clk`` cycles, long enough for every settings and status transfer in flight between the domains to arrive while it
+lasts and for the register port to see it. A pulse of ``hresetn`` must last at least four ``hclk`` cycles. A pulse of
+``rst_n`` must last at least four ``clk`` cycles, and long enough that the internal core reset lasts six ``hclk``
+cycles, which any legal pulse does with ``hclk`` at 400 MHz. A second pulse that begins before the internal core reset
+of the first has ended extends it. Four cycles of each domain's clock are the shortest resets of the four-state reset
+check, which releases them from power-up with both low. The two resets are independent.
 
 While the core is in reset, every settings request from ``hclk`` is acknowledged without a load. Once its reset has
 ended, the core asks ``hclk`` for its settings, and only the load that ``hclk`` sends in answer, with the master copy
@@ -453,22 +451,23 @@ again.
    * - last transfer that a port can take
      - 4
    * - internal core reset falls
-     - 3
+     - 16
    * - ``port_open`` rises, the egress can offer a byte
-     - 7
+     - 20
    * - ``in_ready`` can rise (settings loaded, ``hclk`` at 400 MHz)
-     - 14 to 16
+     - 27 to 29
 
 A symbol offered in the first cycle after ``rst_n`` rises is held by the source until ``in_ready`` is high and is then
 taken once. A register access whose address phase comes in the first ``hclk`` cycle after ``hresetn`` rises is taken.
 Its data phase waits with ``ahb_hreadyout`` low until the synchronized reset has ended, at most three ``hclk`` cycles.
 The testbench starts with both resets low for 16 ``clk`` cycles, releases ``hresetn`` first and ``rst_n`` four ``clk``
 cycles later, which the chip may follow at power-up. At power-up the registers of the AHB side hold no defined value
-until the synchronized ``hresetn`` has reached them, three ``hclk`` cycles after it falls. A core that leaves reset
-before then can take a settings transfer from them, and the project's four-state reset check, which releases both
-resets at their minimum lengths, fails on that window (finding H15 of :doc:`design_review`). Holding ``rst_n`` low
-until ``hresetn`` has been low for four ``hclk`` cycles, as the testbench does, keeps the core out of it. What a reset of one domain alone does is given in
-:doc:`interface`.
+until the synchronized ``hresetn`` has reached them, three ``hclk`` cycles after it falls. A core that left reset
+before then could take a settings transfer from them (finding H15 of :doc:`design_review`). The internal core reset
+of at least six ``hclk`` cycles keeps the core in reset until then when both resets fall together, and the project's
+four-state reset check, which releases both at their minimum lengths, shows no unknown output. Holding ``rst_n`` low
+until ``hresetn`` has been low for four ``hclk`` cycles, as the testbench does, keeps the core out of that window in
+any order. What a reset of one domain alone does is given in :doc:`interface`.
 
 Registers
 ---------

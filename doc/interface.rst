@@ -113,13 +113,16 @@ Clocks and resets
 -----------------
 
 Each reset input may change at any time. It passes a two-flop synchronizer and one register in its own domain, so the
-internal reset of a domain rises at the third rising edge of the domain's clock after the input falls and falls at the
-third edge after the input rises. A pulse of ``hresetn`` must last at least four ``hclk`` cycles. A pulse of ``rst_n``
-must last at least four ``clk`` cycles and at least two ``hclk`` cycles, because the register port learns of a core
-reset by sampling the synchronized core reset in ``hclk``. A shorter pulse can fall between two ``hclk`` edges, and
-STATUS.CORE_RESET then never reads high, STATUS_VALID stays high and the counters are not cleared. Every register
-resets synchronously, except the address phase registers of the register port. The two resets are independent. The
-register port works while the core is in reset or ``clk`` is stopped.
+internal reset of a domain rises at the third rising edge of the domain's clock after the input falls. The internal AHB
+reset falls at the third ``hclk`` edge after ``hresetn`` rises. The internal core reset stays high 13 ``clk`` cycles
+longer and falls at the 16th ``clk`` edge after ``rst_n`` rises, so it lasts at least 16 cycles. A settings or status
+transfer that is in flight between the two domains when it begins therefore arrives while it lasts, and the register
+port, which samples the core reset in ``hclk``, always sees it. A pulse of ``hresetn`` must last at
+least four ``hclk`` cycles. A pulse of ``rst_n`` must last at least four ``clk`` cycles, and long enough that the
+internal core reset lasts six ``hclk`` cycles, which any pulse of four ``clk`` cycles does with ``hclk`` at 400 MHz.
+A pulse of ``rst_n`` that begins while the internal core reset of the previous one is still high extends that reset.
+Every register resets synchronously, except the address phase registers of the register port. The two resets are
+independent. The register port works while the core is in reset or ``clk`` is stopped.
 
 While the core is in reset, every settings request from ``hclk`` is acknowledged without a load. Once its reset has
 ended, the core asks ``hclk`` for its settings, and only the load that ``hclk`` sends in answer, with the master copy
@@ -167,11 +170,11 @@ at the first rising ``clk`` edge after the internal core reset rises and rises a
    * - last transfer that a port can take
      - 4
    * - internal core reset falls
-     - 3
+     - 16
    * - ``port_open`` rises
-     - 7
+     - 20
    * - ``in_ready`` can rise (settings loaded, ``hclk`` at 400 MHz)
-     - 14 to 16
+     - 27 to 29
 
 A symbol offered in the first cycle after ``rst_n`` rises is held by the source until ``in_ready`` is high and is then
 taken once. A register access whose address phase comes in the first cycle after ``hresetn`` rises is taken. Its data

@@ -118,14 +118,17 @@ Clocks, modes and resets
    * - ``shift``
      - scan shift mode, ``clk`` and ``hclk`` at 100 MHz, ``scan_en`` high
    * - ``rst_n``
-     - core reset input, asynchronous, active low, at least four ``clk`` cycles and at least two ``hclk`` cycles long
+     - core reset input, asynchronous, active low, at least four ``clk`` cycles long, with the 13 cycles that the
+       internal core reset adds at least six ``hclk`` cycles
    * - ``hresetn``
      - AHB reset input, asynchronous, active low, at least four ``hclk`` cycles long
 
 ASAP7 scan flops have no asynchronous reset, so every register resets synchronously. Each reset input passes a
-two-stage synchronizer in its own domain and is registered once more (``core_reset`` and ``ahb_reset``). The core reset
-reaches each partition's ``rst_n`` pin from a register and is registered again inside the partition, which fans it out
-by a local tree.
+two-stage synchronizer in its own domain and is registered once more (``core_reset`` and ``ahb_reset``). A 4-bit count
+in ``reset_control`` holds ``core_reset`` high for 13 cycles after the synchronized ``rst_n`` rises, so that the
+shortest core reset lasts 16 cycles, six ``hclk`` cycles at 400 MHz. The settings and status handshakes between the
+domains then have no edge in flight when it ends. The core reset reaches each partition's ``rst_n`` pin from a register
+and is registered again inside the partition, which fans it out by a local tree.
 
 The ingress and egress ports are gated by ``port_open``, a register that falls in the cycle after ``core_reset``
 rises and rises four cycles after ``core_reset`` falls. The partitions' own resets follow ``core_reset`` through two
