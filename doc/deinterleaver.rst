@@ -364,7 +364,10 @@ The restart decision of a channel is made for each of its symbol slots.
      - dropped
 
 A block read that is in progress when its channel restarts or stops is completed with the data of that block. The
-block is not counted again, and the new blocks of the channel are only written once the delay lines have filled.
+block is not counted again, and the new blocks of the channel are only written once the delay lines have filled. The
+RS arbiter grants from the ready flags as they were two cycles earlier, so a read can also start up to two cycles
+after the restart or stop. It then reads the block that was the oldest before it in the same way, and that block
+leaves as the last of the old stream.
 
 
 Requests that meet on one bank

@@ -584,3 +584,31 @@ a bit a cycle late or at random near the edge.
      - minor
      - The sentences say two registers and four edges.
      - The reset table of the interface manual.
+
+Probes of release 2.3
+---------------------
+
+Found while testbench runs were tuned, not by a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The deinterleaver's simulation check that a block read starts only on a channel with a ready block fired on a
+       legal input: a channel's last block of one interleave mode completes and its next symbol, a frame start with
+       another mode, restarts it two cycles later, while the RS arbiter, which grants from ``block_ready`` as it was
+       two cycles earlier, turns to that channel. The read then takes the block that was oldest at the restart, as a
+       read in progress does, and one more correct block of the old stream leaves. Nothing is wrong at the ports. With
+       the ``mode_change`` run's gap varied from 72 to 82% over seeds 1 to 6 the check fired in 26 of 48 runs, and each
+       run passed its port checks.
+     - minor (check)
+     - The check requires the channel's flag two cycles before the read and, where the flag has fallen since, a restart
+       or stop of the channel in between. The deinterleaver manual states the late read. The stop case (a disable
+       right after a block completes) was reasoned, not simulated.
+     - The planted fault ``arbiter_grant_unready.patch`` (grants without a ready block) fails the testbench at the check.
