@@ -307,8 +307,8 @@ their count in the final netlist and the reason. Spare flops are not listed.
      - 4
      - loads every cycle
    * - gunnel_fec
-     - ``u_reset_control.open_count``
-     - 3
+     - ``u_reset_control.open_count``, ``u_reset_control.stretch_count``
+     - 7
      - under the width
    * - gunnel_fec
      - ``u_rs_decoder.stat_corrected_valid``, ``u_rs_decoder.stat_failed_valid``, ``u_rs_decoder.u_arbiter.block_read_start``, ``u_rs_decoder.u_arbiter.ready``, ``u_rs_decoder.u_berlekamp.operand_a``, ``u_rs_decoder.u_berlekamp.operand_b``, ``u_rs_decoder.u_block_buffer.u_regfile.read_pending``, ``u_rs_decoder.u_block_buffer.u_regfile.read_valid``, ``u_rs_decoder.u_chien_forney.inverse``, ``u_rs_decoder.u_chien_forney.square``, ``u_rs_decoder.word``, ``u_rs_decoder.word_last``, ``u_rs_decoder.word_valid``

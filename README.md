@@ -15,36 +15,20 @@ from the final DEF and GDS.
 
 ## Status
 
-The design is **not signed off**. Release 2.2 has the ports, registers and budgets of release 2.1 and mends four
-faults of its function and checks (record: [Restarts and resets](runs/restarts_and_resets.rst)): a constellation change
-of an enabled channel now restarts its deinterleaver bank and MPEG sync; after a core reset the core asks for its
-settings and only the answer opens `in_ready`, so no reset ends in a hang and settings written during a reset are in
-the first load; the bank-write check no longer fires after a legal short core reset; and flat timing fails on negative
-slack or a missing figure and is one of the own checks. Only the top's RTL changed, so the partition is release 2.1's
-layout, rebuilt byte for byte; the top was laid out again, with its ingress nets on M6 and M7, the partition's skew
-bound on its tree and a repair on the routed database. One `make signoff SIGNOFF_ARGS=--record THREADS=4` from a
-fresh clone of commit 1b53877, with an empty build folder, rebuilt both levels in 136 minutes and gave:
-
-- `fec_quad`: **SIGNOFF PASS** (28 checks) at 6.5 mW against 7.5 mW, as in release 2.1 (run q25);
-- `gunnel_fec`: **SIGNOFF FAIL on the mutants alone** (29 checks pass): 25 of 30 mutants caught with 26 needed (control logic 19 of 20), at 90.9 mW against 95.0 mW, setup +9.2 ps and hold +10.4 ps; the miss was listed in `signoff/pending` after the run (commit d7946c9), under which CI's run of that commit reads the mutants as open; the levels were not signed off again;
-- flat timing, now with a verdict: hold +8.9 ps at FF in both modes and shift setup +4,325.4 ps, but function setup at SS misses by 0.8 ps, from the ingress into `u_quad3` (listed), so flat timing does not meet in every mode;
-- the own checks: 35 of 39 pass, every bad input among them failing as it should; the four that fail are listed below;
-- misses listed in `signoff/pending`: the top's mutants (25 of 30 with 26 needed; the two new survivors,
-  `symbol_packer.sv:46` and the control mutant `constellation_restart.sv:59`, have no test yet); the top's
-  port-register skew on the scan group (35.0 ps against 30, since the partitions land about 10 ps later at
-  extraction than the placement estimate had them, and moving them earlier costs the ingress its setup); the status
-  transfer's unit check, on a core reset of two `hclk` cycles that leaves an acknowledge in flight (design review,
-  finding J5; the integration notes ask for six `hclk` cycles where exact counters matter); and the top's four-state
-  reset check, on the power-up window of finding H15, which the integration notes' reset order avoids;
-- DRC: the deck of the sign-off command checks a sample of windows and found nothing in them: 36 of the partition's
-  70 windows and 274 of 1,369 of the top's. The other windows were not checked. Markers of the rules that stock blocks
-  also break are not judged, and the SRAMs are black boxes;
-- `make handoff` in the working build of the same build inputs, whose final DEFs and netlists equal the clean run's byte for byte, wrote the hand-off views of both levels, and its constraint check passed 4 of 4 at 0.00 ps, while its bad input (a budget moved by 20 ps) failed.
-
-The power figures rest on the kit's SRAM views and are estimates. Release 2.2 is commit 204fe59 (its records; the later commits change only this README, the release list, the tools' README and the make macro of the crossing checks, whose targets run the same commands with the same results on the working build) in
-[Releases](runs/releases.rst), with the build inputs of commit 1b53877; the partition's `signoff run --release`
-was not run for release 2.2 (its layout is release 2.1's, whose release run passed). Local CI from a fresh clone of commit d7946c9 with an empty HOME passed (7 steps, 39 minutes). Every figure below comes from
-runs q25 and t66. The tools that run each step, with their versions, are named in [Tools](tools/README.rst).
+The design is **not signed off**. Release 2.3 (build inputs 9f26519) lengthens the internal core reset by 13 cycles,
+so that short or repeated `rst_n` pulses leave no settings or status transfer in flight, and lays the top out again
+with an ingress margin in its repairs and delay stages on its scan chain ends (record: [Short core resets](runs/short_resets.rst)).
+One `make signoff SIGNOFF_ARGS=--record THREADS=4` from a fresh clone of 9f26519 with an empty build folder gave
+`fec_quad` **SIGNOFF PASS** (28 checks, 6.5 mW, release 2.2's layout) and `gunnel_fec` **SIGNOFF PASS** (30 checks,
+mutants 27 of 30 and 19 of 20, 90.7 mW, setup +5.6 ps, hold +8.7 ps); flat timing meets in every mode (+6.8 ps setup
+at func SS, +8.9 ps hold at FF); every port group is within 30 ps (scan 13.7 ps, ingress 24.5 ps at SS). The own checks
+failed on three: the top's floorplan check at placement and at the end (spare group spare_g34 40.0 um from logic,
+listed in `signoff/pending`), and the free-register check of the top, whose four new `stretch_count` registers the
+specification did not list; the list was added after the run (commit after cbc4ae1) and that check alone, run again
+on the clean build, passes. `make handoff` and `make handoff-sdc-check` on the working build, whose final DEFs equal
+the clean run's, passed 4 of 4 at 0.00 ps, and the bad input failed. Figures in the table below are still those of
+release 2.2 (runs q25, t66) except where the text above gives release 2.3's; the release list and runs table were not
+updated for 2.3. The tools that run each step are named in [Tools](tools/README.rst).
 
 | Target (specification) | Release 2.2 (q25, t66) |
 |---|---|
