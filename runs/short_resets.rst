@@ -115,7 +115,12 @@ of its flow rebuilt it byte for byte from synthesis.
 Results
 -------
 
-Not yet run.
+One make signoff SIGNOFF_ARGS=--record THREADS=4 of commit 9f26519 from a fresh clone (runs q26 and t71): fec_quad
+SIGNOFF PASS (28 checks, 6.53 mW, final DEF equal to q25's); gunnel_fec SIGNOFF PASS (30 checks, mutants 27 of 30 and
+19 of 20, 90.65 mW, setup +5.6 ps, hold +8.7 ps, final DEF equal to t69's). Flat timing +6.8 ps setup at func SS, +8.9
+ps hold at FF; port groups 13.7 ps (scan) and 24.5 ps (ingress) at SS. Own checks 35 of 38; the top's floorplan check
+fails on spare_g34 (40.0 um, listed), and the free-register check failed until the specification listed
+stretch_count (re-run alone, passes).
 
 What failed or went unchecked
 -----------------------------
