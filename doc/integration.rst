@@ -429,9 +429,10 @@ falls at the third ``hclk`` edge after ``hresetn`` rises, and the internal core 
 ``clk`` cycles, long enough for every settings and status transfer in flight between the domains to arrive while it
 lasts and for the register port to see it. A pulse of ``hresetn`` must last at least four ``hclk`` cycles. A pulse of
 ``rst_n`` must last at least four ``clk`` cycles, and long enough that the internal core reset lasts six ``hclk``
-cycles, which any legal pulse does with ``hclk`` at 400 MHz. A second pulse that begins before the internal core reset
-of the first has ended extends it. Four cycles of each domain's clock are the shortest resets of the four-state reset
-check, which releases them from power-up with both low. The two resets are independent.
+cycles, which any legal pulse does with ``hclk`` at 400 MHz. A second pulse that begins before the 14th ``clk`` edge
+after the first rose extends the internal core reset of the first, and a later one starts a new one. Four cycles of
+each domain's clock are the shortest resets of the four-state reset check, which releases them from power-up with
+both low. The two resets are independent.
 
 While the core is in reset, every settings request from ``hclk`` is acknowledged without a load. Once its reset has
 ended, the core asks ``hclk`` for its settings, and only the load that ``hclk`` sends in answer, with the master copy

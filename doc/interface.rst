@@ -120,7 +120,8 @@ transfer that is in flight between the two domains when it begins therefore arri
 port, which samples the core reset in ``hclk``, always sees it. A pulse of ``hresetn`` must last at
 least four ``hclk`` cycles. A pulse of ``rst_n`` must last at least four ``clk`` cycles, and long enough that the
 internal core reset lasts six ``hclk`` cycles, which any pulse of four ``clk`` cycles does with ``hclk`` at 400 MHz.
-A pulse of ``rst_n`` that begins while the internal core reset of the previous one is still high extends that reset.
+A pulse of ``rst_n`` that begins before the 14th ``clk`` edge after the previous one rose extends the internal core
+reset of the previous one, and a later one starts a new one.
 Every register resets synchronously, except the address phase registers of the register port. The two resets are
 independent. The register port works while the core is in reset or ``clk`` is stopped.
 

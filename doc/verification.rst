@@ -412,8 +412,9 @@ Core resets and settings
 ------------------------
 
 After each core reset the core loads the latest master copy of the settings, and ``in_ready`` stays low until it
-holds them. This covers settings written while the core is in reset, and a core reset pulse may be as short as four
-``clk`` cycles and two ``hclk`` cycles (interface manual, "Clocks and resets", "Settings" and "Requests that meet").
+holds them. This covers settings written while the core is in reset, and a pulse of ``rst_n`` may be as short as four
+``clk`` cycles, whose internal core reset lasts six ``hclk`` cycles (interface manual, "Clocks and resets",
+"Settings" and "Requests that meet").
 Three runs check these rules at the ports, and two unit checks test the two transfers between the clock domains.
 
 The runs start their streams staggered. Every stream starts with its first symbol, at position 0 of a trellis group,
@@ -453,8 +454,8 @@ trailer after 300, and a margin of 1,000).
        ``hresetn`` low for four ``hclk`` edges and ``rst_n`` until one ``clk`` edge after ``hresetn`` rises. The
        reset values and the rest of the run follow as before.
 
-The short pulses of ``rst_n`` last 5 to 8 cycles and not 4, since 4 ns is less than two ``hclk`` cycles. The core
-reset that each gives lasts 13 cycles longer, 18 to 21 cycles. The top's
+The short pulses of ``rst_n`` last 5 to 8 cycles, longer than the shortest of four cycles that the interface manual
+allows. The core reset that each gives lasts 13 cycles longer, 18 to 21 cycles. The top's
 assertion on the six-cycle bound from a partition's symbol to its bank write (R8) stands in these runs as in every
 other, so a reset that clears a symbol on its way to its bank must not fire it.
 
@@ -560,8 +561,8 @@ These are not checked:
   ``workload`` case.
 - Gate-level runs, mutants and coverage of the changed testbench.
 - Which channels of the staggered start fail on release 2.1. The run stops at the first.
-- Core resets shorter than two ``hclk`` cycles, which the interface manual does not allow, and AHB resets in the
-  unit benches.
+- Pulses of ``rst_n`` shorter than the interface manual allows (four ``clk`` cycles, with an internal core reset of
+  six ``hclk`` cycles), and AHB resets in the unit benches.
 
 Throughput
 ----------
