@@ -494,9 +494,14 @@ blockages. Bins without rows, over the partitions and memories at the top, get n
 buffer strips and of every other placement blockage.
 
 A group is only of use where a fix can reach it from the logic. After global placement, ahead of the scan stitching,
-``spare_reach.tcl`` keeps a group only where a placed cell of the level's own logic lies within ``SPARE_MAX_GAP`` of
-one of its gates or flops, measured as the gap above. Spares, tie cells, taps, fillers, macros and at the top the
-partitions do not count as logic. A removed group takes its tie cells and tie nets with it. The step prints the
+``spare_reach.tcl`` keeps a group only where a placed cell of the level's own logic lies within its reach of one of
+its gates or flops: ``SPARE_MAX_GAP`` less ``SPARE_REACH_MARGIN`` (10 um), measured as the gap above and by the
+floorplan check's rule, exactly in half database units, a distance equal to the reach being within it. By the same
+reach a register counts as served by a spare flop on its clock. The margin covers the moves that come after the
+step: detailed placement, the clock tree's legalization and the repairs move cells, and remove and add repeaters, so
+the nearest logic of a group and a register's nearest spare flop can lie farther away in the placed and the final
+layout than where the step judged them. Spares, tie cells, taps, fillers, macros and at the top the partitions do
+not count as logic. A removed group takes its tie cells and tie nets with it. The step prints the
 groups removed and the counts that are left, and stops the stage when the spares fall under ``SPARE_MIN_SHARE``.
 
 Placement repair can still put a repeater where a group was removed. A scan link that crosses a bare strip of the top
@@ -583,6 +588,9 @@ and ``spare_g<group>_tiehi_<index>``, and their nets ``spare_g<group>_zero_<inde
    * - ``SPARE_MAX_GAP`` (um)
      - 40
      - 40
+   * - ``SPARE_REACH_MARGIN`` (um)
+     - 10
+     - 10
    * - ``SPARE_TIE_FANOUT``
      - 8
      - 8
@@ -600,7 +608,8 @@ and ``spare_g<group>_tiehi_<index>``, and their nets ``spare_g<group>_zero_<inde
 and ``spare_reach.tcl`` after global placement. The floorplan check runs on each level's placed DEF (``make
 check-floorplan``, ``make check-floorplan-top``) and on the top's final DEF (``make check-floorplan-final-top``). It
 counts the spares of each kind, fails on a missing kind or one that is not fixed in place, and measures the largest
-distance from any placed standard cell to its nearest spare of each kind. It prints the groups, the spares, their
+distance from any placed standard cell to its nearest spare of each kind, between centres along x and y and exactly
+in half database units, so that a distance equal to the gap passes, as in ``spare_reach.tcl``. It prints the groups, the spares, their
 share of the logic cells and the gap, and fails on a share under ``SPARE_MIN_SHARE`` and on a group with no logic
 cell within the gap. ``make check-floorplan-reach-bad`` moves the first group of the placed top to the point of the
 die farthest from its logic and shows the check failing on that group. Each flop is counted by the port of ``SPARE_CLOCKS`` that its clock pin reaches back through the

@@ -40,6 +40,12 @@ PIN_GROUPS = [
 ]
 
 faults = []
+units = 1000
+
+
+def beyond(distance, limit):
+    """A distance over the limit, both taken exactly in half database units, as the flow's reach step takes them."""
+    return round(2 * distance * units) > round(2 * limit * units)
 
 
 def fault(text):
@@ -94,6 +100,7 @@ def read_lefs(masters):
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
+    global units
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
 
@@ -281,8 +288,8 @@ def check_spares(config, components, sizes, clocks, repeaters):
         fault(f"spares are {share:.2f}% of the logic cells, under {floor:g}%")
     for group, places in sorted(groups.items()):
         reach = nearest(numpy.array(places), centres[logic]).min() if logic.any() else numpy.inf
-        if reach > limit:
-            fault(f"spare group {group} has no logic cell within {limit:g} um, the nearest lies {reach:.1f} um away")
+        if beyond(reach, limit):
+            fault(f"spare group {group} has no logic cell within {limit:g} um, the nearest lies {reach:.3f} um away")
 
     # repair's repeaters on a long scan link carry nothing that a fix could change, so they are held to no gap;
     # a link across a bare strip of the top gets them where the spares were removed
@@ -305,8 +312,8 @@ def check_spares(config, components, sizes, clocks, repeaters):
             where = names[numpy.flatnonzero(held)[worst]] if worst is not None else "none"
             print(f"spares {kind}: {len(spares[kind])} of {master}, {areas[kind]:.1f} um2, "
                   f"largest gap {gap:.1f} um at {where}")
-            if gap > limit:
-                fault(f"cell {where} lies {gap:.1f} um from the nearest spare {kind}, over {limit:g} um")
+            if beyond(gap, limit):
+                fault(f"cell {where} lies {gap:.3f} um from the nearest spare {kind}, over {limit:g} um")
             continue
 
         print(f"spares {kind}: {len(spares[kind])} of {master}, {areas[kind]:.1f} um2")
@@ -327,8 +334,8 @@ def check_spares(config, components, sizes, clocks, repeaters):
             where = names[served[worst]] if worst is not None else "none"
             print(f"spares {kind} on {clock}: {len(places)}, for {len(served)} registers, "
                   f"largest gap {gap:.1f} um at {where}")
-            if gap > limit:
-                fault(f"register {where} on {clock} lies {gap:.1f} um from the nearest spare {kind} on {clock}, "
+            if beyond(gap, limit):
+                fault(f"register {where} on {clock} lies {gap:.3f} um from the nearest spare {kind} on {clock}, "
                       f"over {limit:g} um")
 
 

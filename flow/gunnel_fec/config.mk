@@ -53,6 +53,8 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 # each clock that has registers in the group's bin
 export SPARE_GROUP_PITCH = 32
 export SPARE_MAX_GAP = 40
+# the flow keeps groups and serves registers within the gap less this margin, for the cells' later moves
+export SPARE_REACH_MARGIN = 10
 export SPARE_TIE_FANOUT = 8
 export SPARE_MIN_SHARE = 1
 export SPARE_CLOCKS = clk hclk

@@ -1,17 +1,22 @@
 # The groups were placed on a grid before there was a placement, so some stand where no logic came to lie,
 # in bare corners beyond the partitions at the top. A group stays only where a placed cell of the level's own
-# logic lies within SPARE_MAX_GAP of one of its gates or flops, measured between centres along x and y as the
-# floorplan check measures the gap; the others are removed before the chains are stitched. At the top the step
-# runs again after placement repair (spare_reach_late), since timing-driven global placement puts buffers that the
-# repair later removes (in t52 one such buffer alone kept four groups of the south edge), and then removes only
-# groups without flops, which the chains already hold.
+# logic lies within reach of one of its gates or flops, and a register counts as served only by a spare flop on
+# its clock within reach. Distances are taken between cell centres along x and y, exactly, in half database units,
+# by the rule of the floorplan check (a distance within the gap passes); the reach is SPARE_MAX_GAP less
+# SPARE_REACH_MARGIN, which covers how far the cells move from here to the final layout: detailed placement, the
+# clock tree's legalization and the repairs moved the nearest logic of a kept group by up to 9.5 um and widened a
+# register's gap to its spare flop by up to 7.4 um (run t71). The groups out of reach are removed before the
+# chains are stitched. At the top the step runs again after placement repair (spare_reach_late), since
+# timing-driven global placement puts buffers that the repair later removes (in t52 one such buffer alone kept
+# four groups of the south edge), and then removes only groups without flops, which the chains already hold.
 set block [ord::get_db_block]
 set late [expr {[info exists ::spare_reach_late] && $::spare_reach_late}]
-set reach [ord::microns_to_dbu $::env(SPARE_MAX_GAP)]
+set reach [expr {2 * [ord::microns_to_dbu [expr {$::env(SPARE_MAX_GAP) - $::env(SPARE_REACH_MARGIN)}]]}]
 
+# a centre in half database units, so that it is exact for any cell width
 proc centre {inst} {
   set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]
 }
 
 # logic cells by square of the reach; ties, taps, fillers, macros and partitions have classes of their own
@@ -89,8 +94,8 @@ puts "spare groups removed without logic in reach: [llength $removed] ([join $re
 
 # With several clocks the floorplan stage chose each group's flop clocks from a trial placement, and the flow's own
 # placement can move a clock's registers further than that (in t52 the register port's address registers lay 47.1 um
-# from the nearest hclk spare flop). A register farther than the gap from every spare flop on its clock takes over the
-# nearest spare flop within the gap whose own clock keeps every register covered without it. This is done before the
+# from the nearest hclk spare flop). A register beyond reach of every spare flop on its clock takes over the
+# nearest spare flop within reach whose own clock keeps every register covered without it. This is done before the
 # chains are stitched, which keep to one clock.
 set clock_nets {}
 foreach name $::env(SPARE_CLOCKS) {
@@ -119,7 +124,7 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# covered: a place within the gap of a spare flop on the clock, the flop left out aside
+# covered: a place within reach of a spare flop on the clock, the flop left out aside
 proc covered {place clock skip} {
   upvar spare_flops spare_flops reach reach
   dict for {flop entry} $spare_flops {
@@ -131,7 +136,7 @@ proc covered {place clock skip} {
   return 0
 }
 
-# where no spare flop within the gap can be spared, a new one joins the nearest group, beside its gates on a low tie
+# where no spare flop within reach can be spared, a new one joins the nearest group, beside its gates on a low tie
 # net of the group with a load to spare (or a new tie cell); detailed placement legalizes it and the clock tree
 # step fixes it in place
 proc add_flop {register clock place} {
@@ -171,6 +176,8 @@ proc add_flop {register clock place} {
     }
   }
   lassign $best_place x y
+  set x [expr {$x / 2}]
+  set y [expr {$y / 2}]
   if {$tie eq "NULL"} {
     set cell [odb::dbInst_create $block $tie_master ${best}_tielo_$tie_index]
     set tie [odb::dbNet_create $block ${best}_zero_$tie_index]
@@ -202,7 +209,7 @@ proc add_flop {register clock place} {
   $flop setLocation $x $y
   $flop setPlacementStatus PLACED
   puts "spare flop ${best}_flop_$index added on [dict get $clock_nets $clock] for [$register getName],\
-    [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+    [format %.1f [ord::dbu_to_microns [expr {$best_distance / 2}]]] um away"
   return $flop
 }
 
@@ -261,7 +268,7 @@ if {!$late && [dict size $clock_nets] > 1} {
     incr moved
     puts "spare flop [$taken getName] moves to [dict get $clock_nets $clock] for [$inst getName]"
   }
-  puts "spare flops moved to the clock of registers beyond the gap: $moved"
+  puts "spare flops moved to the clock of registers beyond reach: $moved"
 }
 
 # counts as the floorplan stage prints them, and the floor on the share of the level's cells
