@@ -429,8 +429,8 @@ Each level must keep at least 1% of its logic cells as spares (``SPARE_MIN_SHARE
 placement, once the groups out of reach are gone. The partition's 4,055 registers make a register fix as likely as a
 gate fix, so each group has four flops. The top's count follows from its spacing, not from the floor: its logic lies
 in narrow channels spread over a large die, so it needs many small groups. The counts that the layout of release 1.2
-placed are given in the run record of the spares (``runs/spare_cells.rst``). The layouts of release 2.1 (runs q23
-and t56) keep these:
+placed are given in the run record of the spares (``runs/spare_cells.rst``). The layouts of release 2.4 (runs q27
+and t73) keep these:
 
 .. list-table::
    :header-rows: 1
@@ -440,21 +440,21 @@ and t56) keep these:
      - Top
    * - groups placed, removed after global placement, removed after the placement repair, kept
      - 6, 0, 0, 6
-     - 128, 18, 4, 106
+     - 128, 23, 3, 102
    * - spares placed, kept
      - 144, 144
-     - 1,240, 1,043 (one ``hclk`` flop added)
+     - 1,232, 1,003 (five flops added, four on ``clk`` and one on ``hclk``)
    * - spares kept, share of the logic cells
      - 1.22% of 11,765
-     - 4.28% of 24,390
+     - 4.18% of 24,010
 
 The partition's core is full of logic, so none of its groups goes, and its largest gap from a cell to a spare flop
-is 30.2 um. The top's removed groups stood in the die's corners and along its south edge beyond the partitions. The
-18 that global placement left without logic in reach held no flop, since they stood in bins without registers; the
-four that the repair after placement left so (``spare_g03`` and ``spare_g06`` to ``spare_g08``) held gates alone and
-go before detailed placement (``spare_reach.tcl``, its late pass). In release 2.0, with the rule of commit 71e13e8,
-24 groups went. After the clock tree and routing the top's 1,043 spares are 3.69% of its 28,293 logic cells, because
-the tree and the repairs add cells after the floor is counted.
+is 30.2 um. The top's removed groups stood beyond the partitions, in the die's corners and along its
+edges. The 23 that global placement left without logic within reach held no flop, since they stood in bins
+without registers; the three that the repair after placement left so (``spare_g06`` to ``spare_g08``) held gates
+alone and go before detailed placement (``spare_reach.tcl``, its late pass). After the clock tree and routing the
+top's 1,003 spares are 3.58% of its 28,010 logic cells, because the tree and the repairs add cells after the floor is
+counted.
 
 Spacing
 ~~~~~~~

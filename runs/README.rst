@@ -1010,3 +1010,102 @@ Each run has a short record in this folder.
      - 30,651
      - 62.5%
      - :doc:`restarts_and_resets`, :doc:`releases`
+   * - t67
+     - gunnel_fec
+     - the longer core reset on release 2.2's flow: sign-off setup -6.1 ps on the ingress into ``u_quad2``, hold +8.7; flat func SS +3.5, FF hold +8.6; port groups 13.8 (ingress) and 18.9 ps (scan) at SS
+     - +3.2 (routed, extracted)
+     - 0
+     - +8.7 (routed)
+     - none
+     - 0 (router)
+     - 28,918
+     - 62.4%
+     - :doc:`short_resets`
+   * - t68
+     - gunnel_fec
+     - ingress margin 6 ps in the repairs, scan end delay stages at a tolerance of 10 ps: sign-off +6.3 / +8.4 ps; flat func SS +7.1; ingress 25.7, scan 29.7 ps
+     - +15.2 (routed, extracted)
+     - 0
+     - +8.6 (routed)
+     - none
+     - 0 (router)
+     - 28,933
+     - 62.4%
+     - :doc:`short_resets`
+   * - t69
+     - gunnel_fec
+     - scan end tolerance 5 ps, kept: sign-off +5.6 / +8.7 ps; flat +6.8 / +8.9; ingress 24.5, scan 13.7 ps; the sign-off command's 18 layout checks pass
+     - +15.9 (routed, extracted)
+     - 0
+     - +8.9 (routed)
+     - none
+     - 0 (router)
+     - 28,841
+     - 62.4%
+     - :doc:`short_resets`
+   * - t70
+     - gunnel_fec
+     - ingress margin 10 ps: sign-off +4.6 / +8.9 ps; flat +6.4 / +8.8; ingress 26.0, scan 12.2 ps; not kept
+     - +14.0 (routed, extracted)
+     - 0
+     - +8.8 (routed)
+     - none
+     - 0 (router)
+     - 28,870
+     - 62.4%
+     - :doc:`short_resets`
+   * - q26
+     - fec_quad
+     - clean make signoff of 9f26519 (with --record): SIGNOFF PASS (28 checks), 6.53 mW; final DEF equal to q25's
+     - +4.2 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - none
+     - 0 beyond stock rules, 36 of 70 windows
+     - 13,174
+     - 58.6%
+     - :doc:`short_resets`, :doc:`releases`
+   * - t71
+     - gunnel_fec
+     - the same run: SIGNOFF PASS (30 checks), mutants 27 of 30 and 19 of 20, 90.65 mW; flat func SS +6.8, FF hold +8.9; final DEF equal to t69's; the own floorplan check fails at placement and at the end on spare_g34, 40.014 um from logic
+     - +5.6 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 28,841
+     - 62.4%
+     - :doc:`short_resets`, :doc:`releases`
+   * - t72
+     - gunnel_fec
+     - spare groups kept and registers served within the gap less a 10 um margin, by the floorplan check's rule: 102 groups, floorplan check passes placed and final (farthest group 29.6 um placed, 26.7 um final); sign-off +6.8 / +7.4 ps; flat +5.2 / +8.9; ingress 29.4, scan 21.1 ps at SS
+     - +14.6 (routed, extracted)
+     - 0
+     - +10.1 (routed)
+     - none
+     - 0 (router)
+     - 29,542
+     - 62.4%
+     - :doc:`spare_reach`
+   * - q27
+     - fec_quad
+     - clean make signoff of 2a055ee (with --record): SIGNOFF PASS (28 checks), 6.53 mW, mutants 27 of 30 and 19 of 20; final DEF equal to q26's
+     - +4.2 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - none
+     - 0 beyond stock rules, 36 of 70 windows
+     - 13,174
+     - 58.6%
+     - :doc:`spare_reach`, :doc:`releases`
+   * - t73
+     - gunnel_fec
+     - the same run: SIGNOFF PASS (30 checks), mutants 27 of 30 and 19 of 20, 90.83 mW; flat func SS +5.2, FF hold +8.9; own checks 38 of 38, the floorplan check among them; final DEF and netlist equal to t72's
+     - +6.8 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - none
+     - 0 beyond stock rules, 274 of 1,369 windows
+     - 29,542
+     - 62.4%
+     - :doc:`spare_reach`, :doc:`releases`

@@ -75,3 +75,20 @@ constraints, flow settings and scripts), from which its layouts and figures come
        ``gunnel_fec`` SIGNOFF FAIL on the mutants alone, 25 of 30 with 26 needed, at 90.9 mW (t66), listed in
        ``signoff/pending`` after the run. Flat timing misses by 0.8 ps at func SS, and the own port-skew, status
        crossing and four-state reset checks fail, all listed. Not signed off. Record: :doc:`restarts_and_resets`.
+   * - 2.3
+     - 16f53d2
+     - 9f26519
+     - the internal core reset outlasts the synchronized ``rst_n`` by 13 ``clk`` cycles, so that no settings or status
+       transfer is in flight after a short or repeated pulse; the top laid out again with an ingress margin in its
+       repairs and delay stages on its scan chain ends. ``fec_quad`` SIGNOFF PASS at 6.5 mW (q26, release 2.2's
+       layout); ``gunnel_fec`` SIGNOFF PASS, mutants 27 of 30, at 90.7 mW (t71). Flat timing, the port groups, the
+       status crossing and the four-state reset check pass; the own floorplan check of the top fails on one spare
+       group 40.014 um from logic, listed in ``signoff/pending``. Not signed off. Record: :doc:`short_resets`.
+   * - 2.4
+     - see the README
+     - 2a055ee
+     - release 2.3's RTL and partition layout; the top laid out again with spare groups kept, and registers counted as
+       served by a spare flop, within the gap less a 10 um margin, by the floorplan check's rule. ``fec_quad``
+       SIGNOFF PASS at 6.5 mW (q27); ``gunnel_fec`` SIGNOFF PASS, mutants 27 of 30, at 90.8 mW (t73). Flat timing and
+       every port group pass (ingress 29.4 ps at SS), and the own checks pass, 38 of 38. Signed off. Record:
+       :doc:`spare_reach`.

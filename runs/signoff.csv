@@ -15,19 +15,19 @@ fec_quad,timed_endpoints,21102
 fec_quad,wire_length_um,58789.9
 gunnel_fec,bench_cycles,134334
 gunnel_fec,bench_sustained_msym_per_s,387.7
-gunnel_fec,cell_area_um2,4446.46
+gunnel_fec,cell_area_um2,4514.64
 gunnel_fec,core_area_um2,133645
 gunnel_fec,die_area_um2,135229
-gunnel_fec,excepted_endpoints,12232
+gunnel_fec,excepted_endpoints,12238
 gunnel_fec,exceptions,15
-gunnel_fec,hold_slack_ns,0.008692
+gunnel_fec,hold_slack_ns,0.007379
 gunnel_fec,max_delays_ns,13.5
 gunnel_fec,period_ns,1
-gunnel_fec,power_mw,90.6548
-gunnel_fec,setup_slack_ns,0.005632
+gunnel_fec,power_mw,90.8289
+gunnel_fec,setup_slack_ns,0.006847
 gunnel_fec,synth_cells,21057
-gunnel_fec,timed_endpoints,31370
-gunnel_fec,wire_length_um,443444
+gunnel_fec,timed_endpoints,31379
+gunnel_fec,wire_length_um,444964
 gunnel_fec_eco,bench_cycles,134319
 gunnel_fec_eco,bench_sustained_msym_per_s,387.7
 gunnel_fec_eco,cell_area_um2,4290.31

@@ -9,49 +9,49 @@ deinterleaver banks, the shared RS decoder, MPEG sync and egress).
 
 ![Routed top: four partitions (red) beside the bank spine of 16 SRAMs (green), logic in the central strip and the bank channels](doc/images/gunnel_fec_routed.png)
 
-The picture shows the routed top of release 2.2 (run t66 in [runs](runs/README.rst)) by unit, with the spare-cell
+The picture shows the routed top of release 2.4 (run t73 in [runs](runs/README.rst)) by unit, with the spare-cell
 groups as white squares; `make pictures` draws it and the top's metal (`doc/images/gunnel_fec_metal.png`) again
 from the final DEF and GDS.
 
 ## Status
 
-The design is **not signed off**. Release 2.3 (build inputs 9f26519) lengthens the internal core reset by 13 cycles,
-so that short or repeated `rst_n` pulses leave no settings or status transfer in flight, and lays the top out again
-with an ingress margin in its repairs and delay stages on its scan chain ends (record: [Short core resets](runs/short_resets.rst)).
-One `make signoff SIGNOFF_ARGS=--record THREADS=4` from a fresh clone of 9f26519 with an empty build folder gave
-`fec_quad` **SIGNOFF PASS** (28 checks, 6.5 mW, release 2.2's layout) and `gunnel_fec` **SIGNOFF PASS** (30 checks,
-mutants 27 of 30 and 19 of 20, 90.7 mW, setup +5.6 ps, hold +8.7 ps); flat timing meets in every mode (+6.8 ps setup
-at func SS, +8.9 ps hold at FF); every port group is within 30 ps (scan 13.7 ps, ingress 24.5 ps at SS). The own checks
-failed on three: the top's floorplan check at placement and at the end (spare group spare_g34 40.0 um from logic,
-listed in `signoff/pending`), and the free-register check of the top, whose four new `stretch_count` registers the
-specification did not list; the list was added after the run (commit after cbc4ae1) and that check alone, run again
-on the clean build, passes. `make handoff` and `make handoff-sdc-check` on the working build, whose final DEFs equal
-the clean run's, passed 4 of 4 at 0.00 ps, and the bad input failed. Figures in the table below are still those of
-release 2.2 (runs q25, t66) except where the text above gives release 2.3's; the release list and runs table were not
-updated for 2.3. The tools that run each step are named in [Tools](tools/README.rst).
+Release 2.4 (build inputs 2a055ee) is **signed off**. It keeps release 2.3's RTL and partition layout and lays the top
+out again with a mended spare-reach step: the flow keeps a spare group, and counts a register as served by a spare
+flop, only within the 40 um gap less a 10 um margin for the cells' later moves, measured by the floorplan check's own
+rule (record: [Spare reach at the top](runs/spare_reach.rst)). One `make signoff SIGNOFF_ARGS=--record THREADS=4`
+from a fresh clone of 2a055ee with an empty build folder (runs q27 and t73) gave `fec_quad` **SIGNOFF PASS** (28
+checks) and `gunnel_fec` **SIGNOFF PASS** (30 checks), and the own checks passed, 38 of 38, the top's floorplan check
+on the placed and the final layout among them. The final DEFs and netlists equal those of the working build (t72) byte
+for byte; `make handoff` and `make handoff-sdc-check` on that build passed 4 of 4 at 0.00 ps, and the bad input
+failed. The figures below come from that run; later commits change documents and records only. The ingress port
+group spreads 29.4 ps at SS, 0.6 ps inside its limit of 30. The top's draw of mutants leaves
+`bank_slice.sv:331`, `settings_sync.sv:60` and `symbol_pacer.sv:48` and, in control logic, `constellation_restart.sv:59`
+(the second and third proved where read by `make mutant-proofs`); the verification manual's table of the top's
+survivors and the survivor rows of `signoff/pending` were written for release 2.2's draw. The tools that run each
+step are named in [Tools](tools/README.rst).
 
-| Target (specification) | Release 2.2 (q25, t66) |
+| Target (specification) | Release 2.4 (q27, t73) |
 |---|---|
 | 1.0 GHz, partition, sign-off | setup +4.2 ps, hold +6.3 ps (both modes, every corner) |
-| 1.0 GHz, top, sign-off | setup +9.2 ps, hold +10.4 ps (both modes, every corner) |
-| 1.0 GHz, both levels flat, one partition constraint set in four places | setup -0.8 ps (func, SS, ingress into `u_quad3`; a miss), hold +8.9 ps (both modes, FF) |
-| scan enable at the shift period | flat setup +4,325.4 ps (SS); into each partition through its views, at the top's sign-off |
+| 1.0 GHz, top, sign-off | setup +6.8 ps, hold +7.4 ps (both modes, every corner) |
+| 1.0 GHz, both levels flat, one partition constraint set in four places | setup +5.2 ps (func, SS), hold +8.9 ps (both modes, FF) |
+| scan enable at the shift period | flat setup +3,671.3 ps (SS); into each partition through its views, at the top's sign-off |
 | sustained ingress, 16 channels at 256-QAM, at least 85.77 Msym/s | 387.7 Msym/s (bench, workload run) |
-| power on the full-load workload, partition at most 7.5 mW | 6.5 mW (as release 2.1) |
-| power on the full-load workload, block with its partitions at most 95.0 mW | 90.9 mW (90.7 in release 2.1) |
-| static IR drop, partition at most 1%, top at most 2%, both at most 3% | 0.18%, 0.59%, 0.77% (own IR split) |
-| SLVT at most 35% of cells | 0% partition (12,822 cells), 0% top (28,303 cells, clock tree stage) |
-| skew at the port registers, at most 30 ps | groups within 3.1 ps in the partition; across the partitions the `clk` scan group 35.0 ps at SS (a miss) and the ingress 28.3 ps; every group within 30 ps at FF (own check) |
-| register groups behind clock gates | 3,191 of 4,055 registers in the partition (111 gates); at the top 232 gates and 5,668 registers after synthesis, 982 of them free in the final netlist; the free ones are the specification's listed exceptions (864 and 982) |
-| spare cells, at least 1% of each level's cells, each kind within 40 um | partition 144 (1.22%), largest gap 30.2 um; top 1,058 in 108 groups (4.29%), spare flops `clk` 60 and `hclk` 26, gaps 23.7 and 32.2 um |
+| power on the full-load workload, partition at most 7.5 mW | 6.5 mW |
+| power on the full-load workload, block with its partitions at most 95.0 mW | 90.8 mW |
+| static IR drop, partition at most 1%, top at most 2%, both at most 3% | 0.18%, 0.53%, 0.71% (own IR split) |
+| SLVT at most 35% of cells | 0% partition (12,822 cells), 0% top (27,574 cells, clock tree stage) |
+| skew at the port registers, at most 30 ps | groups within 4.7 ps in the partition; across the partitions at SS the ingress 29.4 ps, the `clk` scan group 21.1 ps, AHB 25.1 ps; at FF every group within 14.7 ps (own check) |
+| register groups behind clock gates | 3,191 of 4,055 registers in the partition (111 gates); at the top 232 gates and 5,672 registers, 986 of them free in the final netlist; the free ones are the specification's listed exceptions (864 and 986) |
+| spare cells, at least 1% of each level's cells, each kind within 40 um | partition 144 (1.22%), largest gap 30.2 um; top 1,003 in 102 groups (4.18% placed, 3.58% final), largest gap 26.8 um, spare flops `clk` 55 and `hclk` 30, gaps 26.7 and 25.8 um; every group within 26.7 um of logic in the final layout |
 | cells that drive nothing (spares, fillers, taps and ties aside) | none at either level |
 | partition outline 1.5:1, 52% starting utilization, frozen at 6,127 um2 | 63.821 x 96.002 um, 58.6% after routing |
 | top outline, frozen at 135,230 um2 | 369.63 x 365.85 um |
 | partition size (plan 22,000 cells) | 11,258 after synthesis, 13,174 placed |
-| top own logic (plan 16,000 cells) | 21,330 after synthesis, 30,651 placed |
-| testbench | every run passes on the RTL and on both levels' netlists; coverage passes at every level; the top's 8 planted faults fail runs; the new runs fail on release 2.1 |
-| mutants (26 of 30, control 14 of 20) | partition 27 and 19; top 25 (a miss) and 19 |
-| scan shift through every chain | 20 chains, no mismatch |
+| top own logic (plan 16,000 cells) | 21,057 after synthesis, 29,542 placed |
+| testbench | every run passes on the RTL and on both levels' netlists; coverage passes at every level; the top's planted faults fail runs |
+| mutants (26 of 30, control 14 of 20) | partition 27 and 19; top 27 and 19 |
+| scan shift through every chain | 24 chains (4 partition, 20 top), no mismatch |
 
 ## Layout of the repository
 
