@@ -85,7 +85,7 @@ constraints, flow settings and scripts), from which its layouts and figures come
        status crossing and the four-state reset check pass; the own floorplan check of the top fails on one spare
        group 40.014 um from logic, listed in ``signoff/pending``. Not signed off. Record: :doc:`short_resets`.
    * - 2.4
-     - see the README
+     - c89cd06
      - 2a055ee
      - release 2.3's RTL and partition layout; the top laid out again with spare groups kept, and registers counted as
        served by a spare flop, within the gap less a 10 um margin, by the floorplan check's rule. ``fec_quad``
