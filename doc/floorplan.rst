@@ -495,7 +495,7 @@ buffer strips and of every other placement blockage.
 
 A group is only of use where a fix can reach it from the logic. After global placement, ahead of the scan stitching,
 ``spare_reach.tcl`` keeps a group only where a placed cell of the level's own logic lies within its reach of one of
-its gates or flops: ``SPARE_MAX_GAP`` less ``SPARE_REACH_MARGIN`` (10 um), measured as the gap above and by the
+its gates or flops: ``SPARE_MAX_GAP`` less ``SPARE_REACH_MARGIN``, measured as the gap above and by the
 floorplan check's rule, exactly in half database units, a distance equal to the reach being within it. By the same
 reach a register counts as served by a spare flop on its clock. The margin covers the moves that come after the
 step: detailed placement, the clock tree's legalization and the repairs move cells, and remove and add repeaters, so
@@ -609,8 +609,8 @@ and ``spare_reach.tcl`` after global placement. The floorplan check runs on each
 check-floorplan``, ``make check-floorplan-top``) and on the top's final DEF (``make check-floorplan-final-top``). It
 counts the spares of each kind, fails on a missing kind or one that is not fixed in place, and measures the largest
 distance from any placed standard cell to its nearest spare of each kind, between centres along x and y and exactly
-in half database units, so that a distance equal to the gap passes, as in ``spare_reach.tcl``. It prints the groups, the spares, their
-share of the logic cells and the gap, and fails on a share under ``SPARE_MIN_SHARE`` and on a group with no logic
+in half database units, so that a distance equal to the gap passes, as in ``spare_reach.tcl``. It prints the groups,
+the spares, their share of the logic cells and the gap, and fails on a share under ``SPARE_MIN_SHARE`` and on a group with no logic
 cell within the gap. ``make check-floorplan-reach-bad`` moves the first group of the placed top to the point of the
 die farthest from its logic and shows the check failing on that group. Each flop is counted by the port of ``SPARE_CLOCKS`` that its clock pin reaches back through the
 tree's buffers, inverters and clock gates, and its gap is measured from the registers of that clock alone, so the

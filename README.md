@@ -26,8 +26,9 @@ for byte; `make handoff` and `make handoff-sdc-check` on that build passed 4 of 
 failed. The figures below come from that run; later commits change documents and records only. The ingress port
 group spreads 29.4 ps at SS, 0.6 ps inside its limit of 30. The top's draw of mutants leaves
 `bank_slice.sv:331`, `settings_sync.sv:60` and `symbol_pacer.sv:48` and, in control logic, `constellation_restart.sv:59`
-(the second and third proved where read by `make mutant-proofs`); the verification manual's table of the top's
-survivors and the survivor rows of `signoff/pending` were written for release 2.2's draw. The tools that run each
+(the second and third proved where read by `make mutant-proofs`), and each survivor of either level that is neither
+proved nor caught stands in `signoff/pending` with its runs; the verification manual's table of the top's survivors
+is that of release 2.2's draw. The tools that run each
 step are named in [Tools](tools/README.rst).
 
 | Target (specification) | Release 2.4 (q27, t73) |
